@@ -1,0 +1,3 @@
+ci:
+	signoff lock
+	python3 model/test_shp_model.py
