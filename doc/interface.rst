@@ -108,6 +108,14 @@ sampled or driven by a register on its own clock. Debit and pop ports use
        ``fab_clk`` chain. ``scan_out`` is 0 in the RTL, and the chains are
        stitched after placement.
 
+Tick
+~~~~
+
+``tick`` is 0 in the first cycle after the ``core_clk`` domain reset ends
+and advances every 16 cycles. The cycle in which it advances is cycle 0 of
+the tick. Group g gains its rate in cycle g of every tick. The slices see
+``tick_now`` and ``grp_eligible`` 3 cycles after the top's own registers.
+
 Debit ports
 ~~~~~~~~~~~
 
@@ -120,6 +128,18 @@ a pop only charges and coalesces into that pop. A debit is never lost and
 never refused once accepted, also across a power-down command; the power
 sequence drains it first.
 
+Where two requests meet, the outcome is as follows:
+
+* Two debits of one group in one cycle charge it twice, port 0 first.
+* A debit and the pop of its queue may meet in either order. The debit
+  either coalesces into that pop or opens the next one. In both cases the
+  queue is not sent while its own bucket is negative after refill.
+* A configuration write and a debit to one queue take effect in the order
+  in which they reach the slice. The tick at which a write lands depends
+  on the AHB crossing.
+* A ``GROUP_TOKENS`` write takes the written value, and the charges and
+  the refill of that group in the same cycle are applied to it.
+
 Pop ports
 ~~~~~~~~~
 
@@ -129,6 +149,13 @@ is sent no earlier than the tick at which the queue's bucket and its VF's
 bucket are both non-negative (after lazy refill), and its group is
 eligible, except in the drain of a power-down, where every owed pop is
 sent at once.
+
+The VF's bucket counts as it stood at the queue's own last debit, refresh
+or configuration write. Debits of other queues of the VF after that do not
+delay this pop, so a VF can be overdrawn by at most one frame for each of
+its queues. A pop is held on the group named by the debit that opened it.
+A pop held for its group reports the tick of its release as its due, so it
+leaves after pops that were due earlier.
 
 Bus
 ~~~
@@ -245,6 +272,11 @@ Entry formats of the indirect access:
 A configuration write to a queue that owes a pop sets its ``recheck``, so
 the pop is evaluated again with the new values.
 
+A queue or VF bucket that has not been written for 16,384 ticks can be
+rewritten by the slice's scrub, which refills it to the current tick and
+sets the stamp. The bucket's value after refill to any later tick is not
+changed by this.
+
 Power states
 ~~~~~~~~~~~~
 
@@ -282,6 +314,35 @@ Power states
 
 After a ``core_clk`` domain reset the controller is in ``OFF`` with
 ``pwr_req`` low.
+
+``WAKE`` ends when every slice reports ``init_done``. ``DRAIN`` ends once
+both skid buffers are empty, every debit and pop credit has returned, and
+every slice then reports ``idle``. ``ISOLATE`` lasts 4 cycles. ``SLEEP``
+holds the slice reset for 16 cycles with the clocks running, then stops
+the slice clocks, and the controller enters ``OFF`` with ``pwr_req`` low.
+
+A power-up command in ``OFF`` does not raise ``pwr_req`` until the
+synchronized ``pwr_good`` has been seen low, because the regulator may
+still report the previous power-up.
+
+``pwr_good`` low in ``WAKE``, ``ON``, ``DRAIN``, ``ISOLATE`` or ``SLEEP``
+sets ``fault``. In the same cycle the clamps close, the slice reset is
+asserted, the slice clocks stop, ``pwr_req`` falls and the controller
+enters ``OFF``. Owed pops are lost in this case.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+While the ``core_clk`` domain is in reset, ``dbt0_ready`` and
+``dbt1_ready`` are low, ``pop0_valid`` and ``pop1_valid`` are low, and
+every AHB transfer ends with ERROR. The registers return to their reset
+values and the slices are off. While the ``fab_clk`` domain is in reset,
+a request that has already reached the ``core_clk`` side is completed
+there and its response is dropped. Debits and pops go on. The bus passes
+data through either reset. A transfer that starts in the first cycles
+after either reset ends is taken normally once the release has passed both
+domains' synchronizers (at most 4 cycles of the slower clock), and ends
+with ERROR before that. It never takes partial effect.
 
 Slice ports
 -----------

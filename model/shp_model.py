@@ -60,11 +60,12 @@ bits         content
              ambiguous, bit 4 ERROR response
 [111:96]     tick mod 2^16: send tick of a pop, tick of a read or debit
 [95:64]      pop: [95:80] earliest tick, [79:64] due tick; indirect read:
-             IND_ADDR; register read: offset; debit: debit index
+             IND_ADDR; register read: offset; debit or refused debit:
+             debit index
 [63:0]       pop: [11:0] queue, [27:16] debits coalesced (saturating at
              4,095), [63:32] index of the debit that opened it; reads: the
              expected value; debit: [31:0] ordinal of its pop record among
-             the pop records, [43:32] queue
+             the pop records, [43:32] queue; refused debit: [11:0] queue
 ===========  ==============================================================
 
 The header word carries the record count in [31:0], ``LATENCY_TICKS`` in
@@ -106,8 +107,11 @@ tick given. Under that timing:
   state code are loose in time: the power controller's ticks in the model
   are one per state, not its cycles.
 
-The model refills with the true elapsed ticks. The RTL scrub keeps every
-stamp younger than 2^15 ticks, so the two agree.
+The model refills with the true elapsed ticks and leaves out the scrub. The
+RTL scrub rewrites a stamp only once it is 16,384 ticks old, so no case
+shorter than that sees one. In a longer case a read-back of a bucket left
+alone that long may show a scrubbed word: refill the model's word to the
+read stamp before comparing.
 """
 
 import heapq

@@ -34,7 +34,7 @@ def test_r1_no_pop_while_negative():
     model = Shaper()
     model.write_queue(9, tokens=0, rate=32, burst=2, vf=1)
     debit_ticks = set(range(0, 40, 3))
-    while model.tick < 40 or model.owes():
+    while model.tick < 40 or (model.owes() and model.tick < 2000):
         if model.tick in debit_ticks:
             model.debit(9, 0, 64)
         sent = len(model.pops)
@@ -43,6 +43,7 @@ def test_r1_no_pop_while_negative():
         for pop in model.pops[sent:]:
             assert refill(state.tokens, state.rate, state.burst, pop.send - state.written) >= 0
             assert pop.earliest <= pop.send
+    assert not model.owes()
     assert sum(pop.debits for pop in pops_of(model, 9)) == len(debit_ticks)
 
 
@@ -116,7 +117,7 @@ def test_r11_drain_pops_each_owed_queue_once():
     model = Shaper()
     for queue in (3, 7, 9):
         model.write_queue(queue, tokens=0, rate=16, burst=1, vf=0)
-        model.debit(queue, 0, 40 * 16 // 16)
+        model.debit(queue, 0, 40)
     model.write_group_tokens(2, -160000)
     model.write_group_cfg(2, 1, 1)
     model.write_queue(11, tokens=4096, rate=16, burst=1, vf=1)

@@ -1,0 +1,10 @@
+Lockyer-SHP
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration

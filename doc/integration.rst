@@ -1,0 +1,140 @@
+Integration
+===========
+
+Lockyer-SHP is delivered as one hard block, ``shp_top``, of about
+300 x 300 um. It contains its eight slices, which are hardened once and
+placed eight times. Every port of ``shp_top`` is on the always-on supply,
+so the chip sees a block with always-on ports and an internal switched
+domain.
+
+Placement and routing
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - South
+     - Debit and pop ports, at the middle of the edge
+   * - North
+     - AHB-Lite, ``pwr_req``, ``pwr_good``, clocks, resets and scan, at the
+       middle of the edge
+   * - West
+     - ``rxb_in_*``, beside the spine, on M4 and M6
+   * - East
+     - ``rxb_out_*``, beside the spine, on M4 and M6
+
+The block uses M1 to M7 for signals over its whole area. M8 and M9 carry
+its power mesh and must not be crossed by chip signals. The bumps over the
+block stand at a 50 um pitch. The row centred on the spine, which runs east
+to west through the middle of the block, carries ``VDD_AON`` and ``VSS``,
+and every other row carries ``VDD_SW`` and ``VSS``. The bus enters and
+leaves beside the spine, so the host receive DMA bus is best routed to the
+west and east edges at the height of the spine.
+
+Supplies and isolation
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Supply
+     - Use
+   * - ``VDD_AON``
+     - Top logic, bus stages, every port. Always on.
+   * - ``VDD_SW``
+     - The eight slices. Cut by the board regulator in the DPU's standby
+       state.
+   * - ``VSS``
+     - Common ground.
+
+Both supplies have the same nominal voltage, so no level shifters are
+needed. There are no switch cells on the die. The isolation is part of the
+RTL: an AND2 clamp (``shp_clamp``) on every slice output and every
+top-to-slice input, driven by the power controller. The block's UPF names
+these clamps as its isolation. No isolation is to be added at the block's
+ports, because none of them is switched.
+
+Regulator handshake
+-------------------
+
+The board regulator for ``VDD_SW`` follows ``pwr_req`` and reports
+``pwr_good``. ``pwr_good`` must be high only while ``VDD_SW`` is within
+its limits, and must fall after ``pwr_req`` falls once the supply is out
+of regulation. It may fall late. The block waits for it to fall before it
+raises ``pwr_req`` again. Both pins are asynchronous and are synchronized
+inside the block.
+
+Software powers the slices down by writing 1 to ``POWER_CMD`` in ``ON``
+and up by writing 2 in ``OFF``, and polls ``POWER_STATUS`` for the state.
+``fault`` reports a loss of ``pwr_good`` while the slices were powered, in
+which case owed pops are lost and the transmit scheduler must recover its
+queues.
+
+Clocks
+------
+
+``core_clk`` (900 MHz) and ``fab_clk`` (400 MHz) are asynchronous to each
+other and come from the chip's clock tree as ports. There are no generated
+clocks. Each slice's clock is gated inside the block by one ICG. In scan
+shift both clocks run at 100 MHz. The port budgets count from the mean
+clock arrival at the block's port registers, so the chip's tree must
+balance the block's clock pins against its own flops with the block's
+insertion delay from its abstract.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low, may be asserted
+asynchronously and independently, and are released inside the block
+through synchronizers. Functional flops reset synchronously, so a reset
+must be held for at least 4 cycles of its own clock with that clock
+running. The effect of each reset alone is given in the specification,
+section Resets.
+
+Port budgets
+------------
+
+The external delays of every port are those of the specification,
+section Budgets. The block is timed with a BUFx4 driver on every input
+and a 5 fF load on every output. The ``rxb_`` bus is on ``core_clk`` and
+passes through exactly two register stages, so the chip must time the
+west and east connections as ``core_clk`` paths.
+
+Scan
+----
+
+``scan_in[36:0]`` and ``scan_out[36:0]`` carry 37 chains, none of which
+crosses a clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+   * - [31:0]
+     - Slice ``s`` on bits ``4s+3`` to ``4s``
+     - ``core_clk``
+   * - [35:32]
+     - Top, including the bus ranks
+     - ``core_clk``
+   * - [36]
+     - AHB slave
+     - ``fab_clk``
+
+``scan_mode`` is held high for the whole test and ``scan_enable`` selects
+shift. With ``scan_mode`` high the clamps are transparent, the slice
+clock gates are open, the slice resets and synchronizer outputs are held
+inactive, and ``pwr_req`` is forced high, so ``VDD_SW`` stays up through
+shift and capture. ``VDD_SW`` must therefore be powered before a scan
+test starts.
+
+Hand-off views
+--------------
+
+The block is handed over as GDS, LEF, Liberty, the netlist, SPEF, SDC by
+mode, and the UPF, for ``shp_top`` and for ``shp_slice``.
