@@ -10,4 +10,4 @@ Test command: `make ci` (called by `.ci/run`). Required tool: the installed `sig
 - The Python reference model (`model/shp_model.py`) and its self-tests of review cases R2, R5, R7 and R8 pass.
 
 ## Open
-Nothing is signed off. Not landed yet: the RTL of both levels, the testbench, the constraints, the flow, `signoff/*.toml`, the specification and the design review table. No layout exists, so there is no layout picture and no table of measured results.
+Nothing is signed off. Not landed yet: the RTL of both levels, the testbench, the constraints, the flow and `signoff/*.toml`. The specification (`doc/specification.rst`) and the review table (`doc/design_review.rst`) have landed, but no RTL has been tested against them. No layout exists, so there is no layout picture and no table of measured results.
