@@ -1,0 +1,270 @@
+module shp_pop_out (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [15:0] tick,
+    input  logic [15:0] eligible,
+    input  logic        flush,
+
+    input  logic        buffer_valid,
+    input  logic [8:0]  buffer_queue,
+    input  logic [3:0]  buffer_group,
+    input  logic [15:0] buffer_due,
+    input  logic        buffer_recheck,
+    output logic        buffer_take,
+    output logic        immediate_slot_release,
+
+    input  logic        writeback_valid,
+    input  logic [8:0]  writeback_queue,
+    input  logic        recheck_set,
+    input  logic        recheck_clear,
+
+    input  logic        list_valid,
+    input  logic [8:0]  list_queue,
+    input  logic [3:0]  list_group,
+    input  logic        list_cut,
+    input  logic [15:0] list_due,
+    input  logic        list_recheck,
+    output logic        list_take,
+
+    input  logic [5:0]  flight_valid,
+    input  logic [8:0]  flight_queue [6],
+
+    input  logic        slot_room,
+    input  logic        reservation_room,
+    output logic        refresh_reserve,
+    output logic        refresh_new_slot,
+    output logic        refresh_valid,
+    output logic [8:0]  refresh_queue,
+    output logic [3:0]  refresh_group,
+
+    input  logic        append_allowed,
+    output logic        append_valid,
+    output logic [8:0]  append_queue,
+    output logic [3:0]  append_group,
+
+    output logic        emit_valid,
+    output logic [8:0]  emit_queue,
+    output logic        emit_clear_pending,
+    output logic        emit_clear_recheck,
+
+    output logic [8:0]  scan_queue,
+    input  logic        scan_pending,
+
+    input  logic        credit_return,
+    output logic        pop_valid,
+    output logic [8:0]  pop_queue,
+    output logic [15:0] pop_due
+);
+
+    logic [3:0] credit;
+    logic       credit_available;
+    logic [8:0] scan_pointer;
+
+    assign credit_available = credit != 4'd0;
+    assign scan_queue = scan_pointer;
+
+    // immediate head, staged with its recheck bit to keep the buffer and
+    // recheck reads out of the decision path
+    logic        immediate_valid;
+    logic [8:0]  immediate_queue;
+    logic [3:0]  immediate_group;
+    logic [15:0] immediate_due;
+    logic        immediate_recheck;
+    logic        immediate_take;
+    logic        buffer_recheck_now;
+
+    assign buffer_take = buffer_valid && (!immediate_valid || immediate_take);
+
+    always_comb begin
+        buffer_recheck_now = buffer_recheck;
+        if (writeback_valid && (writeback_queue == buffer_queue) && recheck_set) begin
+            buffer_recheck_now = 1'b1;
+        end else if (writeback_valid && (writeback_queue == buffer_queue) && recheck_clear) begin
+            buffer_recheck_now = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            immediate_valid <= 1'b0;
+        end else if (buffer_take) begin
+            immediate_valid <= 1'b1;
+        end else if (immediate_take) begin
+            immediate_valid <= 1'b0;
+        end
+        if (buffer_take) begin
+            immediate_queue <= buffer_queue;
+            immediate_group <= buffer_group;
+            immediate_due <= buffer_due;
+            immediate_recheck <= buffer_recheck_now;
+        end else if (writeback_valid && (writeback_queue == immediate_queue) && recheck_set) begin
+            immediate_recheck <= 1'b1;
+        end else if (writeback_valid && (writeback_queue == immediate_queue) && recheck_clear) begin
+            immediate_recheck <= 1'b0;
+        end
+    end
+
+    // no emission while an operation on the queue is between read and write-back
+    logic immediate_busy;
+    logic list_busy;
+    logic scan_busy;
+
+    always_comb begin
+        immediate_busy = 1'b0;
+        list_busy = 1'b0;
+        scan_busy = 1'b0;
+        for (int s = 0; s < 6; s++) begin
+            immediate_busy = immediate_busy || (flight_valid[s] && (flight_queue[s] == immediate_queue));
+            list_busy = list_busy || (flight_valid[s] && (flight_queue[s] == list_queue));
+            scan_busy = scan_busy || (flight_valid[s] && (flight_queue[s] == scan_pointer));
+        end
+    end
+
+    // immediate candidate
+    logic        immediate_ready;
+    logic        immediate_hold;
+    logic        immediate_can;
+
+    assign immediate_ready = immediate_valid && ($signed(tick - immediate_due) >= 0) && !immediate_busy;
+    assign immediate_hold = !eligible[immediate_group];
+
+    always_comb begin
+        if (immediate_recheck) begin
+            immediate_can = immediate_ready && reservation_room;
+        end else if (immediate_hold) begin
+            immediate_can = immediate_ready && append_allowed;
+        end else begin
+            immediate_can = immediate_ready && credit_available;
+        end
+    end
+
+    // list candidate
+    logic list_ready;
+    logic list_refresh;
+    logic list_hold;
+    logic list_can;
+
+    assign list_ready = list_valid && !list_busy;
+    assign list_refresh = list_recheck || list_cut;
+    assign list_hold = !eligible[list_group];
+
+    always_comb begin
+        if (list_refresh) begin
+            list_can = list_ready && reservation_room && slot_room;
+        end else if (list_hold) begin
+            list_can = list_ready && append_allowed;
+        end else begin
+            list_can = list_ready && credit_available;
+        end
+    end
+
+    // oldest due first, the immediate path on a tie
+    logic        choose_immediate;
+    logic        choose_list;
+
+    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(list_due - immediate_due) >= 0));
+    assign choose_list = !flush && list_can && !choose_immediate;
+
+    // flush scanner
+    logic scan_send;
+    logic scan_ready;
+
+    assign scan_ready = !scan_busy;
+    assign scan_send = flush && scan_pending && scan_ready && credit_available;
+
+    // actions
+    logic        send;
+    logic [8:0]  send_queue;
+    logic [15:0] send_due;
+    logic        refresh_now;
+
+    always_comb begin
+        immediate_take = 1'b0;
+        immediate_slot_release = 1'b0;
+        list_take = 1'b0;
+        refresh_now = 1'b0;
+        refresh_reserve = 1'b0;
+        refresh_new_slot = 1'b0;
+        append_valid = 1'b0;
+        append_queue = immediate_queue;
+        append_group = immediate_group;
+        emit_valid = 1'b0;
+        emit_queue = immediate_queue;
+        emit_clear_pending = 1'b0;
+        emit_clear_recheck = 1'b0;
+        send = 1'b0;
+        send_queue = immediate_queue;
+        send_due = immediate_due;
+        if (flush) begin
+            immediate_take = immediate_valid;
+            immediate_slot_release = immediate_valid;
+            list_take = list_valid;
+            if (scan_send) begin
+                send = 1'b1;
+                send_queue = scan_pointer;
+                send_due = tick;
+                emit_valid = 1'b1;
+                emit_queue = scan_pointer;
+                emit_clear_pending = 1'b1;
+                emit_clear_recheck = 1'b1;
+            end
+        end else if (choose_immediate) begin
+            immediate_take = 1'b1;
+            if (immediate_recheck) begin
+                refresh_now = 1'b1;
+                refresh_reserve = 1'b1;
+                emit_valid = 1'b1;
+                emit_clear_recheck = 1'b1;
+            end else if (immediate_hold) begin
+                immediate_slot_release = 1'b1;
+                append_valid = 1'b1;
+            end else begin
+                immediate_slot_release = 1'b1;
+                send = 1'b1;
+                emit_valid = 1'b1;
+                emit_clear_pending = 1'b1;
+            end
+        end else if (choose_list) begin
+            list_take = 1'b1;
+            append_queue = list_queue;
+            append_group = list_group;
+            emit_queue = list_queue;
+            send_queue = list_queue;
+            send_due = list_due;
+            if (list_refresh) begin
+                refresh_now = 1'b1;
+                refresh_reserve = 1'b1;
+                refresh_new_slot = 1'b1;
+                emit_valid = 1'b1;
+                emit_clear_recheck = 1'b1;
+            end else if (list_hold) begin
+                append_valid = 1'b1;
+            end else begin
+                send = 1'b1;
+                emit_valid = 1'b1;
+                emit_clear_pending = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credit <= 4'd8;
+            scan_pointer <= 9'd0;
+            pop_valid <= 1'b0;
+            refresh_valid <= 1'b0;
+        end else begin
+            credit <= credit - 4'(send) + 4'(credit_return);
+            if (flush && (!scan_pending || scan_send)) begin
+                scan_pointer <= scan_pointer + 9'd1;
+            end
+            pop_valid <= send;
+            refresh_valid <= refresh_now;
+        end
+        pop_queue <= send_queue;
+        pop_due <= send_due;
+        refresh_queue <= choose_list ? list_queue : immediate_queue;
+        refresh_group <= choose_list ? list_group : immediate_group;
+    end
+
+endmodule
