@@ -1,0 +1,1014 @@
+#!/usr/bin/env python3
+"""Write the stimulus and expected pops of every run of tb/shp_top_tb.sv.
+
+Each run NAME gets tests/cases/NAME.ops.hex (the operations the bench
+plays, with the expected register values) and tests/cases/NAME.pops.hex
+(the pops of model/shp_model.py in send order). Run it from anywhere:
+python3 tests/gen_cases.py
+"""
+
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import shp_model as m  # noqa: E402
+
+OUT = ROOT / "tests" / "cases"
+
+# operations
+OP_END, OP_DEBIT, OP_AHB, OP_SYNC, OP_REBASE = 0x00, 0x01, 0x02, 0x03, 0x04
+OP_REGULATOR, OP_RESET, OP_BARRIER, OP_MEASURE, OP_SCAN = 0x05, 0x06, 0x07, 0x08, 0x09
+OP_IDLE, OP_CALIBRATE, OP_WAIT, OP_CHECK_FAULT, OP_HEADER = 0x0A, 0x0B, 0x0C, 0x0D, 0xFF
+
+# debit flags
+D_REFUSED, D_PACED, D_FREE = 0x01, 0x04, 0x08
+
+# AHB flags
+A_WRITE, A_ERROR, A_EITHER, A_UNTIMED, A_CHECK, A_TRANSLATE, A_MARK = 1, 2, 4, 8, 16, 32, 64
+
+# regulator flags and triggers
+R_DELAYS, R_FORCE_LOW, R_RELEASE = 1, 2, 4
+T_NOW, T_AHB, T_GOOD_RISE = 0, 1, 2
+
+# reset flags
+X_CORE, X_FAB, X_IN_FLIGHT, X_DURING = 1, 2, 8, 16
+
+# measure flags and figures
+M_START, M_INTAKE, M_NOW = 1, 4, 8
+FIGURES = {"reschedules_per_kcycle": 0, "slice_reschedules_per_kcycle": 1,
+           "slice_debits_per_kcycle": 2, "background_debits_per_kcycle": 3}
+
+ID, POWER_CMD, POWER_STATUS, TICK = 0x000, 0x004, 0x008, 0x00C
+GROUP_CFG, GROUP_TOKENS = 0x040, 0x080
+IND_ADDR, IND_CMD, IND_DATA_LO, IND_DATA_HI = 0x100, 0x104, 0x108, 0x10C
+DEBIT_COUNT, POP_COUNT, GROUP_SAT_COUNT = 0x200, 0x204, 0x208
+
+LAT = m.LATENCY_TICKS
+AHB_TICKS = 2
+FULL = 0xFFFFFFFF
+
+
+def field(value, lsb, width):
+    return (value & ((1 << width) - 1)) << lsb
+
+
+def queue_word(tokens, rate, burst, vf):
+    return (tokens & 0x3FFFFF) | rate << 22 | burst << 36 | vf << 44
+
+
+def vf_word(tokens, rate, burst):
+    return (tokens & FULL) | rate << 32 | burst << 46
+
+
+def qid(slice_number, local):
+    return slice_number << 9 | local
+
+
+class Case:
+    def __init__(self, name, lmin=2, lmax=24, slack=0, watchdog=200_000):
+        self.name = name
+        self.lmin, self.lmax, self.slack, self.watchdog = lmin, lmax, slack, watchdog
+        self.ops = []
+        self.records = []
+        self.debit_total = 0
+        self.segment = 0
+        self.epoch = 0
+        self.ordinal = defaultdict(int)
+        self.ahb_free = 0
+        self.ind_data = 0
+        self.transfers = 0
+        self.models = []
+        self.new_model()
+
+    # model bookkeeping
+
+    def new_model(self):
+        self.model = m.Shaper(powered=False)
+        self.debit_info = {}
+        self.models.append((self.model, self.debit_info))
+
+    @property
+    def tick(self):
+        return self.model.tick
+
+    def at(self, tick):
+        assert tick >= self.model.tick, (self.name, tick, self.model.tick)
+        self.model.advance_to(tick)
+
+    def after(self, ticks):
+        self.at(self.tick + ticks)
+
+    def emit(self, op, flags=0, offset=0, payload=0):
+        word = (op << 248 | flags << 240 | (self.tick & 0xFFFF) << 224
+                | (offset & 0xFF) << 216 | (self.segment & 0xFF) << 208 | payload)
+        self.ops.append(word)
+
+    # debits
+
+    def debit(self, queue, length, group=0, port=0, offset=0, flags=0):
+        index = self.model.debit(queue, group, length, port)
+        debit = self.model.debits[index]
+        if not debit.accepted:
+            flags |= D_REFUSED
+            ordinal = 0
+        else:
+            ordinal = self.ordinal[queue]
+            self.ordinal[queue] += 1
+        number = self.debit_total
+        self.debit_total += 1
+        self.debit_info[index] = (number, ordinal, self.segment, self.epoch)
+        payload = (queue << 188 | group << 184 | length << 170 | port << 169
+                   | number << 128 | ordinal << 96)
+        self.emit(OP_DEBIT, flags, offset, payload)
+        return debit
+
+    # AHB
+
+    def ahb(self, address, data=0, write=False, size=2, timed=True, expect=None, mask=FULL,
+            lsb=0, width=0, tolerance=0, translate=False, error=None, either=False, mark=False):
+        flags = (A_WRITE if write else 0) | (0 if timed else A_UNTIMED)
+        flags |= A_TRANSLATE if translate else 0
+        flags |= A_MARK if mark else 0
+        if timed:
+            assert self.tick >= self.ahb_free, (self.name, hex(address), self.tick, self.ahb_free)
+            self.ahb_free = self.tick + AHB_TICKS
+        if error is None:
+            error = size != 2
+            if not error:
+                if write:
+                    error = not self.model.reg_write(address, data)
+                else:
+                    value = self.model.reg_read(address)
+                    if expect is None:
+                        expect = value
+        elif error is False and write:
+            self.model.reg_write(address, data)
+        if error:
+            flags |= A_ERROR
+        if either:
+            flags |= A_EITHER
+        if not write and not error and expect is not None:
+            flags |= A_CHECK
+            data = expect
+        self.transfers += 1
+        payload = (address << 168 | (data & FULL) << 136 | (mask & FULL) << 104 | lsb << 96
+                   | width << 88 | size << 80 | (tolerance & FULL) << 48)
+        self.emit(OP_AHB, flags, 0, payload)
+
+    def write(self, address, data, **options):
+        self.ahb(address, data, write=True, **options)
+
+    def read(self, address, **options):
+        self.ahb(address, **options)
+
+    def step_ahb(self, timed):
+        if timed:
+            self.at(max(self.tick, self.ahb_free))
+
+    def set_data(self, word, timed=False, force=False):
+        if force or (word & FULL) != (self.ind_data & FULL):
+            self.step_ahb(timed)
+            self.write(IND_DATA_LO, word & FULL, timed=timed)
+        if force or (word >> 32) != (self.ind_data >> 32):
+            self.step_ahb(timed)
+            self.write(IND_DATA_HI, word >> 32, timed=timed)
+        self.ind_data = word
+
+    def write_queue(self, queue, tokens, rate, burst, vf=0, timed=False):
+        self.set_data(queue_word(tokens, rate, burst, vf), timed)
+        self.step_ahb(timed)
+        self.write(IND_ADDR, queue, timed=timed)
+        self.step_ahb(timed)
+        self.write(IND_CMD, 1, timed=timed)
+
+    def write_vf(self, slice_number, vf, tokens, rate, burst, timed=False):
+        self.set_data(vf_word(tokens, rate, burst), timed)
+        self.step_ahb(timed)
+        self.write(IND_ADDR, 1 << 16 | slice_number << 5 | vf, timed=timed)
+        self.step_ahb(timed)
+        self.write(IND_CMD, 1, timed=timed)
+
+    def read_entry(self, select, index, timed=True, error=None, stamp=True):
+        """Indirect read with its expected words and the tolerance of a loose entry."""
+        self.step_ahb(timed)
+        self.write(IND_ADDR, select << 16 | index, timed=timed)
+        self.step_ahb(timed)
+        loose = self.model.indirect_loose(select, index)
+        self.write(IND_CMD, 0, timed=timed, error=error)
+        word = self.model.ind_data
+        self.ind_data = word
+        if error:
+            return
+        rate = (word >> 22) & 0x3FFF if select == 0 else (word >> 32) & 0x3FFF
+        self.step_ahb(timed)
+        if select == 0:
+            self.read(IND_DATA_LO, timed=timed, lsb=0, width=22, tolerance=rate * LAT if loose else 0)
+            self.step_ahb(timed)
+            if stamp:
+                self.read(IND_DATA_HI, timed=timed, lsb=17, width=15, translate=True,
+                          tolerance=LAT if loose else 1)
+            else:
+                self.read(IND_DATA_HI, timed=timed, mask=0x1FFFF)
+        elif select == 1:
+            self.read(IND_DATA_LO, timed=timed, lsb=0, width=32, tolerance=rate * LAT if loose else 0)
+            self.step_ahb(timed)
+            self.read(IND_DATA_HI, timed=timed)
+        else:
+            self.read(IND_DATA_LO, timed=timed)
+            self.step_ahb(timed)
+            self.read(IND_DATA_HI, timed=timed)
+
+    def group_cfg(self, group, rate, burst, timed=False):
+        self.step_ahb(timed)
+        self.write(GROUP_CFG + 4 * group, rate | burst << 16, timed=timed)
+
+    def group_tokens(self, group, tokens, timed=False):
+        self.step_ahb(timed)
+        self.write(GROUP_TOKENS + 4 * group, tokens & FULL, timed=timed)
+
+    # control
+
+    def calibrate(self):
+        self.emit(OP_CALIBRATE)
+
+    def rebase(self, gap=1):
+        self.after(gap)
+        self.segment += 1
+        self.ahb_free = 0
+        self.emit(OP_REBASE)
+
+    def sync(self, state, gap=1, rebase=True):
+        self.after(gap)
+        if rebase:
+            self.segment += 1
+            self.ahb_free = 0
+        self.emit(OP_SYNC, 0 if rebase else 1, 0, state << 192)
+
+    def regulator(self, rise=None, fall=None, force_low=False, release=False, trigger=T_NOW, delay=0):
+        flags = (R_DELAYS if rise is not None else 0) | (R_FORCE_LOW if force_low else 0)
+        flags |= R_RELEASE if release else 0
+        payload = ((rise or 0) << 168 | (fall or 0) << 136 | (delay & FULL) << 104 | trigger << 96)
+        self.emit(OP_REGULATOR, flags, 0, payload)
+
+    def barrier(self, check):
+        self.epoch += 1
+        self.ordinal = defaultdict(int)
+        self.emit(OP_BARRIER, 1 if check else 0)
+
+    def wait_ports(self):
+        """Wait until every debit has been taken, without waiting for the pops."""
+        self.emit(OP_IDLE, 1)
+        self.rebase()
+
+    def wait_idle(self, limit=20_000):
+        self.model.settle()
+        self.emit(OP_IDLE, 0, 0, limit << 168)
+        self.rebase()
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT, 0, 0, cycles << 168)
+
+    def measure(self, figure, length, slices=0xFF, least=False, intake=False, now=False):
+        flags = M_START | (M_INTAKE if intake else 0) | (M_NOW if now else 0)
+        payload = FIGURES[figure] << 192 | slices << 184 | (1 if least else 0) << 176 | length << 144
+        self.emit(OP_MEASURE, flags, 0, payload)
+
+    def scan(self, mode, toggle):
+        self.emit(OP_SCAN, (1 if mode else 0) | (2 if toggle else 0))
+
+    def reset(self, core=False, fab=False, cycles=40, in_flight=False, delay=2, during=False):
+        """A core reset loses every owed pop and restarts the top, so a fresh model follows."""
+        flags = (X_CORE if core else 0) | (X_FAB if fab else 0) | (X_IN_FLIGHT if in_flight else 0)
+        flags |= X_DURING if during else 0
+        self.transfers = 0
+        self.emit(OP_RESET, flags, 0, cycles << 168 | delay << 136)
+        if fab and not core:
+            self.after(cycles // m.CYCLES_PER_TICK + 4)
+        if core:
+            # pops that fall due around the reset may still leave before it, so they are kept
+            self.model.advance_to(self.tick + LAT + 3)
+            self.epoch += 1
+            self.ordinal = defaultdict(int)
+            self.new_model()
+            self.ind_data = 0
+            self.ahb_free = 0
+
+    def check_fault(self):
+        self.emit(OP_CHECK_FAULT)
+
+    # power sequences as the model sees them
+
+    def power_up(self, timed=False):
+        self.step_ahb(timed)
+        self.write(POWER_CMD, 2, timed=timed)
+        self.settle_power_up()
+
+    def settle_power_up(self, low_after=None):
+        model = self.model
+        while model.state in (m.WAIT_LOW, m.OFF):
+            if low_after is not None and self.tick >= low_after:
+                model.set_pwr_good(False)
+            model.step()
+        model.set_pwr_good(True)
+        while model.state != m.ON:
+            model.step()
+        self.sync(m.ON)
+
+    def power_down(self):
+        """Command at the current tick, then follow the model to OFF."""
+        self.step_ahb(True)
+        self.write(POWER_CMD, 1)
+        while self.model.state != m.OFF:
+            self.model.step()
+        self.model.set_pwr_good(False)
+        self.sync(m.OFF)
+        self.barrier(check=True)
+
+    # output
+
+    def finish(self):
+        self.emit(OP_END)
+        records = []
+        for model, info in self.models:
+            for pop in model.pops:
+                number, ordinal, segment, epoch = info[pop.first_debit]
+                records.append((pop, number, ordinal, segment, epoch))
+        records.sort(key=lambda item: (item[3], item[0].send))
+        pop_words = []
+        for pop, number, ordinal, segment, epoch in records:
+            pop_words.append(1 << 248 | pop.flags << 240 | (pop.send & 0xFFFF) << 224
+                             | (pop.earliest & 0xFFFF) << 208 | (pop.due & 0xFFFF) << 192
+                             | pop.queue << 180 | ordinal << 160 | (ordinal + pop.debits) << 144
+                             | number << 112 | segment << 104 | epoch << 96)
+        header = (OP_HEADER << 248 | self.lmin << 176 | self.lmax << 160 | self.slack << 144
+                  | LAT << 128 | self.watchdog << 96 | len(self.ops) << 64
+                  | len(pop_words) << 32 | self.debit_total)
+        OUT.mkdir(parents=True, exist_ok=True)
+        self.write_file(f"{self.name}.ops.hex", [header] + self.ops)
+        self.write_file(f"{self.name}.pops.hex", pop_words)
+        ambiguous = sum(1 for item in records if item[0].flags & m.FLAG_AMBIGUOUS)
+        lost = sum(len(model.lost) for model, _ in self.models)
+        print(f"{self.name}: {len(self.ops)} ops, {self.debit_total} debits, {len(pop_words)} pops, "
+              f"{ambiguous} ambiguous, {lost} lost")
+
+    def write_file(self, name, words):
+        with open(OUT / name, "w") as handle:
+            handle.write("// made by tests/gen_cases.py from model/shp_model.py\n")
+            for value in words:
+                handle.write(f"{value:064x}\n")
+
+
+def start(case, timed_up=False):
+    case.calibrate()
+    case.power_up(timed=timed_up)
+
+
+def config_pool(case, queues, tokens, rate, burst, vf=0):
+    for queue in queues:
+        case.write_queue(queue, tokens, rate, burst, vf)
+
+
+def workload():
+    case = Case("workload", lmax=64, slack=1)
+    start(case)
+    pool = 32
+    queues = [qid(s, local) for s in range(8) for local in range(pool)]
+    config_pool(case, queues, tokens=0, rate=342, burst=0)
+    case.rebase()
+
+    warm, window, tail = 1024, 8000, 256
+    slots = []
+    used = [0] * 8
+    for cycle in range(warm + window + tail):
+        for port in range(2):
+            slice_number = (2 * cycle + port) % 8
+            local = used[slice_number] % pool
+            used[slice_number] += 1
+            slots.append((cycle, port, qid(slice_number, local), 64, 0))
+    origin = case.tick
+    paced_stream_with_measure(case, slots, origin, warm, window, "reschedules_per_kcycle")
+    case.wait_idle()
+    case.finish()
+
+
+def paced_stream_with_measure(case, slots, origin, warm, window, figure, slices=0xFF, least=False,
+                              intake=False, flags=D_PACED):
+    base = origin * m.CYCLES_PER_TICK
+    started = False
+    for cycle, port, queue, length, group in sorted(slots, key=lambda item: (item[0], item[1])):
+        if not started and cycle >= warm:
+            case.at((base + warm) // m.CYCLES_PER_TICK)
+            case.measure(figure, window, slices, least, intake)
+            started = True
+        absolute = base + cycle
+        case.at(absolute // m.CYCLES_PER_TICK)
+        case.debit(queue, length, group, port, absolute % m.CYCLES_PER_TICK, flags)
+
+
+def saturate():
+    case = Case("saturate", lmax=160, slack=6)
+    start(case)
+    pool = 40
+    queues = [qid(s, local) for s in range(4) for local in range(pool)]
+    config_pool(case, queues, tokens=0, rate=342, burst=0)
+    case.rebase()
+    order = ([0, 1, 2, 3], [2, 3, 0, 1])
+    used = [0] * 4
+    slots = []
+    for index in range(1800):
+        for port in range(2):
+            slice_number = order[port][index % 4]
+            local = used[slice_number] % pool
+            used[slice_number] += 1
+            slots.append((2 * index + port, port, qid(slice_number, local), 64, 0))
+    emit_free(case, slots, warm=600, window=2000, figure="slice_reschedules_per_kcycle",
+              slices=0x0F, least=True)
+    case.wait_idle()
+    case.finish()
+
+
+def emit_free(case, slots, warm, window, figure, slices, least):
+    """Free-running debits: the model sees them at their nominal cycle, the bench offers them at once."""
+    base = case.tick * m.CYCLES_PER_TICK
+    started = False
+    for count, (cycle, port, queue, length, group) in enumerate(sorted(slots)):
+        if not started and count >= warm:
+            case.measure(figure, window, slices, least, now=True)
+            started = True
+        absolute = base + cycle
+        case.at(absolute // m.CYCLES_PER_TICK)
+        case.debit(queue, length, group, port, absolute % m.CYCLES_PER_TICK, D_FREE)
+
+
+def single():
+    case = Case("single", lmax=96, slack=2)
+    start(case)
+    pool = 64
+    cap = 255 << 12
+    queues = [qid(5, local) for local in range(pool)]
+    config_pool(case, queues, tokens=cap, rate=1000, burst=255)
+    case.rebase()
+    slots = [(index, index % 2, queues[index % pool], 64, 0) for index in range(2600)]
+    emit_free(case, slots, warm=300, window=2000, figure="slice_debits_per_kcycle",
+              slices=1 << 5, least=False)
+    case.wait_idle()
+    case.finish()
+
+
+def background():
+    """Line rate over 32 backlogged queues a slice, with the other 480 waiting beyond the horizon."""
+    case = Case("background", lmax=160, slack=6)
+    start(case)
+    backlogged = 32
+    slow = m.SLICE_QUEUES - backlogged
+    for s in range(8):
+        case.write_vf(s, 0, tokens=-(1 << 30), rate=1, burst=0)
+    queues = [qid(s, local) for local in range(backlogged) for s in range(8)]
+    config_pool(case, queues, tokens=0, rate=128, burst=0, vf=1)
+    case.rebase()
+
+    # the slow queues are debited once, spread over one horizon, while the backlog runs below
+    # line rate; then the backlog runs at line rate against their refreshes
+    horizon = m.HORIZON * m.CYCLES_PER_TICK
+    fill = [qid(s, backlogged + local) for local in range(slow) for s in range(8)]
+    slots = []
+    for index, queue in enumerate(fill):
+        slots.append((index * horizon // len(fill), index % 2, queue, 64, 0))
+    cycle = 0
+    period = 256
+    while cycle < horizon:
+        for index, queue in enumerate(queues):
+            slots.append((cycle + index * period // len(queues), 1 - index % 2, queue, 64, 0))
+        cycle += period
+    line_period = 192
+    window = 2000
+    warm = horizon + 320
+    while cycle < warm + window + 400:
+        for index, queue in enumerate(queues):
+            slots.append((cycle + index * line_period // len(queues), index % 2, queue, 64, 0))
+        cycle += line_period
+    slots = dedupe_ports(slots)
+    origin = case.tick
+    paced_stream_with_measure(case, slots, origin, warm, window, "background_debits_per_kcycle",
+                              intake=True)
+    case.wait_ports()
+    case.after(20)
+    case.power_down()
+    case.finish()
+
+
+def dedupe_ports(slots):
+    """Move a debit to the next free cycle of its port, so each port carries one a cycle."""
+    taken = set()
+    result = []
+    for cycle, port, queue, length, group in sorted(slots):
+        while (cycle, port) in taken:
+            cycle += 1
+        taken.add((cycle, port))
+        result.append((cycle, port, queue, length, group))
+    return result
+
+
+def timed_debits(case, items):
+    """items: (offset, port, queue, length, group) within the current tick."""
+    for offset, port, queue, length, group in sorted(items, key=lambda item: (item[0], item[1])):
+        case.debit(queue, length, group, port, offset)
+
+
+def background_traffic(case, ticks, queues, length=64, every=2, phase=0):
+    """A debit on each port every other tick, spread over the given queues in turn."""
+    turn = phase
+    for _ in range(ticks):
+        if case.tick % every == 0:
+            items = []
+            for port in range(2):
+                items.append((port * 3, port, queues[turn % len(queues)], length, 0))
+                turn += 1
+            timed_debits(case, items)
+        case.after(1)
+    return turn
+
+
+def resets():
+    case = Case("resets", lmax=24)
+    start(case)
+    queues = [qid(s, 8 + local) for s in range(8) for local in range(2)]
+    config_pool(case, queues, tokens=0, rate=512, burst=0)
+    case.write_queue(qid(3, 100), tokens=4096, rate=1000, burst=1)
+    case.group_cfg(2, rate=100, burst=4)
+    case.rebase()
+    turn = background_traffic(case, 12, queues)
+
+    # fab reset with a read in flight, then an access in its first cycle
+    case.at(case.tick + 1)
+    case.read(ID, mark=True, either=True)
+    case.reset(fab=True, cycles=60, in_flight=True, delay=2)
+    case.read(ID, timed=False, either=True)
+    case.read(GROUP_CFG + 8, timed=False)
+    turn = background_traffic(case, 12, queues, phase=turn)
+
+    # fab reset just after a queue write, at both parities of the handshake
+    for parity in range(2):
+        if case.transfers % 2 != parity:
+            case.step_ahb(True)
+            case.read(ID)
+        case.step_ahb(True)
+        case.write_queue(qid(3, 100), tokens=4096, rate=1000, burst=1, timed=True)
+        case.reset(fab=True, cycles=200)
+        turn = background_traffic(case, 20, queues, phase=turn)
+        case.read_entry(0, qid(3, 100))
+        turn = background_traffic(case, 4, queues, phase=turn)
+
+    # core reset with the power-up command in flight
+    background_traffic(case, 4, queues, phase=turn)
+    case.step_ahb(True)
+    case.write(POWER_CMD, 2, mark=True, either=True, error=False)
+    case.reset(core=True, cycles=120, in_flight=True, delay=1, during=True)
+    case.read(ID, timed=False, error=True)
+    case.read(ID, timed=False, either=True)
+    case.read(ID, timed=False)
+    case.wait(200)
+    case.read(POWER_STATUS, timed=False, expect=0, mask=~(1 << 11) & FULL)
+
+    # core reset with no transfer in flight, the last one the power-up command
+    case.calibrate()
+    case.power_up()
+    config_pool(case, queues, tokens=0, rate=512, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 10, queues)
+    if case.transfers % 2 == 0:
+        case.step_ahb(True)
+        case.read(ID)
+    case.step_ahb(True)
+    case.write(POWER_CMD, 2)
+    case.after(AHB_TICKS)
+    case.reset(core=True, cycles=120)
+    case.read(ID, timed=False, either=True)
+    case.wait(200)
+    case.read(POWER_STATUS, timed=False, expect=0, mask=~(1 << 11) & FULL)
+
+    # traffic again
+    case.calibrate()
+    case.power_up()
+    config_pool(case, queues, tokens=0, rate=512, burst=0)
+    case.rebase()
+    background_traffic(case, 16, queues)
+    case.wait_idle()
+    case.finish()
+
+
+def power():
+    case = Case("power", lmax=24)
+    start(case)
+    shaped = [qid(s, 20 + local) for s in range(7) for local in range(3)]
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 16, shaped, length=200)
+
+    # power-down with debits just accepted for the otherwise empty slice 7
+    case.at(case.tick + 1)
+    timed_debits(case, [(offset, port, qid(7, 40 + 2 * offset + port), 100, 0)
+                        for offset in range(3) for port in range(2)])
+    case.power_down()
+    case.power_up()
+    case.read_entry(0, shaped[0], stamp=False)
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 16, shaped, length=200, phase=turn)
+
+    # quick power-up while a slow regulator still holds pwr_good high
+    case.regulator(rise=40, fall=900)
+    case.after(2)
+    case.step_ahb(True)
+    case.write(POWER_CMD, 1)
+    while case.model.state != m.OFF:
+        case.model.step()
+    case.sync(m.OFF)
+    case.barrier(check=True)
+    case.write(POWER_CMD, 2, timed=False)
+    case.read(POWER_STATUS, timed=False, expect=1 | 1 << 11, mask=0x0F07)
+    case.settle_power_up(low_after=case.tick + 4)
+    case.regulator(rise=40, fall=20)
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    background_traffic(case, 16, shaped, length=200, phase=turn)
+    case.wait_idle()
+    case.finish()
+
+
+def lose_power(case, trigger, delay):
+    case.regulator(force_low=True, trigger=trigger, delay=delay)
+    case.check_fault()
+    case.regulator(release=True)
+    case.barrier(check=False)
+    restart_slices(case)
+
+
+def restart_slices(case):
+    """The slices lose their state with pwr_good; the always-on top keeps groups and counters."""
+    old = case.model
+    case.new_model()
+    new = case.model
+    new.groups = old.groups
+    new.debit_count = old.debit_count
+    new.pop_count = old.pop_count
+    new.group_saturations = old.group_saturations
+    new.ind_addr = old.ind_addr
+    new.ind_data = old.ind_data
+    case.ahb_free = 0
+
+
+def pwrgood():
+    case = Case("pwrgood", lmax=96, slack=4)
+    start(case)
+    victims = [qid(2, local) for local in range(24)]
+    config_pool(case, victims, tokens=0, rate=64, burst=0)
+    case.rebase()
+
+    # ON: slice 2 backed up, an indirect read waiting for it
+    for _ in range(2):
+        items = [(offset, port, victims[(2 * offset + port) % len(victims)], 64, 0)
+                 for offset in range(8) for port in range(2)]
+        for offset, port, queue, length, group in items:
+            case.debit(queue, length, group, port, offset, D_FREE)
+        case.after(1)
+    case.step_ahb(True)
+    case.write(IND_ADDR, qid(2, 3))
+    case.after(AHB_TICKS)
+    case.write(IND_CMD, 0, mark=True, error=True)
+    lose_power(case, T_AHB, 3)
+    case.power_up()
+    config_pool(case, victims, tokens=0, rate=64, burst=0)
+    case.rebase()
+    for _ in range(12):
+        items = [(offset, port, victims[(2 * offset + port + 8 * (case.tick % 3)) % len(victims)], 64, 0)
+                 for offset in range(2) for port in range(2)]
+        timed_debits(case, items)
+        case.after(4)
+    case.wait_idle()
+
+    # WAKE: drop pwr_good shortly after it rose
+    case.power_down()
+    case.write(POWER_CMD, 2, timed=False)
+    lose_power(case, T_GOOD_RISE, 40)
+    case.power_up()
+    case.rebase()
+
+    # DRAIN: many long waits owed when the power-down starts
+    long_queues = [qid(s, 200 + local) for s in range(8) for local in range(6)]
+    config_pool(case, long_queues, tokens=0, rate=20, burst=0)
+    case.rebase()
+    for index in range(0, len(long_queues), 2):
+        timed_debits(case, [(1, 0, long_queues[index], 1000, 0), (1, 1, long_queues[index + 1], 1000, 0)])
+        case.after(1)
+    case.after(4)
+    case.step_ahb(True)
+    case.write(POWER_CMD, 1, mark=True)
+    # the model drains everything before the loss, the bench discards what was still owed
+    while case.model.state != m.OFF:
+        case.model.step()
+    lose_power(case, T_AHB, 60)
+    case.power_up()
+    case.rebase()
+
+    # the short states after DRAIN: the loss follows the power-down command by a few cycles more each time
+    for delay in (3, 5, 7, 9, 12, 16, 22):
+        case.step_ahb(True)
+        case.write(POWER_CMD, 1, mark=True)
+        while case.model.state != m.OFF:
+            case.model.step()
+        lose_power(case, T_AHB, delay)
+        case.power_up()
+        case.rebase()
+
+    # traffic again
+    config_pool(case, victims, tokens=0, rate=64, burst=0)
+    case.rebase()
+    for _ in range(8):
+        timed_debits(case, [(0, 0, victims[case.tick % 24], 64, 0), (0, 1, victims[(case.tick + 5) % 24], 64, 0)])
+        case.after(3)
+    case.wait_idle()
+    case.finish()
+
+
+def regs():
+    case = Case("regs", lmax=24)
+    case.calibrate()
+
+    # reset values before power-up
+    case.read(ID, timed=False)
+    case.read(POWER_CMD, timed=False)
+    case.read(POWER_STATUS, timed=False)
+    for group in range(16):
+        case.read(GROUP_CFG + 4 * group, timed=False)
+        case.read(GROUP_TOKENS + 4 * group, timed=False)
+    for offset in (IND_ADDR, IND_DATA_LO, IND_DATA_HI, DEBIT_COUNT, POP_COUNT, GROUP_SAT_COUNT):
+        case.read(offset, timed=False)
+    for offset in (0x010, 0x03C, 0x0C0, 0x0FC, 0x110, 0x1FC, 0x20C, 0xFFC):
+        case.read(offset, timed=False)
+    case.write(IND_CMD, 0, timed=False)
+
+    # read and write
+    case.write(GROUP_CFG + 4 * 5, FULL, timed=False)
+    case.read(GROUP_CFG + 4 * 5, timed=False)
+    case.write(GROUP_CFG + 4 * 5, 0, timed=False)
+    case.write(GROUP_TOKENS + 4 * 9, 0xA5A55A5A, timed=False)
+    case.read(GROUP_TOKENS + 4 * 9, timed=False)
+    case.write(GROUP_TOKENS + 4 * 9, 0x5A5AA5A5, timed=False)
+    case.read(GROUP_TOKENS + 4 * 9, timed=False)
+    case.write(IND_ADDR, FULL, timed=False)
+    case.read(IND_ADDR, timed=False)
+    case.write(IND_DATA_LO, 0x12345678, timed=False)
+    case.write(IND_DATA_HI, 0x9ABCDEF0, timed=False)
+    case.read(IND_DATA_LO, timed=False)
+    case.read(IND_DATA_HI, timed=False)
+    for offset in (ID, DEBIT_COUNT, POP_COUNT, GROUP_SAT_COUNT, 0x010, 0x0C0, 0x1FC):
+        case.write(offset, FULL, timed=False)
+        case.read(offset, timed=False)
+
+    # sizes other than a word
+    for size in (0, 1, 3):
+        case.write(GROUP_TOKENS + 4 * 9, 0x11111111, size=size, timed=False)
+        case.read(GROUP_TOKENS + 4 * 9, size=size, timed=False)
+    case.read(GROUP_TOKENS + 4 * 9, timed=False)
+    case.write(GROUP_TOKENS + 4 * 9, 0, timed=False)
+
+    # W1C: ignored commands
+    case.write(POWER_CMD, 1, timed=False)
+    case.read(POWER_STATUS, timed=False)
+    case.write(POWER_STATUS, 0, timed=False)
+    case.read(POWER_STATUS, timed=False)
+    case.write(POWER_STATUS, 0x200, timed=False)
+    case.read(POWER_STATUS, timed=False)
+    case.write(POWER_CMD, 3, timed=False)
+    case.write(POWER_CMD, 0, timed=False)
+    case.read(POWER_STATUS, timed=False)
+    case.write(POWER_STATUS, 0x200, timed=False)
+    case.read(POWER_STATUS, timed=False)
+
+    # power-up and indirect access
+    case.power_up()
+    case.read(POWER_STATUS)
+    case.after(AHB_TICKS)
+    case.write(POWER_CMD, 2)
+    case.after(AHB_TICKS)
+    case.read(POWER_STATUS)
+    case.after(AHB_TICKS)
+    case.write(POWER_STATUS, 0x200)
+    case.after(AHB_TICKS)
+    case.read(POWER_STATUS)
+    case.after(AHB_TICKS)
+    case.read(TICK, lsb=0, width=16, translate=True, tolerance=LAT)
+    case.read_entry(0, qid(6, 311), stamp=False)
+    case.read_entry(1, 3 << 5 | 17)
+    case.read_entry(2, 4)
+    entries = [(qid(0, 0), 4096, 1, 1, 0), (qid(7, 511), (1 << 21) - 1, 0x3FFF, 0xFF, 31),
+               (qid(4, 257), -(1 << 21), 0x2AAA, 0x55, 21), (qid(2, 128), 0, 0, 0, 10)]
+    for queue, tokens, rate, burst, vf in entries:
+        case.write_queue(queue, tokens, 0 if rate == 0x3FFF else rate, burst, vf, timed=True)
+        case.after(AHB_TICKS)
+    for queue, *_ in entries:
+        case.read_entry(0, queue)
+        case.after(AHB_TICKS)
+    vfs = [(0, 0, 0x7FFFFFFF, 0, 0xFF), (5, 31, -(1 << 31), 0, 0x01), (3, 17, 12345, 0, 7)]
+    for slice_number, vf, tokens, rate, burst in vfs:
+        case.write_vf(slice_number, vf, tokens, rate, burst, timed=True)
+        case.after(AHB_TICKS)
+    for slice_number, vf, *_ in vfs:
+        case.read_entry(1, slice_number << 5 | vf)
+        case.after(AHB_TICKS)
+    for slice_number in range(8):
+        case.read_entry(2, slice_number)
+        case.after(AHB_TICKS)
+    case.write(IND_ADDR, 2 << 16 | 3)
+    case.after(AHB_TICKS)
+    case.write(IND_CMD, 1)
+    case.after(AHB_TICKS)
+    case.read_entry(2, 3)
+
+    # counters after traffic
+    case.after(AHB_TICKS)
+    for index in range(6):
+        timed_debits(case, [(0, 0, qid(index, 9), 64, 1), (1, 1, qid(index + 1, 10), 64, 2)])
+        case.after(1)
+    case.after(8)
+    case.read(DEBIT_COUNT)
+    case.after(AHB_TICKS)
+    case.read(POP_COUNT)
+    case.after(AHB_TICKS)
+    case.read(GROUP_TOKENS + 4)
+    case.after(AHB_TICKS)
+
+    # fault bit, W1C
+    lose_power(case, T_NOW, 0)
+    case.read(POWER_STATUS, timed=False, expect=0, mask=0x0F07)
+    case.wait_idle()
+    case.finish()
+
+
+def directed():
+    case = Case("directed", lmax=24)
+    start(case)
+    cap1 = 1 << 12
+
+    # queues of each case
+    spacing_queues = [qid(s % 8, 300 + s) for s in range(7)]
+    both_queue = qid(1, 400)
+    long_queue = qid(2, 401)
+    sat_queue = qid(3, 402)
+    vf_sat_queue = qid(4, 403)
+    group_sat_queue = qid(5, 404)
+    backlog_queues = [qid(0, 410 + local) for local in range(20)]
+    other_queues = [qid(s, 410) for s in range(1, 8)]
+    held_queues = [qid(s, 430) for s in range(8)]
+    walker_queues = [qid(s, 440) for s in range(8)]
+    rate0_queue = qid(6, 450)
+    rate0_vf_queue = qid(7, 451)
+    full_queues = [qid(s, 460 + local) for s in range(8) for local in range(4)]
+
+    config_pool(case, spacing_queues, tokens=cap1, rate=1000, burst=1)
+    case.write_queue(both_queue, 0, 400, 0, vf=3)
+    case.write_vf(1, 3, tokens=0, rate=100, burst=0)
+    case.write_queue(long_queue, 0, 89, 0)
+    case.write_queue(vf_sat_queue, 0, 0, 0, vf=9)
+    case.write_queue(group_sat_queue, 0, 0, 0)
+    case.group_cfg(7, rate=0, burst=0)
+    case.group_tokens(7, -(1 << 31) + 5000)
+    config_pool(case, backlog_queues + other_queues, tokens=0, rate=512, burst=0)
+    case.group_cfg(4, rate=2000, burst=1)
+    config_pool(case, walker_queues, tokens=0, rate=1000, burst=0)
+    case.write_queue(rate0_queue, 0, 50, 0)
+    case.write_queue(rate0_vf_queue, 0, 0, 0, vf=6)
+    case.write_vf(7, 6, tokens=0, rate=30, burst=0)
+    case.group_cfg(9, rate=40, burst=0)
+    config_pool(case, full_queues, tokens=0, rate=30, burst=0)
+    case.rebase()
+
+    # long wait first, it runs under everything else
+    case.at(case.tick + 1)
+    timed_debits(case, [(0, 0, long_queue, 1500, 0)])
+    case.after(2)
+
+    # two debits of one queue, the second driving it negative
+    for spacing, queue in enumerate(spacing_queues):
+        if spacing == 0:
+            timed_debits(case, [(0, 0, queue, 100, 0), (0, 1, queue, 1000, 0)])
+        else:
+            timed_debits(case, [(0, 0, queue, 100, 0), (spacing, spacing % 2, queue, 1000, 0)])
+        case.after(3)
+
+    # queue and VF both negative
+    timed_debits(case, [(0, 0, both_queue, 300, 0)])
+    case.after(30)
+
+    # saturation of queue, VF and group
+    case.write_queue(sat_queue, -2_000_000, 16383, 0, timed=True)
+    case.write_vf(4, 9, tokens=-(1 << 31) + 1000, rate=16383, burst=0, timed=True)
+    case.step_ahb(True)
+    timed_debits(case, [(0, 0, sat_queue, 16000, 0), (2, 1, vf_sat_queue, 16000, 0)])
+    case.after(1)
+    timed_debits(case, [(0, 0, group_sat_queue, 16000, 7)])
+    case.after(2)
+    case.read_entry(0, sat_queue)
+    case.read_entry(1, 4 << 5 | 9)
+    case.read_entry(2, 3)
+    case.read_entry(2, 4)
+    case.step_ahb(True)
+    case.read(GROUP_SAT_COUNT)
+    case.step_ahb(True)
+    case.read(GROUP_TOKENS + 4 * 7)
+    case.step_ahb(True)
+    case.group_tokens(7, 0, timed=True)
+
+    # merge order with slice 0 holding a backlog
+    case.after(2)
+    for half in range(2):
+        items = [(offset, port, backlog_queues[half * 10 + 2 * offset + port], 64, 0)
+                 for offset in range(5) for port in range(2)]
+        timed_debits(case, items)
+        case.after(1)
+    timed_debits(case, [(offset, port, other_queues[2 * offset + port], 64, 0)
+                        for offset in range(4) for port in range(2) if 2 * offset + port < 7])
+    case.after(6)
+
+    # held pops released by their group
+    case.group_tokens(4, -12000, timed=True)
+    case.after(AHB_TICKS)
+    timed_debits(case, [(offset, port, held_queues[2 * offset + port], 64, 4)
+                        for offset in range(4) for port in range(2)])
+    case.after(14)
+
+    # dues that land at or behind the walker
+    for offset in range(8):
+        timed_debits(case, [(offset, offset % 2, walker_queues[offset], 50, 0)])
+        case.after(1)
+    case.after(6)
+
+    # rate 0 written to negative queue, VF and group buckets
+    timed_debits(case, [(0, 0, rate0_queue, 1500, 0), (0, 1, rate0_vf_queue, 1500, 9)])
+    case.after(1)
+    case.group_tokens(9, -30000, timed=True)
+    case.after(AHB_TICKS)
+    case.write_queue(rate0_queue, -24000, 0, 0, timed=True)
+    case.after(AHB_TICKS)
+    case.write_vf(7, 6, tokens=-24000, rate=0, burst=0, timed=True)
+    case.after(AHB_TICKS)
+    case.group_cfg(9, rate=0, burst=0, timed=True)
+    case.after(4)
+
+    # power-down with full calendars, held lists and recheck bits
+    case.group_tokens(9, -(1 << 30), timed=True)
+    case.after(AHB_TICKS)
+    case.group_cfg(9, rate=1, burst=0, timed=True)
+    case.after(AHB_TICKS)
+    for index in range(0, len(full_queues), 2):
+        group = 9 if index % 8 == 0 else 0
+        timed_debits(case, [(0, 0, full_queues[index], 1500, group), (4, 1, full_queues[index + 1], 1500, 0)])
+        case.after(1)
+    for index in range(0, len(full_queues), 4):
+        timed_debits(case, [(0, 0, full_queues[index + 1], 500, 0)])
+        case.after(1)
+    case.after(2)
+    case.power_down()
+    case.finish()
+
+
+def scanmode():
+    case = Case("scanmode", lmax=24)
+    start(case)
+    queues = [qid(s, 50) for s in range(8)]
+    config_pool(case, queues, tokens=0, rate=400, burst=0)
+    case.rebase()
+    background_traffic(case, 12, queues)
+    case.wait_idle()
+    case.scan(mode=True, toggle=True)
+    case.wait(300)
+    case.scan(mode=True, toggle=False)
+    case.wait(50)
+    case.scan(mode=False, toggle=False)
+    case.reset(core=True, fab=True, cycles=40)
+    case.calibrate()
+    case.power_up()
+    config_pool(case, queues, tokens=0, rate=400, burst=0)
+    case.rebase()
+    background_traffic(case, 12, queues)
+    case.wait_idle()
+    case.finish()
+
+
+RUNS = [workload, saturate, single, background, resets, power, pwrgood, regs, directed, scanmode]
+
+
+def main(argv):
+    wanted = set(argv[1:])
+    for run in RUNS:
+        if not wanted or run.__name__ in wanted:
+            run()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
