@@ -1,0 +1,86 @@
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold 10 [get_clocks fab_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan_mode is tied low in functional use, which keeps the clamp, reset and synchronizer bypasses out of these paths
+set_case_analysis 0 [get_ports scan_mode]
+# scan_enable is low whenever the clocks run at speed, so the scan muxes select functional data
+set_case_analysis 0 [get_ports scan_enable]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk ports
+set core [at_mean_arrival core_clk]
+
+set debit_inputs [get_ports -filter "direction == input" dbt*]
+set_input_delay {*}$core -max 500 $debit_inputs
+set_input_delay {*}$core -min 0 $debit_inputs
+set_output_delay {*}$core -max 445 [get_ports {dbt*_ready pop*}]
+set_output_delay {*}$core -min 0 [get_ports {dbt*_ready pop*}]
+
+set_input_delay {*}$core -max 555 [get_ports rxb_in_*]
+set_input_delay {*}$core -min 0 [get_ports rxb_in_*]
+set_output_delay {*}$core -max 555 [get_ports rxb_out_*]
+set_output_delay {*}$core -min 0 [get_ports rxb_out_*]
+
+# fab_clk ports
+set fabric [at_mean_arrival fab_clk]
+
+set_input_delay {*}$fabric -max 1250 [get_ports -filter "direction == input" ahb_*]
+set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
+set_output_delay {*}$fabric -max 1250 [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
+
+# scan ports
+# chains 0 to 35 shift on core_clk and chain 36 on fab_clk, and each pin gets 30% of its clock's period
+set core_scan_in [get_ports -filter "name != scan_in\[36\]" scan_in*]
+set core_scan_out [get_ports -filter "name != scan_out\[36\]" scan_out*]
+set_input_delay {*}$core -max 333 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 333 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 750 [get_ports scan_in\[36\]]
+set_input_delay {*}$fabric -min 0 [get_ports scan_in\[36\]]
+set_output_delay {*}$fabric -max 750 [get_ports scan_out\[36\]]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out\[36\]]
+
+# regulator handshake
+# pwr_good comes from the board regulator with no clock and is taken in by shp_sync
+set_max_delay 1000 -ignore_clock_latency -from [get_ports pwr_good]
+# the synchronizer removes any hold relation to pwr_good
+set_false_path -hold -from [get_ports pwr_good]
+# pwr_req goes from a power controller flop to the regulator, which samples it with no clock
+set_max_delay 1000 -ignore_clock_latency -to [get_ports pwr_req]
+# the regulator has no hold window on pwr_req
+set_false_path -hold -to [get_ports pwr_req]
+
+# resets
+# core_rst_n clears the reset synchronizers of both clocks asynchronously, and each releases it through its own two flops
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# the release is synchronized, so removal from core_rst_n is not checked
+set_false_path -hold -from [get_ports core_rst_n]
+# fab_rst_n clears the reset synchronizers of both clocks asynchronously, and each releases it through its own two flops
+set_max_delay 1000 -ignore_clock_latency -from [get_ports fab_rst_n]
+# the release is synchronized, so removal from fab_rst_n is not checked
+set_false_path -hold -from [get_ports fab_rst_n]
+
+# core_clk and fab_clk crossings
+# the AHB acknowledge toggle and the read data that it qualifies reach fab_clk through a synchronizer, so these paths are bounded to one core cycle instead of timed against an edge
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# the synchronizers in fab_clk remove any hold relation to core_clk
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# the AHB request toggle and the address and write data that it qualifies reach core_clk the same way
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# the synchronizers in core_clk remove any hold relation to fab_clk
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

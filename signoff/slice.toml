@@ -1,0 +1,47 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+odb = "build/slice/6_final.odb"
+gds = "build/slice/6_final.gds"
+
+# the top's share of every slice pin for its flop, the clamp and the channel, within the specification's port budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice.shift.sdc"]
+
+# the platform's fakeregfile views are typical only, so one file serves every role
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the four chains are stitched by location after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every slice reset is synchronous and the slice clock gate sits at the top, so the slice has no bypass for scan_mode to drive"
