@@ -68,3 +68,8 @@ SIGNOFF_CONFIGS := $(wildcard signoff/slice.toml signoff/top.toml)
 
 signoff: slice top
 	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; exit $$status
+
+# the checks of every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

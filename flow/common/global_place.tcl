@@ -1,0 +1,18 @@
+set build $::env(BUILD_DIR)
+source flow/common/libraries.tcl
+read_db $build/5_scan.odb
+source flow/common/rc.tcl
+source flow/common/timing.tcl
+
+# ABC buffers its fanouts without knowing where the loads will be, so its
+# buffers are taken out and repair_design buffers again after placement.
+remove_buffers
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+write_db $build/6_global_place.odb

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# the checks run at every landing; each step's log is under build/ci/
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+  grep -E "^(SIGNOFF|MISS|FAIL|[0-9]+ failed)" "$log" | sed 's/^/    /'
+}
+
+# a rotated macro must fail the floorplan check
+bad_input_fails() {
+  local bad=build/ci/rotated_macro.def
+  sed -E '/u_bucket_ram\.u_macro/ s/\+ (PLACED|FIXED) \(([^)]*)\) FN/+ \1 (\2) N/' build/slice/7_detail_place.def > "$bad"
+  if cmp -s "$bad" build/slice/7_detail_place.def; then
+    echo "the bad input is unchanged"
+    return 1
+  fi
+  if python3 scripts/check_floorplan.py --level slice --pending signoff/pending "$bad"; then
+    echo "the check passed a rotated macro"
+    return 1
+  fi
+  echo "the check failed on a rotated macro, as it must"
+}
+
+# function of both levels
+step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench -j 8 --out build/ci/signoff_slice
+step signoff_function_top signoff run signoff/top.toml --only lock,design,bench -j 8 --out build/ci/signoff_top
+step model_selftest python3 model/test_shp_model.py
+
+# slice through placement, then the floorplan and scan targets
+step slice_place make slice-check
+step floorplan_check_fails_on_bad_input bad_input_fails
+
+# top netlist
+step top_synth make top-synth
+
+# constraints of every level before routing
+step early_slice signoff run signoff/slice.toml --early build/slice/7_detail_place.odb -j 8 --out build/ci/early_slice
+step early_top signoff run signoff/top.toml --early build/top/1_synth.v -j 8 --out build/ci/early_top
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
