@@ -39,6 +39,7 @@ module shp_calendar (
     output logic [8:0]  head_queue,
     output logic [3:0]  head_group,
     output logic        head_cut,
+    output logic        head_held,
     output logic [15:0] head_due,
     input  logic        head_take,
 
@@ -256,7 +257,8 @@ module shp_calendar (
     assign head_queue = entry_queue[0];
     assign head_group = entry_group[0];
     assign head_cut = entry_cut[0];
-    assign head_due = list_held ? tick : list_due;
+    assign head_held = list_held;
+    assign head_due = list_due;
 
     // held list choice
     logic       held_ready;

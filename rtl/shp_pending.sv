@@ -27,8 +27,6 @@ module shp_pending (
 
     logic [511:0] pending;
     logic [511:0] recheck;
-    logic [511:0] writeback_hit;
-    logic [511:0] emit_hit;
     logic [511:0] pending_on;
     logic [511:0] pending_off;
     logic [511:0] recheck_on;
@@ -58,18 +56,42 @@ module shp_pending (
         emit_applied_recheck <= emit_clear_recheck;
     end
 
+    // Write-back and emission are decoded in two halves (queue[8:4] with the
+    // strobe, queue[3:0] alone), so each strobe drives 32 gates, not 512.
+    logic [31:0] pending_on_high;
+    logic [31:0] recheck_on_high;
+    logic [31:0] recheck_off_high;
+    logic [31:0] pending_off_high;
+    logic [31:0] emit_recheck_off_high;
+    logic [15:0] writeback_low;
+    logic [15:0] emit_low;
+
     always_comb begin
-        writeback_hit = '0;
-        emit_hit = '0;
-        writeback_hit[writeback_queue] = writeback_valid;
-        emit_hit[emit_applied_queue] = emit_applied;
+        pending_on_high = '0;
+        recheck_on_high = '0;
+        recheck_off_high = '0;
+        pending_off_high = '0;
+        emit_recheck_off_high = '0;
+        writeback_low = '0;
+        emit_low = '0;
+        pending_on_high[writeback_queue[8:4]] = writeback_valid && pending_set;
+        recheck_on_high[writeback_queue[8:4]] = writeback_valid && recheck_set;
+        recheck_off_high[writeback_queue[8:4]] = writeback_valid && recheck_clear;
+        pending_off_high[emit_applied_queue[8:4]] = emit_applied && emit_applied_pending;
+        emit_recheck_off_high[emit_applied_queue[8:4]] = emit_applied && emit_applied_recheck;
+        writeback_low[writeback_queue[3:0]] = 1'b1;
+        emit_low[emit_applied_queue[3:0]] = 1'b1;
     end
 
     // write-back and emission never name the same queue in one cycle
-    assign pending_on = writeback_hit & {512{pending_set}};
-    assign pending_off = emit_hit & {512{emit_applied_pending}};
-    assign recheck_on = writeback_hit & {512{recheck_set}};
-    assign recheck_off = (writeback_hit & {512{recheck_clear}}) | (emit_hit & {512{emit_applied_recheck}});
+    always_comb begin
+        for (int q = 0; q < 512; q++) begin
+            pending_on[q] = pending_on_high[q / 16] && writeback_low[q % 16];
+            pending_off[q] = pending_off_high[q / 16] && emit_low[q % 16];
+            recheck_on[q] = recheck_on_high[q / 16] && writeback_low[q % 16];
+            recheck_off[q] = (recheck_off_high[q / 16] && writeback_low[q % 16]) || (emit_recheck_off_high[q / 16] && emit_low[q % 16]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

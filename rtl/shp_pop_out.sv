@@ -22,6 +22,7 @@ module shp_pop_out (
     input  logic [8:0]  list_queue,
     input  logic [3:0]  list_group,
     input  logic        list_cut,
+    input  logic        list_held,
     input  logic [15:0] list_due,
     input  logic        list_recheck,
     output logic        list_take,
@@ -104,6 +105,52 @@ module shp_pop_out (
         end
     end
 
+    // list head, staged with its recheck bit in the same way
+    logic        staged_valid;
+    logic [8:0]  staged_queue;
+    logic [3:0]  staged_group;
+    logic        staged_cut;
+    logic        staged_held;
+    logic [15:0] staged_due;
+    logic        staged_recheck;
+    logic        staged_take;
+    logic        list_recheck_now;
+
+    assign list_take = list_valid && (flush || !staged_valid || staged_take);
+
+    always_comb begin
+        list_recheck_now = list_recheck;
+        if (writeback_valid && (writeback_queue == list_queue) && recheck_set) begin
+            list_recheck_now = 1'b1;
+        end else if (writeback_valid && (writeback_queue == list_queue) && recheck_clear) begin
+            list_recheck_now = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            staged_valid <= 1'b0;
+        end else if (flush) begin
+            staged_valid <= 1'b0;
+        end else if (list_take) begin
+            staged_valid <= 1'b1;
+        end else if (staged_take) begin
+            staged_valid <= 1'b0;
+        end
+        if (list_take) begin
+            staged_queue <= list_queue;
+            staged_group <= list_group;
+            staged_cut <= list_cut;
+            staged_held <= list_held;
+            staged_due <= list_due;
+            staged_recheck <= list_recheck_now;
+        end else if (writeback_valid && (writeback_queue == staged_queue) && recheck_set) begin
+            staged_recheck <= 1'b1;
+        end else if (writeback_valid && (writeback_queue == staged_queue) && recheck_clear) begin
+            staged_recheck <= 1'b0;
+        end
+    end
+
     // no emission while an operation on the queue is between read and write-back
     logic immediate_busy;
     logic list_busy;
@@ -115,7 +162,7 @@ module shp_pop_out (
         scan_busy = 1'b0;
         for (int s = 0; s < 6; s++) begin
             immediate_busy = immediate_busy || (flight_valid[s] && (flight_queue[s] == immediate_queue));
-            list_busy = list_busy || (flight_valid[s] && (flight_queue[s] == list_queue));
+            list_busy = list_busy || (flight_valid[s] && (flight_queue[s] == staged_queue));
             scan_busy = scan_busy || (flight_valid[s] && (flight_queue[s] == scan_pointer));
         end
     end
@@ -144,9 +191,13 @@ module shp_pop_out (
     logic list_hold;
     logic list_can;
 
-    assign list_ready = list_valid && !list_busy;
-    assign list_refresh = list_recheck || list_cut;
-    assign list_hold = !eligible[list_group];
+    logic [15:0] staged_due_now;
+
+    // a held pop reports the tick of its release
+    assign staged_due_now = staged_held ? tick : staged_due;
+    assign list_ready = staged_valid && !list_busy;
+    assign list_refresh = staged_recheck || staged_cut;
+    assign list_hold = !eligible[staged_group];
 
     always_comb begin
         if (list_refresh) begin
@@ -162,7 +213,7 @@ module shp_pop_out (
     logic        choose_immediate;
     logic        choose_list;
 
-    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(list_due - immediate_due) >= 0));
+    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(staged_due_now - immediate_due) >= 0));
     assign choose_list = !flush && list_can && !choose_immediate;
 
     // flush scanner
@@ -181,7 +232,7 @@ module shp_pop_out (
     always_comb begin
         immediate_take = 1'b0;
         immediate_slot_release = 1'b0;
-        list_take = 1'b0;
+        staged_take = 1'b0;
         refresh_now = 1'b0;
         refresh_reserve = 1'b0;
         refresh_new_slot = 1'b0;
@@ -198,7 +249,6 @@ module shp_pop_out (
         if (flush) begin
             immediate_take = immediate_valid;
             immediate_slot_release = immediate_valid;
-            list_take = list_valid;
             if (scan_send) begin
                 send = 1'b1;
                 send_queue = scan_pointer;
@@ -225,12 +275,12 @@ module shp_pop_out (
                 emit_clear_pending = 1'b1;
             end
         end else if (choose_list) begin
-            list_take = 1'b1;
-            append_queue = list_queue;
-            append_group = list_group;
-            emit_queue = list_queue;
-            send_queue = list_queue;
-            send_due = list_due;
+            staged_take = 1'b1;
+            append_queue = staged_queue;
+            append_group = staged_group;
+            emit_queue = staged_queue;
+            send_queue = staged_queue;
+            send_due = staged_due_now;
             if (list_refresh) begin
                 refresh_now = 1'b1;
                 refresh_reserve = 1'b1;
@@ -263,8 +313,8 @@ module shp_pop_out (
         end
         pop_queue <= send_queue;
         pop_due <= send_due;
-        refresh_queue <= choose_list ? list_queue : immediate_queue;
-        refresh_group <= choose_list ? list_group : immediate_group;
+        refresh_queue <= choose_list ? staged_queue : immediate_queue;
+        refresh_group <= choose_list ? staged_group : immediate_group;
     end
 
 endmodule

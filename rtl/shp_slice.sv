@@ -393,24 +393,41 @@ module shp_slice #(
     end
 
     // dividers start in different cycles and take the same time, so at most one finishes
+    logic        result_valid;
+    logic [15:0] result_quotient;
+    logic        result_overflow;
+    logic [28:0] result_tag;
+
+    always_comb begin
+        result_valid = 1'b0;
+        result_quotient = 16'd0;
+        result_overflow = 1'b0;
+        result_tag = 29'd0;
+        for (int i = 0; i < DIVIDERS; i++) begin
+            if (divider_done[i]) begin
+                result_valid = 1'b1;
+                result_quotient = result_quotient | divider_quotient[i];
+                result_overflow = result_overflow | divider_overflow[i];
+                result_tag = result_tag | divider_tag[i];
+            end
+        end
+    end
+
+    // result register, which keeps the merge out of the calendar's target and walker tests
     logic        insert_valid;
     logic [15:0] insert_quotient;
     logic        insert_overflow;
     logic [28:0] insert_tag;
 
-    always_comb begin
-        insert_valid = 1'b0;
-        insert_quotient = 16'd0;
-        insert_overflow = 1'b0;
-        insert_tag = 29'd0;
-        for (int i = 0; i < DIVIDERS; i++) begin
-            if (divider_done[i]) begin
-                insert_valid = 1'b1;
-                insert_quotient = insert_quotient | divider_quotient[i];
-                insert_overflow = insert_overflow | divider_overflow[i];
-                insert_tag = insert_tag | divider_tag[i];
-            end
+    always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
+            insert_valid <= 1'b0;
+        end else begin
+            insert_valid <= result_valid;
         end
+        insert_quotient <= result_quotient;
+        insert_overflow <= result_overflow;
+        insert_tag <= result_tag;
     end
 
     // calendar
@@ -436,6 +453,7 @@ module shp_slice #(
     logic [8:0]  list_queue;
     logic [3:0]  list_group;
     logic        list_cut;
+    logic        list_held;
     logic [15:0] list_due;
     logic        list_take;
     logic        append_allowed;
@@ -479,6 +497,7 @@ module shp_slice #(
         .head_queue           (list_queue),
         .head_group           (list_group),
         .head_cut             (list_cut),
+        .head_held            (list_held),
         .head_due             (list_due),
         .head_take            (list_take),
         .append_allowed       (append_allowed),
@@ -594,6 +613,7 @@ module shp_slice #(
         .list_queue             (list_queue),
         .list_group             (list_group),
         .list_cut               (list_cut),
+        .list_held              (list_held),
         .list_due               (list_due),
         .list_recheck           (list_recheck),
         .list_take              (list_take),
@@ -627,7 +647,7 @@ module shp_slice #(
         if (!reset_n) begin
             idle <= 1'b0;
         end else begin
-            idle <= flush_q && input_empty && !pipe_busy && !refresh_valid && reschedule_empty && (divider_busy == '0) && immediate_empty && !pop_valid && !any_pending;
+            idle <= flush_q && input_empty && !pipe_busy && !refresh_valid && reschedule_empty && (divider_busy == '0) && !insert_valid && immediate_empty && !pop_valid && !any_pending;
         end
     end
 
