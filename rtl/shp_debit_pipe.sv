@@ -125,12 +125,15 @@ module shp_debit_pipe (
     logic [7:0]  queue_burst [2:7];
     logic [4:0]  queue_vf [2:7];
     logic [14:0] queue_stamp [2:6];
-    logic [21:0] queue_tokens_raw [2:5];
-    logic [2:0]  queue_distance [2:5];
+    logic [21:0] queue_tokens_raw [2:4];
+    logic [2:0]  queue_distance [2:4];
     logic [14:0] queue_elapsed;
-    logic [21:0] queue_product_low;
-    logic [20:0] queue_product_high;
-    logic [22:0] queue_refill;
+    logic [18:0] queue_product [3];
+    logic [24:0] queue_gain;
+    logic [24:0] queue_room;
+    logic [24:0] queue_floor_margin;
+    logic [21:0] queue_tokens_base;
+    logic        queue_near;
     logic [21:0] queue_cap_less_charge;
     logic [17:0] charge;
     logic [21:0] queue_tokens [6:11];
@@ -139,13 +142,17 @@ module shp_debit_pipe (
 
     logic [7:0]  vf_burst [3:7];
     logic [13:0] vf_rate [4:8];
-    logic [31:0] vf_tokens_raw [3:5];
-    logic [13:0] vf_rate_raw;
-    logic [2:0]  vf_distance [3:5];
+    logic [31:0] vf_tokens_raw [3:4];
+    logic [13:0] vf_rate_base;
+    logic        vf_rate_near;
+    logic [2:0]  vf_distance [3:4];
     logic [14:0] vf_elapsed;
-    logic [21:0] vf_product_low;
-    logic [20:0] vf_product_high;
-    logic [28:0] vf_refill;
+    logic [18:0] vf_product [3];
+    logic [33:0] vf_gain;
+    logic [33:0] vf_room;
+    logic [33:0] vf_floor_margin;
+    logic [31:0] vf_tokens_base;
+    logic        vf_near;
     logic [31:0] vf_cap_less_charge;
     logic [31:0] vf_tokens [6:10];
     logic        vf_negative;
@@ -262,7 +269,7 @@ module shp_debit_pipe (
         for (int s = 3; s <= 6; s++) begin
             queue_stamp[s] <= queue_stamp[s - 1];
         end
-        for (int s = 3; s <= 5; s++) begin
+        for (int s = 3; s <= 4; s++) begin
             queue_tokens_raw[s] <= queue_tokens_raw[s - 1];
             queue_distance[s] <= queue_distance[s - 1];
         end
@@ -272,10 +279,8 @@ module shp_debit_pipe (
         for (int s = 5; s <= 8; s++) begin
             vf_rate[s] <= vf_rate[s - 1];
         end
-        for (int s = 4; s <= 5; s++) begin
-            vf_tokens_raw[s] <= vf_tokens_raw[s - 1];
-            vf_distance[s] <= vf_distance[s - 1];
-        end
+        vf_tokens_raw[4] <= vf_tokens_raw[3];
+        vf_distance[4] <= vf_distance[3];
         for (int s = 7; s <= 11; s++) begin
             queue_tokens[s] <= queue_tokens[s - 1];
         end
@@ -361,23 +366,40 @@ module shp_debit_pipe (
         end
     end
 
+    // elapsed ticks are formed for every source and then selected, which
+    // keeps the stamp table read and the match in parallel
+    logic [14:0] vf_elapsed_in;
+
     always_comb begin
-        vf_stamp_in = vf_stamp_table[vf[2]];
+        vf_elapsed_in = op_tick[2][14:0] - vf_stamp_table[vf[2]];
         vf_burst_in = vf_burst_table[vf[2]];
         for (int k = 1; k <= 5; k++) begin
             if (vf_hit == 3'(k)) begin
-                vf_stamp_in = op_tick[2 + k][14:0];
+                vf_elapsed_in = op_tick[2][14:0] - op_tick[2 + k][14:0];
                 vf_burst_in = vf_burst[2 + k];
+            end
+        end
+    end
+
+    // rates forwarded from two or more stages ahead are chosen here, a cycle early
+    logic [13:0] vf_rate_far;
+
+    always_comb begin
+        vf_rate_far = vf_read_data[45:32];
+        for (int k = 2; k <= 5; k++) begin
+            if (vf_hit == 3'(k)) begin
+                vf_rate_far = vf_rate[2 + k];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         queue_elapsed <= op_tick[2][14:0] - queue_stamp[2];
-        vf_elapsed <= op_tick[2][14:0] - vf_stamp_in;
+        vf_elapsed <= vf_elapsed_in;
         vf_distance[3] <= vf_hit;
         vf_tokens_raw[3] <= vf_read_data[31:0];
-        vf_rate_raw <= vf_read_data[45:32];
+        vf_rate_base <= vf_rate_far;
+        vf_rate_near <= vf_hit == 3'd1;
         if (kind[2] == KIND_VF_WRITE) begin
             vf_burst[3] <= config_data[53:46];
         end else begin
@@ -385,23 +407,16 @@ module shp_debit_pipe (
         end
     end
 
-    // stage 3: vf rate forwarding, partial products
+    // stage 3: vf rate forwarding, partial products of 5 elapsed bits each
     logic [13:0] vf_rate_in;
 
-    always_comb begin
-        vf_rate_in = vf_rate_raw;
-        for (int k = 1; k <= 5; k++) begin
-            if (vf_distance[3] == 3'(k)) begin
-                vf_rate_in = vf_rate[3 + k];
-            end
-        end
-    end
+    assign vf_rate_in = vf_rate_near ? vf_rate[4] : vf_rate_base;
 
     always_ff @(posedge clk) begin
-        queue_product_low <= queue_rate[3] * queue_elapsed[7:0];
-        queue_product_high <= queue_rate[3] * queue_elapsed[14:8];
-        vf_product_low <= vf_rate_in * vf_elapsed[7:0];
-        vf_product_high <= vf_rate_in * vf_elapsed[14:8];
+        for (int p = 0; p < 3; p++) begin
+            queue_product[p] <= queue_rate[3] * queue_elapsed[5 * p +: 5];
+            vf_product[p] <= vf_rate_in * vf_elapsed[5 * p +: 5];
+        end
         if (kind[3] == KIND_VF_WRITE) begin
             vf_rate[4] <= config_data[45:32];
         end else begin
@@ -410,30 +425,75 @@ module shp_debit_pipe (
     end
 
     // stage 4: refill sums
-    logic [28:0] queue_product;
+    // The refill is folded into the three bounds that the token loop compares
+    // against (gain = refill - charge, room = cap - refill, floor margin =
+    // floor - gain), so the loop itself has one adder and no adder before a compare.
+    logic [28:0] queue_refill_sum;
     logic [17:0] charge_in;
+    logic [24:0] queue_cap_in;
+    logic [33:0] vf_cap_in;
+    logic [24:0] queue_fill [3];
+    logic [33:0] vf_fill [3];
 
-    assign queue_product = 29'(queue_product_low) + {queue_product_high, 8'd0};
     assign charge_in = {length[4], 4'd0};
+    assign queue_cap_in = {5'd0, queue_burst[4], 12'd0};
+    assign vf_cap_in = {14'd0, vf_burst[4], 12'd0};
+
+    always_comb begin
+        for (int p = 0; p < 3; p++) begin
+            queue_fill[p] = 25'({queue_product[p], 10'd0} >> (10 - 5 * p));
+            vf_fill[p] = 34'({vf_product[p], 10'd0} >> (10 - 5 * p));
+        end
+    end
+
+    assign queue_refill_sum = 29'(queue_product[0]) + {5'd0, queue_product[1], 5'd0} + {queue_product[2], 10'd0};
+
+    // rows forwarded from two or more stages ahead are chosen here, a cycle early
+    logic [21:0] queue_tokens_far;
+    logic [31:0] vf_tokens_far;
+
+    always_comb begin
+        queue_tokens_far = queue_tokens_raw[4];
+        for (int k = 2; k <= 6; k++) begin
+            if (queue_distance[4] == 3'(k)) begin
+                queue_tokens_far = queue_tokens[4 + k];
+            end
+        end
+        vf_tokens_far = vf_tokens_raw[4];
+        for (int k = 2; k <= 5; k++) begin
+            if (vf_distance[4] == 3'(k)) begin
+                vf_tokens_far = vf_tokens[4 + k];
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         // a refill of 2^22 or more fills any queue bucket, so it is clamped there
-        if (queue_product[28:22] != 7'd0) begin
-            queue_refill <= 23'h400000;
+        if (queue_refill_sum[28:22] != 7'd0) begin
+            queue_gain <= 25'h400000 - 25'(charge_in);
+            queue_room <= queue_cap_in - 25'h400000;
+            queue_floor_margin <= 25'(QUEUE_FLOOR) + 25'(charge_in) - 25'h400000;
         end else begin
-            queue_refill <= queue_product[22:0];
+            queue_gain <= queue_fill[0] + queue_fill[1] + queue_fill[2] - 25'(charge_in);
+            queue_room <= queue_cap_in - queue_fill[0] - queue_fill[1] - queue_fill[2];
+            queue_floor_margin <= 25'(QUEUE_FLOOR) + 25'(charge_in) - queue_fill[0] - queue_fill[1] - queue_fill[2];
         end
-        vf_refill <= 29'(vf_product_low) + {vf_product_high, 8'd0};
+        vf_gain <= vf_fill[0] + vf_fill[1] + vf_fill[2] - 34'(charge_in);
+        vf_room <= vf_cap_in - vf_fill[0] - vf_fill[1] - vf_fill[2];
+        vf_floor_margin <= 34'(VF_FLOOR) + 34'(charge_in) - vf_fill[0] - vf_fill[1] - vf_fill[2];
         charge <= charge_in;
         queue_cap_less_charge <= {2'd0, queue_burst[4], 12'd0} - {4'd0, charge_in};
         vf_cap_less_charge <= {12'd0, vf_burst[4], 12'd0} - {14'd0, charge_in};
+        queue_tokens_base <= queue_tokens_far;
+        queue_near <= queue_distance[4] == 3'd1;
+        vf_tokens_base <= vf_tokens_far;
+        vf_near <= vf_distance[4] == 3'd1;
     end
 
     // stage 5: token loops
     logic signed [24:0] queue_tokens_in;
     logic signed [24:0] queue_cap;
     logic signed [24:0] queue_charge;
-    logic signed [24:0] queue_fill;
     logic signed [24:0] queue_sum;
     logic [21:0]        queue_spent;
     logic               queue_over;
@@ -441,23 +501,14 @@ module shp_debit_pipe (
     logic [21:0]        queue_result;
     logic               queue_floor_hit;
 
-    always_comb begin
-        queue_tokens_in = 25'($signed(queue_tokens_raw[5]));
-        for (int k = 1; k <= 6; k++) begin
-            if (queue_distance[5] == 3'(k)) begin
-                queue_tokens_in = 25'($signed(queue_tokens[5 + k]));
-            end
-        end
-    end
-
+    assign queue_tokens_in = queue_near ? 25'($signed(queue_tokens[6])) : 25'($signed(queue_tokens_base));
     assign queue_cap = $signed({5'd0, queue_burst[5], 12'd0});
     assign queue_charge = $signed({7'd0, charge});
-    assign queue_fill = $signed({2'd0, queue_refill});
-    assign queue_sum = queue_tokens_in + queue_fill - queue_charge;
+    assign queue_sum = queue_tokens_in + $signed(queue_gain);
     assign queue_spent = 22'(queue_tokens_in - queue_charge);
     assign queue_over = queue_tokens_in > queue_cap;
-    assign queue_reach = queue_tokens_in + queue_fill > queue_cap;
-    assign queue_floor_hit = !queue_over && !queue_reach && (queue_sum < QUEUE_FLOOR);
+    assign queue_reach = queue_tokens_in > $signed(queue_room);
+    assign queue_floor_hit = !queue_over && !queue_reach && (queue_tokens_in < $signed(queue_floor_margin));
 
     // refill never lowers a count that software left above the burst
     always_comb begin
@@ -479,7 +530,6 @@ module shp_debit_pipe (
     logic signed [33:0] vf_tokens_in;
     logic signed [33:0] vf_cap;
     logic signed [33:0] vf_charge;
-    logic signed [33:0] vf_fill;
     logic signed [33:0] vf_sum;
     logic [31:0]        vf_spent;
     logic               vf_over;
@@ -487,23 +537,14 @@ module shp_debit_pipe (
     logic [31:0]        vf_result;
     logic               vf_floor_hit;
 
-    always_comb begin
-        vf_tokens_in = 34'($signed(vf_tokens_raw[5]));
-        for (int k = 1; k <= 5; k++) begin
-            if (vf_distance[5] == 3'(k)) begin
-                vf_tokens_in = 34'($signed(vf_tokens[5 + k]));
-            end
-        end
-    end
-
+    assign vf_tokens_in = vf_near ? 34'($signed(vf_tokens[6])) : 34'($signed(vf_tokens_base));
     assign vf_cap = $signed({14'd0, vf_burst[5], 12'd0});
     assign vf_charge = $signed({16'd0, charge});
-    assign vf_fill = $signed({5'd0, vf_refill});
-    assign vf_sum = vf_tokens_in + vf_fill - vf_charge;
+    assign vf_sum = vf_tokens_in + $signed(vf_gain);
     assign vf_spent = 32'(vf_tokens_in - vf_charge);
     assign vf_over = vf_tokens_in > vf_cap;
-    assign vf_reach = vf_tokens_in + vf_fill > vf_cap;
-    assign vf_floor_hit = !vf_over && !vf_reach && (vf_sum < VF_FLOOR);
+    assign vf_reach = vf_tokens_in > $signed(vf_room);
+    assign vf_floor_hit = !vf_over && !vf_reach && (vf_tokens_in < $signed(vf_floor_margin));
 
     always_comb begin
         if (kind[5] == KIND_VF_WRITE) begin
