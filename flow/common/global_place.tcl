@@ -14,5 +14,8 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+repair_timing -setup -verbose
+report_worst_slack -max -digits 1
+report_tns -digits 1
 
 write_db $build/6_global_place.odb
