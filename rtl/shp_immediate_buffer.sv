@@ -32,11 +32,30 @@ module shp_immediate_buffer #(
     logic [POINTER_BITS:0]   count;
     logic [POINTER_BITS-1:0] second_pointer;
 
+    // The second port is registered first, so the calendar's walker tests
+    // do not reach the sixteen entries in the same cycle. Its slot was
+    // reserved before the operation was issued, so the extra cycle needs no room.
+    logic        late_push;
+    logic [8:0]  late_queue;
+    logic [3:0]  late_group;
+    logic [15:0] late_due;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            late_push <= 1'b0;
+        end else begin
+            late_push <= second_push;
+        end
+        late_queue <= second_queue;
+        late_group <= second_group;
+        late_due <= second_due;
+    end
+
     assign head_valid = count != '0;
     assign head_queue = entry_queue[read_pointer];
     assign head_group = entry_group[read_pointer];
     assign head_due = entry_due[read_pointer];
-    assign empty = count == '0;
+    assign empty = (count == '0) && !late_push;
 
     // no overflow check: every entry holds a slot reserved before its operation was issued
     assign second_pointer = first_push ? write_pointer + 1'b1 : write_pointer;
@@ -48,18 +67,18 @@ module shp_immediate_buffer #(
             count <= '0;
         end else begin
             read_pointer <= read_pointer + POINTER_BITS'(pop);
-            write_pointer <= write_pointer + POINTER_BITS'(first_push) + POINTER_BITS'(second_push);
-            count <= count + (POINTER_BITS + 1)'(first_push) + (POINTER_BITS + 1)'(second_push) - (POINTER_BITS + 1)'(pop);
+            write_pointer <= write_pointer + POINTER_BITS'(first_push) + POINTER_BITS'(late_push);
+            count <= count + (POINTER_BITS + 1)'(first_push) + (POINTER_BITS + 1)'(late_push) - (POINTER_BITS + 1)'(pop);
         end
         if (first_push) begin
             entry_queue[write_pointer] <= first_queue;
             entry_group[write_pointer] <= first_group;
             entry_due[write_pointer] <= first_due;
         end
-        if (second_push) begin
-            entry_queue[second_pointer] <= second_queue;
-            entry_group[second_pointer] <= second_group;
-            entry_due[second_pointer] <= second_due;
+        if (late_push) begin
+            entry_queue[second_pointer] <= late_queue;
+            entry_group[second_pointer] <= late_group;
+            entry_due[second_pointer] <= late_due;
         end
     end
 
