@@ -131,7 +131,7 @@ module shp_debit_pipe (
     logic [18:0] queue_product [3];
     logic [24:0] queue_gain;
     logic [24:0] queue_room;
-    logic [24:0] queue_floor_margin;
+    logic [22:0] queue_floor_margin;
     logic [21:0] queue_tokens_base;
     logic        queue_near;
     logic [21:0] queue_cap_less_charge;
@@ -150,7 +150,7 @@ module shp_debit_pipe (
     logic [18:0] vf_product [3];
     logic [33:0] vf_gain;
     logic [33:0] vf_room;
-    logic [33:0] vf_floor_margin;
+    logic [31:0] vf_floor_margin;
     logic [31:0] vf_tokens_base;
     logic        vf_near;
     logic [31:0] vf_cap_less_charge;
@@ -428,6 +428,8 @@ module shp_debit_pipe (
     // The refill is folded into the three bounds that the token loop compares
     // against (gain = refill - charge, room = cap - refill, floor margin =
     // floor - gain), so the loop itself has one adder and no adder before a compare.
+    // The floor margins lie in [-2^23, 0) and [-2^32, 0), so their top two
+    // bits are always set and are not stored.
     logic [28:0] queue_refill_sum;
     logic [17:0] charge_in;
     logic [24:0] queue_cap_in;
@@ -472,15 +474,15 @@ module shp_debit_pipe (
         if (queue_refill_sum[28:22] != 7'd0) begin
             queue_gain <= 25'h400000 - 25'(charge_in);
             queue_room <= queue_cap_in - 25'h400000;
-            queue_floor_margin <= 25'(QUEUE_FLOOR) + 25'(charge_in) - 25'h400000;
+            queue_floor_margin <= 23'(25'(QUEUE_FLOOR) + 25'(charge_in) - 25'h400000);
         end else begin
             queue_gain <= queue_fill[0] + queue_fill[1] + queue_fill[2] - 25'(charge_in);
             queue_room <= queue_cap_in - queue_fill[0] - queue_fill[1] - queue_fill[2];
-            queue_floor_margin <= 25'(QUEUE_FLOOR) + 25'(charge_in) - queue_fill[0] - queue_fill[1] - queue_fill[2];
+            queue_floor_margin <= 23'(25'(QUEUE_FLOOR) + 25'(charge_in) - queue_fill[0] - queue_fill[1] - queue_fill[2]);
         end
         vf_gain <= vf_fill[0] + vf_fill[1] + vf_fill[2] - 34'(charge_in);
         vf_room <= vf_cap_in - vf_fill[0] - vf_fill[1] - vf_fill[2];
-        vf_floor_margin <= 34'(VF_FLOOR) + 34'(charge_in) - vf_fill[0] - vf_fill[1] - vf_fill[2];
+        vf_floor_margin <= 32'(34'(VF_FLOOR) + 34'(charge_in) - vf_fill[0] - vf_fill[1] - vf_fill[2]);
         charge <= charge_in;
         queue_cap_less_charge <= {2'd0, queue_burst[4], 12'd0} - {4'd0, charge_in};
         vf_cap_less_charge <= {12'd0, vf_burst[4], 12'd0} - {14'd0, charge_in};
@@ -508,7 +510,7 @@ module shp_debit_pipe (
     assign queue_spent = 22'(queue_tokens_in - queue_charge);
     assign queue_over = queue_tokens_in > queue_cap;
     assign queue_reach = queue_tokens_in > $signed(queue_room);
-    assign queue_floor_hit = !queue_over && !queue_reach && (queue_tokens_in < $signed(queue_floor_margin));
+    assign queue_floor_hit = !queue_over && !queue_reach && (queue_tokens_in < $signed({2'b11, queue_floor_margin}));
 
     // refill never lowers a count that software left above the burst
     always_comb begin
@@ -544,7 +546,7 @@ module shp_debit_pipe (
     assign vf_spent = 32'(vf_tokens_in - vf_charge);
     assign vf_over = vf_tokens_in > vf_cap;
     assign vf_reach = vf_tokens_in > $signed(vf_room);
-    assign vf_floor_hit = !vf_over && !vf_reach && (vf_tokens_in < $signed(vf_floor_margin));
+    assign vf_floor_hit = !vf_over && !vf_reach && (vf_tokens_in < $signed({2'b11, vf_floor_margin}));
 
     always_comb begin
         if (kind[5] == KIND_VF_WRITE) begin
