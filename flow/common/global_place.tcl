@@ -10,6 +10,14 @@ remove_buffers
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# tie cells
+# Synthesis leaves one tie cell for each constant, and it reaches every
+# register file's write mask, so each load gets its own cell beside it.
+foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
