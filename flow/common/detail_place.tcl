@@ -16,4 +16,12 @@ set stage 7_detail_place
 source flow/common/reports.tcl
 
 # congestion estimate
+# The clock is still one ideal net to every flop. It is routed as a tree
+# only after clock tree synthesis, so it is left out here, which also takes
+# three quarters of the router's time off the estimate.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    [[ord::get_db_block] findNet [get_full_name $source]] setSpecial
+  }
+}
 global_route -allow_congestion -congestion_report_file $build/reports/7_congestion.rpt
