@@ -30,7 +30,11 @@ foreach module $::env(MACRO_NAMES) {
 }
 
 # generic synthesis
-synth -top $design -flatten -booth -noabc
+# Carry chains are mapped as Han-Carlson prefix trees, which are shallower
+# than the default Brent-Kung trees at a small cost in area.
+synth -top $design -flatten -booth -noabc -run :fine
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+synth -top $design -flatten -booth -noabc -run fine:
 opt_clean -purge
 
 # flops
