@@ -131,6 +131,8 @@ module shp_debit_pipe (
     logic [18:0] queue_product [3];
     logic [24:0] queue_gain;
     logic [24:0] queue_room;
+    // the floor margins lie in [-2^23, 0) and [-2^32, 0), so their top two
+    // bits are always set and are not stored
     logic [22:0] queue_floor_margin;
     logic [21:0] queue_tokens_base;
     logic        queue_near;
@@ -425,11 +427,9 @@ module shp_debit_pipe (
     end
 
     // stage 4: refill sums
-    // The refill is folded into the three bounds that the token loop compares
+    // the refill is folded into the three bounds that the token loop compares
     // against (gain = refill - charge, room = cap - refill, floor margin =
-    // floor - gain), so the loop itself has one adder and no adder before a compare.
-    // The floor margins lie in [-2^23, 0) and [-2^32, 0), so their top two
-    // bits are always set and are not stored.
+    // floor - gain), so the loop itself has one adder and no adder before a compare
     logic [28:0] queue_refill_sum;
     logic [17:0] charge_in;
     logic [24:0] queue_cap_in;

@@ -32,9 +32,9 @@ module shp_immediate_buffer #(
     logic [POINTER_BITS:0]   count;
     logic [POINTER_BITS-1:0] second_pointer;
 
-    // The second port is registered first, so the calendar's walker tests
-    // do not reach the sixteen entries in the same cycle. Its slot was
-    // reserved before the operation was issued, so the extra cycle needs no room.
+    // the second port is registered first, so the calendar's walker tests
+    // do not reach the sixteen entries in the same cycle, and the slot of
+    // its queue was reserved before the operation was issued
     logic        late_push;
     logic [8:0]  late_queue;
     logic [3:0]  late_group;

@@ -56,8 +56,8 @@ module shp_pending (
         emit_applied_recheck <= emit_clear_recheck;
     end
 
-    // Write-back and emission are decoded in two halves (queue[8:4] with the
-    // strobe, queue[3:0] alone), so each strobe drives 32 gates, not 512.
+    // write-back and emission are decoded in two halves (queue[8:4] with the
+    // strobe, queue[3:0] alone), so each strobe drives 32 gates, not 512
     logic [31:0] pending_on_high;
     logic [31:0] recheck_on_high;
     logic [31:0] recheck_off_high;
