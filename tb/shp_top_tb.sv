@@ -464,8 +464,11 @@ module shp_top_tb;
     skip_records(queue);
 
     // due order is judged only where the processing tick is known, that is for debits the bench
-    // placed in the first half of a tick; under backpressure the due is not seen at the ports
-    if ((rec_flags[found_record] & POP_DRAIN) == 0 && (d_flags[rec_debit[found_record]] & (D_PACED | D_FREE)) == 0) begin
+    // placed in the first half of a tick; under backpressure the due is not seen at the ports.
+    // A held pop reports its release tick and its list is walked ahead of the calendar, so it
+    // is left out as well.
+    if ((rec_flags[found_record] & (POP_DRAIN | POP_HELD)) == 0
+        && (d_flags[rec_debit[found_record]] & (D_PACED | D_FREE)) == 0) begin
       due = due_of(found_record);
       slice = queue >> 9;
       if (last_due_valid[slice] && due < last_due[slice] - latency_ticks - slack)

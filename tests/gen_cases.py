@@ -532,6 +532,37 @@ def background_traffic(case, ticks, queues, length=64, every=2, phase=0):
     return turn
 
 
+
+def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_from=0, setup=None):
+    """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
+    halves the wait). From recheck_from on every other queue gets a second debit, which sets its
+    recheck. The model does not charge the walker for these refreshes, so they are kept to the
+    end of a long bucket."""
+    queues = [qid(slice_number, local) for local in locals_]
+    config_pool(case, queues, tokens=0, rate=8, burst=0)
+    case.rebase()
+    if setup is not None:
+        setup()
+    case.after(1)
+    due = case.tick + lead
+    for start in range(0, len(queues), per_tick):
+        items = []
+        for slot, queue in enumerate(queues[start:start + per_tick]):
+            items.append((slot, 0, queue, (due - case.tick + 1) // 2, 0))
+            if start + slot >= recheck_from and (start + slot) % 2 == 0:
+                items.append((slot + 1, 1, queue, 16, 0))
+        timed_debits(case, items)
+        case.after(1)
+    return due
+
+
+def loosen_before(case, tick):
+    """Pops the model sends from this tick on may leave in the flush, at any point of its scan."""
+    for pop in case.model.pops:
+        if pop.send >= tick:
+            pop.flags |= m.FLAG_DRAIN
+
+
 def resets():
     case = Case("resets", lmax=24)
     start(case)
@@ -618,6 +649,20 @@ def power():
     config_pool(case, shaped, tokens=0, rate=200, burst=0)
     case.rebase()
     turn = background_traffic(case, 16, shaped, length=200, phase=turn)
+
+    # power-down while slice 4 walks 100 dues, the immediate buffer is full, more debits wait
+    # for slots and list heads with recheck wait for a pipeline slot
+    due = walker_backlog(case, 4, range(102, 202), lead=30)
+    case.at(due + 1)
+    extra = [qid(4, 300 + local) for local in range(16)]
+    timed_debits(case, [(offset, port, extra[2 * offset + port], 64, 0) for offset in range(8) for port in range(2)])
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
 
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
@@ -958,6 +1003,35 @@ def directed():
     case.after(AHB_TICKS)
     case.group_cfg(9, rate=0, burst=0, timed=True)
     case.after(4)
+
+    # a walker backlog of 200 dues in slice 6, then one immediate debit a cycle behind it. The
+    # buffer fills and intake stops, the head X carries a recheck from its VF, and group 11
+    # holds pops both in its held list and in the buffer until a write releases it
+    x_queue = qid(6, 492)
+    case.write_queue(x_queue, 0, 0, 0, vf=5, timed=False)
+    case.write_vf(6, 5, tokens=2000, rate=50, burst=1)
+
+    def hold_group():
+        case.group_cfg(11, rate=1, burst=0, timed=True)
+        case.group_tokens(11, -(1 << 30), timed=True)
+
+    due = walker_backlog(case, 6, range(2, 202), recheck_from=200, setup=hold_group)
+    case.at(due - 3)
+    timed_debits(case, [(0, 0, qid(6, 493), 64, 11), (1, 1, qid(6, 494), 64, 11)])
+    case.at(due + 1)
+    timed_debits(case, [(0, 0, x_queue, 64, 0), (1, 0, x_queue, 200, 0)])
+    fill = [qid(6, local) for local in list(range(202, 300)) + list(range(470, 492))]
+    base = case.tick * m.CYCLES_PER_TICK
+    for index, queue in enumerate(fill):
+        absolute = base + 2 + index
+        case.at(absolute // m.CYCLES_PER_TICK)
+        group = 11 if index < 12 and index % 3 == 0 else 0
+        case.debit(queue, 16, group, 0, absolute % m.CYCLES_PER_TICK, D_FREE)
+
+    # the group is released by a write once every debit has been charged
+    case.at(due + 30)
+    case.group_tokens(11, 0, timed=True)
+    case.after(40)
 
     # power-down with full calendars, held lists and recheck bits
     case.group_tokens(9, -(1 << 30), timed=True)
