@@ -651,11 +651,14 @@ def power():
     turn = background_traffic(case, 16, shaped, length=200, phase=turn)
 
     # power-down while slice 4 walks 100 dues, the immediate buffer is full, more debits wait
-    # for slots and list heads with recheck wait for a pipeline slot
+    # for slots and list heads with recheck wait for a pipeline slot. The buffer holds the even
+    # queues 30 down to 0, so the scanner, which starts at queue 0 and idles on odd ones, meets
+    # them halfway
     due = walker_backlog(case, 4, range(102, 202), lead=30)
     case.at(due + 1)
-    extra = [qid(4, 300 + local) for local in range(16)]
+    extra = [qid(4, 30 - 2 * local) for local in range(16)]
     timed_debits(case, [(offset, port, extra[2 * offset + port], 64, 0) for offset in range(8) for port in range(2)])
+    case.after(1)
     command = case.tick
     case.power_down()
     loosen_before(case, command - LAT - 1)
@@ -1003,6 +1006,21 @@ def directed():
     case.after(AHB_TICKS)
     case.group_cfg(9, rate=0, burst=0, timed=True)
     case.after(4)
+
+    # VFs 21 and 10 of every slice shaped, VFs 5 and 26 left unshaped. Queue 21 is negative with
+    # its VF, queue 10 waits for its VF alone, and each cycle both ports name different slices
+    # with different lengths
+    for s in range(8):
+        case.write_queue(qid(s, 21), 0, 100, 0, vf=21)
+        case.write_queue(qid(s, 10), 0, 0, 0, vf=10)
+    for s in range(8):
+        case.write_vf(s, 21, tokens=0, rate=40, burst=0)
+        case.write_vf(s, 10, tokens=0, rate=60, burst=0)
+    case.rebase()
+    case.after(1)
+    timed_debits(case, [(k, 0, qid(k, 21), 100, 0) for k in range(8)]
+                 + [(k, 1, qid((k + 1) % 8, 10), 40, 0) for k in range(8)])
+    case.after(45)
 
     # a walker backlog of 200 dues in slice 6, then one immediate debit a cycle behind it. The
     # buffer fills and intake stops, the head X carries a recheck from its VF, and group 11
