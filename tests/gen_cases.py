@@ -533,11 +533,12 @@ def background_traffic(case, ticks, queues, length=64, every=2, phase=0):
 
 
 
-def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_from=0, setup=None):
+def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_from=0, setup=None,
+                   held_group=0):
     """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
     halves the wait). From recheck_from on every other queue gets a second debit, which sets its
     recheck. The model does not charge the walker for these refreshes, so they are kept to the
-    end of a long bucket."""
+    end of a long bucket. Every tenth queue names held_group."""
     queues = [qid(slice_number, local) for local in locals_]
     config_pool(case, queues, tokens=0, rate=8, burst=0)
     case.rebase()
@@ -548,7 +549,8 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
     for start in range(0, len(queues), per_tick):
         items = []
         for slot, queue in enumerate(queues[start:start + per_tick]):
-            items.append((slot, 0, queue, (due - case.tick + 1) // 2, 0))
+            group = held_group if (start + slot) % 10 == 5 else 0
+            items.append((slot, 0, queue, (due - case.tick + 1) // 2, group))
             if start + slot >= recheck_from and (start + slot) % 2 == 0:
                 items.append((slot + 1, 1, queue, 16, 0))
         timed_debits(case, items)
@@ -1016,10 +1018,15 @@ def directed():
     for s in range(8):
         case.write_vf(s, 21, tokens=0, rate=40, burst=0)
         case.write_vf(s, 10, tokens=0, rate=60, burst=0)
+    # a count above the cap, and one that saturates at the floor
+    case.write_queue(qid(3, 30), 100000, 100, 0)
+    case.write_queue(qid(3, 31), -(1 << 21) + 2000, 1, 0)
     case.rebase()
     case.after(1)
     timed_debits(case, [(k, 0, qid(k, 21), 100, 0) for k in range(8)]
                  + [(k, 1, qid((k + 1) % 8, 10), 40, 0) for k in range(8)])
+    case.after(1)
+    timed_debits(case, [(0, 0, qid(3, 30), 100, 0), (1, 1, qid(3, 31), 1000, 0)])
     case.after(45)
 
     # a walker backlog of 200 dues in slice 6, then one immediate debit a cycle behind it. The
@@ -1033,7 +1040,7 @@ def directed():
         case.group_cfg(11, rate=1, burst=0, timed=True)
         case.group_tokens(11, -(1 << 30), timed=True)
 
-    due = walker_backlog(case, 6, range(2, 202), recheck_from=200, setup=hold_group)
+    due = walker_backlog(case, 6, range(2, 202), recheck_from=200, setup=hold_group, held_group=11)
     case.at(due - 3)
     timed_debits(case, [(0, 0, qid(6, 493), 64, 11), (1, 1, qid(6, 494), 64, 11)])
     case.at(due + 1)
