@@ -1029,23 +1029,23 @@ def directed():
     timed_debits(case, [(0, 0, qid(3, 30), 100, 0), (1, 1, qid(3, 31), 1000, 0)])
     case.after(45)
 
-    # a walker backlog of 200 dues in slice 6, then one immediate debit a cycle behind it. The
+    # a walker backlog of 200 dues in slice 0, then one immediate debit a cycle behind it. The
     # buffer fills and intake stops, the head X carries a recheck from its VF, and group 11
     # holds pops both in its held list and in the buffer until a write releases it
-    x_queue = qid(6, 492)
+    x_queue = qid(0, 492)
     case.write_queue(x_queue, 0, 0, 0, vf=5, timed=False)
-    case.write_vf(6, 5, tokens=2000, rate=50, burst=1)
+    case.write_vf(0, 5, tokens=2000, rate=50, burst=1)
 
     def hold_group():
         case.group_cfg(11, rate=1, burst=0, timed=True)
         case.group_tokens(11, -(1 << 30), timed=True)
 
-    due = walker_backlog(case, 6, range(2, 202), recheck_from=200, setup=hold_group, held_group=11)
+    due = walker_backlog(case, 0, range(2, 202), recheck_from=200, setup=hold_group, held_group=11)
     case.at(due - 3)
-    timed_debits(case, [(0, 0, qid(6, 493), 64, 11), (1, 1, qid(6, 494), 64, 11)])
+    timed_debits(case, [(0, 0, qid(0, 493), 64, 11), (1, 1, qid(0, 494), 64, 11)])
     case.at(due + 1)
     timed_debits(case, [(0, 0, x_queue, 64, 0), (1, 0, x_queue, 200, 0)])
-    fill = [qid(6, local) for local in list(range(202, 300)) + list(range(470, 492))]
+    fill = [qid(0, local) for local in list(range(202, 300)) + list(range(470, 492))]
     base = case.tick * m.CYCLES_PER_TICK
     for index, queue in enumerate(fill):
         absolute = base + 2 + index
