@@ -819,6 +819,12 @@ def regs():
         case.write(offset, FULL, timed=False)
         case.read(offset, timed=False)
 
+    # every group's own count, while the refill walks the groups
+    for group in range(16):
+        case.write(GROUP_TOKENS + 4 * group, 0x01010101 * group + 0x1000, timed=False)
+    for group in range(16):
+        case.read(GROUP_TOKENS + 4 * group, timed=False)
+
     # sizes other than a word
     for size in (0, 1, 3):
         case.write(GROUP_TOKENS + 4 * 9, 0x11111111, size=size, timed=False)
