@@ -532,6 +532,39 @@ def background_traffic(case, ticks, queues, length=64, every=2, phase=0):
     return turn
 
 
+
+def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_from=0, setup=None,
+                   held_group=0):
+    """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
+    halves the wait). From recheck_from on every other queue gets a second debit, which sets its
+    recheck. The model does not charge the walker for these refreshes, so they are kept to the
+    end of a long bucket. Every tenth queue names held_group."""
+    queues = [qid(slice_number, local) for local in locals_]
+    config_pool(case, queues, tokens=0, rate=8, burst=0)
+    case.rebase()
+    if setup is not None:
+        setup()
+    case.after(1)
+    due = case.tick + lead
+    for start in range(0, len(queues), per_tick):
+        items = []
+        for slot, queue in enumerate(queues[start:start + per_tick]):
+            group = held_group if (start + slot) % 10 == 5 else 0
+            items.append((slot, 0, queue, (due - case.tick + 1) // 2, group))
+            if start + slot >= recheck_from and (start + slot) % 2 == 0:
+                items.append((slot + 1, 1, queue, 16, 0))
+        timed_debits(case, items)
+        case.after(1)
+    return due
+
+
+def loosen_before(case, tick):
+    """Pops the model sends from this tick on may leave in the flush, at any point of its scan."""
+    for pop in case.model.pops:
+        if pop.send >= tick:
+            pop.flags |= m.FLAG_DRAIN
+
+
 def resets():
     case = Case("resets", lmax=24)
     start(case)
@@ -618,6 +651,23 @@ def power():
     config_pool(case, shaped, tokens=0, rate=200, burst=0)
     case.rebase()
     turn = background_traffic(case, 16, shaped, length=200, phase=turn)
+
+    # power-down while slice 4 walks 100 dues, the immediate buffer is full, more debits wait
+    # for slots and list heads with recheck wait for a pipeline slot. The buffer holds the even
+    # queues 30 down to 0, so the scanner, which starts at queue 0 and idles on odd ones, meets
+    # them halfway
+    due = walker_backlog(case, 4, range(102, 202), lead=30)
+    case.at(due + 1)
+    extra = [qid(4, 30 - 2 * local) for local in range(16)]
+    timed_debits(case, [(offset, port, extra[2 * offset + port], 64, 0) for offset in range(8) for port in range(2)])
+    case.after(1)
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
 
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
@@ -768,6 +818,12 @@ def regs():
     for offset in (ID, DEBIT_COUNT, POP_COUNT, GROUP_SAT_COUNT, 0x010, 0x0C0, 0x1FC):
         case.write(offset, FULL, timed=False)
         case.read(offset, timed=False)
+
+    # every group's own count, while the refill walks the groups
+    for group in range(16):
+        case.write(GROUP_TOKENS + 4 * group, 0x01010101 * group + 0x1000, timed=False)
+    for group in range(16):
+        case.read(GROUP_TOKENS + 4 * group, timed=False)
 
     # sizes other than a word
     for size in (0, 1, 3):
@@ -958,6 +1014,55 @@ def directed():
     case.after(AHB_TICKS)
     case.group_cfg(9, rate=0, burst=0, timed=True)
     case.after(4)
+
+    # VFs 21 and 10 of every slice shaped, VFs 5 and 26 left unshaped. Queue 21 is negative with
+    # its VF, queue 10 waits for its VF alone, and each cycle both ports name different slices
+    # with different lengths
+    for s in range(8):
+        case.write_queue(qid(s, 21), 0, 100, 0, vf=21)
+        case.write_queue(qid(s, 10), 0, 0, 0, vf=10)
+    for s in range(8):
+        case.write_vf(s, 21, tokens=0, rate=40, burst=0)
+        case.write_vf(s, 10, tokens=0, rate=60, burst=0)
+    # a count above the cap, and one that saturates at the floor
+    case.write_queue(qid(3, 30), 100000, 100, 0)
+    case.write_queue(qid(3, 31), -(1 << 21) + 2000, 1, 0)
+    case.rebase()
+    case.after(1)
+    timed_debits(case, [(k, 0, qid(k, 21), 100, 0) for k in range(8)]
+                 + [(k, 1, qid((k + 1) % 8, 10), 40, 0) for k in range(8)])
+    case.after(1)
+    timed_debits(case, [(0, 0, qid(3, 30), 100, 0), (1, 1, qid(3, 31), 1000, 0)])
+    case.after(45)
+
+    # a walker backlog of 200 dues in slice 0, then one immediate debit a cycle behind it. The
+    # buffer fills and intake stops, the head X carries a recheck from its VF, and group 11
+    # holds pops both in its held list and in the buffer until a write releases it
+    x_queue = qid(0, 492)
+    case.write_queue(x_queue, 0, 0, 0, vf=5, timed=False)
+    case.write_vf(0, 5, tokens=2000, rate=50, burst=1)
+
+    def hold_group():
+        case.group_cfg(11, rate=1, burst=0, timed=True)
+        case.group_tokens(11, -(1 << 30), timed=True)
+
+    due = walker_backlog(case, 0, range(2, 202), recheck_from=200, setup=hold_group, held_group=11)
+    case.at(due - 3)
+    timed_debits(case, [(0, 0, qid(0, 493), 64, 11), (1, 1, qid(0, 494), 64, 11)])
+    case.at(due + 1)
+    timed_debits(case, [(0, 0, x_queue, 64, 0), (1, 0, x_queue, 200, 0)])
+    fill = [qid(0, local) for local in list(range(202, 300)) + list(range(470, 492))]
+    base = case.tick * m.CYCLES_PER_TICK
+    for index, queue in enumerate(fill):
+        absolute = base + 2 + index
+        case.at(absolute // m.CYCLES_PER_TICK)
+        group = 11 if index < 12 and index % 3 == 0 else 0
+        case.debit(queue, 16, group, 0, absolute % m.CYCLES_PER_TICK, D_FREE)
+
+    # the group is released by a write once every debit has been charged
+    case.at(due + 30)
+    case.group_tokens(11, 0, timed=True)
+    case.after(40)
 
     # power-down with full calendars, held lists and recheck bits
     case.group_tokens(9, -(1 << 30), timed=True)
