@@ -1,5 +1,11 @@
 source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/settings.tcl
 
+detailed_placement
+
+# setup repair on the legal placement, then legal again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/libs.tcl
 
 read_verilog $::env(IN_NETLIST)
 link_design shp_top
-read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,9 +14,15 @@ set slice_master [[ord::get_db] findMaster shp_slice]
 set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 
-# x positions stay on a 1.728 um step, which every track pitch from M1 to M7 and the site width divide
+# Slices stand on a 1.728 um step, which every track pitch from M1 to M7 and
+# the site width divide, so the channel is the least above 10 um that keeps
+# the slice pitch on that step.
 set step 1.728
-set channel [expr {6 * $step}]
+set slice_pitch [expr {ceil(($slice_width + 10.0) / $step) * $step}]
+set channel [expr {$slice_pitch - $slice_width}]
+if {$channel > 12.0} {
+  error "channel of [format %.3f $channel] um is wider than 12 um"
+}
 set edge_x [expr {6 * $step}]
 set edge_y 1.08
 
@@ -39,10 +44,11 @@ set die_width [expr {2 * $edge_x + 4 * $slice_width + 3 * $channel}]
 set row_height 0.27
 set keep_out 1.08
 set spine_height [expr {($cell_area + $scan_growth) / ($die_width * $::env(SPINE_DENSITY)) + 2 * $keep_out}]
-set spine_height [expr {max(18.0, ceil($spine_height / (4 * $row_height)) * 4 * $row_height)}]
+set spine_height [expr {ceil($spine_height / (4 * $row_height)) * 4 * $row_height}]
 set die_height [expr {2 * $edge_y + 2 * $slice_height + $spine_height}]
-puts [format "cells %.0f um2 (+%.0f um2 scan), spine %.2f um, die %.3f x %.3f um" \
-  $cell_area $scan_growth $spine_height $die_width $die_height]
+puts [format "slice %.3f x %.3f um, channel %.3f um" $slice_width $slice_height $channel]
+puts [format "cells %.0f um2 (+%.0f um2 scan, %d flops), spine %.2f um, die %.3f x %.3f um" \
+  $cell_area $scan_growth $flop_count $spine_height $die_width $die_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t

@@ -1,13 +1,13 @@
 source $::env(FLOW_DIR)/libs.tcl
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/settings.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# bus pockets: rank W takes the flops fed by the west pins, rank E the flops that drive the east pins through at
-# most an inverter and a buffer; each rank is placed in pin order, six flops a row, within 20 um of its edge
+# bus ranks
+# Rank W is the flops fed by the west pins, rank E the flops that drive the
+# east pins through at most an inverter and a buffer.
 proc pin_y {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   return [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -31,11 +31,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# rows cut by the slice halos come in pieces, so each rank takes the full-height rows that reach its edge
+# bus pockets
+# Each rank is packed from its edge in pin order, an equal share of flops to
+# every spine row, so it stays within about 20 um of its pins. Taps and
+# endcaps in the way are stepped over.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]} {
+  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
     dict set rows [$box yMin] $row
   }
 }
@@ -46,32 +49,41 @@ foreach inst [$block getInsts] {
     dict lappend fixed [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
   }
 }
-set pocket [expr {round(20.0 * $dbu)}]
-set per_row 6
-set slot [expr {$pocket / $per_row}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach 0
 foreach {side rank} [list west $rank_w east $rank_e] {
+  set per_row [expr {([llength $rank] + [llength $row_ys] - 1) / [llength $row_ys]}]
   set index 0
   foreach entry [lsort -integer -index 0 $rank] {
     set inst [lindex $entry 1]
+    set column [expr {$index % $per_row}]
     set y [lindex $row_ys [expr {$index / $per_row}]]
     set row [dict get $rows $y]
     set width [[$inst getMaster] getWidth]
-    set site [[$row getSite] getWidth]
-    set column [expr {$index % $per_row}]
-    if {$side eq "west"} {
-      set x [expr {[$die xMin] + $column * $slot + $site}]
-    } else {
-      set x [expr {[$die xMax] - ($per_row - $column) * $slot + $site}]
+    set spans [expr {[dict exists $fixed $y] ? [lsort -integer -index 0 [dict get $fixed $y]] : {}}]
+    if {$column == 0} {
+      set cursor [expr {$side eq "west" ? [$die xMin] : [$die xMax]}]
     }
-    set x [expr {($x / $site) * $site}]
-    # step past any tap or endcap in the way
-    if {[dict exists $fixed $y]} {
-      foreach span [dict get $fixed $y] {
+    if {$side eq "west"} {
+      set x $cursor
+      foreach span $spans {
         lassign $span low high
         if {$x < $high && $x + $width > $low} {
           set x $high
         }
       }
+      set cursor [expr {$x + $width + $site}]
+      set reach [expr {max($reach, $cursor - [$die xMin])}]
+    } else {
+      set x [expr {$cursor - $width}]
+      foreach span [lreverse $spans] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+          set x [expr {$low - $width}]
+        }
+      }
+      set cursor [expr {$x - $site}]
+      set reach [expr {max($reach, [$die xMax] - $cursor)}]
     }
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
@@ -79,12 +91,16 @@ foreach {side rank} [list west $rank_w east $rank_e] {
     incr index
   }
 }
-puts "bus pockets: [llength $rank_w] flops west, [llength $rank_e] flops east"
+puts [format "bus pockets: %d flops west, %d flops east, %.2f um deep" \
+  [llength $rank_w] [llength $rank_e] [expr {$reach / double($dbu)}]]
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# ABC buffers its fanouts without knowing where the loads will be, so its
+# buffers are taken out and repair_design buffers again after placement.
+remove_buffers
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# repair
 estimate_parasitics -placement
 repair_design
 

@@ -1,10 +1,10 @@
 source $::env(FLOW_DIR)/libs.tcl
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer $::env(IMAGE_LAYERS) {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-save_image -resolution 0.25 $::env(OUT_IMAGE)
-exit
+# The supply straps would hide the cells, so only signal shapes are drawn.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -width 1600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(OUT_IMAGE)

@@ -1,5 +1,6 @@
 set_thread_count 4
 set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
 
 foreach lib [concat \
     [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*] \

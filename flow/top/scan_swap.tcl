@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_enable] getNet]
 
 # ASAP7's scan_replace crashes, so each DFFHQN is rebuilt as the SDFH of the same drive and Vt.
-# SI is parked on scan_enable until the chains are stitched by location after placement.
+# SI is tied to the flop's own QN until the chains are stitched by location after placement.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
@@ -15,15 +15,15 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
+    dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
-  foreach {pin net} $nets {
+  dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_enable
-  [$scan_inst findITerm SI] connect $scan_enable
+  [$scan_inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
 puts "scan swap: $swapped flops"

@@ -37,6 +37,9 @@ opt -full
 techmap
 opt -fast
 
+# flops are named after the register they hold, which the crossing checks and timing reports read
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01
+yosys rename -wire -suffix _reg {t:$_DFF_*}
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 setundef -zero

@@ -1,0 +1,13 @@
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# M6 and M7, so its wires are estimated as M6.
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M1-M7 -clock M6-M7
+
+# The functional SDC holds scan enable at 0, which keeps the repairs off its
+# net. The flow leaves it free so that the enable gets its buffer tree.
+unset_case_analysis [get_ports scan_enable]
+
+set_dont_use [get_lib_cells $::env(DONT_USE)]
