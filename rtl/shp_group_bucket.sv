@@ -29,43 +29,62 @@ module shp_group_bucket (
     logic        saturated;
   } result_t;
 
+  // Everything that does not depend on the token count is prepared in the
+  // operand stage, so the charge stage reads the count from its register and
+  // needs one compare against a constant and one add. Reading the register
+  // there also sees every write of the cycle before, which replaces the
+  // forwarding of results into the operand stage.
   typedef struct packed {
-    logic signed [33:0] value;
-    logic signed [33:0] gain;
-    logic signed [33:0] cap;
-    logic               keep;
-    logic               to_cap;
-  } refill_t;
+    logic               valid;
+    logic [15:0]        select;
+    logic               refill;
+    logic signed [21:0] cap;
+    logic signed [21:0] cap_less_gain;
+    logic signed [21:0] cap_less_amount;
+    logic signed [21:0] gain_less_amount;
+    logic signed [21:0] amount;
+  } operand_t;
 
-  function automatic refill_t refill_terms(
-    input logic [31:0] tokens_in,
+  function automatic operand_t prepare(
+    input logic        valid,
+    input logic [3:0]  group,
+    input logic        refill,
     input logic [13:0] rate_in,
     input logic [7:0]  burst_in,
-    input logic        refill
-  );
-    refill_t terms;
-    terms.value  = {{2{tokens_in[31]}}, tokens_in};
-    terms.gain   = {20'd0, rate_in};
-    terms.cap    = {14'd0, burst_in, 12'd0};
-    terms.keep   = !refill || (terms.value >= terms.cap);
-    terms.to_cap = (terms.value + terms.gain) > terms.cap;
-    return terms;
-  endfunction
-
-  // refill and charge in one step. the three possible refill outcomes are
-  // charged in parallel and chosen afterwards, to keep one adder in the path.
-  function automatic logic signed [33:0] charged(
-    input refill_t     terms,
     input logic [18:0] amount
   );
-    logic signed [33:0] total;
-    total = {15'd0, amount};
-    if (terms.keep) begin
-      return terms.value - total;
-    end else if (terms.to_cap) begin
-      return terms.cap - total;
+    operand_t operand;
+    logic signed [21:0] gain;
+    gain                     = {8'd0, rate_in};
+    operand.valid            = valid;
+    operand.select           = 16'd1 << group;
+    operand.refill           = refill;
+    operand.cap              = {2'd0, burst_in, 12'd0};
+    operand.cap_less_gain    = operand.cap - gain;
+    operand.cap_less_amount  = operand.cap - {3'd0, amount};
+    operand.gain_less_amount = gain - {3'd0, amount};
+    operand.amount           = {3'd0, amount};
+    return operand;
+  endfunction
+
+  // refill and charge in one step: the three possible refill outcomes are
+  // charged in parallel and chosen afterwards
+  function automatic logic signed [33:0] charged(
+    input operand_t    operand,
+    input logic [31:0] tokens_in
+  );
+    logic signed [33:0] value;
+    logic               keep;
+    logic               to_cap;
+    value  = {{2{tokens_in[31]}}, tokens_in};
+    keep   = !operand.refill || (value >= 34'(operand.cap));
+    to_cap = value > 34'(operand.cap_less_gain);
+    if (keep) begin
+      return value - 34'(operand.amount);
+    end else if (to_cap) begin
+      return 34'(operand.cap_less_amount);
     end else begin
-      return terms.value + terms.gain - total;
+      return value + 34'(operand.gain_less_amount);
     end
   endfunction
 
@@ -76,15 +95,14 @@ module shp_group_bucket (
     return result;
   endfunction
 
-  typedef struct packed {
-    logic        valid;
-    logic [3:0]  group;
-    logic        refill;
+  function automatic logic [31:0] read_tokens(input logic [15:0] select);
     logic [31:0] value;
-    logic [13:0] rate;
-    logic [7:0]  burst;
-    logic [18:0] amount;
-  } operand_t;
+    value = '0;
+    for (int g = 0; g < 16; g++) begin
+      value |= select[g] ? tokens[g] : 32'd0;
+    end
+    return value;
+  endfunction
 
   logic        same_group;
   logic        port_1_alone;
@@ -94,15 +112,16 @@ module shp_group_bucket (
   operand_t    next_0;
   operand_t    next_1;
   operand_t    next_refill;
+  operand_t    next_first;
   operand_t    operand_0;
   operand_t    operand_1;
   operand_t    operand_refill;
-  logic [18:0] first_amount;
+  operand_t    operand_first;
   logic        first_counts;
   logic        second_counts;
-  refill_t     terms_0;
-  refill_t     terms_1;
-  refill_t     terms_refill;
+  logic [31:0] value_0;
+  logic [31:0] value_1;
+  logic [31:0] value_refill;
   result_t     result_0;
   result_t     result_1;
   logic [31:0] refilled;
@@ -110,21 +129,6 @@ module shp_group_bucket (
   logic        event_0;
   logic        event_1;
   logic        event_2;
-
-  // latest value of a group: a count written in this cycle is forwarded,
-  // because the operand register would otherwise read it one cycle stale.
-  function automatic logic [31:0] latest(input logic [3:0] group);
-    if (tokens_write && tokens_group == group) begin
-      return tokens_value;
-    end else if (operand_0.valid && operand_0.group == group) begin
-      return result_0.tokens;
-    end else if (operand_1.valid && operand_1.group == group) begin
-      return result_1.tokens;
-    end else if (operand_refill.valid && operand_refill.group == group) begin
-      return refilled;
-    end
-    return tokens[group];
-  endfunction
 
   // operand stage, one datapath per charged group and one for the refill of an uncharged group
   always_comb begin
@@ -136,29 +140,16 @@ module shp_group_bucket (
     first_0  = {1'b0, charge_length[0], 4'd0};
     amount_1 = {1'b0, charge_length[1], 4'd0};
 
-    next_0.valid  = charge_valid[0];
-    next_0.group  = charge_group[0];
-    next_0.refill = charge_group[0] == refill_group;
-    next_0.value  = latest(charge_group[0]);
-    next_0.rate   = rate[charge_group[0]];
-    next_0.burst  = burst[charge_group[0]];
-    next_0.amount = same_group ? (first_0 + amount_1) : first_0;
-
-    next_1.valid  = port_1_alone;
-    next_1.group  = charge_group[1];
-    next_1.refill = charge_group[1] == refill_group;
-    next_1.value  = latest(charge_group[1]);
-    next_1.rate   = rate[charge_group[1]];
-    next_1.burst  = burst[charge_group[1]];
-    next_1.amount = amount_1;
-
-    next_refill.valid  = refill_free;
-    next_refill.group  = refill_group;
-    next_refill.refill = 1'b1;
-    next_refill.value  = latest(refill_group);
-    next_refill.rate   = rate[refill_group];
-    next_refill.burst  = burst[refill_group];
-    next_refill.amount = '0;
+    next_0 = prepare(charge_valid[0], charge_group[0], charge_group[0] == refill_group,
+                     rate[charge_group[0]], burst[charge_group[0]],
+                     same_group ? (first_0 + amount_1) : first_0);
+    next_1 = prepare(port_1_alone, charge_group[1], charge_group[1] == refill_group,
+                     rate[charge_group[1]], burst[charge_group[1]], amount_1);
+    next_refill = prepare(refill_free, refill_group, 1'b1,
+                          rate[refill_group], burst[refill_group], '0);
+    // port 0's own charge, for its saturation event when both ports name one group
+    next_first = prepare(charge_valid[0], charge_group[0], charge_group[0] == refill_group,
+                         rate[charge_group[0]], burst[charge_group[0]], first_0);
   end
 
   always_ff @(posedge clk) begin
@@ -166,14 +157,14 @@ module shp_group_bucket (
       operand_0      <= '0;
       operand_1      <= '0;
       operand_refill <= '0;
-      first_amount   <= '0;
+      operand_first  <= '0;
       first_counts   <= 1'b0;
       second_counts  <= 1'b0;
     end else begin
       operand_0      <= next_0;
       operand_1      <= next_1;
       operand_refill <= next_refill;
-      first_amount   <= first_0;
+      operand_first  <= next_first;
       first_counts   <= same_group;
       second_counts  <= same_group && (charge_length[1] != 14'd0);
     end
@@ -181,15 +172,14 @@ module shp_group_bucket (
 
   // charge stage
   always_comb begin
-    terms_0      = refill_terms(operand_0.value, operand_0.rate, operand_0.burst, operand_0.refill);
-    terms_1      = refill_terms(operand_1.value, operand_1.rate, operand_1.burst, operand_1.refill);
-    terms_refill = refill_terms(operand_refill.value, operand_refill.rate, operand_refill.burst,
-                                operand_refill.refill);
+    value_0      = read_tokens(operand_0.select);
+    value_1      = read_tokens(operand_1.select);
+    value_refill = read_tokens(operand_refill.select);
 
-    result_0        = saturate(charged(terms_0, operand_0.amount));
-    result_1        = saturate(charged(terms_1, operand_1.amount));
-    refilled        = 32'(charged(terms_refill, operand_refill.amount));
-    first_saturated = charged(terms_0, first_amount) < FLOOR;
+    result_0        = saturate(charged(operand_0, value_0));
+    result_1        = saturate(charged(operand_1, value_1));
+    refilled        = 32'(charged(operand_refill, value_refill));
+    first_saturated = charged(operand_first, value_0) < FLOOR;
 
     // port 0 is charged first when both ports name one group
     event_0 = operand_0.valid && (first_counts ? first_saturated : result_0.saturated);
@@ -205,11 +195,11 @@ module shp_group_bucket (
       for (int g = 0; g < 16; g++) begin
         if (tokens_write && tokens_group == 4'(g)) begin
           tokens[g] <= tokens_value;
-        end else if (operand_0.valid && operand_0.group == 4'(g)) begin
+        end else if (operand_0.valid && operand_0.select[g]) begin
           tokens[g] <= result_0.tokens;
-        end else if (operand_1.valid && operand_1.group == 4'(g)) begin
+        end else if (operand_1.valid && operand_1.select[g]) begin
           tokens[g] <= result_1.tokens;
-        end else if (operand_refill.valid && operand_refill.group == 4'(g)) begin
+        end else if (operand_refill.valid && operand_refill.select[g]) begin
           tokens[g] <= refilled;
         end
       end

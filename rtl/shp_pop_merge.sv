@@ -22,7 +22,10 @@ module shp_pop_merge (
     logic [15:0] due;
   } entry_t;
 
+  logic   [7:0]      arrival_valid;
+  entry_t [7:0]      arrival;
   entry_t [7:0][7:0] fifo;
+  logic   [7:0][3:0] entry_past;
   logic   [7:0][3:0] count;
   logic   [7:0][1:0] taken;
   logic   [7:0][3:0] owed;
@@ -64,29 +67,54 @@ module shp_pop_merge (
     return (mask != 8'd0) && ((mask & (mask - 8'd1)) == 8'd0);
   endfunction
 
+  // pops from the slices are registered at their pin strips before they
+  // travel to the merge, so the FIFOs and the compare sit together
+  always_ff @(posedge clk) begin
+    if (!rst_n || slices_reset) begin
+      arrival_valid <= '0;
+    end else begin
+      arrival_valid <= slice_pop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      arrival[s] <= '{queue_id: slice_pop_queue[s], due: slice_pop_due[s]};
+    end
+  end
+
   // entries picked in one cycle leave the FIFO in the next, so that the pick
   // does not drive the FIFO shift. until then the heads are read past them.
+  // each entry's age group is found ahead of the head select, which keeps the
+  // tick compare out of the pick loop.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        entry_past[s][i] = fifo[s][i].due <= tick;
+      end
       case (taken[s])
         2'd1: begin
-          head[s] = fifo[s][1];
-          next[s] = fifo[s][2];
+          head[s]      = fifo[s][1];
+          next[s]      = fifo[s][2];
+          head_past[s] = entry_past[s][1];
+          next_past[s] = entry_past[s][2];
         end
         2'd2: begin
-          head[s] = fifo[s][2];
-          next[s] = fifo[s][3];
+          head[s]      = fifo[s][2];
+          next[s]      = fifo[s][3];
+          head_past[s] = entry_past[s][2];
+          next_past[s] = entry_past[s][3];
         end
         default: begin
-          head[s] = fifo[s][0];
-          next[s] = fifo[s][1];
+          head[s]      = fifo[s][0];
+          next[s]      = fifo[s][1];
+          head_past[s] = entry_past[s][0];
+          next_past[s] = entry_past[s][1];
         end
       endcase
       remaining[s]  = count[s] - {2'd0, taken[s]};
       head_valid[s] = remaining[s] != 4'd0;
       next_valid[s] = remaining[s] > 4'd1;
-      head_past[s]  = head[s].due <= tick;
-      next_past[s]  = next[s].due <= tick;
     end
   end
 
@@ -171,8 +199,8 @@ module shp_pop_merge (
     end else begin
       for (int s = 0; s < 8; s++) begin
         for (int i = 0; i < 8; i++) begin
-          if (slice_pop_valid[s] && remaining[s] == 4'(i)) begin
-            fifo[s][i] <= '{queue_id: slice_pop_queue[s], due: slice_pop_due[s]};
+          if (arrival_valid[s] && remaining[s] == 4'(i)) begin
+            fifo[s][i] <= arrival[s];
           end else if (taken[s] == 2'd1 && i < 7) begin
             fifo[s][i] <= fifo[s][i + 1];
           end else if (taken[s] == 2'd2 && i < 6) begin
@@ -183,7 +211,9 @@ module shp_pop_merge (
     end
   end
 
-  // counts and credit return, one credit pulse a cycle per slice
+  // counts and credit return, one credit pulse a cycle per slice. credits are
+  // counted from the registered picks, a cycle after the pick, to keep the
+  // credit adder out of the pick loop.
   always_ff @(posedge clk) begin
     if (!rst_n || slices_reset) begin
       count            <= '0;
@@ -192,14 +222,15 @@ module shp_pop_merge (
       slice_pop_credit <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        count[s]            <= remaining[s] + {3'd0, slice_pop_valid[s]};
+        count[s]            <= remaining[s] + {3'd0, arrival_valid[s]};
         taken[s]            <= leaves[s];
-        slice_pop_credit[s] <= (owed[s] != 4'd0) || (leaves[s] != 2'd0);
-        owed[s]             <= owed[s] + {2'd0, leaves[s]} - {3'd0, (owed[s] != 4'd0) || (leaves[s] != 2'd0)};
+        slice_pop_credit[s] <= (owed[s] != 4'd0) || (taken[s] != 2'd0);
+        owed[s]             <= owed[s] + {2'd0, taken[s]} - {3'd0, (owed[s] != 4'd0) || (taken[s] != 2'd0)};
       end
     end
   end
 
-  assign empty = (count == '0) && (owed == '0) && (slice_pop_credit == '0);
+  assign empty = (arrival_valid == '0) && (count == '0) && (taken == '0) && (owed == '0)
+                 && (slice_pop_credit == '0);
 
 endmodule
