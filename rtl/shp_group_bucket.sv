@@ -30,13 +30,15 @@ module shp_group_bucket (
   } result_t;
 
   // Everything that does not depend on the token count is prepared in the
-  // operand stage, so the charge stage reads the count from its register and
-  // needs one compare against a constant and one add. Reading the register
-  // there also sees every write of the cycle before, which replaces the
-  // forwarding of results into the operand stage.
+  // operand stage, so the charge stage needs one compare against a constant
+  // and one add. A count written in the operand cycle is taken in the charge
+  // stage from a registered copy of that write, chosen by a one-hot source
+  // found in the operand stage, so no result is forwarded within a cycle.
   typedef struct packed {
     logic               valid;
     logic [15:0]        select;
+    logic [4:0]         source;
+    logic [31:0]        value;
     logic               refill;
     logic signed [21:0] cap;
     logic signed [21:0] cap_less_gain;
@@ -48,6 +50,8 @@ module shp_group_bucket (
   function automatic operand_t prepare(
     input logic        valid,
     input logic [3:0]  group,
+    input logic [4:0]  source,
+    input logic [31:0] value,
     input logic        refill,
     input logic [13:0] rate_in,
     input logic [7:0]  burst_in,
@@ -58,6 +62,8 @@ module shp_group_bucket (
     gain                     = {8'd0, rate_in};
     operand.valid            = valid;
     operand.select           = 16'd1 << group;
+    operand.source           = source;
+    operand.value            = value;
     operand.refill           = refill;
     operand.cap              = {2'd0, burst_in, 12'd0};
     operand.cap_less_gain    = operand.cap - gain;
@@ -95,15 +101,6 @@ module shp_group_bucket (
     return result;
   endfunction
 
-  function automatic logic [31:0] read_tokens(input logic [15:0] select);
-    logic [31:0] value;
-    value = '0;
-    for (int g = 0; g < 16; g++) begin
-      value |= select[g] ? tokens[g] : 32'd0;
-    end
-    return value;
-  endfunction
-
   logic        same_group;
   logic        port_1_alone;
   logic        refill_free;
@@ -130,6 +127,33 @@ module shp_group_bucket (
   logic        event_1;
   logic        event_2;
 
+  logic [31:0] written;
+  logic [31:0] last_0;
+  logic [31:0] last_1;
+  logic [31:0] last_refill;
+
+  // which write of this cycle, if any, the group's count will come from
+  function automatic logic [4:0] source_of(input logic [3:0] group);
+    if (tokens_write && tokens_group == group) begin
+      return 5'b00001;
+    end else if (operand_0.valid && operand_0.select[group]) begin
+      return 5'b00010;
+    end else if (operand_1.valid && operand_1.select[group]) begin
+      return 5'b00100;
+    end else if (operand_refill.valid && operand_refill.select[group]) begin
+      return 5'b01000;
+    end
+    return 5'b10000;
+  endfunction
+
+  function automatic logic [31:0] current(input operand_t operand);
+    return ({32{operand.source[0]}} & written)
+         | ({32{operand.source[1]}} & last_0)
+         | ({32{operand.source[2]}} & last_1)
+         | ({32{operand.source[3]}} & last_refill)
+         | ({32{operand.source[4]}} & operand.value);
+  endfunction
+
   // operand stage, one datapath per charged group and one for the refill of an uncharged group
   always_comb begin
     same_group   = charge_valid[0] && charge_valid[1] && (charge_group[0] == charge_group[1]);
@@ -140,15 +164,17 @@ module shp_group_bucket (
     first_0  = {1'b0, charge_length[0], 4'd0};
     amount_1 = {1'b0, charge_length[1], 4'd0};
 
-    next_0 = prepare(charge_valid[0], charge_group[0], charge_group[0] == refill_group,
+    next_0 = prepare(charge_valid[0], charge_group[0], source_of(charge_group[0]), tokens[charge_group[0]],
+                     charge_group[0] == refill_group,
                      rate[charge_group[0]], burst[charge_group[0]],
                      same_group ? (first_0 + amount_1) : first_0);
-    next_1 = prepare(port_1_alone, charge_group[1], charge_group[1] == refill_group,
+    next_1 = prepare(port_1_alone, charge_group[1], source_of(charge_group[1]), tokens[charge_group[1]],
+                     charge_group[1] == refill_group,
                      rate[charge_group[1]], burst[charge_group[1]], amount_1);
-    next_refill = prepare(refill_free, refill_group, 1'b1,
+    next_refill = prepare(refill_free, refill_group, source_of(refill_group), tokens[refill_group], 1'b1,
                           rate[refill_group], burst[refill_group], '0);
     // port 0's own charge, for its saturation event when both ports name one group
-    next_first = prepare(charge_valid[0], charge_group[0], charge_group[0] == refill_group,
+    next_first = prepare(charge_valid[0], charge_group[0], 5'd0, 32'd0, charge_group[0] == refill_group,
                          rate[charge_group[0]], burst[charge_group[0]], first_0);
   end
 
@@ -172,9 +198,9 @@ module shp_group_bucket (
 
   // charge stage
   always_comb begin
-    value_0      = read_tokens(operand_0.select);
-    value_1      = read_tokens(operand_1.select);
-    value_refill = read_tokens(operand_refill.select);
+    value_0      = current(operand_0);
+    value_1      = current(operand_1);
+    value_refill = current(operand_refill);
 
     result_0        = saturate(charged(operand_0, value_0));
     result_1        = saturate(charged(operand_1, value_1));
@@ -185,6 +211,13 @@ module shp_group_bucket (
     event_0 = operand_0.valid && (first_counts ? first_saturated : result_0.saturated);
     event_1 = second_counts && result_0.saturated;
     event_2 = operand_1.valid && result_1.saturated;
+  end
+
+  always_ff @(posedge clk) begin
+    written     <= tokens_value;
+    last_0      <= result_0.tokens;
+    last_1      <= result_1.tokens;
+    last_refill <= refilled;
   end
 
   // token counts, a register write wins over a charge in the same cycle

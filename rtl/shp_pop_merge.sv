@@ -28,6 +28,9 @@ module shp_pop_merge (
   logic   [7:0][3:0] entry_past;
   logic   [7:0][3:0] count;
   logic   [7:0][1:0] taken;
+  logic   [7:0]      taken_none;
+  logic   [7:0]      taken_one;
+  logic   [7:0]      taken_two;
   logic   [7:0][3:0] owed;
 
   entry_t [7:0]      head;
@@ -84,34 +87,24 @@ module shp_pop_merge (
   end
 
   // entries picked in one cycle leave the FIFO in the next, so that the pick
-  // does not drive the FIFO shift. until then the heads are read past them.
-  // each entry's age group is found ahead of the head select, which keeps the
-  // tick compare out of the pick loop.
+  // does not drive the FIFO shift. until then the heads are read past them,
+  // with the pick count kept one-hot for the select. each entry's age group is
+  // found ahead of the select, which keeps the tick compare out of the pick loop.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < 4; i++) begin
         entry_past[s][i] = fifo[s][i].due <= tick;
       end
-      case (taken[s])
-        2'd1: begin
-          head[s]      = fifo[s][1];
-          next[s]      = fifo[s][2];
-          head_past[s] = entry_past[s][1];
-          next_past[s] = entry_past[s][2];
-        end
-        2'd2: begin
-          head[s]      = fifo[s][2];
-          next[s]      = fifo[s][3];
-          head_past[s] = entry_past[s][2];
-          next_past[s] = entry_past[s][3];
-        end
-        default: begin
-          head[s]      = fifo[s][0];
-          next[s]      = fifo[s][1];
-          head_past[s] = entry_past[s][0];
-          next_past[s] = entry_past[s][1];
-        end
-      endcase
+      head[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][0])
+                     | ({$bits(entry_t){taken_one[s]}} & fifo[s][1])
+                     | ({$bits(entry_t){taken_two[s]}} & fifo[s][2]);
+      next[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][1])
+                     | ({$bits(entry_t){taken_one[s]}} & fifo[s][2])
+                     | ({$bits(entry_t){taken_two[s]}} & fifo[s][3]);
+      head_past[s] = (taken_none[s] & entry_past[s][0]) | (taken_one[s] & entry_past[s][1])
+                     | (taken_two[s] & entry_past[s][2]);
+      next_past[s] = (taken_none[s] & entry_past[s][1]) | (taken_one[s] & entry_past[s][2])
+                     | (taken_two[s] & entry_past[s][3]);
       remaining[s]  = count[s] - {2'd0, taken[s]};
       head_valid[s] = remaining[s] != 4'd0;
       next_valid[s] = remaining[s] > 4'd1;
@@ -218,12 +211,18 @@ module shp_pop_merge (
     if (!rst_n || slices_reset) begin
       count            <= '0;
       taken            <= '0;
+      taken_none       <= '1;
+      taken_one        <= '0;
+      taken_two        <= '0;
       owed             <= '0;
       slice_pop_credit <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
         count[s]            <= remaining[s] + {3'd0, arrival_valid[s]};
         taken[s]            <= leaves[s];
+        taken_none[s]       <= leaves[s] == 2'd0;
+        taken_one[s]        <= leaves[s] == 2'd1;
+        taken_two[s]        <= leaves[s] == 2'd2;
         slice_pop_credit[s] <= (owed[s] != 4'd0) || (taken[s] != 2'd0);
         owed[s]             <= owed[s] + {2'd0, taken[s]} - {3'd0, (owed[s] != 4'd0) || (taken[s] != 2'd0)};
       end
