@@ -34,7 +34,7 @@ TOP_ENV = FLOW_DIR=flow/top SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB
 TOP_OPENROAD = $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 top_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/libs.tcl
 
-.PHONY: top-floorplan top-grid top-taps top-scan top-global-place top-detail-place top-place top-timing top-image
+.PHONY: top-floorplan top-grid top-taps top-scan top-global-place top-detail-place top-place top-timing top-image top-early
 top: top-place top-timing top-image
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-grid: $(TOP_DIR)/3_grid.odb
@@ -46,7 +46,7 @@ top-timing: $(TOP_DIR)/reports/7_worst_slack.txt
 top-image: $(TOP_DIR)/reports/7_detail_place.png
 
 # floorplan: slices by their LEF, spine rows, pins
-$(TOP_DIR)/stamps/2_floorplan.sha: $(TOP_DIR)/1_synth.v FORCE
+$(TOP_DIR)/stamps/2_floorplan.sha: $(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) FORCE
 	$(call stamp,$< $(TOP_SDC) flow/top/floorplan.tcl $(top_views),$(TOP_SPINE_DENSITY))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan.sha
@@ -101,3 +101,7 @@ $(TOP_DIR)/stamps/7_image.sha: $(TOP_DIR)/7_detail_place.odb FORCE
 $(TOP_DIR)/reports/7_detail_place.png: $(TOP_DIR)/stamps/7_image.sha
 	IN_DB=$(TOP_DIR)/7_detail_place.odb OUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/top/image.tcl > $(TOP_DIR)/logs/7_image.log 2>&1
+
+# early sign-off of the placed top against the placed slice's views
+top-early: $(TOP_DIR)/7_detail_place.odb $(SLICE_DIR)/shp_slice_slow.lib $(SLICE_DIR)/shp_slice_typical.lib $(SLICE_DIR)/shp_slice_fast.lib
+	signoff run signoff/top.toml --early $< -j 4 -D slice_views=$(SLICE_DIR) --out build/early_top_placed

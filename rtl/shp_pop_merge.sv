@@ -2,7 +2,7 @@ module shp_pop_merge (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             slices_reset,
-  input  logic [15:0]      tick,
+  input  logic [15:0]      tick_next,
 
   input  logic [7:0]       slice_pop_valid,
   input  logic [7:0][8:0]  slice_pop_queue,
@@ -25,6 +25,7 @@ module shp_pop_merge (
   logic   [7:0]      arrival_valid;
   entry_t [7:0]      arrival;
   entry_t [7:0][7:0] fifo;
+  logic   [7:0][3:0][15:0] due_next;
   logic   [7:0][3:0] entry_past;
   logic   [7:0][3:0] count;
   logic   [7:0][1:0] taken;
@@ -70,6 +71,37 @@ module shp_pop_merge (
     return (mask != 8'd0) && ((mask & (mask - 8'd1)) == 8'd0);
   endfunction
 
+  // age group of the first four entries, found a cycle ahead from the FIFO's
+  // next contents and the next tick, which keeps the tick compare out of the
+  // pick loop
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (arrival_valid[s] && remaining[s] == 4'(i)) begin
+          due_next[s][i] = arrival[s].due;
+        end else if (taken[s] == 2'd1) begin
+          due_next[s][i] = fifo[s][i + 1].due;
+        end else if (taken[s] == 2'd2) begin
+          due_next[s][i] = fifo[s][i + 2].due;
+        end else begin
+          due_next[s][i] = fifo[s][i].due;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_past <= '1;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          entry_past[s][i] <= due_next[s][i] <= tick_next;
+        end
+      end
+    end
+  end
+
   // pops from the slices are registered at their pin strips before they
   // travel to the merge, so the FIFOs and the compare sit together
   always_ff @(posedge clk) begin
@@ -88,13 +120,9 @@ module shp_pop_merge (
 
   // entries picked in one cycle leave the FIFO in the next, so that the pick
   // does not drive the FIFO shift. until then the heads are read past them,
-  // with the pick count kept one-hot for the select. each entry's age group is
-  // found ahead of the select, which keeps the tick compare out of the pick loop.
+  // with the pick count kept one-hot for the select.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        entry_past[s][i] = fifo[s][i].due <= tick;
-      end
       head[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][0])
                      | ({$bits(entry_t){taken_one[s]}} & fifo[s][1])
                      | ({$bits(entry_t){taken_two[s]}} & fifo[s][2]);

@@ -3,6 +3,7 @@ module shp_tick (
   input  logic             rst_n,
   input  logic [15:0]      eligible,
   output logic [15:0]      tick,
+  output logic [15:0]      tick_next,
   output logic [3:0]       phase,
   output logic [7:0][15:0] slice_tick,
   output logic [7:0][15:0] slice_eligible
@@ -25,6 +26,9 @@ module shp_tick (
       end
     end
   end
+
+  // the value tick takes at the next edge
+  assign tick_next = !rst_n ? 16'd0 : (phase == 4'd15) ? tick + 16'd1 : tick;
 
   // distribution, one stage at the centre of the spine
   always_ff @(posedge clk) begin

@@ -86,6 +86,7 @@ module shp_top (
 
   // tick and distribution
   logic [15:0]       tick;
+  logic [15:0]       tick_next;
   logic [3:0]        tick_phase;
   logic [7:0][15:0]  dist_tick;
   logic [7:0][15:0]  dist_eligible;
@@ -300,6 +301,7 @@ module shp_top (
     .rst_n         (core_rst_n_sync),
     .eligible      (group_eligible),
     .tick          (tick),
+    .tick_next     (tick_next),
     .phase         (tick_phase),
     .slice_tick    (dist_tick),
     .slice_eligible(dist_eligible)
@@ -310,7 +312,7 @@ module shp_top (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
     .slices_reset    (slices_reset),
-    .tick            (tick),
+    .tick_next       (tick_next),
     .slice_pop_valid (slice_pop_valid),
     .slice_pop_queue (slice_pop_queue),
     .slice_pop_due   (slice_pop_due),

@@ -3,7 +3,9 @@ source $::env(FLOW_DIR)/settings.tcl
 
 detailed_placement
 
-# setup repair on the legal placement, then legal again
+# setup repair on the legal placement, then legal again. scan mode is held
+# at 0 again for it, as in functional use.
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement

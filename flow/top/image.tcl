@@ -5,6 +5,6 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -width 1600 \
+save_image -area $area -width 4000 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(OUT_IMAGE)

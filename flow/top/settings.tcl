@@ -6,8 +6,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M6
 set_routing_layers -signal M1-M7 -clock M6-M7
 
-# The functional SDC holds scan enable at 0, which keeps the repairs off its
-# net. The flow leaves it free so that the enable gets its buffer tree.
-unset_case_analysis [get_ports scan_enable]
+# The functional SDC holds scan enable and scan mode at 0, which keeps the
+# repairs off their nets. The flow leaves them free so that both get their
+# buffer trees.
+unset_case_analysis [get_ports {scan_enable scan_mode}]
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
