@@ -1,0 +1,112 @@
+# Top placement with hardened slices
+
+## Flow
+
+The top is placed from its synthesized netlist with the eight slices as
+hardened blocks, read from the LEF abstract and the slow Liberty view of the
+placed slice (`make slice-place slice-abstract`, one corner a session). The
+stages are `make top-floorplan`, `top-grid`, `top-taps`, `top-scan`,
+`top-global-place`, `top-detail-place`, `top-timing` and `top-image`, each a
+script under flow/top with its own checkpoint behind a content stamp.
+
+The floorplan is derived from the slice LEF by query. The placed slice
+measured 108.0 by 140.4 um, so the channel is the least width above 10 um
+that keeps the slice pitch on the 1.728 um step (11.232 um). The spine is
+sized from the cell area after the scan swap at a density of 0.62, which gave
+20.52 um for the last netlist (4,853 um2 of cells and 5,890 flops). The die is
+486.432 by 303.48 um, with an aspect ratio of 1.6 rather than near square,
+because the slice came out 108 um wide against the planned 62. After repair,
+44,776 placed cells (6,118 um2, taps and buffers included) fill 68.5% of the
+spine rows.
+
+| Stage | Run time |
+|---|---|
+| synthesis | 45 to 50 s |
+| floorplan | 11 to 18 s |
+| grid and bump sources | 80 to 100 s |
+| taps | 10 to 14 s |
+| scan swap (5,595 flops) | 10 to 16 s |
+| global placement and repair_design | 4 to 7 min |
+| legalization, repair_timing, legalization | 10 to 13 min |
+| timing reports and picture | 40 s |
+
+## Timing at SS
+
+Timing is reported after detailed placement with `estimate_parasitics
+-placement`, the slices' slow view, ideal clocks, 5% OCV and the functional
+SDC's uncertainty of 33 ps. The first run failed in two units only, the pop
+merge and the group buckets.
+
+The pop merge's pick loop ran from last cycle's picks through the head
+select, the 28 head compares and the pick count back into the pick registers.
+Its FIFOs were pulled out towards the slices by their inputs, so the loop
+crossed the spine twice. Pops are now registered at the slices' pin strips
+before the FIFOs, the pick count is kept one-hot for the select, each slot's
+age group is registered a cycle ahead from the FIFO's next contents and the
+next tick, and credits are counted from the registered picks. The one-hot
+select alone moved the worst path to the tick register, whose fanout then
+reached 512 compare inputs (-570 ps before repair), which the registered age
+groups removed.
+
+The group buckets forwarded each charge result into the operand stage within
+the same cycle. The operand stage now prepares every term that does not
+depend on the token count, and the charge stage takes a count written in the
+operand cycle from a registered copy of that write.
+
+| Run | Commit | Stage | WNS (ps) | TNS (ns) | Failing endpoints |
+|---|---|---|---|---|---|
+| first flow | af70330 | global placement | -507.4 | -160.4 | 691 |
+| first flow | af70330 | detailed placement | -195.0 | -86.2 | 684 |
+| merge input registers, bucket terms | 1a835b4 | global placement | -370.3 | -92.5 | 564 |
+| merge input registers, bucket terms | 1a835b4 | detailed placement | -136.6 | -19.0 | 547 |
+| one-hot pick select, bucket bypass | d55aec2 | legal placement, before repair | -570.2 | -91.4 | 613 |
+| age groups a cycle ahead | a4cbf7d | global placement | -420.5 | -101.0 | 670 |
+| age groups a cycle ahead | a4cbf7d | detailed placement | -150.9 | -2.9 | 46 |
+
+The group buckets now meet timing, and every failing endpoint of the last run
+is in the pop merge's pick loop, so the placed top misses the target of
+-55 ps by 96 ps. The loop is still 1.19 ns long, and about 0.4 ns of it is
+buffered wire, because the merge spreads along the 486 um spine and every
+head is compared with every other. `make top-timing` at a4cbf7d
+(build/top/reports/7_worst_slack.txt and 7_checks_max.txt):
+
+    worst slack max -150.9
+    worst slack min -7.7
+    tns max -2890.8
+    Startpoint: u_pop_merge.taken_none[0]_reg
+    Endpoint: u_pop_merge.taken[8]_reg
+         2   12.6   34.2  190.0  386.3 v place19573/Y (BUFx12f_ASAP7_75t_SL)
+                                1192.5   data arrival time
+
+The next worst group is the same loop into `pop1_queue` (-50.6 ps). The
+electrical report lists 62 slew violations (worst 544 ps against 320), led by
+the AHB read data outputs, whose inverters drive the north pins with no port
+buffer, since the top flow does not run buffer_ports.
+
+## Function
+
+After each RTL change `signoff run signoff/top.toml --only lock,design,bench`
+and the same for signoff/slice.toml ended SIGNOFF PARTIAL with the bench
+passed, and the bench figures were unchanged:
+
+    figures: bench_reschedules_per_kcycle=2000 bench_cycles=23221 bench_slice_reschedules_per_kcycle=376 bench_slice_debits_per_kcycle=1000 bench_background_debits_per_kcycle=1333
+
+## Early sign-off
+
+`signoff run signoff/top.toml --early build/top/1_synth.v -j 4 -D
+slice_views=build/slice` at a4cbf7d passed lock, sdc, constrained and
+exceptions and ended SIGNOFF PARTIAL. `make top-early`, the same on
+build/top/7_detail_place.odb, also passed the tap rule (placement) and ended
+SIGNOFF PARTIAL:
+
+    PASS  placement    2 of 2 items passed, 11 s
+    figures: timed_endpoints=32870 exceptions=25 excepted_endpoints=12142 max_delays_ns=1
+
+## Not checked
+
+Hold is not repaired at placement, since the clocks are ideal until the tree
+is built. The only hold misses reported are the west bus rank's inputs
+(-7.7 ps, from a zero minimum input delay and 8 ps of hold uncertainty). The
+scan chains are not stitched, and the grid's drop was not analysed. Setup was
+not judged at the fast or typical corner. The picture of the placed top is
+build/top/reports/7_detail_place.png.
