@@ -2,7 +2,7 @@ module shp_pop_merge (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             slices_reset,
-  input  logic [15:0]      tick,
+  input  logic [15:0]      tick_next,
 
   input  logic [7:0]       slice_pop_valid,
   input  logic [7:0][8:0]  slice_pop_queue,
@@ -22,9 +22,16 @@ module shp_pop_merge (
     logic [15:0] due;
   } entry_t;
 
+  logic   [7:0]      arrival_valid;
+  entry_t [7:0]      arrival;
   entry_t [7:0][7:0] fifo;
+  logic   [7:0][3:0][15:0] due_next;
+  logic   [7:0][3:0] entry_past;
   logic   [7:0][3:0] count;
   logic   [7:0][1:0] taken;
+  logic   [7:0]      taken_none;
+  logic   [7:0]      taken_one;
+  logic   [7:0]      taken_two;
   logic   [7:0][3:0] owed;
 
   entry_t [7:0]      head;
@@ -64,29 +71,71 @@ module shp_pop_merge (
     return (mask != 8'd0) && ((mask & (mask - 8'd1)) == 8'd0);
   endfunction
 
-  // entries picked in one cycle leave the FIFO in the next, so that the pick
-  // does not drive the FIFO shift. until then the heads are read past them.
+  // age group of the first four entries, found a cycle ahead from the FIFO's
+  // next contents and the next tick, which keeps the tick compare out of the
+  // pick loop
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      case (taken[s])
-        2'd1: begin
-          head[s] = fifo[s][1];
-          next[s] = fifo[s][2];
+      for (int i = 0; i < 4; i++) begin
+        if (arrival_valid[s] && remaining[s] == 4'(i)) begin
+          due_next[s][i] = arrival[s].due;
+        end else if (taken[s] == 2'd1) begin
+          due_next[s][i] = fifo[s][i + 1].due;
+        end else if (taken[s] == 2'd2) begin
+          due_next[s][i] = fifo[s][i + 2].due;
+        end else begin
+          due_next[s][i] = fifo[s][i].due;
         end
-        2'd2: begin
-          head[s] = fifo[s][2];
-          next[s] = fifo[s][3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_past <= '1;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          entry_past[s][i] <= due_next[s][i] <= tick_next;
         end
-        default: begin
-          head[s] = fifo[s][0];
-          next[s] = fifo[s][1];
-        end
-      endcase
+      end
+    end
+  end
+
+  // pops from the slices are registered at their pin strips before they
+  // travel to the merge, so the FIFOs and the compare sit together
+  always_ff @(posedge clk) begin
+    if (!rst_n || slices_reset) begin
+      arrival_valid <= '0;
+    end else begin
+      arrival_valid <= slice_pop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      arrival[s] <= '{queue_id: slice_pop_queue[s], due: slice_pop_due[s]};
+    end
+  end
+
+  // entries picked in one cycle leave the FIFO in the next, so that the pick
+  // does not drive the FIFO shift. until then the heads are read past them,
+  // with the pick count kept one-hot for the select.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      head[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][0])
+                     | ({$bits(entry_t){taken_one[s]}} & fifo[s][1])
+                     | ({$bits(entry_t){taken_two[s]}} & fifo[s][2]);
+      next[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][1])
+                     | ({$bits(entry_t){taken_one[s]}} & fifo[s][2])
+                     | ({$bits(entry_t){taken_two[s]}} & fifo[s][3]);
+      head_past[s] = (taken_none[s] & entry_past[s][0]) | (taken_one[s] & entry_past[s][1])
+                     | (taken_two[s] & entry_past[s][2]);
+      next_past[s] = (taken_none[s] & entry_past[s][1]) | (taken_one[s] & entry_past[s][2])
+                     | (taken_two[s] & entry_past[s][3]);
       remaining[s]  = count[s] - {2'd0, taken[s]};
       head_valid[s] = remaining[s] != 4'd0;
       next_valid[s] = remaining[s] > 4'd1;
-      head_past[s]  = head[s].due <= tick;
-      next_past[s]  = next[s].due <= tick;
     end
   end
 
@@ -171,8 +220,8 @@ module shp_pop_merge (
     end else begin
       for (int s = 0; s < 8; s++) begin
         for (int i = 0; i < 8; i++) begin
-          if (slice_pop_valid[s] && remaining[s] == 4'(i)) begin
-            fifo[s][i] <= '{queue_id: slice_pop_queue[s], due: slice_pop_due[s]};
+          if (arrival_valid[s] && remaining[s] == 4'(i)) begin
+            fifo[s][i] <= arrival[s];
           end else if (taken[s] == 2'd1 && i < 7) begin
             fifo[s][i] <= fifo[s][i + 1];
           end else if (taken[s] == 2'd2 && i < 6) begin
@@ -183,23 +232,32 @@ module shp_pop_merge (
     end
   end
 
-  // counts and credit return, one credit pulse a cycle per slice
+  // counts and credit return, one credit pulse a cycle per slice. credits are
+  // counted from the registered picks, a cycle after the pick, to keep the
+  // credit adder out of the pick loop.
   always_ff @(posedge clk) begin
     if (!rst_n || slices_reset) begin
       count            <= '0;
       taken            <= '0;
+      taken_none       <= '1;
+      taken_one        <= '0;
+      taken_two        <= '0;
       owed             <= '0;
       slice_pop_credit <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        count[s]            <= remaining[s] + {3'd0, slice_pop_valid[s]};
+        count[s]            <= remaining[s] + {3'd0, arrival_valid[s]};
         taken[s]            <= leaves[s];
-        slice_pop_credit[s] <= (owed[s] != 4'd0) || (leaves[s] != 2'd0);
-        owed[s]             <= owed[s] + {2'd0, leaves[s]} - {3'd0, (owed[s] != 4'd0) || (leaves[s] != 2'd0)};
+        taken_none[s]       <= leaves[s] == 2'd0;
+        taken_one[s]        <= leaves[s] == 2'd1;
+        taken_two[s]        <= leaves[s] == 2'd2;
+        slice_pop_credit[s] <= (owed[s] != 4'd0) || (taken[s] != 2'd0);
+        owed[s]             <= owed[s] + {2'd0, taken[s]} - {3'd0, (owed[s] != 4'd0) || (taken[s] != 2'd0)};
       end
     end
   end
 
-  assign empty = (count == '0) && (owed == '0) && (slice_pop_credit == '0);
+  assign empty = (arrival_valid == '0) && (count == '0) && (taken == '0) && (owed == '0)
+                 && (slice_pop_credit == '0);
 
 endmodule
