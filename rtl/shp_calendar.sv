@@ -326,16 +326,29 @@ module shp_calendar (
     logic [3:0]  loaded_group;
     logic        loaded_cut;
 
-    assign arriving_lane = link_read_data[16 * in_flight_lane +: 14];
-    assign fetch_queue = in_flight ? arriving_lane[8:0] : entry_queue[entry_count - 2'd1];
-    assign fetch = (remaining != 10'd0) && (in_flight || (entry_count != 2'd0)) && ((entry_count + 2'(in_flight)) <= 2'd2);
-    assign link_read_enable = fetch;
-    assign link_read_address = fetch_queue[8:2];
     assign loaded_half = loading_half ? bucket_read_data[63:32] : bucket_read_data[31:0];
     assign loaded_head = loaded_half[8:0];
     assign loaded_count = loaded_half[26:18];
     assign loaded_group = loaded_half[30:27];
     assign loaded_cut = loaded_half[31];
+
+    // a loaded bucket's head reads its own link as the bucket word arrives,
+    // so the head is valid in the next cycle and the list head stage of
+    // shp_pop_out adds no cycle to the walk
+    assign arriving_lane = link_read_data[16 * in_flight_lane +: 14];
+
+    always_comb begin
+        if (loading) begin
+            fetch_queue = loaded_head;
+            fetch = loaded_count != 9'd0;
+        end else begin
+            fetch_queue = in_flight ? arriving_lane[8:0] : entry_queue[entry_count - 2'd1];
+            fetch = (remaining != 10'd0) && (in_flight || (entry_count != 2'd0)) && ((entry_count + 2'(in_flight)) <= 2'd2);
+        end
+    end
+
+    assign link_read_enable = fetch;
+    assign link_read_address = fetch_queue[8:2];
 
     always_ff @(posedge clk) begin
         logic [1:0] count_after;
@@ -355,7 +368,7 @@ module shp_calendar (
                 list_held <= 1'b1;
             end else if (loading) begin
                 entry_count <= 2'd1;
-                remaining <= {1'b0, loaded_count};
+                remaining <= {1'b0, loaded_count} - 10'(fetch);
                 list_held <= 1'b0;
             end else begin
                 entry_count <= count_after + 2'(in_flight);
