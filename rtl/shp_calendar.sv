@@ -332,13 +332,16 @@ module shp_calendar (
     assign loaded_group = loaded_half[30:27];
     assign loaded_cut = loaded_half[31];
 
-    // a loaded bucket's head reads its own link as the bucket word arrives,
-    // so the head is valid in the next cycle and the list head stage of
-    // shp_pop_out adds no cycle to the walk
+    // a walk reads its head's link in the cycle it starts (as the bucket word
+    // arrives, or as a held list is chosen), so the head is valid in the next
+    // cycle and the list head stage of shp_pop_out adds no cycle to the walk
     assign arriving_lane = link_read_data[16 * in_flight_lane +: 14];
 
     always_comb begin
-        if (loading) begin
+        if (take_held) begin
+            fetch_queue = held_head[held_choice];
+            fetch = held_count[held_choice] != 10'd1;
+        end else if (loading) begin
             fetch_queue = loaded_head;
             fetch = loaded_count != 9'd0;
         end else begin
@@ -364,7 +367,7 @@ module shp_calendar (
             loading <= walker_load;
             if (take_held) begin
                 entry_count <= 2'd1;
-                remaining <= held_count[held_choice] - 10'd1;
+                remaining <= fetch ? held_count[held_choice] - 10'd2 : 10'd0;
                 list_held <= 1'b1;
             end else if (loading) begin
                 entry_count <= 2'd1;
