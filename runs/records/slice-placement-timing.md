@@ -106,3 +106,69 @@ less). Run times vary with the load from other jobs on the machine, so the
 Clock tree synthesis, routing, hold repair and the slow corner with
 extracted parasitics were not run. The scan chains are still unstitched,
 as listed in the floorplan check.
+
+## Pop latency of the staged list head
+
+After the changes above, `+test=directed` of the top testbench failed in
+the walker backlog of slice 0 (review case R18, a backlog of 200 dues at
+ticks 1361 and 1362 with the immediate buffer full). Four pops at the end
+of the backlog left one tick late:
+
+```
+BENCH FAIL directed cycle 22023: pop0 of queue 0x0bc in tick 1374, outside its window [1362, 1373] (debits 0 to 0)
+```
+
+The drain was traced in slice 0 with a local Verilator build of the same
+testbench, once on the RTL of 1b5c4fc and once on 1f2efa6, from the cycle
+before the first bucket's head became valid to the last backlog pop. The
+drain rate had not changed. Every one of the 200 backlog pops left exactly
+one cycle later than on 1b5c4fc, and the only extra idle cycle was the
+first one of the walk, in which the list head was valid and the stage in
+`shp_pop_out` was empty. No cycle was lost to `list_busy`, credit, a
+refresh or the immediate choice. Queue 0x0bc had left in the last cycle
+that its window allows on 1b5c4fc, so the one cycle was enough to fail.
+
+| Cycles of the drain | 1b5c4fc | 1f2efa6 |
+|---|---|---|
+| pops from the list | 180 | 180 |
+| pops from the immediate buffer | 10 | 10 |
+| held-list appends (list, immediate) | 20, 4 | 20, 4 |
+| refresh of the immediate head | 1 | 1 |
+| idle, no head offered | 1 | 1 |
+| idle, list head valid and stage empty | 0 | 1 |
+| total | 216 | 217 |
+
+The head of a walk was valid only once its own link read was in flight,
+which was issued in the cycle after the bucket word arrived (or after a
+held list was chosen). The calendar now issues that read in the cycle the
+walk starts, with the address taken from the bucket word or from the held
+list's head. The head is valid one cycle earlier, and the stage fills in
+the cycle in which the unstaged RTL sent the pop. The rule that a head
+leaves only after its link read is kept. In the directed drain all 200
+backlog pops and the 20 held pops of the later release leave in the same
+cycle as on 1b5c4fc. The link RAM address keeps 528 ps of slack in run 5.
+
+| Run | Commit | Late pops in `+test=directed` | WNS (ps) | TNS (ps) | Violating endpoints | Cells | Area (um2) | Die (um) |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 5a3e988 | 4 (at 1f2efa6) | -9.7 | -31.6 | 9 | 43,647 | 8,073 | 110.160 x 140.4 |
+| 5 | d5794e1 (bucket walks) | 0 | -9.7 | -38.1 | 15 | 43,513 | 8,059 | 110.160 x 140.4 |
+| 6 | 4e0dd18 (bucket and held walks) | 0 | -4.1 | -34.4 | 20 or more | 43,792 | 8,095 | 110.592 x 140.4 |
+
+Run 6, after detailed placement:
+
+```
+worst slack max -4.1
+worst slack min 12.3
+tns max -34.4
+Design area 8095 um^2 53% utilization.
+PASS: SLVT share 3.2% is at most 25%
+```
+
+The worst paths of run 6 are a divider remainder (-4.1 ps), the
+calendar's occupancy flops (-3.9 ps) and the list engine's head load
+(-3.2 ps). The late pops come from the testbench runs of signoff with
+`--only lock,design,bench` on the top and the slice. All ten runs pass at
+4e0dd18 in both, with 2000 reschedules, 376 slice reschedules, 1000 slice
+debits and 1333 background debits per thousand cycles. Queue 0x0bc still
+leaves in the last cycle of its window. Gate-level simulation, mutants
+and coverage were not run.
