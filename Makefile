@@ -63,6 +63,7 @@ all: slice
 
 include flow/slice.mk
 -include flow/top.mk
+include flow/xcheck.mk
 
 SIGNOFF_CONFIGS := $(wildcard signoff/slice.toml signoff/top.toml)
 

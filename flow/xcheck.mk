@@ -1,0 +1,3 @@
+.PHONY: xcheck
+xcheck:
+	bash tests/xcheck/run.sh --out build/xcheck
