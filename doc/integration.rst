@@ -58,6 +58,71 @@ top-to-slice input, driven by the power controller. The block's UPF names
 these clamps as its isolation. No isolation is to be added at the block's
 ports, because none of them is switched.
 
+Power intent
+------------
+
+The power intent is written in IEEE 1801 (UPF 2.1), one file a level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``constraints/shp_top.upf``
+     - Supply ports and nets ``VDD_AON``, ``VDD_SW`` and ``VSS``. Domain
+       ``PD_AON`` (the top, on ``VDD_AON`` and ``VSS``) and domain
+       ``PD_SW`` (``u_slice_0`` to ``u_slice_7``, on ``VDD_SW`` and
+       ``VSS``), with the ``VDD`` and ``VSS`` pins of every slice connected
+       to ``VDD_SW`` and ``VSS``. Port states at 0.70 V and a power state
+       table with the slices on and off. The three isolation strategies
+       below.
+   * - ``constraints/shp_slice.upf``
+     - The slice alone: supply ports ``VDD`` and ``VSS``, one domain
+       ``PD_SW``, and the on and off states of ``VDD``. It has no isolation
+       of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - Strategy
+     - Slice pins
+     - Enable (clamps while low)
+     - Cells
+   * - ``iso_slice_inputs``
+     - Every input but ``core_clk``, 146 a slice
+     - ``input_clamp_enable``
+     - ``u_clamp_in_N``
+   * - ``iso_slice_outputs``
+     - Every output but ``idle`` and ``init_done``, 96 a slice
+     - ``data_clamp_enable``
+     - ``u_clamp_out_N``
+   * - ``iso_slice_status``
+     - ``idle`` and ``init_done``
+     - ``status_clamp_enable``
+     - ``u_clamp_status_N``
+
+Every strategy clamps to 0 at the parent and lists its existing AND2
+cells with ``-instance``, one cell a slice pin, so that implementation
+inserts no isolation. Cell names are those of the netlist, in which the top
+is flattened (``u_clamp_out_0.g_bit[95].u_and`` isolates
+``u_slice_0/dbt_credit``). Bit i of a clamp carries bit i of the
+concatenation at that clamp in the RTL. The file has no power switch,
+because the board regulator switches ``VDD_SW``, and no level shifter. The
+slice clock is stopped by its clock gate, which is not named as isolation.
+
+``make upf-check`` reads each file with OpenROAD's ``read_upf`` on its
+linked netlist: the top's synthesized netlist with the slice's abstract,
+and the slice's synthesized netlist. OpenROAD implements only
+``create_power_domain`` and part of ``set_isolation``. The check records
+the supply commands and the ``-elements`` and ``-instance`` lists itself
+and holds every name to the netlist: declared supplies and states, power
+pins of the slices, each clamp an AND2 on its strategy's enable and on the
+net of its slice pin, and every clamp cell and every slice signal pin but
+``core_clk`` named exactly once. The behaviour of the power states is not
+checked there.
+
 Regulator handshake
 -------------------
 
