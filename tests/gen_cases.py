@@ -925,6 +925,14 @@ def directed():
     rate0_vf_queue = qid(7, 451)
     full_queues = [qid(s, 460 + local) for s in range(8) for local in range(4)]
 
+    # one debit to every queue of the block while all are unshaped, the slices in turn
+    case.rebase()
+    order = [qid(index % 8, index // 8) for index in range(4096)]
+    for start_index in range(0, 4096, 16):
+        timed_debits(case, [(k // 2, k % 2, order[start_index + k], 64, 0) for k in range(16)])
+        case.after(1)
+    case.after(4)
+
     config_pool(case, spacing_queues, tokens=cap1, rate=1000, burst=1)
     case.write_queue(both_queue, 0, 400, 0, vf=3)
     case.write_vf(1, 3, tokens=0, rate=100, burst=0)
