@@ -1,0 +1,93 @@
+# Verification of the review cases R18 to R23, mutants and coverage
+
+The top-level testbench was checked against the six cases that the design review table adds after the first review (R18 to R23). For each case the stimulus of its run was read and the design's internal state was measured with a copy of the testbench that probes the slices (this copy is not part of the project, because the project testbench never reaches inside the design). Where the case was not provoked, stimulus was added to an existing run. Each check was then shown to fail once on a copy of the RTL with the fault put back. The faulty copies were built and run outside the repository and are not kept.
+
+All figures below come from the RTL of this branch with the testbench and cases of commit c8caa71 unless stated otherwise. The bench passes on it for both configurations (`signoff run signoff/top.toml --only lock,design,bench -j 4` and the same for `signoff/slice.toml`), with 3.7 to 5.0 s of simulation over the ten runs and 34 to 35 s of wall time for the bench check including the build.
+
+## Review cases
+
+| Case | Run | What the run provokes (probe copy) | Design | Fault put back | First failing line on the fault |
+|---|---|---|---|---|---|
+| R18 | `+test=directed` | Slice 0 walks 200 dues of two neighbouring ticks while one immediate debit a cycle follows. The buffer holds 14 entries, 15 of the 16 slots are reserved, intake stops for 185 cycles and the head refreshes once with the buffer full (its VF went negative on a second debit) | passes | slot reservation removed (`debit_slot_room` always true) | `BENCH FAIL directed cycle 26164: pop0 of queue 0x1e6, which owes no pop (2 debits accepted, 2 popped)` |
+| R18 | `+test=directed`, `+test=power` | as above | passes | immediate buffer of 8 entries (`IMMEDIATE_BITS` = 3) | `BENCH FAIL directed cycle 11114: debit 4134 of queue 0x1ad not accepted on port 1 within 8 cycles`, and in power `BENCH FAIL power cycle 9059: debit 105 of queue 0x892 is number 0 of its queue, the case expects 1` |
+| R19 | `+test=background` | 480 slow queues a slice refreshed against line-rate traffic, intake 1,333 debits a kcycle, all offered | passes | `DIVIDERS` = 2 | `BENCH FAIL background cycle 24273: intake of 2149 debits in the 2000-cycle window against 2666 offered` |
+| R20 | `+test=directed` (final power-down), `+test=power` | `DRAIN` entered once with the steering not empty (power), and 10 to 17 cycles of `DRAIN` with every slice idle while credits or merge entries are still out | passes | `DRAIN` left on `idle` alone (no empty steering, credits or settle count) | `BENCH FAIL directed cycle 28041: queue 0x9cc still owes a pop (2 debits accepted, at most 1 popped)` |
+| R21 | `+test=power` | power-up 2 ticks after a power-down, regulator fall time 900 cycles; 875 cycles in `WAIT_LOW` with the synchronized `pwr_good` high | passes | `WAIT_LOW` left at once | `BENCH FAIL power cycle 11622: pwr_req rose while pwr_good was still high` |
+| R22 | `+test=scanmode` | 350 cycles of scan shift and capture, 348 of them with the power controller in `OFF` and its `pwr_req` flop low (scan mode holds the `pwr_good` synchronizer inactive) | passes | `pwr_req` taken from the flop alone | `BENCH FAIL scanmode cycle 1300: pwr_req low in scan mode` |
+| R23 | `+test=power` | power-down while slice 4 walks 100 dues: 12 flush cycles with an immediate entry, 84 with a list entry (28 of them due a refresh), list heads with recheck waited 2 cycles for a slot just before, 24 cycles with an operation in flight; 125 flush pops, none twice | passes | walker and held lists still send during the flush | `BENCH FAIL power cycle 1992: pop0 of queue 0x215, which owes no pop (1 debits accepted, 1 popped)` |
+| R23 | `+test=power` | as above | passes | immediate path still sends during the flush | not seen: the run passes |
+
+Every run is self-checking through the ports. A second pop of a queue that owes none, a pop outside its window, and a queue that still owes a pop at a barrier are each reported, so exactly one pop a debit is checked in every run.
+
+### Stimulus added
+
+- `+test=directed`: VFs 21 and 10 of every slice shaped, with queue 21 negative together with its VF and queue 10 waiting for its VF alone. Both ports send in the same cycle to different slices with different lengths. A queue above its cap and a queue that saturates at the floor are charged.
+- `+test=directed`: the walker backlog of R18 in slice 0 (200 queues at rate 8, the head being queue 2), 120 immediate debits at one a cycle behind it, the head queue with a VF recheck, and group 11 held by a large negative count. Group 11 holds two immediate pops, four buffered ones and every tenth backlog queue until a register write releases it.
+- `+test=power`: a second power-down in the middle of a walker backlog of 100 queues in slice 4, every other one with a recheck, and 16 immediate debits to the even queues 30 down to 0.
+- `+test=regs`: all 16 group token counts written apart and read back.
+- `+test=directed`: one debit to every queue of the block before any queue is shaped, the slices in turn.
+- The testbench leaves held pops out of the due-order check. A held pop reports its release tick as its due and its list is walked ahead of the calendar, so it may leave before older calendar dues.
+
+### Cases the bench still does not show
+
+- The R18 row names `+test=single` as a cover. The buffer never holds more than one entry there, so only `+test=directed` fills it.
+- R20: the fault is caught through pops still in the merge at the final power-down of `+test=directed`. A debit still in a skid buffer or on its way to an otherwise idle slice when `DRAIN` starts is not provoked. The power-down of `+test=power` with debits just accepted for slice 7 lands after they have reached the slice, and the faulty copy passes that run.
+- R23: a fault that lets the immediate path send during the flush passes every run. The buffer is discarded at one entry a cycle while the scanner sends, so the faulty path rarely gets a cycle, and when it does its queue has not been scanned yet. A double pop needs the scanner to pass a queue that is still in the buffer.
+- R21 is shown with a regulator that is slow to drop `pwr_good`. A `WAIT_LOW` that samples the raw `pwr_good` instead of the synchronized one cannot be told apart at the ports.
+
+## Mutants
+
+The mutant check cannot run on the RTL of this branch. With no mutant on, `+test=workload` fails on the RTL as Yosys reads it:
+
+    BENCH FAIL workload cycle 13674: pop0 of queue 0x000, which owes no pop (1 debits accepted, 1 popped)
+
+The cause is the link write mask of `shp_calendar`, set by a part-select with a variable base on the left-hand side (`link_write_mask[16 * link_owner[1:0] +: 14]`). Yosys turns it into a shift with a negative offset, which its Verilog writer emits as a part-select with a negative base. Verilator 5.046 returns the unshifted value for that select, so the mask of lanes 1 to 3 is zero and those link writes are lost. The walker then follows stale links and sends queues twice. A comparison of the link RAM writes of the RTL and of the Yosys view over the same run shows the zero masks. The RTL simulates correctly, and the synthesized netlist maps the shift to cells, so the fault lies in the simulation of the Yosys view. The RTL is not changed here. Writing the mask as a shift (`link_write_mask = 64'h3FFF << {link_owner[1:0], 4'd0};`) gives identical logic and lets the check run.
+
+The figures below were therefore measured on a local copy of the branch with only that line changed, which is not committed.
+
+| Level | Bench | All (bar 26 of 30) | Control (bar 14 of 20) | Wall time at -j 4 |
+|---|---|---|---|---|
+| slice | 4fa9086 bench (first run) | 23 | 15 | 400 s |
+| slice | 5f3c80b | 26 | 15 | 382 s |
+| slice | f2c22dd | 26 | 16 | 368 s |
+| slice | c8caa71 | 26 | 16 | 376 s |
+| top | 4fa9086 bench (first run) | 19 (1 proved equivalent) | 16 | 1,181 s |
+| top | 5f3c80b | 22 (1 proved equivalent) | 16 | 1,030 s |
+| top | f2c22dd | 22 (1 proved equivalent) | 16 | 1,103 s |
+| top | c8caa71 | 22 (1 proved equivalent) | 16 | 1,088 s |
+
+Command: `signoff run signoff/slice.toml --only mutants -j 4 --out build/...` and the same with `signoff/top.toml`. On the unchanged RTL the check stops after the first bench run (58 s for the slice at f2c22dd, 174 s for the top on the first run). The wall time at -j 8 was not measured, because this machine is shared at -j 4. The runs are independent, so about half the -j 4 time is expected with eight free cores.
+
+The slice mutants are drawn in `u_slice_0`, the instance the slice configuration names, so the walker backlog of `+test=directed` was moved to slice 0. The top draws mutants in any slice instance, and reaches the slice bar of 26 only where the stimulus of a case happens to sit in the mutated slice.
+
+Survivors and what was done:
+
+| Level | Mutant | Change | Status |
+|---|---|---|---|
+| slice | 2 | bucket word written on an insert into an occupied bucket, one head bit | Not caught. The head field of that write is masked off in the RAM and is only forwarded into the next masked write, so the bit is not expected to reach an output. The proof did not finish. |
+| slice | 18 | VF stamp forwarded from the wrong pipeline stage | Not caught. It moves a VF refill by a tick or two, which the pop window of 2 ticks absorbs. |
+| slice | 20 | constant of the queue write port inside the pipeline | Not caught, not analysed further. |
+| slice | 26 | scrub sweep skips the wrong half | Not caught. No run reaches a scrub round (every 8,192 ticks). |
+| slice | 93, 95, 98, 100 (control) | held count clear, scanner advance on a pending queue, held-list choice, cut queue behind the walker | Not caught. 95 only delays a flush pop, and flush pops have no window. 98 walks a held list again and again while its group is not eligible. |
+| top | 4 | in slice 7 the config response strobe treats a debit or refresh as no charge | Not caught, not analysed further. |
+| top | 7 | in slice 5 the reschedule queue keeps two fewer entries for refreshes | Not caught. It changes when intake stops, not what is popped. |
+| top | 8 | in slice 6 the old value of one recheck bit (queue 168) is forced high in its update | Not caught, although `+test=directed` now debits every queue once. Not analysed further. |
+| top | 12 | in slice 7 the second write pointer of the immediate buffer | Not caught. Two entries never enter that buffer in one cycle in any run. |
+| top | 16 | inverted write clock of one state RAM of slice 5 | Not caught. The pipeline forwards every value until write-back, so a write half a cycle early is not seen. |
+| top | 20 | test pin of the clock gate of slice 1 held low | Not caught. It only acts in scan mode, where the RTL has no chains and the bench does not judge the slices. |
+| top | 25 | `fab_rst_n` left out of the handshake reset | Not caught. A `fab_clk` reset alone then leaves both toggles as they were, which stays consistent. |
+| top | 28 | in slice 2 bit 4 of a forwarded VF index | Not caught. It needs back-to-back operations on queues whose VFs differ in bit 4. |
+| top | 96, 100, 104, 108 (control) | recheck clear in slice 4, length of a slice that takes no debit, scrub grant in slice 1, held-list choice against a pending append | Not caught. 100 changes the length bus of a slice only in cycles where its valid is low. 104 needs a scrub. |
+
+Mutants caught by the added stimulus include the divider's triple divisor (rate 8), the VF read address (VFs 21 and 10), the immediate buffer's head group and the group token update of one group (all 16 counts read back).
+
+## Coverage
+
+Coverage passes on the RTL of this branch at commit c8caa71 with no exclusion (`signoff run signoff/slice.toml --only coverage -j 4`, 41 s, and the same for the top, 52 s).
+
+| Level | Lines | Branches |
+|---|---|---|
+| slice | 98.4 % (750 of 762) | 96.9 % (250 of 258) |
+| top | 98.7 % (1,342 of 1,360) | 97.1 % (441 of 454) |
+
+Before the added stimulus (first run on the same RTL) the figures were 97.6 % and 95.3 % for the slice and 98.2 % and 96.3 % for the top. What stays uncovered is the scrub (a round starts every 8,192 ticks, longer than any run), the tie-break of the merge between a due that has passed and one that has not, and two default arms of the AHB side. The check reports a failure only because the pending rows for coverage no longer hold anything open.
