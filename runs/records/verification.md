@@ -47,11 +47,11 @@ The figures below were therefore measured on a local copy of the branch with onl
 
 | Level | Bench | All (bar 26 of 30) | Control (bar 14 of 20) | Wall time at -j 4 |
 |---|---|---|---|---|
-| slice | 4fa9086 bench (first run) | 23 | 15 | 400 s |
+| slice | 1b5c4fc (first run) | 23 | 15 | 400 s |
 | slice | 5f3c80b | 26 | 15 | 382 s |
 | slice | f2c22dd | 26 | 16 | 368 s |
 | slice | c8caa71 | 26 | 16 | 376 s |
-| top | 4fa9086 bench (first run) | 19 (1 proved equivalent) | 16 | 1,181 s |
+| top | 1b5c4fc (first run) | 19 (1 proved equivalent) | 16 | 1,181 s |
 | top | 5f3c80b | 22 (1 proved equivalent) | 16 | 1,030 s |
 | top | f2c22dd | 22 (1 proved equivalent) | 16 | 1,103 s |
 | top | c8caa71 | 22 (1 proved equivalent) | 16 | 1,088 s |
