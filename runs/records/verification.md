@@ -41,7 +41,7 @@ The mutant check cannot run on the RTL of this branch. With no mutant on, `+test
 
     BENCH FAIL workload cycle 13674: pop0 of queue 0x000, which owes no pop (1 debits accepted, 1 popped)
 
-The cause is the link write mask of `shp_calendar`, set by a part-select with a variable base on the left-hand side (`link_write_mask[16 * link_owner[1:0] +: 14]`). Yosys turns it into a shift with a negative offset, which its Verilog writer emits as a part-select with a negative base. Verilator 5.046 returns the unshifted value for that select, so the mask of lanes 1 to 3 is zero and those link writes are lost. The walker then follows stale links and sends queues twice. A comparison of the link RAM writes of the RTL and of the Yosys view over the same run shows the zero masks. The RTL simulates correctly, and the synthesized netlist maps the shift to cells, so the fault lies in the simulation of the Yosys view. The RTL is not changed here. Writing the mask as a shift (`link_write_mask = 64'h3FFF << {link_owner[1:0], 4'd0};`) gives identical logic and lets the check run.
+The cause is the link write mask of `shp_calendar`, set by a part-select with a variable base on the left-hand side (`link_write_mask[16 * link_owner[1:0] +: 14]`). Yosys turns it into a shift with a negative offset, which its Verilog writer emits as a part-select with a negative base. Verilator 5.046 returns the unshifted value for that select, so the mask of lanes 1 to 3 is zero and those link writes are lost. The walker then follows stale links and sends queues twice. A comparison of the link RAM writes of the RTL and of the Yosys view over the same run shows the zero masks. The RTL simulates correctly and synthesis should map the shift to cells, so the fault is taken to lie in the simulation of the Yosys view. The gate-level simulation that would confirm this has not been run. The RTL is not changed here. Writing the mask as a shift (`link_write_mask = 64'h3FFF << {link_owner[1:0], 4'd0};`) gives identical logic and lets the check run.
 
 The figures below were therefore measured on a local copy of the branch with only that line changed, which is not committed.
 
