@@ -230,10 +230,9 @@ module shp_calendar (
     assign link_write_address = link_owner[8:2];
     assign link_write_data = {4{2'b00, link_lane}};
 
-    always_comb begin
-        link_write_mask = 64'd0;
-        link_write_mask[16 * link_owner[1:0] +: 14] = 14'h3FFF;
-    end
+    // Written as a shift because the part-select form reaches Verilator, through
+    // the Yosys view that the mutant and gate runs use, with a negative base.
+    assign link_write_mask = 64'h3FFF << {link_owner[1:0], 4'd0};
 
     // list engine: walks one held list or one bucket, head first
     logic [8:0]  entry_queue [3];

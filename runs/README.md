@@ -13,4 +13,9 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | slice placement | 1b5c4fc | `make slice-check` | WNS -331.6 ps, TNS -128.6 ns, 53.8% utilization | long paths in the input and calendar logic must be cut |
 | early runs | 1b5c4fc | `signoff run ... --early` | both levels SIGNOFF PARTIAL | constraints of both levels hold to the limits before routing |
 | slice placement, runs 1 to 4 | 700f6b2 to 5a3e988 | `make slice-check` | WNS -13.0, -6.3, -6.7, -9.7 ps; TNS -31.6 ps at run 4 | list head staged with its recheck bit, debit pipe token loop cut, `repair_timing` at placement ([record](records/slice-placement-timing.md)) |
-| bench after merging the slice timing RTL and the new directed cases | 1f2efa6 | `signoff run signoff/top.toml --only lock,design,bench` | `+test=directed` fails: four queues at the end of a walker backlog pop one tick after their window | the staged list head costs pop slots in a backlog; cause under study |
+| bench after merging the slice timing RTL and the new directed cases | 1f2efa6 | `signoff run signoff/top.toml --only lock,design,bench` | `+test=directed` fails: four queues at the end of a walker backlog pop one tick after their window | every backlog pop left one cycle later; the calendar now issues the head's link read as the walk starts (d5794e1, 4e0dd18), and the run passes ([record](records/slice-placement-timing.md)) |
+| slice placement, runs 5 and 6 | d5794e1, 4e0dd18 | `make slice-check` | WNS -9.7 and -4.1 ps, TNS -34.4 ps at run 6 | the calendar fix keeps the 5% mark |
+| top placement, first flow | af70330 | `make top` | WNS -195.0 ps, TNS -86.2 ns, 684 endpoints | group buckets and pop merge loops must be cut ([record](records/top-placement.md)) |
+| top placement | a4cbf7d | `make top` | WNS -150.9 ps, TNS -2.9 ns, 46 endpoints, all in the pop merge's pick loop | die 486.4 x 303.5 um follows from the 108 um slice; the pick loop still misses |
+| four-state reset check | ce9bda5 | `make xcheck` | Icarus cannot compile four RTL lines; the Yosys-elaborated copy passes | listed miss `xcheck` ([record](records/xcheck.md)) |
+| UPF read | 4499895 | `make upf-check` | both UPF files read, every clamp named once | UPF of both domains for the hand-off |
