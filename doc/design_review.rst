@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started.
-Each finding below was shown with a concrete failing case and the plan was
-fixed. R1 to R17 come from that review. R18 to R23 were found afterwards,
-while the specification and the reference model were written, and are
-settled in the specification. Testbench runs are named by their plusargs.
+Each finding below gives a failing case of the plan, its severity, the fix
+and the run that covers it. R18 to R23 came from a second reading of the
+plan and are settled in the specification. Testbench runs are named by
+their plusargs. Where a run is said to fail without the fix, it was run on
+a copy of the RTL with the fault put back, which is not kept.
 Flat timing across the hierarchy is not built yet.
 
 .. list-table::
@@ -152,8 +152,10 @@ Flat timing across the hierarchy is not built yet.
        operation enters the pipeline and kept until its pop or list
        insert. The head's refresh reuses its own slot, and a path waiting
        for a slot never blocks other pops.
-     - ``+test=single`` (all debits immediate), ``+test=directed``
-       (recheck on the head of a full buffer)
+     - ``+test=directed``: slice 0 walks 200 dues while one immediate
+       debit a cycle follows, the buffer fills and intake stops, and the
+       head is refreshed once with the buffer full. Fails without the slot
+       reservation.
    * - R19
      - 480 slow queues in a slice are refreshed every 4,080 cycles and
        line-rate traffic reschedules 0.165 a cycle. They need 0.283
@@ -161,7 +163,8 @@ Flat timing across the hierarchy is not built yet.
      - serious at ``DIVIDERS`` = 2
      - ``DIVIDERS`` is chosen in 2 to 4 with this load in view, which
        calls for 3. The value is set after the first synthesis.
-     - ``+test=background``
+     - ``+test=background``, which fails at ``DIVIDERS`` = 2 (2,149 of
+       2,666 debits taken in its window)
    * - R20
      - A power-down while debits sit in a skid buffer or travel to a slice
        FIFO. Every slice already reports ``idle``, ``DRAIN`` ends and the
@@ -170,7 +173,10 @@ Flat timing across the hierarchy is not built yet.
      - ``DRAIN`` ends only after the skid buffers are empty, all credits
        have returned and every slice then reports ``idle``, which covers
        its input FIFO.
-     - ``+test=power`` (power-down under full traffic)
+     - ``+test=directed`` (final power-down with credits and merge entries
+       still out while every slice is idle). Fails when ``DRAIN`` ends on
+       ``idle`` alone. A debit still in a skid buffer at the command is not
+       provoked by any run, so that variant stays open.
    * - R21
      - Power-down then an immediate power-up. ``pwr_good`` is still high
        from the last cycle and ``WAIT_GOOD`` ends at once, before
@@ -178,14 +184,16 @@ Flat timing across the hierarchy is not built yet.
      - serious
      - In ``OFF`` a power-up waits in ``WAIT_LOW`` until the synchronized
        ``pwr_good`` has been seen low, then raises ``pwr_req``.
-     - ``+test=pwrgood``, model self-test
+     - ``+test=power`` (slow regulator, 875 cycles in ``WAIT_LOW``), which
+       fails when ``WAIT_LOW`` is skipped, and the model self-test
    * - R22
      - Scan shift loads the ``pwr_req`` flop with scan data. The
        regulator drops ``VDD_SW`` during test.
      - serious
      - ``pwr_req`` is forced high by ``scan_mode`` after its flop, in
        shift and capture.
-     - ``+test=scanmode``
+     - ``+test=scanmode``, which asserts ``pwr_req`` high in every scan
+       cycle and fails when ``scan_mode`` does not force it
    * - R23
      - During the flush the walker or a held list still emits a queue the
        scanner has already popped, or a refresh in flight sets ``pending``
@@ -194,4 +202,8 @@ Flat timing across the hierarchy is not built yet.
      - Only the scanner emits during the flush. The other paths discard
        entries without clearing ``pending``, and a refresh never sets a
        ``pending`` bit that is clear.
-     - ``+test=power`` (each owed queue popped once), model self-test
+     - ``+test=power`` (flush with immediate and list entries, each owed
+       queue popped once), which fails when the walker sends during the
+       flush. The immediate-path variant is not shown by any run (a copy
+       whose immediate path sends during the flush passes), so it stays
+       open.
