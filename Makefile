@@ -62,6 +62,7 @@ endef
 all: slice
 
 include flow/slice.mk
+include flow/slice_route.mk
 -include flow/top.mk
 
 SIGNOFF_CONFIGS := $(wildcard signoff/slice.toml signoff/top.toml)

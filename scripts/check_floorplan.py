@@ -278,7 +278,12 @@ def main():
     plain = [name for name in flops if not components[name][0].startswith("SDFH")]
     report.check("scan flops", flops and not plain, f"{len(flops) - len(plain)} of {len(flops)} flops are SDFH scan flops")
     scan_nets = [terms for terms in design["nets"] if any(pin == "SI" for _, pin in terms)]
-    heads = [terms for terms in scan_nets if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in terms)]
+    # a chain starts at its scan_in pin, directly or through the port's buffer
+    port_buffers = {instance for terms in design["nets"] if any(i == "PIN" and p.startswith("scan_in") for i, p in terms)
+                    for instance, pin in terms if pin == "A" and components.get(instance, ("",))[0].startswith("BUF")}
+    heads = [terms for terms in scan_nets
+             if any((instance == "PIN" and pin.startswith("scan_in")) or (instance in port_buffers and pin == "Y")
+                    for instance, pin in terms)]
     self_tied = sum(1 for terms in scan_nets for instance, pin in terms if pin == "SI" and (instance, "QN") in terms)
     if not heads:
         report.check("chains", False, f"not stitched: no scan input is reached from scan_in ({self_tied} tied to their own QN)")

@@ -1,0 +1,66 @@
+# scan chains
+SLICE_SCAN_CHAINS := 4
+SLICE_SCAN_ROW_PITCH := 1.08
+SLICE_SYNC_FIRST_STAGE := {u_\S*sync\S*\.\S*_reg\[0\]}
+SLICE_SCAN_BUFFER := BUFx2_ASAP7_75t_$(primary_tag)
+
+SLICE_ROUTE_ENV = $(SLICE_ENV) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) SCAN_ROW_PITCH=$(SLICE_SCAN_ROW_PITCH) \
+  SYNC_FIRST_STAGE='$(SLICE_SYNC_FIRST_STAGE)' SCAN_PORT_BUFFER=$(SLICE_SCAN_BUFFER)
+SLICE_ROUTE_OPENROAD = $(SLICE_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: slice-scan-stitch slice-scan-check
+slice-scan-stitch: $(SLICE_DIR)/8_scan_stitch.odb
+
+$(SLICE_DIR)/stamps/8_scan_stitch.sha: $(SLICE_DIR)/7_detail_place.odb FORCE
+	$(call stamp,$< flow/slice/scan_stitch.tcl flow/common/libraries.tcl,$(SLICE_SCAN_CHAINS) $(SLICE_SCAN_ROW_PITCH) $(SLICE_SYNC_FIRST_STAGE) $(SLICE_SCAN_BUFFER))
+
+$(SLICE_DIR)/8_scan_stitch.odb: $(SLICE_DIR)/stamps/8_scan_stitch.sha
+	$(SLICE_ROUTE_OPENROAD) flow/slice/scan_stitch.tcl > $(SLICE_DIR)/logs/8_scan_stitch.log
+
+slice-scan-check: $(SLICE_DIR)/8_scan_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --level slice --pending signoff/pending $(SLICE_DIR)/8_scan_stitch.def | tee $(SLICE_DIR)/reports/8_floorplan_check.txt
+
+# scan shift simulation
+# The stitched netlist is simulated with cell models read from the slow
+# Liberty. The cut run ties one scan input low and must fail.
+SLICE_SCAN_SIM_DIR := $(SLICE_DIR)/scan_sim
+SLICE_SCAN_NETLIST ?= $(SLICE_DIR)/8_scan_stitch.v
+slice_scan_sources := tb/scan/icg_model.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v tb/scan/shp_slice_scan_tb.sv
+slice_scan_lengths = $(shell awk '{ split($$1, port, /[][]/); printf "+length%s=%s ", port[2], $$3 }' $(SLICE_DIR)/reports/8_scan_chains.txt)
+
+.PHONY: slice-scan-sim slice-scan-sim-cut
+slice-scan-sim: $(SLICE_SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/8_scan_stitch.odb
+	iverilog -g2012 -o $(SLICE_SCAN_SIM_DIR)/shift.vvp -s shp_slice_scan_tb $(SLICE_SCAN_SIM_DIR)/cells.v $(slice_scan_sources) $(SLICE_SCAN_NETLIST) \
+	  > $(SLICE_SCAN_SIM_DIR)/compile.log 2>&1
+	vvp -n $(SLICE_SCAN_SIM_DIR)/shift.vvp $(slice_scan_lengths) 2>&1 | tee $(SLICE_SCAN_SIM_DIR)/shift.log
+	grep -q "SCAN SHIFT PASS" $(SLICE_SCAN_SIM_DIR)/shift.log
+
+slice-scan-sim-cut: $(SLICE_SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/8_scan_stitch.odb
+	$(PYTHON) scripts/scan_cut.py $(SLICE_SCAN_NETLIST) $(SLICE_DIR)/reports/8_scan_order.txt $(SLICE_SCAN_SIM_DIR)/cut.v | tee $(SLICE_SCAN_SIM_DIR)/cut.log
+	iverilog -g2012 -o $(SLICE_SCAN_SIM_DIR)/cut.vvp -s shp_slice_scan_tb $(SLICE_SCAN_SIM_DIR)/cells.v $(slice_scan_sources) $(SLICE_SCAN_SIM_DIR)/cut.v \
+	  > $(SLICE_SCAN_SIM_DIR)/cut_compile.log 2>&1
+	! vvp -n $(SLICE_SCAN_SIM_DIR)/cut.vvp $(slice_scan_lengths) 2>&1 | tee -a $(SLICE_SCAN_SIM_DIR)/cut.log
+	grep -q "SCAN SHIFT FAIL" $(SLICE_SCAN_SIM_DIR)/cut.log
+
+$(SLICE_SCAN_SIM_DIR)/cells.v: scripts/scan_models.sh
+	@mkdir -p $(@D)
+	scripts/scan_models.sh $@ $(LIBS_SS)
+
+# clock tree
+SLICE_CTS_BUFFERS := BUFx4_ASAP7_75t_$(primary_tag) BUFx8_ASAP7_75t_$(primary_tag) BUFx12_ASAP7_75t_$(primary_tag)
+SLICE_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(primary_tag)
+SLICE_SETUP_MARGIN := 0
+SLICE_HOLD_MARGIN := 15
+SLICE_MAX_UTILIZATION := 70
+SLICE_REPAIR_ENV = CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
+  SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) MAX_UTILIZATION=$(SLICE_MAX_UTILIZATION)
+slice_route_scripts := flow/common/corners.tcl flow/common/rc.tcl flow/common/timing.tcl flow/common/stage_reports.tcl
+
+.PHONY: slice-cts
+slice-cts: $(SLICE_DIR)/9_cts.odb
+
+$(SLICE_DIR)/stamps/9_cts.sha: $(SLICE_DIR)/8_scan_stitch.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) flow/common/cts.tcl $(slice_route_scripts),$(SLICE_CTS_BUFFERS) $(SLICE_CTS_ROOT_BUFFER) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_MAX_UTILIZATION))
+
+$(SLICE_DIR)/9_cts.odb: $(SLICE_DIR)/stamps/9_cts.sha
+	$(SLICE_REPAIR_ENV) $(SLICE_ROUTE_OPENROAD) flow/common/cts.tcl > $(SLICE_DIR)/logs/9_cts.log
