@@ -64,3 +64,74 @@ $(SLICE_DIR)/stamps/9_cts.sha: $(SLICE_DIR)/8_scan_stitch.odb FORCE
 
 $(SLICE_DIR)/9_cts.odb: $(SLICE_DIR)/stamps/9_cts.sha
 	$(SLICE_REPAIR_ENV) $(SLICE_ROUTE_OPENROAD) flow/common/cts.tcl > $(SLICE_DIR)/logs/9_cts.log
+
+# global and detailed routing
+SLICE_ROUTE_ADJUSTMENTS := M1 0.5 M2 0.35 M3 0.25 M4 0.25 M5 0.4
+SLICE_FILL_CELLS := $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) FILLER_ASAP7_75t_$(call vt_tag,$(vt)) \
+  DECAPx1_ASAP7_75t_$(call vt_tag,$(vt)) DECAPx2_ASAP7_75t_$(call vt_tag,$(vt)) DECAPx4_ASAP7_75t_$(call vt_tag,$(vt)) \
+  DECAPx6_ASAP7_75t_$(call vt_tag,$(vt)) DECAPx10_ASAP7_75t_$(call vt_tag,$(vt)))
+
+.PHONY: slice-global-route slice-detail-route slice-final slice-gds slice-views slice-route
+slice-global-route: $(SLICE_DIR)/10_global_route.odb
+slice-detail-route: $(SLICE_DIR)/11_detail_route.odb
+slice-final: $(SLICE_DIR)/12_final.odb
+slice-gds: $(SLICE_DIR)/12_final.gds
+slice-views: $(SLICE_DIR)/views/shp_slice.lef $(foreach view,slow typical fast,$(SLICE_DIR)/views/shp_slice_$(view).lib)
+slice-route: slice-gds slice-views
+
+$(SLICE_DIR)/stamps/10_global_route.sha: $(SLICE_DIR)/9_cts.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) flow/common/global_route.tcl $(slice_route_scripts),$(SLICE_ROUTE_ADJUSTMENTS) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_MAX_UTILIZATION))
+
+$(SLICE_DIR)/10_global_route.odb: $(SLICE_DIR)/stamps/10_global_route.sha
+	ROUTE_ADJUSTMENTS="$(SLICE_ROUTE_ADJUSTMENTS)" $(SLICE_REPAIR_ENV) $(SLICE_ROUTE_OPENROAD) flow/common/global_route.tcl > $(SLICE_DIR)/logs/10_global_route.log
+
+$(SLICE_DIR)/stamps/11_detail_route.sha: $(SLICE_DIR)/10_global_route.odb FORCE
+	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl,$(SLICE_FILL_CELLS))
+
+$(SLICE_DIR)/11_detail_route.odb: $(SLICE_DIR)/stamps/11_detail_route.sha
+	FILL_CELLS="$(SLICE_FILL_CELLS)" $(SLICE_ROUTE_OPENROAD) flow/common/detail_route.tcl > $(SLICE_DIR)/logs/11_detail_route.log
+
+# final database, extraction and picture
+$(SLICE_DIR)/stamps/12_final.sha: $(SLICE_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(slice_route_scripts),)
+
+$(SLICE_DIR)/12_final.odb: $(SLICE_DIR)/stamps/12_final.sha
+	$(SLICE_ROUTE_OPENROAD) flow/common/final.tcl > $(SLICE_DIR)/logs/12_final.log
+	QT_QPA_PLATFORM=offscreen $(SLICE_ROUTE_OPENROAD) flow/common/final_picture.tcl > $(SLICE_DIR)/logs/12_picture.log 2>&1
+
+# GDS
+# The technology file is a run-time copy whose LEF paths count from the
+# DEF's folder. The register files have no layout, so their cells may stay
+# empty.
+SLICE_GDS_DIR := $(SLICE_DIR)/gds
+SLICE_CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(SLICE_GDS_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	cp $(TECH_LEF) $(SLICE_GDS_DIR)/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_GDS_DIR)/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(SLICE_DIR)
+
+$(SLICE_DIR)/stamps/12_gds.sha: $(SLICE_DIR)/12_final.odb FORCE
+	$(call stamp,$(SLICE_DIR)/12_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(SLICE_CELL_GDS))
+
+$(SLICE_DIR)/12_final.gds: $(SLICE_DIR)/stamps/12_gds.sha $(SLICE_GDS_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=shp_slice -rd in_def=$(SLICE_DIR)/12_final.def \
+	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_GDS_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/logs/12_gds.log 2>&1
+
+# hand-off views, one corner a session
+$(SLICE_DIR)/stamps/views.sha: $(SLICE_DIR)/12_final.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) flow/slice/views.tcl flow/common/libraries.tcl,)
+
+$(SLICE_DIR)/views/shp_slice.lef: $(SLICE_DIR)/stamps/views.sha
+	VIEW=lef CORNER=SS $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_lef.log
+
+$(SLICE_DIR)/views/shp_slice_slow.lib: $(SLICE_DIR)/stamps/views.sha
+	VIEW=slow CORNER=SS $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_slow.log
+
+$(SLICE_DIR)/views/shp_slice_typical.lib: $(SLICE_DIR)/stamps/views.sha
+	VIEW=typical CORNER=TT $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_typical.log
+
+$(SLICE_DIR)/views/shp_slice_fast.lib: $(SLICE_DIR)/stamps/views.sha
+	VIEW=fast CORNER=FF $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_fast.log

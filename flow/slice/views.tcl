@@ -1,0 +1,32 @@
+set build $::env(BUILD_DIR)
+set view $::env(VIEW)
+file mkdir $build/views
+source flow/common/libraries.tcl
+read_db $build/12_final.odb
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/shp_slice.lef
+  exit
+}
+
+# one corner a session
+# With several corners loaded, a view would take the slow clock-to-output
+# at the fast corner too and hide hold misses at the top.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/views/shp_slice_$view.spef
+read_spef $build/views/shp_slice_$view.spef
+
+# The views are read from an SDC without input drivers, because
+# write_timing_model would count the driving cell into every arc and the
+# top adds its own.
+set ::clock_tree_built 1
+set ::writing_views 1
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+
+# The shift paths from scan_in stay in the view, because the top times its
+# scan mode through them and holds scan_enable itself.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+write_timing_model -library_name shp_slice_$view $build/views/shp_slice_$view.lib
