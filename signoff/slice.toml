@@ -3,8 +3,9 @@ design = "designs/slice.json"
 
 [files]
 synth = "build/slice/1_synth.v"
-odb = "build/slice/6_final.odb"
-gds = "build/slice/6_final.gds"
+odb = "build/slice/12_final.odb"
+def = "build/slice/12_final.def"
+gds = "build/slice/12_final.gds"
 
 # the top's share of every slice pin for its flop, the clamp and the channel, within the specification's port budgets
 [[timing.port]]

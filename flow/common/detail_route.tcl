@@ -9,16 +9,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -output_drc $build/reports/11_route_drc.rpt -output_maze $build/logs/11_maze.log \
-  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+detailed_route -output_drc $build/reports/11_route_drc.rpt -output_maze $build/logs/11_maze.log -verbose 1
 
 # antennas after routing
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $build/reports/11_route_drc.rpt \
-    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1
   incr rounds
 }
 check_antennas -report_file $build/reports/11_antennas.rpt
