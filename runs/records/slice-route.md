@@ -93,3 +93,59 @@ single-corner report at SS.
 | Scan stitch | -340.4 (worst) | | -0.2 (worst) | | | 18 s |
 | Clock tree and repair | -10.9 | -45.0 | 32.1 | 196.4 | 15.0 | 11.5 min |
 | Global route and repair | -31.9 | -323.2 | 34.2 | 182.1 | 15.0 | 21.2 min |
+
+The shift simulation was run again on the netlist after global route
+(`10_global_route.v`, with the clock tree, 2,001 hold buffers and the repair
+buffers) and passed on all four chains.
+
+## Detailed route trial
+
+Detailed routing ran once on the repaired global route, with M1 to M5 for
+signals and fill and decap cells placed before it (53,876 instances), so
+that the router sees them. Its first call stopped at once, because
+`detailed_route` refuses layer arguments in this OpenROAD and takes them
+from `set_routing_layers` (DRT-0509). The second call spent 10 minutes on
+pin access and 34 minutes on its first iteration, which left 15,779
+markers, most of them end-of-line keep-outs on M2 and shorts and spacing on
+M1 to M3.
+
+```
+Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+EOL                  0      0    873      0    177      0     49      0      0
+Metal Spacing      357      0    307      0   1103      0     48      0      1
+Recheck            172      0   2372      0   1556      0    307      0     17
+Short              464     19   1053     34    333     14     80      0      9
+eolKeepOut           0      0   5395      0    581      0    273      0      0
+[INFO DRT-0267] cpu time = 02:12:54, elapsed time = 00:34:17, memory = 14323.48 (MB), peak = 15045.63 (MB)
+Total wire length = 270774 um.
+```
+
+The second iteration was halfway after 19 minutes with 12,216 markers, so
+the route did not finish within the time of this run, and the final
+database, its extraction, the GDS, the views and the routed picture were not
+made. The stages after detailed routing have not run once. The picture in
+`build/slice/reports/10_global_route.png` shows the placement after the tree
+and repair, not wires. Signal routing on M1 beside the M1 rails is the
+likely cause of the slow start: the next trial should keep M1 for pins
+(signals on M2 to M5, which the global route's 15% use of M1 allows) and
+raise the M2 adjustment.
+
+## Sign-off run
+
+`signoff run signoff/slice.toml -j 4 --out build/sig_slice_full` ran in
+5.3 minutes with `[files]` pointing at `12_final.odb`, `12_final.def` and
+`12_final.gds`, which did not exist yet. Its verdict was SIGNOFF FAIL. The
+only failing check was coverage, on its pending row alone: nothing fails
+under `slice:coverage` any more. Every layout and timing check stayed open
+on its missing database, and gatesim failed on the synthesized netlist at
+cycle 0 of the seeded runs (`pwr_req rose while pwr_good was still high`),
+which its pending row covers under another reason. design, size, bench and
+lock passed.
+
+## Unchecked
+
+Post-route slack at SS and FF, the DRC count, the signoff layout and timing
+checks, the GDS stream-out, the SPEF and the Liberty and LEF views were not
+reached. The late clock of the register files (80 ps after the flops) is
+still open, as is setup at SS (-31.9 ps at global route) on the unclosed
+placement.
