@@ -89,9 +89,10 @@ $(SLICE_DIR)/7_detail_place.odb: $(SLICE_DIR)/stamps/7_detail_place.sha
 	QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) flow/common/picture.tcl > $(SLICE_DIR)/logs/7_picture.log 2>&1
 
 # checks of the placed slice
-slice-check: $(SLICE_DIR)/7_detail_place.odb
-	$(PYTHON) scripts/count_vt.py $(SLICE_DIR)/7_detail_place.def | tee $(SLICE_DIR)/reports/7_vt.txt
-	$(PYTHON) scripts/check_floorplan.py --level slice --pending signoff/pending $(SLICE_DIR)/7_detail_place.def | tee $(SLICE_DIR)/reports/7_floorplan_check.txt
+# the chains are stitched by location, so the check reads the stitched placement
+slice-check: $(SLICE_DIR)/8_scan_stitch.odb
+	$(PYTHON) scripts/count_vt.py $(SLICE_DIR)/8_scan_stitch.def | tee $(SLICE_DIR)/reports/8_vt.txt
+	$(PYTHON) scripts/check_floorplan.py --level slice --pending signoff/pending $(SLICE_DIR)/8_scan_stitch.def | tee $(SLICE_DIR)/reports/8_floorplan_check.txt
 
 # views for the top
 $(SLICE_DIR)/stamps/abstract.sha: $(SLICE_DIR)/7_detail_place.odb FORCE

@@ -40,13 +40,14 @@ bad_input_fails() {
 }
 
 # function of both levels
-step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench -j 8 --out build/ci/signoff_slice
-step signoff_function_top signoff run signoff/top.toml --only lock,design,bench -j 8 --out build/ci/signoff_top
+step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_slice
+step signoff_function_top signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 step model_selftest python3 model/test_shp_model.py
 
-# slice through placement, then the floorplan and scan targets
+# slice through placement and scan stitching, then the floorplan and scan targets
 step slice_place make slice-check
 step floorplan_check_fails_on_bad_input bad_input_fails
+step slice_scan_shift make slice-scan-sim
 
 # top netlist
 step top_synth make top-synth
