@@ -120,8 +120,8 @@ eolKeepOut           0      0   5395      0    581      0    273      0      0
 Total wire length = 270774 um.
 ```
 
-The second iteration was halfway after 19 minutes with 12,216 markers, so
-the route did not finish within the time of this run, and the final
+The second iteration took 38 minutes and left 2,600 markers. The run was
+stopped in the third iteration, so the route did not finish, and the final
 database, its extraction, the GDS, the views and the routed picture were not
 made. The stages after detailed routing have not run once. The picture in
 `build/slice/reports/10_global_route.png` shows the placement after the tree
