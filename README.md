@@ -6,19 +6,24 @@ group's bucket, and the queue returns to the transmit scheduler as a pop
 once it may send again. The block serves 4,096 queues in eight slices
 (`shp_slice`, 512 queues each, on the switched `VDD_SW`) under an always-on
 top (`shp_top`, on `VDD_AON`), in ASAP7 at 900 MHz. Each slice holds six
-fakeregfile_128x64 and one fakeregfile_32x46, 56 macros in all.
+fakeregfile_128x64 and one fakeregfile_32x46, 56 macros in all. The slice
+is a hardened block of the top.
 
-The specification is in `doc/` (`specification.rst`, `interface.rst`,
-`integration.rst`, and the review table `design_review.rst`).
+The specification is in `doc/`: `specification.rst`, `interface.rst`
+(ports, registers, entry formats), `integration.rst` (hand-off and power
+intent) and the review table `design_review.rst`.
 
 ## Use
 
 | Command | Does |
 |---|---|
 | `make ci` | the test command, called by `.ci/run` |
-| `make slice-check` | slice from RTL through detailed placement, then the floorplan check |
-| `make slice-abstract` | the slice's LEF and its slow, typical and fast Liberty views |
-| `make top-synth` | the top's netlist, with the slice as a black box |
+| `make slice-check` | slice from RTL through placement and scan stitching, then the floorplan check |
+| `make slice-scan-sim` | shift simulation of the four stitched slice chains |
+| `make slice-cts`, `slice-global-route`, `slice-route` | the slice's clock tree, global route, detailed route, GDS and views |
+| `make slice-abstract` | the placed slice's LEF and its slow, typical and fast Liberty views |
+| `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
+| `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
 
 Required tools: the installed `signoff` command, which is the project's
@@ -30,10 +35,14 @@ and `PDK_ROOT` at the kits.
 ## Layout
 
 ![placed slice](doc/images/slice_placed.png)
+![placed top](doc/images/top_placed.png)
 
-The slice after detailed placement (`make slice-check` at commit 37139da), 109.3 x 140.4 um: the west macro
-column (state 0, state 1, VF RAM, bucket RAM) and the east column (state 2,
-state 3, link RAM), pins on the south edge.
+The slice after detailed placement (`make slice-check` at commit 37139da),
+109.3 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
+RAM), the east column (state 2, state 3, link RAM), pins on the south edge.
+The top after detailed placement at commit a4cbf7d, 486.4 x 303.5 um: two
+rows of four slices, the lower row mirrored, and the always-on spine
+between them.
 
 ## Targets and results
 
@@ -43,40 +52,48 @@ state 3, link RAM), pins on the south edge.
 | slice reschedules per kcycle, saturated | at least 250 | 376 | bench, commit 4fa9086 |
 | slice debits per kcycle | at least 1,000 | 1,000 | bench, commit 4fa9086 |
 | background debits per kcycle | 1,333 offered | 1,333 | bench, commit 4fa9086 |
-| slice cells | plan 26,000, limit 52,000 | 43,419 after synthesis, 43,629 placed | `make slice-check`, commit 37139da |
+| slice cells | plan 26,000, limit 52,000 | 43,839 placed | `make slice-check`, commit bb307e2 |
 | top cells | plan 16,000, limit 32,000 | 35,807 after synthesis | `make top-synth`, commit 1b5c4fc |
 | slice utilization | 53% | 53.7% | `make slice-check`, commit 37139da |
-| SLVT share | at most 25% | 3.4% of slice cells placed | `make slice-check`, commit 37139da |
-| slice setup WNS at SS, placed | at least -55 ps | -6.7 ps (TNS -56 ps) | `make slice-check`, commit 37139da |
-| top setup WNS at SS, placed | at least -55 ps | not placed | |
+| SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
+| slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
+| top setup WNS at SS, placed | at least -55 ps | -150.9 ps (TNS -2.9 ns) | `make top`, commit a4cbf7d |
+| coverage, lines and branches | 90% | slice 98.4% and 96.9%, top 98.7% and 97.1% | `signoff --only coverage`, commit c8caa71 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 26 and 16, top 22 and 16 | `signoff --only mutants`, commit c8caa71 with the calendar mask fix of 890bfd5 |
+| scan chains of the slice | 4, flushed | 4 of 1,764 flops, shift simulation passes | `make slice-scan-sim` |
 
-The table of runs is `runs/README.md`.
+The table of runs is `runs/README.md`, with records in `runs/records/`.
 
 ## Closed
 
-- Placed slice timing at SS is within 5% of the period (WNS -6.7 ps).
 - The locked limits equal the specification's (`signoff lock`).
 - Function at both levels: `signoff run --only lock,design,bench` passes
-  all ten testbench runs, checked against the reference model
-  (`model/shp_model.py`).
+  all ten testbench runs against the reference model
+  (`model/shp_model.py`), and coverage passes at both levels.
+- Placed slice timing at SS is within 5% of the period.
 - The early runs of both levels pass sdc, constrained and exceptions.
-- The placed slice meets its floorplan targets (utilization, keep-outs,
-  pin sides, macro orientation, scan flops, routing layers), checked by
-  `scripts/check_floorplan.py`, which CI also shows failing on a rotated
-  macro.
+- The stitched slice meets its floorplan and scan targets (utilization,
+  keep-outs, pin sides, macro orientation, scan flops, four chains,
+  routing layers), checked by `scripts/check_floorplan.py`, which CI also
+  shows failing on a rotated macro.
+- Review cases R18, R19, R21 and R22 are each shown by a run that fails
+  without the fix.
 
 ## Open
 
 Nothing is signed off. Every open sign-off item is a row of
 `signoff/pending`.
 
-- The top has not been placed.
-- The scan chains are not stitched, so the chains check of the floorplan
-  script is a listed miss.
-- Mutants and coverage have not been run.
-- Clock trees, routing, GDS, the views for integration and the whole
-  sign-off runs are not built.
-- The slice is 1.66 times and the top 2.2 times the planned cell count,
-  and the top is over its limit of 32,000 cells.
+- Placed top timing misses the 5% mark in the pop merge's pick loop.
+- The top is over its limit of 32,000 cells, and the slice is 1.7 times
+  the planned 26,000, so the die is 486 x 304 um rather than near square.
+- The top's mutant score (22 of 30) is under its bar.
+- The slice's detailed route has not finished, so there is no GDS, no
+  view from a routed slice and no whole sign-off run. The top has no clock
+  tree and is not routed.
+- Icarus cannot compile four constructs of the RTL, so the four-state
+  reset check runs only on the Yosys-elaborated copy.
+- R20's skid-buffer variant and R23's immediate-path variant are provoked
+  by no run.
 
 Figures above come from the commits named in each row.
