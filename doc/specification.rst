@@ -289,9 +289,12 @@ whose group is not eligible is appended to that group's held list. Any
 other queue is sent as a pop, and its ``pending`` is cleared.
 
 ``shp_pop_out`` chooses one pop a cycle among the three paths, oldest due
-first, and sends it to the top under credit with its due. The order among
-equal dues in one slice is free. A held pop reports the tick of its release
-as its due, so its age cannot exceed the hold and cannot wrap.
+first, and sends it to the top under credit with its due. A held-list
+append or a refresh takes its path's turn in the same way, so the 16 cycles
+of a tick give a slice 16 emission slots shared by pops, appends and
+refreshes. The order among equal dues in one slice is free. A held pop
+reports the tick of its release as its due, so its age cannot exceed the
+hold and cannot wrap.
 
 Immediate buffer
 ~~~~~~~~~~~~~~~~
@@ -722,6 +725,8 @@ The reference model (Python module ``model.shp_model``) keeps the
 architectural state of this chapter and steps it one tick at a time. Its
 documentation states which of its results are exact and the window,
 ``LATENCY_TICKS`` (2 ticks), within which the RTL may send a pop later
-than the model. The model treats the walker lag as 0, leaves out the scrub
-and the divider timing, and sends at most 16 pops a slice and 32 for the
-block in a tick.
+than the model. The model treats the walker lag as 0 and leaves out the
+scrub and the divider timing. In each tick it takes a slice's candidates
+oldest due first and charges one emission slot for every pop, held-list
+append and recheck refresh among them. Candidates beyond the 16th slot
+wait for the next tick. The block sends at most 32 pops a tick.

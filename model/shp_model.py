@@ -130,7 +130,7 @@ QUEUE_FLOOR = -(1 << 21)
 WIDE_FLOOR = -(1 << 31)
 STAMP_MASK = (1 << 15) - 1
 TICK_MASK = (1 << 16) - 1
-SLICE_POPS_PER_TICK = 16
+SLICE_SLOTS_PER_TICK = 16
 POPS_PER_TICK = 32
 LATENCY_CYCLES = 8
 LATENCY_TICKS = 2
@@ -692,7 +692,7 @@ class Shaper:
         tick = self.tick
         emitted = []
         if self.state == DRAIN:
-            for local in sorted(slice_.owed)[:SLICE_POPS_PER_TICK]:
+            for local in sorted(slice_.owed)[:SLICE_SLOTS_PER_TICK]:
                 emitted.append(self.make_pop(slice_, local, tick, FLAG_DRAIN))
             return emitted
         if self.state != ON:
@@ -711,17 +711,20 @@ class Shaper:
                 slice_.held[group] = []
         heapq.heapify(candidates)
 
+        # a pop, a refresh and a held-list append each take one emission slot
+        slots = 0
         while candidates:
             due, order, local, held_group = heapq.heappop(candidates)
             if local not in slice_.owed:
                 continue
-            if len(emitted) >= SLICE_POPS_PER_TICK:
+            if slots >= SLICE_SLOTS_PER_TICK:
                 if held_group >= 0:
                     slice_.held[held_group].append((order, local))
                 else:
                     slice_.immediate.append((due, order, local))
                 continue
 
+            slots += 1
             if local in slice_.recheck:
                 slice_.recheck.discard(local)
                 before = len(slice_.immediate)

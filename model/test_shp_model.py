@@ -164,6 +164,28 @@ def test_r13_oldest_due_first():
     assert sent[16:] == [(11, 10, 16), (11, 10, 17), (11, 10, 18), (11, 10, 19), (11, 11, 513)]
 
 
+def test_appends_and_refreshes_take_emission_slots():
+    model = Shaper()
+    model.write_group_cfg(3, 16, 1)
+    model.write_group_tokens(3, -160000)
+    model.advance_to(9)
+    model.write_queue(4, tokens=-16, rate=16, burst=1, vf=0)
+    model.debit(4, 0, 0)
+    model.write_queue(4, tokens=0, rate=16, burst=1, vf=0)
+    model.step()
+    for queue in range(4):
+        model.debit(queue, 3, 0)
+    for queue in range(5, 20):
+        model.debit(queue, 0, 0)
+    model.step()
+    model.step()
+
+    # tick 10: the refresh of 4, four appends and 11 pops fill the 16 slots
+    sent = [(pop.send, pop.queue) for pop in model.pops]
+    assert sent == [(10, queue) for queue in range(5, 16)] + [(11, queue) for queue in range(16, 20)] + [(11, 4)]
+    assert [local for order, local in model.slices[0].held[3]] == [0, 1, 2, 3]
+
+
 def test_quick_power_up_waits_for_low():
     model = Shaper()
     model.power_command(1)

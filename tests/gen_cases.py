@@ -537,8 +537,7 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
                    held_group=0):
     """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
     halves the wait). From recheck_from on every other queue gets a second debit, which sets its
-    recheck. The model does not charge the walker for these refreshes, so they are kept to the
-    end of a long bucket. Every tenth queue names held_group."""
+    recheck. Every tenth queue names held_group."""
     queues = [qid(slice_number, local) for local in locals_]
     config_pool(case, queues, tokens=0, rate=8, burst=0)
     case.rebase()
