@@ -91,3 +91,26 @@ Coverage passes on the RTL of this branch at commit c8caa71 with no exclusion (`
 | top | 98.7 % (1,342 of 1,360) | 97.1 % (441 of 454) |
 
 Before the added stimulus (first run on the same RTL) the figures were 97.6 % and 95.3 % for the slice and 98.2 % and 96.3 % for the top. What stays uncovered is the scrub (a round starts every 8,192 ticks, longer than any run), the tie-break of the merge between a due that has passed and one that has not, and two default arms of the AHB side. The check reports a failure only because the pending rows for coverage no longer hold anything open.
+
+## Emission slots in the reference model
+
+After the top's pop merge began to register incoming pops at the slices' pin strips, `+test=directed` of the top bench failed on the last queues of the R18 backlog in slice 0 (run `build/sig_top`, RTL 890bfd5, cases of 890bfd5):
+
+    BENCH FAIL directed cycle 26151: pop0 of queue 0x0bc in tick 1632, outside its window [1620, 1631] (debits 1 to 1)
+
+The same line followed for queues 0x0bd to 0x0bf. The slice spends 216 cycles on the 190 pops of that drain, because `shp_pop_out` gives a turn to each of the 24 held-list appends and to the refresh of the immediate head, besides one idle cycle. The model counted only pops against the 16 a slice may send in a tick, so over the backlog the RTL fell 26 cycles behind it, and the extra merge cycle took the last queues past the 2-tick window.
+
+The model now charges one emission slot for every pop, held-list append and recheck refresh of a slice, in the oldest-due-first order of the Emission section, and carries whatever is beyond the 16th slot of a tick to the next. The Emission and Verification sections of the specification state the rule. A model self-test (`test_appends_and_refreshes_take_emission_slots`) checks that a refresh and four appends leave 11 pops in the tick, and it fails on the previous model. The stimulus of `+test=directed` is unchanged (its operations file is identical), so the R18 conditions described above are provoked as before. In `+test=power` only the expected pops and the timing of the operations that wait for them moved.
+
+| Run | Before (890bfd5 cases) | After (this change) |
+|---|---|---|
+| top, `--only lock,design,bench -j 4` | 9 of 10 runs, `+test=directed` fails as above | 10 of 10 (`build/sig_top_fix1`) |
+| slice, `--only lock,design,bench -j 4` | not run | 10 of 10 (`build/sig_slice_fix1`) |
+
+Figures of both runs after the change: reschedules 2,000 a kcycle, slice reschedules 376, slice debits 1,000, background debits 1,333, 23,221 cycles.
+
+The fault of slot reservation removed (`debit_slot_room` always true, in a copy of the RTL outside the repository built with the bench's own Verilator command) still fails `+test=directed` on the new cases, and passes `+test=single` and `+test=power`:
+
+    BENCH FAIL directed cycle 26164: pop0 of queue 0x1e5, which owes no pop (2 debits accepted, 2 popped)
+
+The margin is small. A copy of the testbench that prints each pop's tick against its window (not part of the project) shows that in `+test=directed` 59 pops of the slice 0 backlog, the held pops of group 11 among them, leave in the last tick of their window. Of the other non-flush pops, 4,234 leave one tick and 90 two ticks before the end. The model still treats the walker's bucket loads and idle cycles as free, so a longer backlog or one more cycle of latency in the pop path would fail this run again.
