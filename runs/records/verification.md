@@ -113,4 +113,4 @@ The fault of slot reservation removed (`debit_slot_room` always true, in a copy 
 
     BENCH FAIL directed cycle 26164: pop0 of queue 0x1e5, which owes no pop (2 debits accepted, 2 popped)
 
-The margin is small. A copy of the testbench that prints each pop's tick against its window (not part of the project) shows that in `+test=directed` 59 pops of the slice 0 backlog, the held pops of group 11 among them, leave in the last tick of their window. Of the other non-flush pops, 4,234 leave one tick and 90 two ticks before the end. The model still treats the walker's bucket loads and idle cycles as free, so a longer backlog or one more cycle of latency in the pop path would fail this run again.
+The margin is small. A copy of the testbench that prints each pop's tick against its window (not part of the project) shows that in `+test=directed` 59 pops of the slice 0 backlog, the held pops of group 11 among them, leave in the last tick of their window. Of its other 4,431 pops outside the flush, 4,234 leave one tick before the end, 90 two ticks before and 107 five to 13 ticks before. The model still treats the walker's bucket loads and idle cycles as free, so a longer backlog or one more cycle of latency in the pop path would fail this run again.
