@@ -1071,6 +1071,17 @@ def directed():
     case.group_tokens(11, 0, timed=True)
     case.after(40)
 
+    # recheck bits of queues 432 to 447 of slice 0 share one strobe. Queue 436 must keep its
+    # recheck through the refresh of queue 440 and pop well after its first due
+    late, early = qid(0, 436), qid(0, 440)
+    config_pool(case, [late, early], tokens=0, rate=8, burst=0)
+    case.rebase()
+    case.after(1)
+    for _ in range(2):
+        timed_debits(case, [(0, 0, late, 20, 0), (1, 1, early, 4, 0)])
+        case.after(1)
+    case.after(100)
+
     # power-down with full calendars, held lists and recheck bits
     case.group_tokens(9, -(1 << 30), timed=True)
     case.after(AHB_TICKS)
