@@ -100,7 +100,7 @@ After the top's pop merge began to register incoming pops at the slices' pin str
 
 The same line followed for queues 0x0bd to 0x0bf. The slice spends 216 cycles on the 190 pops of that drain, because `shp_pop_out` gives a turn to each of the 24 held-list appends and to the refresh of the immediate head, besides one idle cycle. The model counted only pops against the 16 a slice may send in a tick, so over the backlog the RTL fell 26 cycles behind it, and the extra merge cycle took the last queues past the 2-tick window.
 
-The model now charges one emission slot for every pop, held-list append and recheck refresh of a slice, in the oldest-due-first order of the Emission section, and carries whatever is beyond the 16th slot of a tick to the next. The Emission and Verification sections of the specification state the rule. A model self-test (`test_appends_and_refreshes_take_emission_slots`) checks that a refresh and four appends leave 11 pops in the tick, and it fails on the previous model. The stimulus of `+test=directed` is unchanged (its operations file is identical), so the R18 conditions described above are provoked as before. In `+test=power` only the expected pops and the timing of the operations that wait for them moved.
+The model now charges one emission slot for every pop, held-list append and recheck refresh of a slice, in the oldest-due-first order of the Emission section, and carries whatever is beyond the 16th slot of a tick to the next. The Emission and Verification sections of the specification state the rule. A model self-test (`test_appends_and_refreshes_take_emission_slots`) checks that a refresh and four appends leave 11 pops in the tick, and it fails on the previous model. The change leaves the stimulus of `+test=directed` as it was (at e7f2f5b its operations file is identical, and the later stimulus below is added after the R18 backlog), so the R18 conditions described above are provoked as before. In `+test=power` only the expected pops and the timing of the operations that wait for them moved.
 
 | Run | Before (890bfd5 cases) | After (this change) |
 |---|---|---|
