@@ -1071,14 +1071,18 @@ def directed():
     case.group_tokens(11, 0, timed=True)
     case.after(40)
 
-    # recheck bits of queues 432 to 447 of slice 0 share one strobe. Queue 436 must keep its
-    # recheck through the refresh of queue 440 and pop well after its first due
-    late, early = qid(0, 436), qid(0, 440)
-    config_pool(case, [late, early], tokens=0, rate=8, burst=0)
+    # recheck bits of 16 neighbouring queues share one strobe. Queues 4, 436 and 443 of slice 0
+    # must keep their recheck through the refreshes of queues 8 and 440 and pop well after
+    # their first due
+    late = [qid(0, local) for local in (4, 436, 443)]
+    early = [qid(0, local) for local in (8, 440)]
+    config_pool(case, late + early, tokens=0, rate=8, burst=0)
     case.rebase()
     case.after(1)
     for _ in range(2):
-        timed_debits(case, [(0, 0, late, 20, 0), (1, 1, early, 4, 0)])
+        items = [(2 * index, 0, queue, 20, 0) for index, queue in enumerate(late)]
+        items += [(2 * index + 1, 1, queue, 4, 0) for index, queue in enumerate(early)]
+        timed_debits(case, items)
         case.after(1)
     case.after(100)
 
