@@ -113,7 +113,7 @@ The fault of slot reservation removed (`debit_slot_room` always true, in a copy 
 
     BENCH FAIL directed cycle 26164: pop0 of queue 0x1e5, which owes no pop (2 debits accepted, 2 popped)
 
-The margin is small. A copy of the testbench that prints each pop's tick against its window (not part of the project) was run on the cases of 337da02. In `+test=directed`, 59 pops of the slice 0 backlog, the held pops of group 11 among them, leave in the last tick of their window. Of its other 4,435 pops outside the flush, 4,234 leave one tick before the end, 92 two ticks before and 107 five to 13 ticks before. Two pops of the final power-down section (queues 0xdc2 and 0xfc3) leave one tick after the end of the window taken from the middle of the bench's tick-phase range, and pass only because that phase is not known more closely. The model still treats the walker's bucket loads and idle cycles as free, so a longer backlog or one more cycle of latency in the pop path would fail this run again.
+The margin is small. A copy of the testbench that prints each pop's tick against its window (not part of the project) was run on the cases of edc802a. In `+test=directed`, 59 pops of the slice 0 backlog, the held pops of group 11 among them, leave in the last tick of their window. Of its other 4,438 pops outside the flush, 4,234 leave one tick before the end, 95 two ticks before and 107 five to 13 ticks before. Two pops of the final power-down section (queues 0xdc2 and 0xfc3) leave one tick after the end of the window taken from the middle of the bench's tick-phase range, and pass only because that phase is not known more closely. The model still treats the walker's bucket loads and idle cycles as free, so a longer backlog or one more cycle of latency in the pop path would fail this run again.
 
 ### Mutants of the slice
 
@@ -122,12 +122,14 @@ The margin is small. A copy of the testbench that prints each pop's tick against
 | Bench | All (bar 85 %) | Control (bar 70 %) | Wall time | Run |
 |---|---|---|---|---|
 | e7f2f5b | 25 of 30 (83.3 %), fails | 14 of 20 (70 %), passes | 468 s | `build/mut_slice_final` |
+| 337da02 | 25 of 30 (83.3 %), fails | 14 of 20 (70 %), passes | 453 s | `build/mut_slice_final2` |
+| edc802a | 27 of 30 (90 %), passes | 14 of 20 (70 %), passes | 443 s | `build/mut_slice_final3` |
 
-The draw differs from the one in the Mutants section above, because the RTL changed. Survivors of the all draw: 2 (a head bit of the bucket word on an insert into an occupied bucket, as before), 18 (recheck set of queues 432 to 447 stuck off), 21 (bit 4 of the emission strobe that clears recheck stuck on), 23 (a constant bit of the queue write port inside the pipeline) and 28 (scrub sweep skip, no run reaches a scrub). Survivors of the control draw: 93, 94, 96, 97, 100 and 102.
+The draw differs from the one in the Mutants section above, because the RTL changed. Survivors of the all draw at e7f2f5b: 2 (a head bit of the bucket word on an insert into an occupied bucket, as before), 18 (recheck set of queue 443 of the slice stuck off), 21 (recheck of queue 4 cleared by the emission strobe of any queue 0 to 15), 23 (a constant bit of the queue write port inside the pipeline) and 28 (scrub sweep skip, no run reaches a scrub). Survivors of the control draw: 93, 94, 96, 97, 100 and 102.
 
-For 18 and 21, `+test=directed` now debits queues 436 and 440 of slice 0 twice each, so both carry a recheck, and the refresh of 440 comes before the first due of 436. Hand-made copies of the RTL with each mutation (built outside the repository) fail the new run:
+In the mutated view 18 and 21 each act on one queue only, while the first added stimulus (337da02) debited queues 436 and 440, so both survived again. `+test=directed` now debits queues 4, 436 and 443 of slice 0 twice each, so they carry a recheck, and queues 8 and 440 twice each, so their refreshes come before the first due of the others. Copies of the RTL with each mutation written by hand (built outside the repository) fail the new run:
 
-    M18: BENCH FAIL directed cycle 26713: pop0 of queue 0x1b8 in tick 1667, outside its window [1675, 1677] (debits 2 to 3)
-    M21: BENCH FAIL directed cycle 27225: pop0 of queue 0x1b4 in tick 1699, outside its window [1739, 1741] (debits 1 to 2)
+    18: BENCH FAIL directed cycle 27387: pop0 of queue 0x1bb in tick 1709, outside its window [1749, 1751] (debits 1 to 2)
+    21: BENCH FAIL directed cycle 27385: pop0 of queue 0x004 in tick 1709, outside its window [1749, 1751] (debits 2 to 3)
 
-Both benches pass 10 of 10 runs on these cases (`build/sig_top_fix2`, `build/sig_slice_fix2`) with the same figures as above, and the slot reservation fault fails with the same line as above.
+Mutants 18 and 21 are caught by `+test=directed` in the mutant run of edc802a. The check reports a failure only because the pending row for the slice mutants no longer holds anything open. The top mutants were not run. Both benches pass 10 of 10 runs on these cases (`build/sig_top_fix3`, `build/sig_slice_fix3`) with the same figures as above, and the slot reservation fault fails with the same line as above.
