@@ -537,8 +537,7 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
                    held_group=0):
     """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
     halves the wait). From recheck_from on every other queue gets a second debit, which sets its
-    recheck. The model does not charge the walker for these refreshes, so they are kept to the
-    end of a long bucket. Every tenth queue names held_group."""
+    recheck. Every tenth queue names held_group."""
     queues = [qid(slice_number, local) for local in locals_]
     config_pool(case, queues, tokens=0, rate=8, burst=0)
     case.rebase()
@@ -1071,6 +1070,21 @@ def directed():
     case.at(due + 30)
     case.group_tokens(11, 0, timed=True)
     case.after(40)
+
+    # recheck bits of 16 neighbouring queues share one strobe. Queues 4, 436 and 443 of slice 0
+    # must keep their recheck through the refreshes of queues 8 and 440 and pop well after
+    # their first due
+    late = [qid(0, local) for local in (4, 436, 443)]
+    early = [qid(0, local) for local in (8, 440)]
+    config_pool(case, late + early, tokens=0, rate=8, burst=0)
+    case.rebase()
+    case.after(1)
+    for _ in range(2):
+        items = [(2 * index, 0, queue, 20, 0) for index, queue in enumerate(late)]
+        items += [(2 * index + 1, 1, queue, 4, 0) for index, queue in enumerate(early)]
+        timed_debits(case, items)
+        case.after(1)
+    case.after(100)
 
     # power-down with full calendars, held lists and recheck bits
     case.group_tokens(9, -(1 << 30), timed=True)

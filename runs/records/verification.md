@@ -91,3 +91,45 @@ Coverage passes on the RTL of this branch at commit c8caa71 with no exclusion (`
 | top | 98.7 % (1,342 of 1,360) | 97.1 % (441 of 454) |
 
 Before the added stimulus (first run on the same RTL) the figures were 97.6 % and 95.3 % for the slice and 98.2 % and 96.3 % for the top. What stays uncovered is the scrub (a round starts every 8,192 ticks, longer than any run), the tie-break of the merge between a due that has passed and one that has not, and two default arms of the AHB side. The check reports a failure only because the pending rows for coverage no longer hold anything open.
+
+## Emission slots in the reference model
+
+After the top's pop merge began to register incoming pops at the slices' pin strips, `+test=directed` of the top bench failed on the last queues of the R18 backlog in slice 0 (run `build/sig_top`, RTL 890bfd5, cases of 890bfd5):
+
+    BENCH FAIL directed cycle 26151: pop0 of queue 0x0bc in tick 1632, outside its window [1620, 1631] (debits 1 to 1)
+
+The same line followed for queues 0x0bd to 0x0bf. The slice spends 216 cycles on the 190 pops of that drain, because `shp_pop_out` gives a turn to each of the 24 held-list appends and to the refresh of the immediate head, besides one idle cycle. The model counted only pops against the 16 a slice may send in a tick, so over the backlog the RTL fell 26 cycles behind it, and the extra merge cycle took the last queues past the 2-tick window.
+
+The model now charges one emission slot for every pop, held-list append and recheck refresh of a slice, in the oldest-due-first order of the Emission section, and carries whatever is beyond the 16th slot of a tick to the next. The Emission and Verification sections of the specification state the rule. A model self-test (`test_appends_and_refreshes_take_emission_slots`) checks that a refresh and four appends leave 11 pops in the tick, and it fails on the previous model. The change leaves the stimulus of `+test=directed` as it was (at e7f2f5b its operations file is identical, and the later stimulus below is added after the R18 backlog), so the R18 conditions described above are provoked as before. In `+test=power` only the expected pops and the timing of the operations that wait for them moved.
+
+| Run | Before (890bfd5 cases) | After (this change) |
+|---|---|---|
+| top, `--only lock,design,bench -j 4` | 9 of 10 runs, `+test=directed` fails as above | 10 of 10 (`build/sig_top_fix1`) |
+| slice, `--only lock,design,bench -j 4` | not run | 10 of 10 (`build/sig_slice_fix1`) |
+
+Figures of both runs after the change: reschedules 2,000 a kcycle, slice reschedules 376, slice debits 1,000, background debits 1,333, 23,221 cycles.
+
+The fault of slot reservation removed (`debit_slot_room` always true, in a copy of the RTL outside the repository built with the bench's own Verilator command) still fails `+test=directed` on the new cases, and passes `+test=single` and `+test=power`:
+
+    BENCH FAIL directed cycle 26164: pop0 of queue 0x1e5, which owes no pop (2 debits accepted, 2 popped)
+
+The margin is small. A copy of the testbench that prints each pop's tick against its window (not part of the project) was run on the cases of edc802a. In `+test=directed`, 59 pops of the slice 0 backlog, the held pops of group 11 among them, leave in the last tick of their window. Of its other 4,438 pops outside the flush, 4,234 leave one tick before the end, 95 two ticks before and 107 five to 13 ticks before. Two pops of the final power-down section (queues 0xdc2 and 0xfc3) leave one tick after the end of the window taken from the middle of the bench's tick-phase range, and pass only because that phase is not known more closely. The model still treats the walker's bucket loads and idle cycles as free, so a longer backlog or one more cycle of latency in the pop path would fail this run again.
+
+### Mutants of the slice
+
+`signoff run signoff/slice.toml --only mutants -j 4` on the RTL of 890bfd5, which now simulates unchanged:
+
+| Bench | All (bar 85 %) | Control (bar 70 %) | Wall time | Run |
+|---|---|---|---|---|
+| e7f2f5b | 25 of 30 (83.3 %), fails | 14 of 20 (70 %), passes | 468 s | `build/mut_slice_final` |
+| 337da02 | 25 of 30 (83.3 %), fails | 14 of 20 (70 %), passes | 453 s | `build/mut_slice_final2` |
+| edc802a | 27 of 30 (90 %), passes | 14 of 20 (70 %), passes | 443 s | `build/mut_slice_final3` |
+
+The draw differs from the one in the Mutants section above, because the RTL changed. Survivors of the all draw at e7f2f5b: 2 (a head bit of the bucket word on an insert into an occupied bucket, as before), 18 (recheck set of queue 443 of the slice stuck off), 21 (recheck of queue 4 cleared by the emission strobe of any queue 0 to 15), 23 (a constant bit of the queue write port inside the pipeline) and 28 (scrub sweep skip, no run reaches a scrub). Survivors of the control draw: 93, 94, 96, 97, 100 and 102.
+
+In the mutated view 18 and 21 each act on one queue only, while the first added stimulus (337da02) debited queues 436 and 440, so both survived again. `+test=directed` now debits queues 4, 436 and 443 of slice 0 twice each, so they carry a recheck, and queues 8 and 440 twice each, so their refreshes come before the first due of the others. Copies of the RTL with each mutation written by hand (built outside the repository) fail the new run:
+
+    18: BENCH FAIL directed cycle 27387: pop0 of queue 0x1bb in tick 1709, outside its window [1749, 1751] (debits 1 to 2)
+    21: BENCH FAIL directed cycle 27385: pop0 of queue 0x004 in tick 1709, outside its window [1749, 1751] (debits 2 to 3)
+
+Mutants 18 and 21 are caught by `+test=directed` in the mutant run of edc802a. The check reports a failure only because the pending row for the slice mutants no longer holds anything open. The top mutants were not run. Both benches pass 10 of 10 runs on these cases (`build/sig_top_fix3`, `build/sig_slice_fix3`) with the same figures as above, and the slot reservation fault fails with the same line as above.
