@@ -40,8 +40,8 @@ bad_input_fails() {
 }
 
 # function of both levels
-step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_slice
-step signoff_function_top signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
+step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff_slice
+step signoff_function_top signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff_top
 step model_selftest python3 model/test_shp_model.py
 
 # slice through placement and scan stitching, then the floorplan and scan targets
