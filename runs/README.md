@@ -19,3 +19,7 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top placement | a4cbf7d | `make top` | WNS -150.9 ps, TNS -2.9 ns, 46 endpoints, all in the pop merge's pick loop | die 486.4 x 303.5 um follows from the 108 um slice; the pick loop still misses |
 | four-state reset check | ce9bda5 | `make xcheck` | Icarus cannot compile four RTL lines; the Yosys-elaborated copy passes | listed miss `xcheck` ([record](records/xcheck.md)) |
 | UPF read | 4499895 | `make upf-check` | both UPF files read, every clamp named once | UPF of both domains for the hand-off |
+| slice back end trial | 56c7509 to cee7eda | `make slice-scan-sim slice-global-route slice-detail-route` on the placement of 1b5c4fc | chains stitched, shift simulation passes; tree and repair -10.9 ps, global route without overflow -31.9 ps; detailed route stopped after 2 iterations with 2,600 markers | route signals on M2 to M5 and give the register files their own clock buffers ([record](records/slice-route.md)) |
+| directed run after the merge pipeline | 890bfd5 | `signoff run signoff/top.toml --only bench` | `+test=directed` fails again, four queues one tick late | the model now charges held-list appends and refreshes against the 16 emission slots (e7f2f5b), and the run passes ([record](records/verification.md)) |
+| coverage | c8caa71 | `signoff ... --only coverage` | slice 98.4% lines, 96.9% branches; top 98.7% and 97.1% | coverage joins CI |
+| slice mutants | edc802a on RTL 890bfd5 | `signoff run signoff/slice.toml --only mutants` | 27 of 30, 14 of 20 | mutants join CI |
