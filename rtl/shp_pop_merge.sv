@@ -26,21 +26,21 @@ module shp_pop_merge (
   entry_t [7:0]      arrival;
   entry_t [7:0][7:0] fifo;
   logic   [7:0][3:0][15:0] due_next;
-  logic   [7:0][3:0] entry_past;
+  logic   [7:0][3:0] past_next;
   logic   [7:0][3:0] count;
+  logic   [7:0][3:0] count_above;
   logic   [7:0][1:0] taken;
-  logic   [7:0]      taken_none;
-  logic   [7:0]      taken_one;
-  logic   [7:0]      taken_two;
+  logic   [7:0][2:0] took;
   logic   [7:0][3:0] owed;
+
+  logic   [27:0][9:0] older_next;
+  logic   [27:0][9:0] older;
 
   entry_t [7:0]      head;
   entry_t [7:0]      next;
-  logic   [7:0][3:0] remaining;
   logic   [7:0]      head_valid;
   logic   [7:0]      next_valid;
-  logic   [7:0]      head_past;
-  logic   [7:0]      next_past;
+  logic   [7:0][3:0] remaining;
   logic   [7:0][7:0] beats;
   logic   [7:0][7:0] next_beats;
   logic   [7:0][7:0] beaten_by;
@@ -71,9 +71,19 @@ module shp_pop_merge (
     return (mask != 8'd0) && ((mask & (mask - 8'd1)) == 8'd0);
   endfunction
 
-  // age group of the first four entries, found a cycle ahead from the FIFO's
-  // next contents and the next tick, which keeps the tick compare out of the
-  // pick loop
+  // pair numbering, lower slice first
+  function automatic int pair(input int low, input int high);
+    return low * 7 - (low * (low - 1)) / 2 + high - low - 1;
+  endfunction
+
+  // compare slots of a pair, entry a of the lower slice against entry b of
+  // the higher one, for every a + b up to 3
+  function automatic int slot(input int a, input int b);
+    return ((a + b) * (a + b + 1)) / 2 + b;
+  endfunction
+
+  // first four entries of every FIFO in the next cycle, and their age group
+  // against the next tick
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -86,19 +96,35 @@ module shp_pop_merge (
         end else begin
           due_next[s][i] = fifo[s][i].due;
         end
+        past_next[s][i] = due_next[s][i] <= tick_next;
+      end
+    end
+  end
+
+  // The pick of one cycle moves the heads of the next by up to two entries
+  // and never more than two in all, so every head and follower the next pick
+  // can see is among the first four entries with a + b <= 3 for any pair.
+  // Those compares are made here a cycle ahead, which leaves only their
+  // select by the registered picks in the pick loop.
+  always_comb begin
+    older_next = '0;
+    for (int low = 0; low < 8; low++) begin
+      for (int high = low + 1; high < 8; high++) begin
+        for (int a = 0; a < 4; a++) begin
+          for (int b = 0; a + b < 4; b++) begin
+            older_next[pair(low, high)][slot(a, b)] =
+              as_old(due_next[low][a], past_next[low][a], due_next[high][b], past_next[high][b]);
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_past <= '1;
+      older <= '0;
     end else begin
-      for (int s = 0; s < 8; s++) begin
-        for (int i = 0; i < 4; i++) begin
-          entry_past[s][i] <= due_next[s][i] <= tick_next;
-        end
-      end
+      older <= older_next;
     end
   end
 
@@ -123,41 +149,36 @@ module shp_pop_merge (
   // with the pick count kept one-hot for the select.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      head[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][0])
-                     | ({$bits(entry_t){taken_one[s]}} & fifo[s][1])
-                     | ({$bits(entry_t){taken_two[s]}} & fifo[s][2]);
-      next[s]      = ({$bits(entry_t){taken_none[s]}} & fifo[s][1])
-                     | ({$bits(entry_t){taken_one[s]}} & fifo[s][2])
-                     | ({$bits(entry_t){taken_two[s]}} & fifo[s][3]);
-      head_past[s] = (taken_none[s] & entry_past[s][0]) | (taken_one[s] & entry_past[s][1])
-                     | (taken_two[s] & entry_past[s][2]);
-      next_past[s] = (taken_none[s] & entry_past[s][1]) | (taken_one[s] & entry_past[s][2])
-                     | (taken_two[s] & entry_past[s][3]);
+      head[s]       = ({$bits(entry_t){took[s][0]}} & fifo[s][0])
+                      | ({$bits(entry_t){took[s][1]}} & fifo[s][1])
+                      | ({$bits(entry_t){took[s][2]}} & fifo[s][2]);
+      next[s]       = ({$bits(entry_t){took[s][0]}} & fifo[s][1])
+                      | ({$bits(entry_t){took[s][1]}} & fifo[s][2])
+                      | ({$bits(entry_t){took[s][2]}} & fifo[s][3]);
+      head_valid[s] = (took[s][0] & count_above[s][0]) | (took[s][1] & count_above[s][1])
+                      | (took[s][2] & count_above[s][2]);
+      next_valid[s] = (took[s][0] & count_above[s][1]) | (took[s][1] & count_above[s][2])
+                      | (took[s][2] & count_above[s][3]);
       remaining[s]  = count[s] - {2'd0, taken[s]};
-      head_valid[s] = remaining[s] != 4'd0;
-      next_valid[s] = remaining[s] > 4'd1;
     end
   end
 
-  // the 28 head comparisons, ties to the lower slice. each follower is also
-  // compared with the other heads, so that the second pop is decided in
-  // parallel with the first instead of after it.
+  // head order from the registered compares, ties to the lower slice. each
+  // follower is also ranked against the other heads, so that the second pop
+  // is decided in parallel with the first instead of after it.
   always_comb begin
     beats      = '0;
     next_beats = '0;
-    for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        beats[i][j] = as_old(head[i].due, head_past[i], head[j].due, head_past[j]);
-        beats[j][i] = !beats[i][j];
-      end
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        if (i < j) begin
-          next_beats[i][j] = as_old(next[i].due, next_past[i], head[j].due, head_past[j]);
-        end else if (i > j) begin
-          next_beats[i][j] = !as_old(head[j].due, head_past[j], next[i].due, next_past[i]);
+    for (int low = 0; low < 8; low++) begin
+      for (int high = low + 1; high < 8; high++) begin
+        for (int a = 0; a < 3; a++) begin
+          for (int b = 0; a + b < 3; b++) begin
+            beats[low][high]      |= took[low][a] & took[high][b] & older[pair(low, high)][slot(a, b)];
+            next_beats[low][high] |= took[low][a] & took[high][b] & older[pair(low, high)][slot(a + 1, b)];
+            next_beats[high][low] |= took[low][a] & took[high][b] & !older[pair(low, high)][slot(a, b + 1)];
+          end
         end
+        beats[high][low] = !beats[low][high];
       end
     end
     for (int s = 0; s < 8; s++) begin
@@ -238,19 +259,19 @@ module shp_pop_merge (
   always_ff @(posedge clk) begin
     if (!rst_n || slices_reset) begin
       count            <= '0;
+      count_above      <= '0;
       taken            <= '0;
-      taken_none       <= '1;
-      taken_one        <= '0;
-      taken_two        <= '0;
+      took             <= {8{3'b001}};
       owed             <= '0;
       slice_pop_credit <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
         count[s]            <= remaining[s] + {3'd0, arrival_valid[s]};
+        for (int i = 0; i < 4; i++) begin
+          count_above[s][i] <= remaining[s] + {3'd0, arrival_valid[s]} > 4'(i);
+        end
         taken[s]            <= leaves[s];
-        taken_none[s]       <= leaves[s] == 2'd0;
-        taken_one[s]        <= leaves[s] == 2'd1;
-        taken_two[s]        <= leaves[s] == 2'd2;
+        took[s]             <= {leaves[s] == 2'd2, leaves[s] == 2'd1, leaves[s] == 2'd0};
         slice_pop_credit[s] <= (owed[s] != 4'd0) || (taken[s] != 2'd0);
         owed[s]             <= owed[s] + {2'd0, taken[s]} - {3'd0, (owed[s] != 4'd0) || (taken[s] != 2'd0)};
       end

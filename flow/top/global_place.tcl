@@ -98,6 +98,11 @@ puts [format "bus pockets: %d flops west, %d flops east, %.2f um deep" \
 # buffers are taken out and repair_design buffers again after placement.
 remove_buffers
 
+# Output ports get a buffer each, placed at the pin, because a register's
+# inverter on the far side of the spine cannot drive the pin wire and the
+# port load within the slew limit.
+buffer_ports -outputs
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # repair
