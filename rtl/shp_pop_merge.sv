@@ -120,12 +120,9 @@ module shp_pop_merge (
     end
   end
 
+  // no reset, since a compare is read only for a valid head
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      older <= '0;
-    end else begin
-      older <= older_next;
-    end
+    older <= older_next;
   end
 
   // pops from the slices are registered at their pin strips before they
