@@ -57,14 +57,15 @@ module shp_pop_merge (
 
   // age is tick - due modulo 2^16. a due at or before tick is younger than
   // any due after it (which has wrapped), and within either group the
-  // smaller due is older, so no subtraction is needed in the compare.
+  // smaller due is older, so the group and the due form one key and no
+  // subtraction is needed in the compare.
   function automatic logic as_old(
     input logic [15:0] due_a,
     input logic        past_a,
     input logic [15:0] due_b,
     input logic        past_b
   );
-    return (past_a == past_b) ? (due_a <= due_b) : past_b;
+    return {past_a, due_a} <= {past_b, due_b};
   endfunction
 
   function automatic logic single(input logic [7:0] mask);
@@ -187,6 +188,13 @@ module shp_pop_merge (
       next_wins[s] = next_valid[s] && ((next_beats[s] | ~head_valid | (8'd1 << s)) == 8'hFF);
     end
     take_next = (first & next_wins) != 8'd0;
+
+    // the second head leaves unless the first slice's follower wins, which
+    // is read from its own beater, to keep take_next off the pick loop
+    for (int s = 0; s < 8; s++) begin
+      leaves[s][1] = first[s] && next_wins[s];
+      leaves[s][0] = (first[s] && !next_wins[s]) || (second[s] && ((beaten_by[s] & next_wins) == 8'd0));
+    end
   end
 
   // pop selection
@@ -206,9 +214,6 @@ module shp_pop_merge (
         second_queue = head[s].queue_id;
         second_slice = 3'(s);
       end
-    end
-    for (int s = 0; s < 8; s++) begin
-      leaves[s] = {1'b0, first[s]} + {1'b0, first[s] && take_next} + {1'b0, second[s] && !take_next};
     end
   end
 
@@ -268,7 +273,7 @@ module shp_pop_merge (
           count_above[s][i] <= remaining[s] + {3'd0, arrival_valid[s]} > 4'(i);
         end
         taken[s]            <= leaves[s];
-        took[s]             <= {leaves[s] == 2'd2, leaves[s] == 2'd1, leaves[s] == 2'd0};
+        took[s]             <= {leaves[s][1], leaves[s][0], leaves[s] == 2'd0};
         slice_pop_credit[s] <= (owed[s] != 4'd0) || (taken[s] != 2'd0);
         owed[s]             <= owed[s] + {2'd0, taken[s]} - {3'd0, (owed[s] != 4'd0) || (taken[s] != 2'd0)};
       end

@@ -27,8 +27,16 @@ module shp_tick (
     end
   end
 
-  // the value tick takes at the next edge
-  assign tick_next = !rst_n ? 16'd0 : (phase == 4'd15) ? tick + 16'd1 : tick;
+  // The value tick takes at the next edge is kept in a register of its own,
+  // stepped a phase early, because the merge compares it with every FIFO
+  // entry. It differs from tick only in the last phase of a tick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_next <= '0;
+    end else if (phase == 4'd14) begin
+      tick_next <= tick_next + 16'd1;
+    end
+  end
 
   // distribution, one stage at the centre of the spine
   always_ff @(posedge clk) begin
