@@ -103,63 +103,6 @@ remove_buffers
 # port load within the slew limit.
 buffer_ports -outputs
 
-# pick loop region
-# The merge's pick registers, its compare registers, the pop registers and
-# the logic that feeds the first and the last are kept in a box at the centre
-# of the spine, at half density. Left free, the loop stretched along the
-# spine with the FIFOs, and wire was a third of its delay.
-set loop_insts [dict create]
-set stack {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_pop_merge\.(took|taken|count_above|older|pop[01]_)} $name]} {
-    dict set loop_insts $name $inst
-    if {![string match u_pop_merge.older* $name]} {
-      lappend stack $inst
-    }
-  }
-}
-while {[llength $stack]} {
-  set inst [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set source [$driver getInst]
-    set master [$source getMaster]
-    if {[$master isSequential] || [$master isBlock] || [dict exists $loop_insts [$source getName]]} {
-      continue
-    }
-    dict set loop_insts [$source getName] $source
-    lappend stack $source
-  }
-}
-set loop_area 0
-dict for {name inst} $loop_insts {
-  set master [$inst getMaster]
-  set loop_area [expr {$loop_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set row_height [[[dict get $rows [lindex $row_ys 0]] getSite] getHeight]
-set spine_low [lindex $row_ys 0]
-set spine_high [expr {[lindex $row_ys end] + $row_height}]
-set loop_width [expr {int(ceil($loop_area / 0.5 / ($spine_high - $spine_low) / $site)) * $site}]
-set loop_left [expr {(([$die xMin] + [$die xMax] - $loop_width) / 2 / $site) * $site}]
-set region [odb::dbRegion_create $block pick_loop]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $loop_left $spine_low [expr {$loop_left + $loop_width}] $spine_high
-set group [odb::dbGroup_create $region pick_loop]
-dict for {name inst} $loop_insts {
-  $group addInst $inst
-}
-puts [format "pick loop region: %d cells, %.1f um2, %.2f um wide" [dict size $loop_insts] \
-  [expr {$loop_area / $dbu / $dbu}] [expr {$loop_width / double($dbu)}]]
-
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # repair
