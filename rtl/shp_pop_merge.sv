@@ -29,6 +29,8 @@ module shp_pop_merge (
   logic   [7:0][3:0] past_next;
   logic   [7:0][3:0] count;
   logic   [7:0][3:0] count_above;
+  logic   [7:0][5:0] count_at;
+  logic   [7:0][3:0] lands;
   logic   [7:0][1:0] taken;
   logic   [7:0][2:0] took;
   logic   [7:0][3:0] owed;
@@ -84,11 +86,14 @@ module shp_pop_merge (
   endfunction
 
   // first four entries of every FIFO in the next cycle, and their age group
-  // against the next tick
+  // against the next tick. the slot of an arrival is read from the one-hot
+  // count and pick, to keep the subtraction out of the compare path.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < 4; i++) begin
-        if (arrival_valid[s] && remaining[s] == 4'(i)) begin
+        lands[s][i] = arrival_valid[s] && ((took[s][0] && count_at[s][i]) || (took[s][1] && count_at[s][i + 1])
+                                           || (took[s][2] && count_at[s][i + 2]));
+        if (lands[s][i]) begin
           due_next[s][i] = arrival[s].due;
         end else if (taken[s] == 2'd1) begin
           due_next[s][i] = fifo[s][i + 1].due;
@@ -262,6 +267,7 @@ module shp_pop_merge (
     if (!rst_n || slices_reset) begin
       count            <= '0;
       count_above      <= '0;
+      count_at         <= {8{6'b000001}};
       taken            <= '0;
       took             <= {8{3'b001}};
       owed             <= '0;
@@ -271,6 +277,9 @@ module shp_pop_merge (
         count[s]            <= remaining[s] + {3'd0, arrival_valid[s]};
         for (int i = 0; i < 4; i++) begin
           count_above[s][i] <= remaining[s] + {3'd0, arrival_valid[s]} > 4'(i);
+        end
+        for (int i = 0; i < 6; i++) begin
+          count_at[s][i] <= remaining[s] + {3'd0, arrival_valid[s]} == 4'(i);
         end
         taken[s]            <= leaves[s];
         took[s]             <= {leaves[s][1], leaves[s][0], leaves[s] == 2'd0};
