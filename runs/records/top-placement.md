@@ -110,3 +110,93 @@ is built. The only hold misses reported are the west bus rank's inputs
 scan chains are not stitched, and the grid's drop was not analysed. Setup was
 not judged at the fast or typical corner. The picture of the placed top is
 build/top/reports/7_detail_place.png.
+
+## Pick loop closure
+
+The pick loop of a4cbf7d ran from the registered pick counts through the
+head select, the compares of the selected heads and the decision of the two
+pops back into the pick counts. Every step waited for the last cycle's pick,
+and the loop's cells lay along 220 um of the spine, so buffered wire was a
+third of it. The merge's order does not need the compare to follow the pick
+in one cycle. One cycle's pick moves the heads of the next by at most two
+entries in all, so for any pair of slices the next pick can only see entry
+a of one FIFO against entry b of the other with a + b <= 3, among the first
+four entries. These ten compares of each of the 28 pairs are now made a cycle
+ahead from the FIFOs' next contents and the next tick and are registered (280
+results), and the loop only selects them by the one-hot pick counts. The pops
+are the same in order and cycle. The bench logs of every test matched those
+of the unchanged merge apart from run time, and a random comparison of the
+old and the new merge over 400,000 cycles at four arrival rates found no
+difference.
+
+The compare moved the worst path to the new compare registers. It began at
+the tick counter, whose next value was computed from the phase and then
+compared with every FIFO entry, and at the arrival slot, which was decoded
+from the count less the pick. The next tick now has its own register, stepped
+in the 15th phase, and the slot is read from a one-hot count registered with
+the count. The pick counts are formed without the global `take_next`, because
+the second head leaves unless the follower of its only beater wins.
+
+The AHB read data and the pop outputs drove their pins from single inverters.
+Global placement now runs `buffer_ports -outputs` first, and `repair_design`
+runs again after `repair_timing`, before the last legalization.
+
+The extra compares cost area. The floorplan's count of cells rose from 4,853
+to 6,050 um2 (453 um2 of it scan), the spine from 20.52 to 23.76 um and the
+die to 493.8 by 306.7 um (the slice grew wider as well). After repair the
+placed top holds 57,197 cells of 7,591 um2, and the placer raises its target
+density from 0.68 to 0.80 (GPL-0302).
+
+| Run | Commit | Stage | WNS (ps) | TNS (ns) | Failing endpoints |
+|---|---|---|---|---|---|
+| age groups a cycle ahead | a4cbf7d | detailed placement | -150.9 | -2.9 | 46 |
+| compares a cycle ahead | 250107e | global placement | -289.9 | -129.0 | not counted |
+| compares a cycle ahead | 250107e | legal placement, before repair | -296.4 | -130.8 | 877 |
+| next tick registered | f1f9b21 | global placement | -242.3 | -78.4 | not counted |
+| next tick registered | f1f9b21 | legal placement, before repair | -248.5 | -82.3 | 719 |
+| next tick registered | f1f9b21 | detailed placement | +1.7 | 0.0 | 0 |
+| one-hot arrival slot | 1daea5f | global placement | -128.5 | -50.5 | not counted |
+| one-hot arrival slot | 1daea5f | legal placement, before repair | -135.1 | -54.4 | 689 |
+| one-hot arrival slot | 1daea5f | detailed placement | +2.2 | 0.0 | 0 |
+
+The run of 250107e was stopped in repair_timing, once its worst path was
+known. At 1daea5f the worst path after global placement is in the group
+buckets (-128.5 ps), and the merge's compare registers follow at -84.4 ps.
+`make top-timing` at 1daea5f (build/top/reports/7_worst_slack.txt and
+7_checks_max.txt):
+
+    worst slack max 2.2
+    worst slack min -7.7
+    tns max 0.0
+    Startpoint: u_pop_merge.took[2]_reg
+    Endpoint: u_pop_merge.older[29]_reg
+                                1047.5   data arrival time
+
+The slew violations fell from 62 (worst 544 ps) to none at f1f9b21 and to
+two at 1daea5f, both inside the top (363.6 ps at `_59246_/B` and 341.3 ps at
+`load_slew32801/A`, against 320 ps).
+
+| Stage at 1daea5f | Run time |
+|---|---|
+| synthesis | 75 s |
+| floorplan | 13 s |
+| grid and bump sources | 89 s |
+| taps | 18 s |
+| scan swap | 14 s |
+| global placement and repair_design | 8.3 min (4.8 min at f1f9b21) |
+| legalization, repair_timing, repair_design, legalization | 2.7 min |
+| timing reports and picture | 70 s |
+
+A region for the pick loop was tried at c203d5d: the pick, compare and pop
+registers and the logic ahead of the pick and pop registers (1,919 cells, 295
+um2) in a box 27.3 um wide across the spine at its centre. Global placement
+stopped at its first iteration (GPL-0304) with the region's target density
+read as zero, inclusive and exclusive alike, so the flow sets no region.
+
+After each RTL change `signoff run signoff/top.toml --only lock,design,bench`
+and the same for signoff/slice.toml ended SIGNOFF FAIL. The bench failed only
+in its directed test, at the same cycle as the RTL of 1f2efa6 with the slice
+timing changes (`pop0 of queue 0x0bc in tick 1374, outside its window [1362,
+1373]`), and its figures were unchanged
+(`bench_reschedules_per_kcycle=2000`). The picture of the placed top at
+1daea5f is build/top/reports/7_detail_place.png.
