@@ -116,8 +116,7 @@ build/top/reports/7_detail_place.png.
 The pick loop of a4cbf7d ran from the registered pick counts through the
 head select, the compares of the selected heads and the decision of the two
 pops back into the pick counts. Every step waited for the last cycle's pick,
-and the loop's cells lay along 220 um of the spine, so buffered wire was a
-third of it. The merge's order does not need the compare to follow the pick
+and the merge spread along the spine, so buffered wire was a third of it. The merge's order does not need the compare to follow the pick
 in one cycle. One cycle's pick moves the heads of the next by at most two
 entries in all, so for any pair of slices the next pick can only see entry
 a of one FIFO against entry b of the other with a + b <= 3, among the first
@@ -125,9 +124,10 @@ four entries. These ten compares of each of the 28 pairs are now made a cycle
 ahead from the FIFOs' next contents and the next tick and are registered (280
 results), and the loop only selects them by the one-hot pick counts. The pops
 are the same in order and cycle. The bench logs of every test matched those
-of the unchanged merge apart from run time, and a random comparison of the
-old and the new merge over 400,000 cycles at four arrival rates found no
-difference.
+of the unchanged merge apart from run time. A random comparison of the old
+and the new merge, run once and not kept as a project check, found no
+difference over 400,000 cycles at four arrival rates, and found one at once
+when a compare slot was swapped.
 
 The compare moved the worst path to the new compare registers. It began at
 the tick counter, whose next value was computed from the phase and then
@@ -142,10 +142,10 @@ Global placement now runs `buffer_ports -outputs` first, and `repair_design`
 runs again after `repair_timing`, before the last legalization.
 
 The extra compares cost area. The floorplan's count of cells rose from 4,853
-to 6,050 um2 (453 um2 of it scan), the spine from 20.52 to 23.76 um and the
+to 6,050 um2, the spine from 20.52 to 23.76 um and the
 die to 493.8 by 306.7 um (the slice grew wider as well). After repair the
-placed top holds 57,197 cells of 7,591 um2, and the placer raises its target
-density from 0.68 to 0.80 (GPL-0302).
+placed top holds 57,197 cells of 7,591 um2, and in these runs the placer
+raised its target density from 0.68 to 0.80 (GPL-0302).
 
 | Run | Commit | Stage | WNS (ps) | TNS (ns) | Failing endpoints |
 |---|---|---|---|---|---|
@@ -195,8 +195,8 @@ read as zero, inclusive and exclusive alike, so the flow sets no region.
 
 After each RTL change `signoff run signoff/top.toml --only lock,design,bench`
 and the same for signoff/slice.toml ended SIGNOFF FAIL. The bench failed only
-in its directed test, at the same cycle as the RTL of 1f2efa6 with the slice
-timing changes (`pop0 of queue 0x0bc in tick 1374, outside its window [1362,
+in its directed test, at the same cycle as the unchanged top RTL of caabb5b with
+the slice timing changes (`pop0 of queue 0x0bc in tick 1374, outside its window [1362,
 1373]`), and its figures were unchanged
 (`bench_reschedules_per_kcycle=2000`). The picture of the placed top at
 1daea5f is build/top/reports/7_detail_place.png.
