@@ -373,7 +373,11 @@ Top
        = tick - due mod 2\ :sup:`16`, ties to the lower slice) on
        ``pop0``, and on ``pop1`` the older of the second-oldest head and
        the winning FIFO's second entry, so one slice can supply both
-       pops. The eight heads are compared in parallel (28 comparators).
+       pops. A pick moves the heads of the next cycle by at most two
+       entries in all, so for each of the 28 slice pairs the ten compares
+       of entries a and b with a + b at most 3 are made a cycle early from
+       the FIFOs' next contents and registered. The pick only selects
+       among these 280 results.
    * - ``shp_ahb_slave``
      - AHB-Lite slave on ``fab_clk``. A transfer to a register crosses to
        ``core_clk`` by a toggle handshake with held data and takes wait
