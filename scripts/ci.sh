@@ -3,9 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/results
 
 step() {
   local name=$1
@@ -13,15 +11,14 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $name" >> build/ci/results
     echo "ci: $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "failed $name" >> build/ci/results
     echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    /'
   fi
-  grep -E "^(SIGNOFF|MISS|FAIL|[0-9]+ failed)" "$log" | sed 's/^/    /'
+  grep -E "^(SIGNOFF|MISS|FAIL|OPEN|[0-9]+ failed)" "$log" | sed 's/^/    /'
 }
 
 # a rotated macro must fail the floorplan check
@@ -39,26 +36,34 @@ bad_input_fails() {
   echo "the check failed on a rotated macro, as it must"
 }
 
-# function of both levels
-step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff_slice
-step signoff_function_top signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff_top
-step model_selftest python3 model/test_shp_model.py
+# The function checks are simulation and the layout checks run OpenROAD on
+# four threads, so the two groups run side by side.
+function_checks() {
+  step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/signoff_slice
+  step signoff_function_top signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/signoff_top
+  step model_selftest python3 model/test_shp_model.py
+}
 
-# slice through placement and scan stitching, then the floorplan and scan targets
-step slice_place make slice-check
-step floorplan_check_fails_on_bad_input bad_input_fails
-step slice_scan_shift make slice-scan-sim
+layout_checks() {
+  step slice_place make slice-check
+  step floorplan_check_fails_on_bad_input bad_input_fails
+  step slice_scan_shift make slice-scan-sim
+  step top_synth make top-synth
+  step early_slice signoff run signoff/slice.toml --early build/slice/8_scan_stitch.odb -j 4 --out build/ci/early_slice
+  step early_top signoff run signoff/top.toml --early build/top/1_synth.v -j 4 --out build/ci/early_top
+}
 
-# top netlist
-step top_synth make top-synth
+layout_checks > build/ci/layout.out 2>&1 &
+layout=$!
+function_checks > build/ci/function.out 2>&1
+wait "$layout"
+cat build/ci/function.out build/ci/layout.out
 
-# constraints of every level before routing
-step early_slice signoff run signoff/slice.toml --early build/slice/7_detail_place.odb -j 8 --out build/ci/early_slice
-step early_top signoff run signoff/top.toml --early build/top/1_synth.v -j 8 --out build/ci/early_top
-
+passed=$(grep -c '^passed' build/ci/results)
+failed=$(grep -c '^failed' build/ci/results)
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "ci: failed steps: ${failures[*]}"
+  echo "ci: failed steps: $(grep '^failed' build/ci/results | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

@@ -40,7 +40,7 @@ and `PDK_ROOT` at the kits.
 The slice after detailed placement (`make slice-check` at commit 37139da),
 109.3 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
 RAM), the east column (state 2, state 3, link RAM), pins on the south edge.
-The top after detailed placement at commit a4cbf7d, 486.4 x 303.5 um: two
+The top after detailed placement at commit 1daea5f, 493.8 x 306.7 um: two
 rows of four slices, the lower row mirrored, and the always-on spine
 between them.
 
@@ -53,13 +53,13 @@ between them.
 | slice debits per kcycle | at least 1,000 | 1,000 | bench, commit 4fa9086 |
 | background debits per kcycle | 1,333 offered | 1,333 | bench, commit 4fa9086 |
 | slice cells | plan 26,000, limit 52,000 | 43,839 placed | `make slice-check`, commit bb307e2 |
-| top cells | plan 16,000, limit 32,000 | 35,807 after synthesis | `make top-synth`, commit 1b5c4fc |
+| top cells | plan 16,000, limit 32,000 | 46,153 after synthesis, 57,197 placed | `make top`, commit 1daea5f |
 | slice utilization | 53% | 53.7% | `make slice-check`, commit 37139da |
 | SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
-| top setup WNS at SS, placed | at least -55 ps | -150.9 ps (TNS -2.9 ns) | `make top`, commit a4cbf7d |
+| top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
 | coverage, lines and branches | 90% | slice 98.4% and 96.9%, top 98.7% and 97.1% | `signoff --only coverage`, commit c8caa71 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 22 and 16 (cases of c8caa71, RTL with the calendar mask fix of 890bfd5) | `signoff --only mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 21 of 30 with the control bar met (commit e0d02a5) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 of 1,764 flops, shift simulation passes | `make slice-scan-sim` |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
@@ -70,7 +70,8 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - Function at both levels: `signoff run --only lock,design,bench` passes
   all ten testbench runs against the reference model
   (`model/shp_model.py`), and coverage passes at both levels.
-- Placed slice timing at SS is within 5% of the period.
+- Placed timing at SS is within 5% of the period at both levels (slice
+  -5.0 ps, top +2.2 ps).
 - The early runs of both levels pass sdc, constrained and exceptions.
 - The stitched slice meets its floorplan and scan targets (utilization,
   keep-outs, pin sides, macro orientation, scan flops, four chains,
@@ -84,10 +85,9 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 Nothing is signed off. Every open sign-off item is a row of
 `signoff/pending`.
 
-- Placed top timing misses the 5% mark in the pop merge's pick loop.
 - The top is over its limit of 32,000 cells, and the slice is 1.7 times
-  the planned 26,000, so the die is 486 x 304 um rather than near square.
-- The top's mutant score (22 of 30) is under its bar.
+  the planned 26,000, so the die is 494 x 307 um rather than near square.
+- The top's mutant score (21 of 30) is under its bar.
 - The slice's detailed route has not finished, so there is no GDS, no
   view from a routed slice and no whole sign-off run. The top has no clock
   tree and is not routed.

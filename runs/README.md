@@ -23,3 +23,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | directed run after the merge pipeline | 890bfd5 | `signoff run signoff/top.toml --only bench` | `+test=directed` fails again, four queues one tick late | the model now charges held-list appends and refreshes against the 16 emission slots (e7f2f5b), and the run passes ([record](records/verification.md)) |
 | coverage | c8caa71 | `signoff ... --only coverage` | slice 98.4% lines, 96.9% branches; top 98.7% and 97.1% | coverage joins CI |
 | slice mutants | edc802a on RTL 890bfd5 | `signoff run signoff/slice.toml --only mutants` | 27 of 30, 14 of 20 | mutants join CI |
+| top placement | 8e79481 to 1daea5f | `make top` | WNS +2.2 ps, TNS 0 at SS after detailed placement; cells 4,853 to 6,050 um2, die 493.8 x 306.7 um | the pick loop selects among 280 compares registered a cycle early; the placement region was dropped (GPL-0304) ([record](records/top-placement.md)) |
