@@ -4,8 +4,13 @@ SLICE_SCAN_ROW_PITCH := 1.08
 SLICE_SYNC_FIRST_STAGE := {u_\S*sync\S*\.\S*_reg\[0\]}
 SLICE_SCAN_BUFFER := BUFx2_ASAP7_75t_$(primary_tag)
 
+# routing layers
+# M1 carries the rails and the cell pins, and signal wires beside the rails
+# left thousands of shorts and spacing markers, so signals start at M2.
+SLICE_SIGNAL_LAYERS := M2-M5
+
 SLICE_ROUTE_ENV = $(SLICE_ENV) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) SCAN_ROW_PITCH=$(SLICE_SCAN_ROW_PITCH) \
-  SYNC_FIRST_STAGE='$(SLICE_SYNC_FIRST_STAGE)' SCAN_PORT_BUFFER=$(SLICE_SCAN_BUFFER)
+  SYNC_FIRST_STAGE='$(SLICE_SYNC_FIRST_STAGE)' SCAN_PORT_BUFFER=$(SLICE_SCAN_BUFFER) SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS)
 SLICE_ROUTE_OPENROAD = $(SLICE_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: slice-scan-stitch slice-scan-check
@@ -49,10 +54,11 @@ $(SLICE_SCAN_SIM_DIR)/cells.v: scripts/scan_models.sh
 # clock tree
 SLICE_CTS_BUFFERS := BUFx4_ASAP7_75t_$(primary_tag) BUFx8_ASAP7_75t_$(primary_tag) BUFx12_ASAP7_75t_$(primary_tag)
 SLICE_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(primary_tag)
+SLICE_MACRO_CLOCK_BUFFER := BUFx12_ASAP7_75t_$(primary_tag)
 SLICE_SETUP_MARGIN := 0
 SLICE_HOLD_MARGIN := 15
 SLICE_MAX_UTILIZATION := 70
-SLICE_REPAIR_ENV = CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) \
+SLICE_REPAIR_ENV = CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) MACRO_CLOCK_BUFFER=$(SLICE_MACRO_CLOCK_BUFFER) \
   SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) MAX_UTILIZATION=$(SLICE_MAX_UTILIZATION)
 slice_route_scripts := flow/common/corners.tcl flow/common/rc.tcl flow/common/timing.tcl flow/common/stage_reports.tcl
 
@@ -60,13 +66,13 @@ slice_route_scripts := flow/common/corners.tcl flow/common/rc.tcl flow/common/ti
 slice-cts: $(SLICE_DIR)/9_cts.odb
 
 $(SLICE_DIR)/stamps/9_cts.sha: $(SLICE_DIR)/8_scan_stitch.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) flow/common/cts.tcl $(slice_route_scripts),$(SLICE_CTS_BUFFERS) $(SLICE_CTS_ROOT_BUFFER) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_MAX_UTILIZATION))
+	$(call stamp,$< $(SLICE_SDC) flow/common/cts.tcl $(slice_route_scripts),$(SLICE_CTS_BUFFERS) $(SLICE_CTS_ROOT_BUFFER) $(SLICE_MACRO_CLOCK_BUFFER) $(SLICE_SIGNAL_LAYERS) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_MAX_UTILIZATION))
 
 $(SLICE_DIR)/9_cts.odb: $(SLICE_DIR)/stamps/9_cts.sha
 	$(SLICE_REPAIR_ENV) $(SLICE_ROUTE_OPENROAD) flow/common/cts.tcl > $(SLICE_DIR)/logs/9_cts.log
 
 # global and detailed routing
-SLICE_ROUTE_ADJUSTMENTS := M1 0.5 M2 0.35 M3 0.25 M4 0.25 M5 0.4
+SLICE_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.4
 SLICE_FILL_CELLS := $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)) FILLER_ASAP7_75t_$(call vt_tag,$(vt)) \
   DECAPx1_ASAP7_75t_$(call vt_tag,$(vt)) DECAPx2_ASAP7_75t_$(call vt_tag,$(vt)) DECAPx4_ASAP7_75t_$(call vt_tag,$(vt)) \
   DECAPx6_ASAP7_75t_$(call vt_tag,$(vt)) DECAPx10_ASAP7_75t_$(call vt_tag,$(vt)))
@@ -80,16 +86,21 @@ slice-views: $(SLICE_DIR)/views/shp_slice.lef $(foreach view,slow typical fast,$
 slice-route: slice-gds slice-views
 
 $(SLICE_DIR)/stamps/10_global_route.sha: $(SLICE_DIR)/9_cts.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) flow/common/global_route.tcl $(slice_route_scripts),$(SLICE_ROUTE_ADJUSTMENTS) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_MAX_UTILIZATION))
+	$(call stamp,$< $(SLICE_SDC) flow/common/global_route.tcl $(slice_route_scripts),$(SLICE_SIGNAL_LAYERS) $(SLICE_ROUTE_ADJUSTMENTS) $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_MAX_UTILIZATION))
 
 $(SLICE_DIR)/10_global_route.odb: $(SLICE_DIR)/stamps/10_global_route.sha
 	ROUTE_ADJUSTMENTS="$(SLICE_ROUTE_ADJUSTMENTS)" $(SLICE_REPAIR_ENV) $(SLICE_ROUTE_OPENROAD) flow/common/global_route.tcl > $(SLICE_DIR)/logs/10_global_route.log
 
+# The router alone may run on more threads than the rest of the flow. Its
+# result is repeatable for a given count, which the stamp therefore holds.
+SLICE_DETAIL_ROUTE_THREADS ?= $(THREADS)
+
 $(SLICE_DIR)/stamps/11_detail_route.sha: $(SLICE_DIR)/10_global_route.odb FORCE
-	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl,$(SLICE_FILL_CELLS))
+	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl,$(SLICE_SIGNAL_LAYERS) $(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_FILL_CELLS))
 
 $(SLICE_DIR)/11_detail_route.odb: $(SLICE_DIR)/stamps/11_detail_route.sha
-	FILL_CELLS="$(SLICE_FILL_CELLS)" $(SLICE_ROUTE_OPENROAD) flow/common/detail_route.tcl > $(SLICE_DIR)/logs/11_detail_route.log
+	FILL_CELLS="$(SLICE_FILL_CELLS)" THREADS=$(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_ROUTE_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads $(SLICE_DETAIL_ROUTE_THREADS) -exit flow/common/detail_route.tcl > $(SLICE_DIR)/logs/11_detail_route.log
 
 # final database, extraction and picture
 $(SLICE_DIR)/stamps/12_final.sha: $(SLICE_DIR)/11_detail_route.odb FORCE

@@ -26,7 +26,10 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_enable -repair_clock_nets
 
 # register file clocks
-# Each pin joins the leaf buffer nearest to it.
+# Each pin gets a buffer of its own, placed at the pin and driven from the
+# input of the nearest leaf, so it sits at the leaf level. Hung on the leaf
+# itself, the 25 fF pins slowed that leaf and clocked the register files
+# 80 ps late.
 proc distance {iterm inst} {
   set box [$inst getBBox]
   lassign [$iterm getAvgXY] found x y
@@ -41,11 +44,22 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "no leaf buffers in the clock tree"
 }
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set index 0
 foreach {iterm net} $macro_clocks {
   set nearest [lindex [lsort -real -index 1 [lmap leaf $leaves {list $leaf [distance $iterm $leaf]}]] 0 0]
-  set leaf_net [[$nearest findITerm Y] getNet]
-  $iterm connect $leaf_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName]"
+  set trunk [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_regfile_$index]
+  set branch [odb::dbNet_create $block clknet_regfile_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] from [$trunk getName]"
+  incr index
 }
 
 estimate_parasitics -placement

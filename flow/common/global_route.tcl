@@ -5,8 +5,9 @@ source flow/common/rc.tcl
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 
-# The M1 and M2 rails and the M5 straps take part of those layers, so
-# their capacity is cut further than the platform's flat 0.25.
+# The M2 rails and the M5 straps take part of those layers, so their
+# capacity is cut further than the platform's flat 0.25. M2 is cut most
+# because it also takes every via from the M1 pins.
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
