@@ -596,6 +596,15 @@ The die is 4 x 62 + 3 x 10 = 278 um of slices plus 11 um at each edge for
 the bus pins, about 300 um wide, and 2 x 140 + 18 = 298 um high, so it is
 near square at about 300 x 300 um.
 
+The first placed netlists are larger than this estimate. The slice has
+43,839 cells and 7,217 scan flops (``make slice-check`` at commit bb307e2),
+so at the same 53% and 140.4 um height it is 110.2 um wide. The top has
+46,153 cells after synthesis (commit 1daea5f) and needs a spine of
+23.76 um. Two rows of four such slices with 11.2 um channels give a die of
+493.8 x 306.7 um, an aspect ratio of 1.6. A near-square outline needs
+either a smaller slice or another arrangement of the slices, and is still
+open.
+
 The south pins (debit and pop) and the north pins (AHB, power, clocks,
 resets, scan) sit at the middle of their edges. The bus pins sit on the
 west and east edges beside the spine, on M4 and M6, and the bus crosses the
