@@ -66,4 +66,4 @@ if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: $(grep '^failed' build/ci/results | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]

@@ -59,7 +59,7 @@ between them.
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
 | coverage, lines and branches | 90% | slice 98.4% and 96.9%, top 98.7% and 97.1% | `signoff --only coverage`, commit c8caa71 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 21 of 30 with the control bar met (commit e0d02a5) | `signoff --only mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 21 of 30 with the control bar met (commit 62e30c1) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 of 1,764 flops, shift simulation passes | `make slice-scan-sim` |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
