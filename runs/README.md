@@ -24,3 +24,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | coverage | c8caa71 | `signoff ... --only coverage` | slice 98.4% lines, 96.9% branches; top 98.7% and 97.1% | coverage joins CI |
 | slice mutants | edc802a on RTL 890bfd5 | `signoff run signoff/slice.toml --only mutants` | 27 of 30, 14 of 20 | mutants join CI |
 | top placement | 8e79481 to 1daea5f | `make top` | WNS +2.2 ps, TNS 0 at SS after detailed placement; cells 4,853 to 6,050 um2, die 493.8 x 306.7 um | the pick loop selects among 280 compares registered a cycle early; the placement region was dropped (GPL-0304) ([record](records/top-placement.md)) |
+| CI on a clean checkout | 62e30c1 | `.ci/run` | 9 of 9 steps pass in 27 min with other runs on the machine; slice mutants 2 of 2 bars, top mutants 21 of 30 (open), coverage passes at both levels | the tally now expects nine steps |
