@@ -149,3 +149,126 @@ checks, the GDS stream-out, the SPEF and the Liberty and LEF views were not
 reached. The late clock of the register files (80 ps after the flops) is
 still open, as is setup at SS (-31.9 ps at global route) on the unclosed
 placement.
+
+# Run on the closed placement
+
+The stages after scan stitch were run again on the timing-closed placement
+(`make slice-check`: detailed placement SS WNS -5.0 ps, TNS -7.3 ps, 43,839
+cells), with the two changes that the trial above pointed to. Signals are
+routed on M2 to M5 in global and detailed routing (`SLICE_SIGNAL_LAYERS`),
+so M1 carries only the rails and the cell pins. Each register file clock
+pin has a clock buffer of its own. All stages ran on 4 threads except
+detailed routing, which ran on 8 (`SLICE_DETAIL_ROUTE_THREADS=8`).
+
+## Clock tree and repair
+
+The 14 register file clock pins are again taken off the net for the build.
+Afterwards each pin gets a new buffer, placed at the pin and driven from
+the input net of the nearest leaf, so that it sits at the leaf level beside
+the flops' leaf buffers instead of loading one of them. A first run with
+BUFx4 left the register files 70 ps late, because the BUFx4 took 69.7 ps
+and an 85.5 ps slew to drive the 25.5 fF of one pin and its wire. A BUFx12
+brings this down to 49 ps. What is left is the delay of a buffer driving
+25 fF against a leaf driving a few flops (about 32 ps into 5 fF). The late
+register file clock costs no slack at present: the read path from
+`u_bucket_ram` ended at 162.2 ps of setup slack at SS in the BUFx4 run.
+
+```
+[INFO CTS-0099]  Sinks 7893
+[INFO CTS-0100]  Leaf buffers 809
+[INFO CTS-0102]  Path depth 4 - 5
+[INFO RSZ-0040] Inserted 48 buffers.
+[INFO RSZ-0032] Inserted 1763 hold buffers.
+  252.8 source latency u_state_ram_2.u_macro/rclk ^
+ -203.9 target latency u_debit_pipe.vf[0][14]_reg/CLK ^
+```
+
+| Register file clock buffer | Register file latency | Flop latency | Setup skew |
+|---|---|---|---|
+| none, pin on a shared leaf (earlier placement) | 296.6 ps | 215.5 ps | |
+| BUFx4 | 280.8 ps | 210.9 ps | 93.7 ps |
+| BUFx12 | 252.8 ps | 203.9 ps | 72.6 ps |
+
+## Global route
+
+With M1 out of the signal layers its adjustment is gone, and M2 is cut by
+0.5 instead of 0.35, because it also takes every via up from the M1 pins.
+Global routing needed three extra iterations and then ended with no
+overflow. The repair on routed parasitics added 59 buffers, resized 206
+cells and added 28 hold buffers. Antenna checking found nothing.
+
+```
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+M1                   0             0            0.00%             0 /  0 /  0
+M2              219776        109835           49.98%             0 /  0 /  0
+M3              452370        213649           47.23%             0 /  0 /  0
+M4              353292         95398           27.00%             0 /  0 /  0
+M5              255089         30960           12.14%             0 /  0 /  0
+Total          1280527        449842           35.13%             0 /  0 /  0
+[INFO GRT-0018] Total wirelength: 352928 um
+```
+
+## Detailed route
+
+Pin access took 7.5 minutes and the first iteration 20.8 minutes. The first
+iteration left 14,246 markers against 15,779 in the trial. M1 is now almost
+clean (80 markers and no short, against 993 with 464 shorts), but the M2
+end-of-line keep-out still makes up 5,142 of them, so the M1 signal wires
+were not what held the router back.
+
+```
+[INFO DRT-0199]   Number of violations = 14246.
+Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+CutSpcTbl            0      0      0      0    116      0     21      0
+EOL                  0    728      0    136      0     63      0      0
+Metal Spacing       72    307      0   1148      0     63      0      1
+Recheck              8   2426      0   1610      0    317      0     23
+Short                0    818     38    291     22     68      2      6
+eolKeepOut           0   5142      0    472      0    348      0      0
+[INFO DRT-0267] cpu time = 02:18:58, elapsed time = 00:20:50, memory = 14402.45 (MB), peak = 16015.38 (MB)
+Total wire length = 265892 um.
+```
+
+The second iteration took 22.0 minutes and left 2,227 markers, against
+2,600 in the trial. Spacing on M3 and the M2 end-of-line keep-out are the
+largest groups left.
+
+```
+[INFO DRT-0199]   Number of violations = 2227.
+Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+CutSpcTbl            0      0      0      0     48      0      9      0
+EOL                  0    151      0     28      0     19      0      0
+Metal Spacing       31     24      0    513      0     21      0      0
+Recheck              9    146      0    108      0     21      0      1
+Short                0     61      2     67      0     18      0      0
+eolKeepOut           0    777      0    101      0     72      0      0
+[INFO DRT-0267] cpu time = 02:36:27, elapsed time = 00:22:00, memory = 14738.60 (MB), peak = 17074.82 (MB)
+```
+
+## Results
+
+Slack in ps at SS and FF from the stage reports
+(`build/slice/reports/*_summary.rpt`). Placement is from the flow's own
+single-corner report at SS. Hold at FF sits on the 15 ps repair margin.
+
+| Stage | Setup SS | TNS SS | Hold SS | Setup FF | Hold FF | Overflow | Markers | Run time |
+|---|---|---|---|---|---|---|---|---|
+| Detailed placement | -5.0 | -7.3 | 13.3 | | | | | |
+| Clock tree and repair, BUFx4 at the register files | -0.6 | -0.6 | 38.3 | 179.8 | 15.0 | | | 6 min |
+| Clock tree and repair, BUFx12 at the register files | -0.6 | -0.8 | 37.9 | 179.8 | 15.0 | | | 3.8 min |
+| Global route and repair | -0.1 | -0.1 | 38.4 | 176.1 | 15.0 | 0 | | 13.8 min |
+| Detailed route, pin access | | | | | | | | 7.5 min |
+| Detailed route, iteration 1 | | | | | | | 14,246 | 20.8 min |
+| Detailed route, iteration 2 | | | | | | | 2,227 | 22.0 min |
+
+The worst setup path after global route runs inside `u_debit_pipe`
+(`vf_fill[74]_reg` to `vf_floor_margin[29]_reg`), and none of the ten worst
+paths starts or ends at a register file.
+
+## Unchecked
+
+Detailed routing was still running in its third iteration when this record
+was written, so the routed database, the post-route slack, the DRC count,
+the final stage (fill check, extraction, GDS, views), the routed picture and
+the whole sign-off run were not reached. The scan shift simulation was not
+run again on the netlist with the new clock tree and repair buffers.
