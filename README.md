@@ -60,7 +60,8 @@ between them.
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
 | coverage, lines and branches | 90% | slice 98.4% and 96.9%, top 98.7% and 97.1% | `signoff --only coverage`, commit c8caa71 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 21 of 30 with the control bar met (commit 62e30c1) | `signoff --only mutants` |
-| scan chains of the slice | 4, flushed | 4 of 1,764 flops, shift simulation passes | `make slice-scan-sim` |
+| scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
+| slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -88,9 +89,11 @@ Nothing is signed off. Every open sign-off item is a row of
 - The top is over its limit of 32,000 cells, and the slice is 1.7 times
   the planned 26,000, so the die is 494 x 307 um rather than near square.
 - The top's mutant score (21 of 30) is under its bar.
-- The slice's detailed route has not finished, so there is no GDS, no
-  view from a routed slice and no whole sign-off run. The top has no clock
-  tree and is not routed.
+- The slice's clock tree and global route hold timing (setup -0.1 ps at
+  SS, hold +15 ps at FF, no overflow), but its detailed route had 2,227
+  markers after two iterations and has not finished, so there is no GDS,
+  no view from a routed slice and no whole sign-off run. The top has no
+  clock tree and is not routed. RTL freeze is not declared.
 - Icarus cannot compile four constructs of the RTL, so the four-state
   reset check runs only on the Yosys-elaborated copy.
 - R20's skid-buffer variant and R23's immediate-path variant are provoked
