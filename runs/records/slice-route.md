@@ -231,7 +231,7 @@ Total wire length = 265892 um.
 
 The second iteration took 22.0 minutes and left 2,227 markers, against
 2,600 in the trial. Spacing on M3 and the M2 end-of-line keep-out are the
-largest groups left.
+largest groups left. The third took 17.4 minutes and left 1,696.
 
 ```
 [INFO DRT-0199]   Number of violations = 2227.
@@ -260,6 +260,7 @@ single-corner report at SS. Hold at FF sits on the 15 ps repair margin.
 | Detailed route, pin access | | | | | | | | 7.5 min |
 | Detailed route, iteration 1 | | | | | | | 14,246 | 20.8 min |
 | Detailed route, iteration 2 | | | | | | | 2,227 | 22.0 min |
+| Detailed route, iteration 3 | | | | | | | 1,696 | 17.4 min |
 
 The worst setup path after global route runs inside `u_debit_pipe`
 (`vf_fill[74]_reg` to `vf_floor_margin[29]_reg`), and none of the ten worst
@@ -267,8 +268,8 @@ paths starts or ends at a register file.
 
 ## Unchecked
 
-Detailed routing was still running in its third iteration when this record
-was written, so the routed database, the post-route slack, the DRC count,
+Detailed routing was still running in its fourth iteration when this
+record was written, so the routed database, the post-route slack, the DRC count,
 the final stage (fill check, extraction, GDS, views), the routed picture and
 the whole sign-off run were not reached. The scan shift simulation was not
 run again on the netlist with the new clock tree and repair buffers.
