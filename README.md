@@ -90,8 +90,8 @@ Nothing is signed off. Every open sign-off item is a row of
   the planned 26,000, so the die is 494 x 307 um rather than near square.
 - The top's mutant score (21 of 30) is under its bar.
 - The slice's clock tree and global route hold timing (setup -0.1 ps at
-  SS, hold +15 ps at FF, no overflow), but its detailed route had 2,227
-  markers after two iterations and has not finished, so there is no GDS,
+  SS, hold +15 ps at FF, no overflow), but its detailed route had 1,696
+  markers after three iterations and has not finished, so there is no GDS,
   no view from a routed slice and no whole sign-off run. The top has no
   clock tree and is not routed. RTL freeze is not declared.
 - Icarus cannot compile four constructs of the RTL, so the four-state
