@@ -65,6 +65,7 @@ include flow/slice.mk
 include flow/slice_route.mk
 -include flow/top.mk
 include flow/xcheck.mk
+include flow/flat.mk
 
 SIGNOFF_CONFIGS := $(wildcard signoff/slice.toml signoff/top.toml)
 

@@ -1,0 +1,58 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT_DIR)
+file mkdir $out
+
+# one corner a session
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design shp_top
+
+# parasitics
+# Every slice copy takes the one slice SPEF under its own instance path.
+read_spef $::env(TOP_SPEF)
+set slices [get_cells u_slice_*]
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set report $out/${mode}_${corner}.rpt
+report_parasitic_annotation > $out/${mode}_${corner}_annotation.rpt
+
+# worst paths by group
+set slice_inputs [get_pins -filter "direction == input" u_slice_*/*]
+set slice_outputs [get_pins -filter "direction == output" u_slice_*/*]
+set groups [list all {} into_slices [list -through $slice_inputs] out_of_slices [list -through $slice_outputs]]
+set summary {}
+foreach {name selection} $groups {
+  foreach {check flag} {setup max hold min} {
+    set paths [find_timing_paths {*}$selection -path_delay $flag -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      lappend summary [format "%-14s %-5s %s" $name $check "none"]
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    lappend summary [format "%-14s %-5s %9.1f" $name $check $slack]
+    report_checks {*}$selection -path_delay $flag -format full_clock_expanded -fields {slew cap input_pins} -digits 1 >> $report
+  }
+}
+
+# totals
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
+lappend summary [format "%-14s %-5s %9.1f" tns setup $setup_tns]
+lappend summary [format "%-14s %-5s %9.1f" tns hold $hold_tns]
+report_clock_skew -setup >> $report
+report_clock_skew -hold >> $report
+
+set handle [open $out/${mode}_${corner}.summary w]
+puts $handle [join $summary \n]
+close $handle
+puts [join $summary \n]
