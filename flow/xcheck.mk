@@ -1,6 +1,10 @@
-.PHONY: xcheck
+.PHONY: xcheck rtl-equiv
 xcheck:
 	bash tests/xcheck/run.sh --out build/xcheck
+
+# the top modules rewritten for Icarus against their form before the rewrite
+rtl-equiv:
+	bash tests/equiv/run.sh --out build/equiv
 
 # the UPF of each level, read by OpenROAD on its linked netlist
 UPF_DIR := build/upf

@@ -52,7 +52,7 @@ module shp_ahb_slave (
   );
 
   // LAST is the second cycle of an ERROR response, where a new address phase may come
-  assign bus_start = ahb_hsel && (ahb_htrans inside {2'b10, 2'b11}) && ahb_hready;
+  assign bus_start = ahb_hsel && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11) && ahb_hready;
   assign start     = (state == IDLE || state == LAST) && bus_start;
   assign answered  = ack_seen == req_toggle;
 

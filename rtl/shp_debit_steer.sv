@@ -52,8 +52,13 @@ module shp_debit_steer (
   logic              conflict;
   logic              favour_port_1;
 
-  assign port_in[0]    = '{queue_id: dbt0_queue, group: dbt0_group, length: dbt0_length};
-  assign port_in[1]    = '{queue_id: dbt1_queue, group: dbt1_group, length: dbt1_length};
+  assign port_in[0].queue_id = dbt0_queue;
+  assign port_in[0].group    = dbt0_group;
+  assign port_in[0].length   = dbt0_length;
+  assign port_in[1].queue_id = dbt1_queue;
+  assign port_in[1].group    = dbt1_group;
+  assign port_in[1].length   = dbt1_length;
+
   assign port_valid[0] = dbt0_valid;
   assign port_valid[1] = dbt1_valid;
   assign dbt0_ready    = ready[0];

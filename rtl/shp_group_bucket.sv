@@ -132,15 +132,25 @@ module shp_group_bucket (
   logic [31:0] last_1;
   logic [31:0] last_refill;
 
+  // plain copies of the group selects, because Icarus takes no variable bit
+  // select of a structure member
+  logic [15:0] select_0;
+  logic [15:0] select_1;
+  logic [15:0] select_refill;
+
+  assign select_0      = operand_0.select;
+  assign select_1      = operand_1.select;
+  assign select_refill = operand_refill.select;
+
   // which write of this cycle, if any, the group's count will come from
   function automatic logic [4:0] source_of(input logic [3:0] group);
     if (tokens_write && tokens_group == group) begin
       return 5'b00001;
-    end else if (operand_0.valid && operand_0.select[group]) begin
+    end else if (operand_0.valid && select_0[group]) begin
       return 5'b00010;
-    end else if (operand_1.valid && operand_1.select[group]) begin
+    end else if (operand_1.valid && select_1[group]) begin
       return 5'b00100;
-    end else if (operand_refill.valid && operand_refill.select[group]) begin
+    end else if (operand_refill.valid && select_refill[group]) begin
       return 5'b01000;
     end
     return 5'b10000;
@@ -228,11 +238,11 @@ module shp_group_bucket (
       for (int g = 0; g < 16; g++) begin
         if (tokens_write && tokens_group == 4'(g)) begin
           tokens[g] <= tokens_value;
-        end else if (operand_0.valid && operand_0.select[g]) begin
+        end else if (operand_0.valid && select_0[g]) begin
           tokens[g] <= result_0.tokens;
-        end else if (operand_1.valid && operand_1.select[g]) begin
+        end else if (operand_1.valid && select_1[g]) begin
           tokens[g] <= result_1.tokens;
-        end else if (operand_refill.valid && operand_refill.select[g]) begin
+        end else if (operand_refill.valid && select_refill[g]) begin
           tokens[g] <= refilled;
         end
       end
@@ -251,10 +261,8 @@ module shp_group_bucket (
   end
 
   // eligibility straight from the token registers, and saturation events
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      eligible[g] = !tokens[g][31] || (rate[g] == 14'd0);
-    end
+  for (genvar g = 0; g < 16; g++) begin : g_eligible
+    assign eligible[g] = !tokens[g][31] || (rate[g] == 14'd0);
   end
 
   always_ff @(posedge clk) begin

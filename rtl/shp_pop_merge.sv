@@ -85,11 +85,38 @@ module shp_pop_merge (
     return ((a + b) * (a + b + 1)) / 2 + b;
   endfunction
 
+  // order of one pair from its registered compares, as four bits: the lower
+  // head beats the higher, the reverse, the lower follower beats the higher
+  // head, and the higher follower beats the lower head
+  function automatic logic [3:0] order(
+    input logic [2:0] took_low,
+    input logic [2:0] took_high,
+    input logic [9:0] older_pair
+  );
+    logic low_beats;
+    logic low_next_beats;
+    logic high_next_beats;
+    low_beats       = 1'b0;
+    low_next_beats  = 1'b0;
+    high_next_beats = 1'b0;
+    for (int a = 0; a < 3; a++) begin
+      for (int b = 0; b < 3 - a; b++) begin
+        low_beats       |= took_low[a] & took_high[b] & older_pair[slot(a, b)];
+        low_next_beats  |= took_low[a] & took_high[b] & older_pair[slot(a + 1, b)];
+        high_next_beats |= took_low[a] & took_high[b] & !older_pair[slot(a, b + 1)];
+      end
+    end
+    return {low_beats, !low_beats, low_next_beats, high_next_beats};
+  endfunction
+
+  // per-slice and per-pair logic is unrolled by generate loops, because
+  // Icarus takes a loop variable only as the last index of a packed array
+
   // first four entries of every FIFO in the next cycle, and their age group
   // against the next tick. the slot of an arrival is read from the one-hot
   // count and pick, to keep the subtraction out of the compare path.
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
+  for (genvar s = 0; s < 8; s++) begin : g_next
+    always_comb begin
       for (int i = 0; i < 4; i++) begin
         lands[s][i] = arrival_valid[s] && ((took[s][0] && count_at[s][i]) || (took[s][1] && count_at[s][i + 1])
                                            || (took[s][2] && count_at[s][i + 2]));
@@ -112,13 +139,14 @@ module shp_pop_merge (
   // can see is among the first four entries with a + b <= 3 for any pair.
   // Those compares are made here a cycle ahead, which leaves only their
   // select by the registered picks in the pick loop.
-  always_comb begin
-    older_next = '0;
-    for (int low = 0; low < 8; low++) begin
-      for (int high = low + 1; high < 8; high++) begin
+  for (genvar low = 0; low < 8; low++) begin : g_older_low
+    for (genvar high = low + 1; high < 8; high++) begin : g_older_high
+      localparam int PAIR = pair(low, high);
+
+      always_comb begin
         for (int a = 0; a < 4; a++) begin
-          for (int b = 0; a + b < 4; b++) begin
-            older_next[pair(low, high)][slot(a, b)] =
+          for (int b = 0; b < 4 - a; b++) begin
+            older_next[PAIR][slot(a, b)] =
               as_old(due_next[low][a], past_next[low][a], due_next[high][b], past_next[high][b]);
           end
         end
@@ -143,64 +171,58 @@ module shp_pop_merge (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      arrival[s] <= '{queue_id: slice_pop_queue[s], due: slice_pop_due[s]};
+      arrival[s] <= {slice_pop_queue[s], slice_pop_due[s]};
     end
   end
 
   // entries picked in one cycle leave the FIFO in the next, so that the pick
   // does not drive the FIFO shift. until then the heads are read past them,
   // with the pick count kept one-hot for the select.
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      head[s]       = ({$bits(entry_t){took[s][0]}} & fifo[s][0])
-                      | ({$bits(entry_t){took[s][1]}} & fifo[s][1])
-                      | ({$bits(entry_t){took[s][2]}} & fifo[s][2]);
-      next[s]       = ({$bits(entry_t){took[s][0]}} & fifo[s][1])
-                      | ({$bits(entry_t){took[s][1]}} & fifo[s][2])
-                      | ({$bits(entry_t){took[s][2]}} & fifo[s][3]);
-      head_valid[s] = (took[s][0] & count_above[s][0]) | (took[s][1] & count_above[s][1])
-                      | (took[s][2] & count_above[s][2]);
-      next_valid[s] = (took[s][0] & count_above[s][1]) | (took[s][1] & count_above[s][2])
-                      | (took[s][2] & count_above[s][3]);
-      remaining[s]  = count[s] - {2'd0, taken[s]};
-    end
+  for (genvar s = 0; s < 8; s++) begin : g_head
+    assign head[s]       = ({$bits(entry_t){took[s][0]}} & fifo[s][0])
+                           | ({$bits(entry_t){took[s][1]}} & fifo[s][1])
+                           | ({$bits(entry_t){took[s][2]}} & fifo[s][2]);
+    assign next[s]       = ({$bits(entry_t){took[s][0]}} & fifo[s][1])
+                           | ({$bits(entry_t){took[s][1]}} & fifo[s][2])
+                           | ({$bits(entry_t){took[s][2]}} & fifo[s][3]);
+    assign head_valid[s] = (took[s][0] & count_above[s][0]) | (took[s][1] & count_above[s][1])
+                           | (took[s][2] & count_above[s][2]);
+    assign next_valid[s] = (took[s][0] & count_above[s][1]) | (took[s][1] & count_above[s][2])
+                           | (took[s][2] & count_above[s][3]);
+    assign remaining[s]  = count[s] - {2'd0, taken[s]};
   end
 
   // head order from the registered compares, ties to the lower slice. each
   // follower is also ranked against the other heads, so that the second pop
   // is decided in parallel with the first instead of after it.
-  always_comb begin
-    beats      = '0;
-    next_beats = '0;
-    for (int low = 0; low < 8; low++) begin
-      for (int high = low + 1; high < 8; high++) begin
-        for (int a = 0; a < 3; a++) begin
-          for (int b = 0; a + b < 3; b++) begin
-            beats[low][high]      |= took[low][a] & took[high][b] & older[pair(low, high)][slot(a, b)];
-            next_beats[low][high] |= took[low][a] & took[high][b] & older[pair(low, high)][slot(a + 1, b)];
-            next_beats[high][low] |= took[low][a] & took[high][b] & !older[pair(low, high)][slot(a, b + 1)];
-          end
-        end
-        beats[high][low] = !beats[low][high];
-      end
+  for (genvar low = 0; low < 8; low++) begin : g_order_low
+    assign beats[low][low]      = 1'b0;
+    assign next_beats[low][low] = 1'b0;
+
+    for (genvar high = low + 1; high < 8; high++) begin : g_order_high
+      localparam int PAIR = pair(low, high);
+
+      assign {beats[low][high], beats[high][low], next_beats[low][high], next_beats[high][low]} =
+        order(took[low], took[high], older[PAIR]);
     end
-    for (int s = 0; s < 8; s++) begin
-      for (int j = 0; j < 8; j++) begin
-        beaten_by[s][j] = head_valid[j] && beats[j][s];
-      end
-      first[s]     = head_valid[s] && (beaten_by[s] == 8'd0);
-      second[s]    = head_valid[s] && single(beaten_by[s]);
-      next_wins[s] = next_valid[s] && ((next_beats[s] | ~head_valid | (8'd1 << s)) == 8'hFF);
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_rank
+    for (genvar j = 0; j < 8; j++) begin : g_beater
+      assign beaten_by[s][j] = head_valid[j] && beats[j][s];
     end
-    take_next = (first & next_wins) != 8'd0;
+
+    assign first[s]     = head_valid[s] && (beaten_by[s] == 8'd0);
+    assign second[s]    = head_valid[s] && single(beaten_by[s]);
+    assign next_wins[s] = next_valid[s] && ((next_beats[s] | ~head_valid | (8'd1 << s)) == 8'hFF);
 
     // the second head leaves unless the first slice's follower wins, which
     // is read from its own beater, to keep take_next off the pick loop
-    for (int s = 0; s < 8; s++) begin
-      leaves[s][1] = first[s] && next_wins[s];
-      leaves[s][0] = (first[s] && !next_wins[s]) || (second[s] && ((beaten_by[s] & next_wins) == 8'd0));
-    end
+    assign leaves[s][1] = first[s] && next_wins[s];
+    assign leaves[s][0] = (first[s] && !next_wins[s]) || (second[s] && ((beaten_by[s] & next_wins) == 8'd0));
   end
+
+  assign take_next = (first & next_wins) != 8'd0;
 
   // pop selection
   always_comb begin
@@ -242,11 +264,11 @@ module shp_pop_merge (
   end
 
   // FIFOs drop the entries picked in the last cycle, and a new entry lands behind the rest
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo <= '0;
-    end else begin
-      for (int s = 0; s < 8; s++) begin
+  for (genvar s = 0; s < 8; s++) begin : g_fifo
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fifo[s] <= '0;
+      end else begin
         for (int i = 0; i < 8; i++) begin
           if (arrival_valid[s] && remaining[s] == 4'(i)) begin
             fifo[s][i] <= arrival[s];
@@ -263,17 +285,17 @@ module shp_pop_merge (
   // counts and credit return, one credit pulse a cycle per slice. credits are
   // counted from the registered picks, a cycle after the pick, to keep the
   // credit adder out of the pick loop.
-  always_ff @(posedge clk) begin
-    if (!rst_n || slices_reset) begin
-      count            <= '0;
-      count_above      <= '0;
-      count_at         <= {8{6'b000001}};
-      taken            <= '0;
-      took             <= {8{3'b001}};
-      owed             <= '0;
-      slice_pop_credit <= '0;
-    end else begin
-      for (int s = 0; s < 8; s++) begin
+  for (genvar s = 0; s < 8; s++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n || slices_reset) begin
+        count[s]            <= '0;
+        count_above[s]      <= '0;
+        count_at[s]         <= 6'b000001;
+        taken[s]            <= '0;
+        took[s]             <= 3'b001;
+        owed[s]             <= '0;
+        slice_pop_credit[s] <= 1'b0;
+      end else begin
         count[s]            <= remaining[s] + {3'd0, arrival_valid[s]};
         for (int i = 0; i < 4; i++) begin
           count_above[s][i] <= remaining[s] + {3'd0, arrival_valid[s]} > 4'(i);
