@@ -100,7 +100,7 @@ module shp_pop_merge (
     low_next_beats  = 1'b0;
     high_next_beats = 1'b0;
     for (int a = 0; a < 3; a++) begin
-      for (int b = 0; b < 3 - a; b++) begin
+      for (int b = 0; a + b < 3; b++) begin
         low_beats       |= took_low[a] & took_high[b] & older_pair[slot(a, b)];
         low_next_beats  |= took_low[a] & took_high[b] & older_pair[slot(a + 1, b)];
         high_next_beats |= took_low[a] & took_high[b] & !older_pair[slot(a, b + 1)];
@@ -145,7 +145,7 @@ module shp_pop_merge (
 
       always_comb begin
         for (int a = 0; a < 4; a++) begin
-          for (int b = 0; b < 4 - a; b++) begin
+          for (int b = 0; a + b < 4; b++) begin
             older_next[PAIR][slot(a, b)] =
               as_old(due_next[low][a], past_next[low][a], due_next[high][b], past_next[high][b]);
           end

@@ -71,10 +71,10 @@ else
   status=1
 fi
 
-# the same RTL as Yosys elaborates it, written back as plain Verilog. Icarus
-# 13 lacks some constructs of the RTL, and this copy has none of them.
-# Don't-care inputs that the lowering adds to multiplexers are removed,
-# because an X there would be the translation's and not the design's.
+# the same RTL as Yosys elaborates it, written back as plain Verilog, so that
+# the design is also simulated as synthesis reads it. Don't-care inputs that
+# the lowering adds to multiplexers are removed, because an X there would be
+# the translation's and not the design's.
 cat > "$out/elaborate.ys" <<YOSYS
 read_slang ${cells[*]} ${macros[*]} ${slice_files[*]} --top shp_slice $(printf -- '--blackboxed-module %s ' AND2x2_ASAP7_75t_R ICGx1_ASAP7_75t_R fakeregfile_128x64 fakeregfile_32x46)
 read_slang ${cells[*]} ${top_files[*]} --top shp_top --blackboxed-module AND2x2_ASAP7_75t_R --blackboxed-module ICGx1_ASAP7_75t_R
