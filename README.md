@@ -24,6 +24,7 @@ intent) and the review table `design_review.rst`.
 | `make slice-abstract` | the placed slice's LEF and its slow, typical and fast Liberty views |
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
+| `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
 
 Required tools: the installed `signoff` command, which is the project's
@@ -53,7 +54,7 @@ between them.
 | slice debits per kcycle | at least 1,000 | 1,000 | bench, commit 4fa9086 |
 | background debits per kcycle | 1,333 offered | 1,333 | bench, commit 4fa9086 |
 | slice cells | plan 26,000, limit 52,000 | 43,839 placed | `make slice-check`, commit bb307e2 |
-| top cells | plan 16,000, limit 32,000 | 46,153 after synthesis, 57,197 placed | `make top`, commit 1daea5f |
+| top cells | plan 16,000, limit 32,000 | 46,218 after synthesis (commit b2287e6), 57,197 placed (commit 1daea5f) | `make top-synth`, `make top` |
 | slice utilization | 53% | 53.7% | `make slice-check`, commit 37139da |
 | SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
@@ -80,6 +81,9 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   shows failing on a rotated macro.
 - Review cases R18, R19, R21 and R22 are each shown by a run that fails
   without the fix.
+- The four-state reset check of the top passes in Icarus on the RTL as
+  written and on its Yosys-elaborated copy (`make xcheck`, commit b2287e6),
+  and fails on a copy with a register left without reset.
 
 ## Open
 
@@ -94,8 +98,6 @@ Nothing is signed off. Every open sign-off item is a row of
   markers after three iterations and has not finished, so there is no GDS,
   no view from a routed slice and no whole sign-off run. The top has no
   clock tree and is not routed. RTL freeze is not declared.
-- Icarus cannot compile four constructs of the RTL, so the four-state
-  reset check runs only on the Yosys-elaborated copy.
 - R20's skid-buffer variant and R23's immediate-path variant are provoked
   by no run.
 

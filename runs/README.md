@@ -17,7 +17,8 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | slice placement, runs 5 and 6 | d5794e1, 4e0dd18 | `make slice-check` | WNS -9.7 and -4.1 ps, TNS -34.4 ps at run 6 | the calendar fix keeps the 5% mark |
 | top placement, first flow | af70330 | `make top` | WNS -195.0 ps, TNS -86.2 ns, 684 endpoints | group buckets and pop merge loops must be cut ([record](records/top-placement.md)) |
 | top placement | a4cbf7d | `make top` | WNS -150.9 ps, TNS -2.9 ns, 46 endpoints, all in the pop merge's pick loop | die 486.4 x 303.5 um follows from the 108 um slice; the pick loop still misses |
-| four-state reset check | ce9bda5 | `make xcheck` | Icarus cannot compile four RTL lines; the Yosys-elaborated copy passes | listed miss `xcheck` ([record](records/xcheck.md)) |
+| four-state reset check | ce9bda5, b2287e6 | `make xcheck` | at ce9bda5 Icarus could not compile four constructs of the top RTL; at b2287e6 the RTL as written and the elaborated copy pass, and a copy without the reset of the debit steer's `ready` fails with 446 unknown values | the top RTL avoids those constructs, `make rtl-equiv` proves the four rewritten modules equal to commit af02815, and the miss `xcheck` is removed ([record](records/xcheck.md)) |
+| top synthesis after the rewrite for Icarus | b2287e6 | `make top-synth` | 46,218 cells and 6,040.6 um2 against 46,153 and 6,049.9 at af02815, the same 6,226 flops by name | the register structure is unchanged, and ABC maps the reordered logic of the pop merge and group buckets 65 cells larger and 9.3 um2 smaller |
 | UPF read | 4499895 | `make upf-check` | both UPF files read, every clamp named once | UPF of both domains for the hand-off |
 | slice back end trial | 56c7509 to cee7eda | `make slice-scan-sim slice-global-route slice-detail-route` on the placement of 1b5c4fc | chains stitched, shift simulation passes; tree and repair -10.9 ps, global route without overflow -31.9 ps; detailed route stopped after 2 iterations with 2,600 markers | route signals on M2 to M5 and give the register files their own clock buffers ([record](records/slice-route.md)) |
 | directed run after the merge pipeline | 890bfd5 | `signoff run signoff/top.toml --only bench` | `+test=directed` fails again, four queues one tick late | the model now charges held-list appends and refreshes against the 16 emission slots (e7f2f5b), and the run passes ([record](records/verification.md)) |

@@ -31,68 +31,138 @@ Data are checked only where their valid is high: `pop0_queue` and
 `pop_valid` and its `cfg_rsp_data` with its `cfg_rsp_valid`, and
 `ahb_hrdata` at the end of every read that ends without ERROR.
 
-### Icarus cannot compile the RTL
+### RTL rewritten for Icarus
 
-Icarus 13 stops on the RTL as written:
+Icarus 13 stopped on the RTL at commit af02815 with the named assignment
+patterns of packed structures in `shp_debit_steer` and `shp_pop_merge` and
+with `inside` in `shp_ahb_slave`. With those lines changed in a scratch
+copy, it went on to elaboration and stopped there with 151 errors. Icarus
+takes a loop variable only as the last index of a packed array
+(`took[3][a]` compiles, `took[s][0]` does not), never as a bit select of a
+structure member (`operand_0.select[g]`), and never as the element index
+on the left of a member assignment. The sites were rewritten at commit
+8b88dd9 (with the pair loops' bound restored to `a + b` at b2287e6).
 
-    rtl/shp_debit_steer.sv:55: error: Syntax error in continuous assignment
-    rtl/shp_debit_steer.sv:56: error: Syntax error in continuous assignment
-    rtl/shp_pop_merge.sv:175: error: Malformed statement
-    rtl/shp_ahb_slave.sv:55: sorry: "inside" expressions not supported yet.
+| Module | Construct | Rewritten as |
+|---|---|---|
+| `shp_debit_steer` | `'{queue_id: ..., group: ..., length: ...}` for `port_in` | one assignment per member |
+| `shp_ahb_slave` | `ahb_htrans inside {2'b10, 2'b11}` | two equality compares |
+| `shp_pop_merge` | `'{queue_id: ..., due: ...}` for `arrival` | a concatenation in member order |
+| `shp_pop_merge` | loops over slices and pairs in the next entries and their compares, the head select, the head order, the rank, the FIFOs and the counts | generate loops over slices and pairs, with the terms of one pair gathered in the function `order` |
+| `shp_group_bucket` | `operand_0.select[g]`, `operand_1.select[g]` and `operand_refill.select[g]` in `source_of` and the token writes | plain copies `select_0`, `select_1` and `select_refill` |
+| `shp_group_bucket` | `tokens[g][31]` in the eligibility loop | a generate loop |
 
-The first three are assignment patterns with member names for a packed
-structure (`'{queue_id: dbt0_queue, group: dbt0_group, length: dbt0_length}`),
-the fourth is `ahb_htrans inside {2'b10, 2'b11}`. A scratch copy outside the
-repository with those three lines rewritten went on to elaboration and
-stopped there with 38 errors, all of them a loop variable that indexes a
-multi-dimensional packed array (an array of packed structures) in an
-`always_comb` block:
+No register was added, removed or moved, and no slice module was touched.
+Verilator's lint (`--lint-only -Wall`) gives the same 14 distinct warnings
+before and after, and Yosys reads the new RTL with `read_slang`. Icarus
+still warns on the 28 pair loops whose bound is `a + b < 4` and on 605
+constant selects in `always_*` processes, and neither stops the build.
 
-    rtl/shp_pop_merge.sv:73: error: A reference to a net or variable (`s') is not allowed in a constant expression.
-    rtl/shp_pop_merge.sv:73: error: Array index expressions must be constant here.
-    rtl/shp_group_bucket.sv:233: error: A reference to a net or variable (`g') is not allowed in a constant expression.
+### Equivalence with the RTL before the rewrite
 
-The sites are `rtl/shp_pop_merge.sv` lines 73 to 82, 100 to 102, 108, 110,
-116 and 175 to 179, and `rtl/shp_group_bucket.sv` lines 231 and 233. The
-same copy also gave 560 warnings that constant selects in `always_*`
-processes make the process sensitive to the whole vector, which do not stop
-the build. The RTL was not changed, so the script fails on the compile.
+`make rtl-equiv` runs `tests/equiv/run.sh`, which takes each of the four
+modules from commit af02815 with `git show` and proves it equal to the
+working copy in Yosys. Each version is read with `read_slang`, lowered with
+`proc`, flattened and renamed. `equiv_make` pairs every signal of equal
+name, `equiv_simple -seq 2` and `equiv_induct -seq 2` prove the pairs, and
+`equiv_status -assert` fails on any pair left unproven. Every register is
+among the pairs, so the proof holds from any state in which both versions
+agree, including the registers without reset. A proof that runs past 900 s
+is undecided and fails.
 
-### The elaborated copy
+| Module | Paired bits | Result at b2287e6 |
+|---|---|---|
+| `shp_debit_steer` | 511 | proven |
+| `shp_ahb_slave` (with `shp_sync`) | 97 | proven |
+| `shp_pop_merge` | 3,877 | proven |
+| `shp_group_bucket` | 2,517 | proven |
 
-So that the testbench itself runs, the script also simulates the RTL as
-Yosys `read_slang` elaborates it (the slice once, the top with the slice as
-its own module), written back as plain Verilog with the cells and macros
-left to their models. Every process is then lowered to gates and
-multiplexers. The lowering puts don't-care constants on unreachable
-multiplexer inputs, which a first run turned into false X on every slice's
-`pop_valid` and `dbt_credit` right after the slice reset (the `immediate_can`
-multiplexer of `shp_pop_out`, selected by a `recheck` flop without reset
-that reaches an X constant). `opt_expr -mux_undef` removes those constants,
-and the RTL has no X constant of its own.
+The run took 46 s. A copy of the RTL of commit 8b88dd9 in /tmp with two
+deliberate changes (the follower compare in `order` reading
+`slot(a, b + 1)` instead of `slot(a + 1, b)`, and `2'b11` made `2'b01` in
+the transfer decode of `shp_ahb_slave`) failed:
+
+    equiv: shp_ahb_slave not proven, 1 of 97 paired bits unproven (/tmp/xc2/bad_equiv/shp_ahb_slave.log)
+    equiv:     Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$843: \bus_start_gold \bus_start_gate
+    equiv: shp_pop_merge not proven, 28 of 3877 paired bits unproven (/tmp/xc2/bad_equiv/shp_pop_merge.log)
+    EQUIV FAIL: shp_ahb_slave: 1 unproven; shp_pop_merge: 28 unproven
+
+The proof compares RTL with RTL. The synthesized netlist is not compared
+with either (`top:equiv` waits for the routed top).
+
+### Results
 
 | Input (`tests/xcheck/run.sh`) | RTL as written | Elaborated copy |
 |---|---|---|
 | repository RTL, commit d2e0aa8 | fails to compile, 4 sites in 3 files | XCHECK PASS |
 | copy in /tmp with `request <= 1'b0` removed from the reset of `shp_power_ctrl` | fails to compile | XCHECK FAIL, 60 unknown values |
+| repository RTL, commit b2287e6 | XCHECK PASS | XCHECK PASS |
+| copy in /tmp of commit 8b88dd9 with `ready <= '0` removed from the reset of `shp_debit_steer` | XCHECK FAIL, 446 unknown values | XCHECK FAIL, 446 unknown values |
 
-The passing run of the elaborated copy:
+The passing run of the RTL as written, at commit b2287e6:
 
-    elaborated: XCHECK: slice reset released at 259.418 ns
-    elaborated: XCHECK: slices ON after 11 reads of POWER_STATUS, at 425.300 ns
-    elaborated: XCHECK: in reset, 1960 checks
-    elaborated: XCHECK: after reset, 3431 checks
-    elaborated: XCHECK: power-up, 8140 checks
-    elaborated: XCHECK: on, idle, 8497 checks
-    elaborated: XCHECK: on, traffic, 12523 checks
-    elaborated: XCHECK PASS
+    rtl: XCHECK: slice reset released at 259.418 ns
+    rtl: XCHECK: slices ON after 11 reads of POWER_STATUS, at 425.300 ns
+    rtl: XCHECK: in reset, 1960 checks
+    rtl: XCHECK: after reset, 3431 checks
+    rtl: XCHECK: power-up, 8140 checks
+    rtl: XCHECK: on, idle, 8497 checks
+    rtl: XCHECK: on, traffic, 12523 checks
+    rtl: XCHECK PASS
 
-The failing line on the bad copy:
+The elaborated copy gives the same lines. The failing line on the copy
+without the reset of `ready`:
 
-    XCHECK FAIL: rtl: Icarus cannot compile rtl/shp_ahb_slave.sv:55 rtl/shp_debit_steer.sv:55 rtl/shp_debit_steer.sv:56 rtl/shp_pop_merge.sv:175; elaborated: 60 unknown values, first pwr_req at 12.221 ns (in reset)
+    XCHECK FAIL: rtl: 446 unknown values, first dbt0_ready at 12.221 ns (in reset); elaborated: 446 unknown values, first dbt0_ready at 12.221 ns (in reset)
 
-`make xcheck` took 31.6 s, of which the script reported 27 s, and exits
-with 2, on the compile of the RTL as written.
+`make xcheck` took 48 s and exits with 0.
+
+### Synthesis and function after the rewrite
+
+`make top-synth` and `signoff run signoff/top.toml --only
+lock,design,bench,coverage -j 2` were run at commit b2287e6. The coverage
+of the commit before the rewrite comes from the same command, with
+`--only design,bench,coverage`, on an export of commit af02815.
+
+| Figure | af02815 | b2287e6 |
+|---|---|---|
+| cells after synthesis | 46,153 | 46,218 |
+| area after synthesis | 6,049.9 um2 | 6,040.6 um2 |
+| flops | 6,226 | 6,226, the same names |
+| bench runs passed | 10 of 10 | 10 of 10 |
+| lines covered | 98.8% (1,469 of 1,487) | 98.2% (1,445 of 1,471) |
+| branches covered | 97.5% (468 of 480) | 96.7% (468 of 484) |
+
+The register list of the netlist is the same name for name. The
+difference lies in the gates that ABC maps from a differently ordered
+netlist. A generic Yosys synthesis of each module alone gives 104 fewer
+gates for the pop merge and 130 fewer for the group buckets after the
+rewrite, and the same for the other two.
+
+The same 468 branches are covered. The four arms of `source_of` in
+`shp_group_bucket` are now counted and show no hits, as they did in the
+run before the rewrite, where they were left out of the count. Verilator
+counts 421,491 entries into the function body over the ten runs, so the
+zero counts of its early-return arms come from the counters and not from
+the stimulus. The line count falls by 16 because the blocks that became
+continuous assignments are no longer counted as lines, and the body of
+`pair`, now called only for generate constants, counts as a line without
+hits. The mutant runs were not repeated, and because the draw is taken
+from each expression's text, the rewrite can move the top's draw.
+
+### The elaborated copy
+
+The script also simulates the RTL as Yosys `read_slang` elaborates it (the
+slice once, the top with the slice as its own module), written back as
+plain Verilog with the cells and macros left to their models. Every process
+is then lowered to gates and multiplexers, so an unknown condition is
+carried on by its multiplexer where Icarus would take the `else` arm of the
+RTL's `if`. The lowering also puts don't-care constants on unreachable
+multiplexer inputs, which a first run turned into false X on every slice's
+`pop_valid` and `dbt_credit` right after the slice reset (the
+`immediate_can` multiplexer of `shp_pop_out`, selected by a `recheck` flop
+without reset that reaches an X constant). `opt_expr -mux_undef` removes
+those constants, and the RTL has no X constant of its own.
 
 ## UPF read
 
@@ -122,8 +192,13 @@ with `idle` and `init_done` swapped in the status clamp fields failed:
 
 ## Not checked
 
-- The four-state simulation of the RTL as written, which Icarus 13 cannot
-  compile.
+- Signals other than those listed above, data while their valid is low,
+  and any reset, power or traffic sequence other than the one that is run.
+  Scan mode, a power-down and a slice fault are not run.
+- Unknowns that reach only an `if` or `case` condition in the RTL as
+  written, which Icarus resolves to one arm. The elaborated copy carries
+  them on.
+- The synthesized or placed top in four states.
 - The UPF semantics: no tool here simulates the power states or the
   isolation under the UPF, and the four-state run never turns `VDD_SW`
   off.
