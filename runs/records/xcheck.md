@@ -130,8 +130,8 @@ of the commit before the rewrite comes from the same command, with
 | area after synthesis | 6,049.9 um2 | 6,040.6 um2 |
 | flops | 6,226 | 6,226, the same names |
 | bench runs passed | 10 of 10 | 10 of 10 |
-| lines covered | 98.8% (1,469 of 1,487) | 98.2% (1,445 of 1,471) |
-| branches covered | 97.5% (468 of 480) | 96.7% (468 of 484) |
+| lines covered | 98.8% (1,469 of 1,487) | 98.8% (1,445 of 1,463) |
+| branches covered | 97.5% (468 of 480) | 97.5% (468 of 480) |
 
 The register list of the netlist is the same name for name. The
 difference lies in the gates that ABC maps from a differently ordered
@@ -139,16 +139,15 @@ netlist. A generic Yosys synthesis of each module alone gives 104 fewer
 gates for the pop merge and 130 fewer for the group buckets after the
 rewrite, and the same for the other two.
 
-The same 468 branches are covered. The four arms of `source_of` in
-`shp_group_bucket` are now counted and show no hits, as they did in the
-run before the rewrite, where they were left out of the count. Verilator
-counts 421,491 entries into the function body over the ten runs, so the
-zero counts of its early-return arms come from the counters and not from
-the stimulus. The line count falls by 16 because the blocks that became
-continuous assignments are no longer counted as lines, and the body of
-`pair`, now called only for generate constants, counts as a line without
-hits. The mutant runs were not repeated, and because the draw is taken
-from each expression's text, the rewrite can move the top's draw.
+Both runs leave the same 12 branches and 18 lines uncovered. The line
+count falls by 24 because the blocks that became continuous assignments
+are no longer counted as lines. An intermediate form of the pop merge,
+with the pair loops bounded by `b < 4 - a`, gave 98.2% of lines and 96.7%
+of branches, because the four arms of `source_of` in `shp_group_bucket`
+were then counted (with no hits, although Verilator counts 421,491 entries
+into the function's body) where the other runs leave them out. The mutant
+runs were not repeated, and because the draw is taken from each
+expression's text, the rewrite can move the top's draw.
 
 ### The elaborated copy
 
