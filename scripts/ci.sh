@@ -42,6 +42,7 @@ function_checks() {
   step signoff_function_slice signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/signoff_slice
   step signoff_function_top signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/signoff_top
   step model_selftest python3 model/test_shp_model.py
+  step xcheck make xcheck
 }
 
 layout_checks() {
@@ -66,4 +67,4 @@ if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: $(grep '^failed' build/ci/results | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
