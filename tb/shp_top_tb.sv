@@ -253,6 +253,8 @@ module shp_top_tb;
   longint core_reset_since;
   longint core_reset_until;
   bit     scan_disturbed;
+  int     reset_edges = 0;
+  bit     reset_acted = 1'b0;
 
   // bus history
   logic [591:0] bus_sent [3];
@@ -597,8 +599,8 @@ module shp_top_tb;
 
     // pops
     cycle_due0_valid = 1'b0;
-    if (!scan_disturbed) begin
-      if (cycle > 4 && pop1_valid && !pop0_valid) fail("pop1_valid without pop0_valid");
+    if (!scan_disturbed && reset_acted) begin
+      if (pop1_valid && !pop0_valid) fail("pop1_valid without pop0_valid");
       if (core_in_reset && cycle > core_reset_since + 2 && (pop0_valid || pop1_valid))
         fail("pop valid during core reset");
       if (calibrated && !core_in_reset) begin
@@ -624,7 +626,7 @@ module shp_top_tb;
     else if (bus_fill < 3) bus_fill = bus_fill + 1;
 
     // port rules of the power controller
-    if (!scan_disturbed && !scan_mode) begin
+    if (!scan_disturbed && !scan_mode && reset_acted) begin
       if (core_in_reset && cycle > core_reset_since + 2 && (dbt0_ready || dbt1_ready))
         fail("debit ready during core reset");
       if ((dbt0_ready || dbt1_ready) && !core_in_reset && cycle > core_reset_until + 4) begin
@@ -634,13 +636,36 @@ module shp_top_tb;
           fail($sformatf("debit ready %0d cycles after pwr_good fell", cycle - good_low_since));
       end
     end
-    if (scan_mode && !pwr_req) fail("pwr_req low in scan mode");
+    if (reset_acted && scan_mode && !pwr_req) fail("pwr_req low in scan mode");
+  end
+
+  // first reset
+  // A netlist starts from random or all-ones flops. The reset synchronizers assert at once, or
+  // at the first edge when core_rst_n was already low at the start, and the registers behind
+  // them reset on the next edge. No output is judged before that.
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0 && reset_edges < 2) reset_edges++;
+    if (reset_edges == 2) reset_acted = 1'b1;
   end
 
   // regulator model and pwr_req watch
+  // both start from pwr_req and pwr_good low once reset has acted, so a pwr_req left high by
+  // the reset fails as a rise
   logic pwr_req_seen;
   logic pwr_good_seen;
   always @(negedge core_clk) begin
+    if (reset_acted) begin
+      regulator_step();
+    end else begin
+      pwr_req_seen = 1'b0;
+      pwr_good_seen = 1'b0;
+      good_low_run = 0;
+      regulator_count = 0;
+      pwr_good <= 1'b0;
+    end
+  end
+
+  task automatic regulator_step();
     if (pwr_req && !pwr_req_seen && !scan_mode) begin
       if (good_low_run < 2) fail("pwr_req rose while pwr_good was still high");
       good_since_request = 1'b0;
@@ -669,7 +694,7 @@ module shp_top_tb;
       if (pwr_req && regulator_count >= rise_delay) pwr_good <= 1'b1;
       if (!pwr_req && regulator_count >= fall_delay) pwr_good <= 1'b0;
     end
-  end
+  endtask
 
   // scan stimulus
   bit scan_toggle;
