@@ -191,14 +191,17 @@ class Case:
         self.step_ahb(timed)
         self.write(IND_CMD, 1, timed=timed)
 
-    def read_entry(self, select, index, timed=True, error=None, stamp=True):
-        """Indirect read with its expected words and the tolerance of a loose entry."""
+    def read_entry(self, select, index, timed=True, error=None, stamp=True, during=None):
+        """Indirect read with its expected words and the tolerance of a loose entry. during, if
+        given, adds stimulus from the command's tick on, before the data registers are read."""
         self.step_ahb(timed)
         self.write(IND_ADDR, select << 16 | index, timed=timed)
         self.step_ahb(timed)
         loose = self.model.indirect_loose(select, index)
         self.write(IND_CMD, 0, timed=timed, error=error)
         word = self.model.ind_data
+        if during is not None:
+            during()
         self.ind_data = word
         if error:
             return
@@ -948,11 +951,33 @@ def directed():
     case.write_vf(7, 6, tokens=0, rate=30, burst=0)
     case.group_cfg(9, rate=40, burst=0)
     config_pool(case, full_queues, tokens=0, rate=30, burst=0)
+    for s in range(8):
+        for local in (320, 321):
+            case.write_queue(qid(s, local), 0, 0, 0, vf=12)
+        case.write_queue(qid(s, 323), 0, 0, 0, vf=7)
+        case.write_queue(qid(s, 324), 0, 0, 0, vf=23)
+        case.write_queue(qid(s, 325), 1000, 300, 2, vf=1)
+        case.write_vf(s, 12, tokens=0, rate=64, burst=0)
+        case.write_vf(s, 23, tokens=0, rate=64, burst=0)
     case.rebase()
 
     # long wait first, it runs under everything else
     case.at(case.tick + 1)
     timed_debits(case, [(0, 0, long_queue, 1500, 0)])
+    case.after(2)
+
+    # VF forwarding in every slice. Queues 320 and 321 share VF 12 and are followed by a queue
+    # of VF 0 in the next cycle, so 321 must see the charge of 320 from one stage ahead while
+    # the operation behind it hits nothing (321 waits 100 ticks, 50 without that charge). Queue
+    # 323 of the unshaped VF 7 is debited twice back to back, and its second debit must not
+    # reach VF 23, which queue 324 then finds at 0.
+    timed_debits(case, [(3 * (s // 2) + k, s % 2, qid(s, local), length, 0)
+                        for s in range(8) for k, (local, length) in enumerate(((320, 200), (321, 200), (322, 64)))])
+    case.after(1)
+    timed_debits(case, [(2 * (s // 2) + k, s % 2, qid(s, 323), length, 0)
+                        for s in range(8) for k, length in enumerate((100, 1000))])
+    case.after(3)
+    timed_debits(case, [(s // 2, s % 2, qid(s, 324), 16, 0) for s in range(8)])
     case.after(2)
 
     # two debits of one queue, the second driving it negative
@@ -1009,6 +1034,19 @@ def directed():
         timed_debits(case, [(offset, offset % 2, walker_queues[offset], 50, 0)])
         case.after(1)
     case.after(6)
+
+    # indirect reads of every slice while debits pass through its pipeline ahead of the read,
+    # whose completions must not be taken for the read's answer
+    def stream(slice_number):
+        def add():
+            for tick in range(3):
+                timed_debits(case, [(2 * k, 0, qid(slice_number, 330 + 8 * tick + k), 64, 0) for k in range(8)])
+                case.after(1)
+        return add
+
+    for s in range(8):
+        case.read_entry(0, qid(s, 325), stamp=False, during=stream(s))
+        case.after(AHB_TICKS)
 
     # rate 0 written to negative queue, VF and group buckets
     timed_debits(case, [(0, 0, rate0_queue, 1500, 0), (0, 1, rate0_vf_queue, 1500, 9)])
