@@ -671,6 +671,24 @@ def power():
     case.rebase()
     turn = background_traffic(case, 8, shaped, length=200, phase=turn)
 
+    # power-down while slice 6 walks 100 older dues, so that its immediate buffer holds the even
+    # queues 30 down to 0 when the flush starts and the scanner reaches low queues that are
+    # still in the buffer. Debits to queues 40 up fill the input FIFO behind the buffer and wait
+    # in the port 1 skid buffer at the command
+    due = walker_backlog(case, 6, range(102, 202), lead=30, recheck_from=100)
+    case.at(due + 2)
+    timed_debits(case, [(offset, 0, qid(6, 30 - 2 * offset), 64, 0) for offset in range(16)])
+    case.after(1)
+    timed_debits(case, [(offset, 1, qid(6, 40 + offset), 64, 0) for offset in range(9)])
+    case.after(1)
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
+
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
     case.after(2)
