@@ -689,6 +689,31 @@ def power():
     case.rebase()
     turn = background_traffic(case, 8, shaped, length=200, phase=turn)
 
+    # power-down while the merge still sends about 400 held pops of the other slices, all
+    # released in one tick and older than anything slice 6 offers. Slice 6 runs out of pop
+    # credits, its immediate buffer and input FIFO fill, and its last debits wait in the port 0
+    # skid buffer at the command
+    case.group_cfg(13, rate=1, burst=0)
+    case.group_tokens(13, -(1 << 30))
+    case.rebase()
+    others = [qid(s, 360 + local) for local in range(58) for s in (0, 1, 2, 3, 4, 5, 7)]
+    for first in range(0, len(others), 32):
+        timed_debits(case, [(k // 2, k % 2, queue, 64, 13) for k, queue in enumerate(others[first:first + 32])])
+        case.after(1)
+    case.after(2)
+    case.group_tokens(13, 0, timed=True)
+    case.after(1)
+    for tick in range(2):
+        timed_debits(case, [(offset, 0, qid(6, 360 + 16 * tick + offset), 64, 0) for offset in range(16)])
+        case.after(1)
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
+
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
     case.after(2)
