@@ -537,10 +537,10 @@ def background_traffic(case, ticks, queues, length=64, every=2, phase=0):
 
 
 def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_from=0, setup=None,
-                   held_group=0):
+                   held_group=0, recheck_every=2):
     """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
-    halves the wait). From recheck_from on every other queue gets a second debit, which sets its
-    recheck. Every tenth queue names held_group."""
+    halves the wait). From recheck_from on every recheck_every-th queue gets a second debit,
+    which sets its recheck. Every tenth queue names held_group."""
     queues = [qid(slice_number, local) for local in locals_]
     config_pool(case, queues, tokens=0, rate=8, burst=0)
     case.rebase()
@@ -553,7 +553,7 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
         for slot, queue in enumerate(queues[start:start + per_tick]):
             group = held_group if (start + slot) % 10 == 5 else 0
             items.append((slot, 0, queue, (due - case.tick + 1) // 2, group))
-            if start + slot >= recheck_from and (start + slot) % 2 == 0:
+            if start + slot >= recheck_from and (start + slot) % recheck_every == 0:
                 items.append((slot + 1, 1, queue, 16, 0))
         timed_debits(case, items)
         case.after(1)
@@ -1151,6 +1151,12 @@ def directed():
     case.at(due + 30)
     case.group_tokens(11, 0, timed=True)
     case.after(40)
+
+    # a walker backlog in slice 5 whose heads all carry a recheck and are still short at their
+    # due, so the walker injects a refresh a cycle and each refresh needs a division. The
+    # reschedule queue fills and must keep its last place for one refresh only
+    walker_backlog(case, 5, range(102, 162), lead=30, recheck_every=1)
+    case.after(60)
 
     # recheck bits of 16 neighbouring queues share one strobe. Queues 4, 436 and 443 of slice 0
     # must keep their recheck through the refreshes of queues 8 and 440 and pop well after
