@@ -663,31 +663,18 @@ def power():
     extra = [qid(4, 30 - 2 * local) for local in range(16)]
     timed_debits(case, [(offset, port, extra[2 * offset + port], 64, 0) for offset in range(8) for port in range(2)])
     case.after(1)
-    command = case.tick
-    case.power_down()
-    loosen_before(case, command - LAT - 1)
-    case.power_up()
-    config_pool(case, shaped, tokens=0, rate=200, burst=0)
-    case.rebase()
-    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
+    turn = drain_and_restart(case, shaped, turn)
 
     # power-down while slice 6 walks 100 older dues, so that its immediate buffer holds the even
-    # queues 30 down to 0 when the flush starts and the scanner reaches low queues that are
-    # still in the buffer. Debits to queues 40 up fill the input FIFO behind the buffer and wait
-    # in the port 1 skid buffer at the command
+    # queues 30 down to 0 when the flush starts, and the scanner reaches low queues that are
+    # still in the buffer. Nine debits to queues 40 up follow in the next tick
     due = walker_backlog(case, 6, range(102, 202), lead=30, recheck_from=100)
     case.at(due + 2)
     timed_debits(case, [(offset, 0, qid(6, 30 - 2 * offset), 64, 0) for offset in range(16)])
     case.after(1)
     timed_debits(case, [(offset, 1, qid(6, 40 + offset), 64, 0) for offset in range(9)])
     case.after(1)
-    command = case.tick
-    case.power_down()
-    loosen_before(case, command - LAT - 1)
-    case.power_up()
-    config_pool(case, shaped, tokens=0, rate=200, burst=0)
-    case.rebase()
-    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
+    turn = drain_and_restart(case, shaped, turn)
 
     # power-down while the merge still sends about 400 held pops of the other slices, all
     # released in one tick and older than anything slice 6 offers. Slice 6 runs out of pop
@@ -706,13 +693,7 @@ def power():
     for tick in range(2):
         timed_debits(case, [(offset, 0, qid(6, 360 + 16 * tick + offset), 64, 0) for offset in range(16)])
         case.after(1)
-    command = case.tick
-    case.power_down()
-    loosen_before(case, command - LAT - 1)
-    case.power_up()
-    config_pool(case, shaped, tokens=0, rate=200, burst=0)
-    case.rebase()
-    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
+    turn = drain_and_restart(case, shaped, turn)
 
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
@@ -732,6 +713,18 @@ def power():
     background_traffic(case, 16, shaped, length=200, phase=turn)
     case.wait_idle()
     case.finish()
+
+
+def drain_and_restart(case, shaped, turn):
+    """Power-down command now, power-up, then traffic again. Pops the model sends from just
+    before the command may leave in the flush."""
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    return background_traffic(case, 8, shaped, length=200, phase=turn)
 
 
 def lose_power(case, trigger, delay):
