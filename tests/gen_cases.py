@@ -990,7 +990,8 @@ def directed():
     for s in range(8):
         for local in (320, 321):
             case.write_queue(qid(s, local), 0, 0, 0, vf=12)
-        case.write_queue(qid(s, 323), 0, 0, 0, vf=7)
+        for local in [323] + list(range(370, 375)):
+            case.write_queue(qid(s, local), 0, 0, 0, vf=7)
         case.write_queue(qid(s, 324), 0, 0, 0, vf=23)
         case.write_queue(qid(s, 325), 1000, 300, 2, vf=1)
         case.write_vf(s, 12, tokens=0, rate=64, burst=0)
@@ -1005,14 +1006,20 @@ def directed():
     # VF forwarding in every slice. Queues 320 and 321 share VF 12 and are followed by a queue
     # of VF 0 in the next cycle, so 321 must see the charge of 320 from one stage ahead while
     # the operation behind it hits nothing (321 waits 100 ticks, 50 without that charge). Queue
-    # 323 of the unshaped VF 7 is debited twice back to back, and its second debit must not
-    # reach VF 23, which queue 324 then finds at 0.
+    # 323 of the unshaped VF 7 is debited twice back to back, and queues 370 to 374 of VF 7
+    # twice at 2 to 6 cycles, so a VF is forwarded from every stage. No second debit may reach
+    # VF 23, which queue 324 then finds at 0.
     timed_debits(case, [(3 * (s // 2) + k, s % 2, qid(s, local), length, 0)
                         for s in range(8) for k, (local, length) in enumerate(((320, 200), (321, 200), (322, 64)))])
     case.after(1)
     timed_debits(case, [(2 * (s // 2) + k, s % 2, qid(s, 323), length, 0)
                         for s in range(8) for k, length in enumerate((100, 1000))])
-    case.after(3)
+    case.after(1)
+    for spacing in range(2, 7):
+        timed_debits(case, [(s, 0, qid(s, 368 + spacing), 100, 0) for s in range(8)]
+                     + [(s + spacing, 1, qid(s, 368 + spacing), 1000, 0) for s in range(8)])
+        case.after(1)
+    case.after(2)
     timed_debits(case, [(s // 2, s % 2, qid(s, 324), 16, 0) for s in range(8)])
     case.after(2)
 
