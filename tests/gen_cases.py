@@ -191,14 +191,17 @@ class Case:
         self.step_ahb(timed)
         self.write(IND_CMD, 1, timed=timed)
 
-    def read_entry(self, select, index, timed=True, error=None, stamp=True):
-        """Indirect read with its expected words and the tolerance of a loose entry."""
+    def read_entry(self, select, index, timed=True, error=None, stamp=True, during=None):
+        """Indirect read with its expected words and the tolerance of a loose entry. during, if
+        given, adds stimulus from the command's tick on, before the data registers are read."""
         self.step_ahb(timed)
         self.write(IND_ADDR, select << 16 | index, timed=timed)
         self.step_ahb(timed)
         loose = self.model.indirect_loose(select, index)
         self.write(IND_CMD, 0, timed=timed, error=error)
         word = self.model.ind_data
+        if during is not None:
+            during()
         self.ind_data = word
         if error:
             return
@@ -534,10 +537,10 @@ def background_traffic(case, ticks, queues, length=64, every=2, phase=0):
 
 
 def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_from=0, setup=None,
-                   held_group=0):
+                   held_group=0, recheck_every=2):
     """Debits that bring every queue of the list due at one of two neighbouring ticks (rate 8
-    halves the wait). From recheck_from on every other queue gets a second debit, which sets its
-    recheck. Every tenth queue names held_group."""
+    halves the wait). From recheck_from on every recheck_every-th queue gets a second debit,
+    which sets its recheck. Every tenth queue names held_group."""
     queues = [qid(slice_number, local) for local in locals_]
     config_pool(case, queues, tokens=0, rate=8, burst=0)
     case.rebase()
@@ -550,7 +553,7 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
         for slot, queue in enumerate(queues[start:start + per_tick]):
             group = held_group if (start + slot) % 10 == 5 else 0
             items.append((slot, 0, queue, (due - case.tick + 1) // 2, group))
-            if start + slot >= recheck_from and (start + slot) % 2 == 0:
+            if start + slot >= recheck_from and (start + slot) % recheck_every == 0:
                 items.append((slot + 1, 1, queue, 16, 0))
         timed_debits(case, items)
         case.after(1)
@@ -660,13 +663,37 @@ def power():
     extra = [qid(4, 30 - 2 * local) for local in range(16)]
     timed_debits(case, [(offset, port, extra[2 * offset + port], 64, 0) for offset in range(8) for port in range(2)])
     case.after(1)
-    command = case.tick
-    case.power_down()
-    loosen_before(case, command - LAT - 1)
-    case.power_up()
-    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    turn = drain_and_restart(case, shaped, turn)
+
+    # power-down while slice 6 walks 100 older dues, so that its immediate buffer holds the even
+    # queues 30 down to 0 when the flush starts, and the scanner reaches low queues that are
+    # still in the buffer. Nine debits to queues 40 up follow in the next tick
+    due = walker_backlog(case, 6, range(102, 202), lead=30, recheck_from=100)
+    case.at(due + 2)
+    timed_debits(case, [(offset, 0, qid(6, 30 - 2 * offset), 64, 0) for offset in range(16)])
+    case.after(1)
+    timed_debits(case, [(offset, 1, qid(6, 40 + offset), 64, 0) for offset in range(9)])
+    case.after(1)
+    turn = drain_and_restart(case, shaped, turn)
+
+    # power-down while the merge still sends about 400 held pops of the other slices, all
+    # released in one tick and older than anything slice 6 offers. Slice 6 runs out of pop
+    # credits, its immediate buffer and input FIFO fill, and its last debits wait in the port 0
+    # skid buffer at the command
+    case.group_cfg(13, rate=1, burst=0)
+    case.group_tokens(13, -(1 << 30))
     case.rebase()
-    turn = background_traffic(case, 8, shaped, length=200, phase=turn)
+    others = [qid(s, 360 + local) for local in range(58) for s in (0, 1, 2, 3, 4, 5, 7)]
+    for first in range(0, len(others), 32):
+        timed_debits(case, [(k // 2, k % 2, queue, 64, 13) for k, queue in enumerate(others[first:first + 32])])
+        case.after(1)
+    case.after(2)
+    case.group_tokens(13, 0, timed=True)
+    case.after(1)
+    for tick in range(2):
+        timed_debits(case, [(offset, 0, qid(6, 360 + 16 * tick + offset), 64, 0) for offset in range(16)])
+        case.after(1)
+    turn = drain_and_restart(case, shaped, turn)
 
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
@@ -686,6 +713,18 @@ def power():
     background_traffic(case, 16, shaped, length=200, phase=turn)
     case.wait_idle()
     case.finish()
+
+
+def drain_and_restart(case, shaped, turn):
+    """Power-down command now, power-up, then traffic again. Pops the model sends from just
+    before the command may leave in the flush."""
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    config_pool(case, shaped, tokens=0, rate=200, burst=0)
+    case.rebase()
+    return background_traffic(case, 8, shaped, length=200, phase=turn)
 
 
 def lose_power(case, trigger, delay):
@@ -948,11 +987,40 @@ def directed():
     case.write_vf(7, 6, tokens=0, rate=30, burst=0)
     case.group_cfg(9, rate=40, burst=0)
     config_pool(case, full_queues, tokens=0, rate=30, burst=0)
+    for s in range(8):
+        for local in (320, 321):
+            case.write_queue(qid(s, local), 0, 0, 0, vf=12)
+        for local in [323] + list(range(370, 375)):
+            case.write_queue(qid(s, local), 0, 0, 0, vf=7)
+        case.write_queue(qid(s, 324), 0, 0, 0, vf=23)
+        case.write_queue(qid(s, 325), 1000, 300, 2, vf=1)
+        case.write_vf(s, 12, tokens=0, rate=64, burst=0)
+        case.write_vf(s, 23, tokens=0, rate=64, burst=0)
     case.rebase()
 
     # long wait first, it runs under everything else
     case.at(case.tick + 1)
     timed_debits(case, [(0, 0, long_queue, 1500, 0)])
+    case.after(2)
+
+    # VF forwarding in every slice. Queues 320 and 321 share VF 12 and are followed by a queue
+    # of VF 0 in the next cycle, so 321 must see the charge of 320 from one stage ahead while
+    # the operation behind it hits nothing (321 waits 100 ticks, 50 without that charge). Queue
+    # 323 of the unshaped VF 7 is debited twice back to back, and queues 370 to 374 of VF 7
+    # twice at 2 to 6 cycles, so a VF is forwarded from every stage. No second debit may reach
+    # VF 23, which queue 324 then finds at 0.
+    timed_debits(case, [(3 * (s // 2) + k, s % 2, qid(s, local), length, 0)
+                        for s in range(8) for k, (local, length) in enumerate(((320, 200), (321, 200), (322, 64)))])
+    case.after(1)
+    timed_debits(case, [(2 * (s // 2) + k, s % 2, qid(s, 323), length, 0)
+                        for s in range(8) for k, length in enumerate((100, 1000))])
+    case.after(1)
+    for spacing in range(2, 7):
+        timed_debits(case, [(s, 0, qid(s, 368 + spacing), 100, 0) for s in range(8)]
+                     + [(s + spacing, 1, qid(s, 368 + spacing), 1000, 0) for s in range(8)])
+        case.after(1)
+    case.after(2)
+    timed_debits(case, [(s // 2, s % 2, qid(s, 324), 16, 0) for s in range(8)])
     case.after(2)
 
     # two debits of one queue, the second driving it negative
@@ -1009,6 +1077,19 @@ def directed():
         timed_debits(case, [(offset, offset % 2, walker_queues[offset], 50, 0)])
         case.after(1)
     case.after(6)
+
+    # indirect reads of every slice while debits pass through its pipeline ahead of the read,
+    # whose completions must not be taken for the read's answer
+    def stream(slice_number):
+        def add():
+            for tick in range(3):
+                timed_debits(case, [(2 * k, 0, qid(slice_number, 330 + 8 * tick + k), 64, 0) for k in range(8)])
+                case.after(1)
+        return add
+
+    for s in range(8):
+        case.read_entry(0, qid(s, 325), stamp=False, during=stream(s))
+        case.after(AHB_TICKS)
 
     # rate 0 written to negative queue, VF and group buckets
     timed_debits(case, [(0, 0, rate0_queue, 1500, 0), (0, 1, rate0_vf_queue, 1500, 9)])
@@ -1070,6 +1151,12 @@ def directed():
     case.at(due + 30)
     case.group_tokens(11, 0, timed=True)
     case.after(40)
+
+    # a walker backlog in slice 5 whose heads all carry a recheck and are still short at their
+    # due, so the walker injects a refresh a cycle and each refresh needs a division. The
+    # reschedule queue fills and must keep its last place for one refresh only
+    walker_backlog(case, 5, range(102, 162), lead=30, recheck_every=1)
+    case.after(60)
 
     # recheck bits of 16 neighbouring queues share one strobe. Queues 4, 436 and 443 of slice 0
     # must keep their recheck through the refreshes of queues 8 and 440 and pop well after
