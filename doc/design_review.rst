@@ -175,8 +175,15 @@ Flat timing across the hierarchy is not built yet.
        its input FIFO.
      - ``+test=directed`` (final power-down with credits and merge entries
        still out while every slice is idle). Fails when ``DRAIN`` ends on
-       ``idle`` alone. A debit still in a skid buffer at the command is not
-       provoked by any run, so that variant stays open.
+       ``idle`` alone. ``+test=power`` puts a debit in the port 0 skid
+       buffer at a power-down command (slice 6 without pop credits behind
+       400 older held pops). That run passes when ``DRAIN`` ends on
+       ``idle`` alone and when the skid buffers are left out of the empty
+       test, so the skid buffer part of the fix cannot be told apart at the
+       ports. A debit waits in a skid buffer only while its slice has no
+       debit credit, which already holds ``DRAIN``, and it is sent within a
+       cycle of the credit's return, well before the slice's pipeline can
+       drain and report ``idle``.
    * - R21
      - Power-down then an immediate power-up. ``pwr_good`` is still high
        from the last cycle and ``WAIT_GOOD`` ends at once, before
@@ -204,6 +211,8 @@ Flat timing across the hierarchy is not built yet.
        ``pending`` bit that is clear.
      - ``+test=power`` (flush with immediate and list entries, each owed
        queue popped once), which fails when the walker sends during the
-       flush. The immediate-path variant is not shown by any run (a copy
-       whose immediate path sends during the flush passes), so it stays
-       open.
+       flush. A later power-down of the same run starts the flush with
+       slice 6's immediate buffer holding queues 30 down to 0 behind 100
+       older walker dues, so the scanner pops queues that are still in the
+       buffer. It fails when the immediate path sends during the flush
+       (queues 0xc08, 0xc04 and 0xc00 popped twice).

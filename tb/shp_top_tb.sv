@@ -640,9 +640,9 @@ module shp_top_tb;
   end
 
   // first reset
-  // A netlist starts from random or all-ones flops. The reset synchronizers assert at once, or
+  // a netlist starts from random or all-ones flops. The reset synchronizers assert at once, or
   // at the first edge when core_rst_n was already low at the start, and the registers behind
-  // them reset on the next edge. No output is judged before that.
+  // them reset on the next edge, so no output is judged before that.
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b0 && reset_edges < 2) reset_edges++;
     if (reset_edges == 2) reset_acted = 1'b1;

@@ -15,7 +15,8 @@ All figures below come from the RTL of this branch with the testbench and cases 
 | R21 | `+test=power` | power-up 2 ticks after a power-down, regulator fall time 900 cycles; 875 cycles in `WAIT_LOW` with the synchronized `pwr_good` high | passes | `WAIT_LOW` left at once | `BENCH FAIL power cycle 11622: pwr_req rose while pwr_good was still high` |
 | R22 | `+test=scanmode` | 350 cycles of scan shift and capture, 348 of them with the power controller in `OFF` and its `pwr_req` flop low (scan mode holds the `pwr_good` synchronizer inactive) | passes | `pwr_req` taken from the flop alone | `BENCH FAIL scanmode cycle 1300: pwr_req low in scan mode` |
 | R23 | `+test=power` | power-down while slice 4 walks 100 dues: 12 flush cycles with an immediate entry, 84 with a list entry (28 of them due a refresh), list heads with recheck waited 2 cycles for a slot just before, 24 cycles with an operation in flight; 125 flush pops, none twice | passes | walker and held lists still send during the flush | `BENCH FAIL power cycle 1992: pop0 of queue 0x215, which owes no pop (1 debits accepted, 1 popped)` |
-| R23 | `+test=power` | as above | passes | immediate path still sends during the flush | not seen: the run passes |
+| R20 | `+test=power` (third power-down) | the port 0 skid buffer holds one debit for slice 6 when `DRAIN` starts, with slice 6 out of debit credits behind 400 older held pops of the other slices. The debit leaves the skid buffer 5 cycles into `DRAIN` | passes | `DRAIN` left on `idle` alone, and separately the skid buffers left out of the steering's empty test | not seen: both copies pass this run (the first still fails `+test=directed` as above) |
+| R23 | `+test=power` (second power-down) | the flush of slice 6 starts with queues 26 down to 0 and 40 to 48 in its immediate buffer behind 100 older walker dues. The scanner pops queues 0, 2, 4 and 6 while each is still in the buffer | passes | immediate path still sends during the flush | `BENCH FAIL power cycle 17175: pop0 of queue 0xc08, which owes no pop (1 debits accepted, 1 popped)`, then 0xc04 and 0xc00 |
 
 Every run is self-checking through the ports. A second pop of a queue that owes none, a pop outside its window, and a queue that still owes a pop at a barrier are each reported, so exactly one pop a debit is checked in every run.
 
@@ -26,13 +27,14 @@ Every run is self-checking through the ports. A second pop of a queue that owes 
 - `+test=power`: a second power-down in the middle of a walker backlog of 100 queues in slice 4, every other one with a recheck, and 16 immediate debits to the even queues 30 down to 0.
 - `+test=regs`: all 16 group token counts written apart and read back.
 - `+test=directed`: one debit to every queue of the block before any queue is shaped, the slices in turn.
+- `+test=power`: a power-down while slice 6 walks 100 dues without recheck and holds 16 newer immediate debits, and a power-down while slice 6 has no pop credit behind about 400 held pops of the other slices released in one tick (R23 and R20 above).
 - The testbench leaves held pops out of the due-order check. A held pop reports its release tick as its due and its list is walked ahead of the calendar, so it may leave before older calendar dues.
 
 ### Cases the bench still does not show
 
 - The R18 row names `+test=single` as a cover. The buffer never holds more than one entry there, so only `+test=directed` fills it.
-- R20: the fault is caught through pops still in the merge at the final power-down of `+test=directed`. A debit still in a skid buffer or on its way to an otherwise idle slice when `DRAIN` starts is not provoked. The power-down of `+test=power` with debits just accepted for slice 7 lands after they have reached the slice, and the faulty copy passes that run.
-- R23: a fault that lets the immediate path send during the flush passes every run. The buffer is discarded at one entry a cycle while the scanner sends, so the faulty path rarely gets a cycle, and when it does its queue has not been scanned yet. A double pop needs the scanner to pass a queue that is still in the buffer.
+- R20: the fault is caught through pops still in the merge at the final power-down of `+test=directed`. A debit in a skid buffer at the command is now provoked (above), but neither fault is seen through it. A skid entry waits only for a debit credit of its slice, so the credit test holds `DRAIN` while it waits, and it is sent within a cycle of the credit's return. The slice that returned the credit still has its pipeline to drain, which takes longer than the debit takes to reach its input FIFO, so `idle` cannot rise in between. The skid buffer part of the empty test cannot be told apart at the ports.
+- R23: the immediate-path fault passed every run while the only flush with immediate entries was that of slice 4, whose immediate debits were still in the input FIFO at the command and reached the buffer after the scanner had passed their queues. The second power-down of slice 6 puts its immediate debits two ticks after the walker's dues, so they are in the buffer when the flush starts.
 - R21 is shown with a regulator that is slow to drop `pwr_good`. A `WAIT_LOW` that samples the raw `pwr_good` instead of the synchronized one cannot be told apart at the ports.
 
 ## Mutants
@@ -133,3 +135,73 @@ In the mutated view 18 and 21 each act on one queue only, while the first added 
     21: BENCH FAIL directed cycle 27385: pop0 of queue 0x004 in tick 1709, outside its window [1749, 1751] (debits 2 to 3)
 
 Mutants 18 and 21 are caught by `+test=directed` in the mutant run of edc802a. The check reports a failure only because the pending row for the slice mutants no longer holds anything open. The top mutants were not run. Both benches pass 10 of 10 runs on these cases (`build/sig_top_fix3`, `build/sig_slice_fix3`) with the same figures as above, and the slot reservation fault fails with the same line as above.
+
+## Gate-level simulation
+
+The gatesim check runs every bench run on the synthesized netlist from three random starts and from all ones. On the slice's netlist (`build/slice/1_synth.v`, `make slice-synth` on the RTL of af02815) every run failed from seed 1 and from all ones, at once:
+
+    BENCH FAIL workload cycle 0: pwr_req rose while pwr_good was still high
+
+The regulator watch sampled `pwr_req` at the first falling edge of `core_clk`, before the power controller's request flop had seen a rising edge with its reset asserted, so it judged the flop's random start value. The bench now counts two rising edges of `core_clk` with `core_rst_n` low from the start of the run. The reset synchronizer asserts at once, or at the first edge when `core_rst_n` was already low as the simulation started, and the synchronous registers behind it reset at the next edge. Until then no output is judged and the regulator model holds `pwr_good` low. The watch then starts from `pwr_req` and `pwr_good` low, so a `pwr_req` that the reset leaves high fails as a rise. The pop, debit-ready and scan-mode checks wait for the same point (the pop check used to start at cycle 5 and now starts at cycle 3). No check after the first reset changed (commit 515725c).
+
+| Level | Netlist | Bench | Runs passing on every start | Run |
+|---|---|---|---|---|
+| slice | `build/slice/1_synth.v` | af02815 | 0 of 10, seed 1 and all ones fail at cycle 0 | `build/sig_slice_gs0` |
+| slice | same | 515725c | 10 of 10 | `build/sig_slice_gs1` |
+| slice | same | GS_COMMIT | GS_SLICE | `build/sig_slice_gs` |
+| top | `build/top/1_synth.v` (`make top-synth`) | GS_COMMIT | GS_TOP | `build/sig_top_gs` |
+
+The top's check reads the slice's Liberty views, which this build folder did not hold, so it ran with `-D slice_views=build/slice_views` on views written from the slice after global route. Both levels still fail the final netlist item, because neither level is routed.
+
+The fixed watch was shown to fail on two copies of the RTL built outside the repository with the bench's own Verilator command. A power controller that leaves `WAIT_LOW` at once fails `+test=power` (`BENCH FAIL power cycle 2040: pwr_req rose while pwr_good was still high`, then at cycle 11622 as before). A request flop that resets high fails every run at cycle 2 (`BENCH FAIL workload cycle 2: pwr_req rose while pwr_good was still high`).
+
+## Mutants of the top
+
+The CI run at 62e30c1 caught 21 of the 30 drawn mutants. Most directed stimulus sat in slice 0, while the draw takes mutants from every slice instance. Each survivor was read in `mutants/mutants.csv` and written again by hand into a copy of the RTL, in every slice, to see whether new stimulus shows it. The draw and the RTL are unchanged, so the draw is the same at every commit below.
+
+| Bench | All (bar 26 of 30) | Control (bar 14 of 20) | Wall time at -j 4 | Run |
+|---|---|---|---|---|
+| 62e30c1 | 21 (1 proved equivalent) | 16 | | CI |
+| d84fd7f | 23 (1 proved equivalent) | 16 | 1,298 s | copy of d84fd7f, `build/sig_top_m` |
+| MUT_COMMIT | MUT_ALL | MUT_CONTROL | MUT_TIME | copy of MUT_COMMIT, `build/sig_top_m` |
+
+Stimulus added to `+test=directed`, in every slice:
+
+- Queues 320 and 321 of VF 12 debited in consecutive cycles and followed by a queue of VF 0, so that 321 takes the VF count forwarded from one stage ahead while the operation behind it has no hit. This catches mutant 3 (the near-forward select of slice 4 taken from the next stage): `BENCH FAIL directed cycle 14074: pop0 of queue 0x141 in tick 877, outside its window [927, 929]` on the hand-written copy.
+- Two debits of one queue of the unshaped VF 7 at 1 to 6 cycles apart (queues 323 and 370 to 374), and then a debit of a queue of VF 23, which must find VF 23 at 0. This is meant for mutant 29 (bit 4 of a forwarded VF stuck at 1 in slice 2). The run of d84fd7f had the 1-cycle pair only and mutant 29 survived it, because the mutant sits in the forward from one stage. Copies with the bit stuck in the forward from each stage 1 to 6 alone each fail, on the queue of that spacing (`BENCH FAIL directed cycle 19353: pop0 of queue 0x172 in tick 1207, outside its window [957, 959]` for stage 2).
+- An indirect read of queue 325 while 24 debits pass through the same slice's pipeline ahead of it. This catches mutant 27 (every debit of slice 7 reported as a finished configuration access): `BENCH FAIL directed cycle 15793: read of 0x108 (size 2) read 0x00000000, expected 0x4b0003e8 under mask 0xffc00000`.
+- A walker backlog of 60 queues in slice 5 whose heads all carry a recheck and are still short at their due (for mutant 8, below).
+
+Survivors of the all draw at MUT_COMMIT and why they stay:
+
+| Mutant | Change | Why it survives |
+|---|---|---|
+| 4 | in slice 3, emission does not clear the recheck of queues 4, 20, 36 and so on | Emission clears a recheck only when it injects a refresh, whose write-back clears or sets the bit again, or in the flush, after which the slices are reset. No port difference is expected. |
+| 8 | in slice 5, a refresh finds room in the reschedule queue with 10 and 11 places reserved | With the slice 5 backlog the hand-written copy reached 12 reservations for 10 places, but the queue held at most 9 entries (probe), because each refresh is counted from its injection and the three dividers free places while it travels through the pipeline. No overflow was provoked. |
+| 9 | in slice 6, the immediate buffer reports empty while a second-port push is still registered | `empty` feeds only `idle`, which also waits for every `pending` bit. The pushed queue is pending unless the scanner has already popped it, and then the entry is discarded anyway. |
+| 16 | write clock of one state RAM of slice 5 inverted | The write lands half a cycle early. Every read of a queue whose write-back is still pending is forwarded from the pipeline, so the RAM's earlier content is never used. |
+| 20 | test pin of the clock gate of slice 1 held low | It acts only in scan mode, where the RTL has no chains, the handshake synchronizers are held and the slices are reset again at the next `WAKE`. |
+| 25 | `fab_rst_n` left out of the fab half's handshake reset | Only the acknowledge synchronizer of the AHB slave then misses a `fab_clk` reset. The core half clears the acknowledge toggle as soon as that reset asserts, and the synchronizer follows within two `fab_clk` cycles, before the slave leaves reset. |
+MUT_SURVIVOR_29
+
+The control survivors are 97 (the VF term of the recheck clear in slice 4 inverted, which only keeps a recheck that is already clear at a new run), 100 (the length bus of a slice loaded while its valid is low), 104 (scrub grant in slice 1, no run reaches a scrub) and 108 (held-list choice against a pending append in slice 1), the same four as at 62e30c1.
+
+Mutants 4, 9, 16, 20 and 25 were judged by reading the RTL, not by a proof, and the check's own equivalence proof did not decide them. With them, reaching 26 of 30 needs a different draw or a design change, and neither is made here.
+
+## Variants R20 and R23
+
+Both were provoked in `+test=power` and measured with copies of the RTL carrying `$display` probes, built outside the repository.
+
+R23, immediate path. The second power-down of slice 6 comes two ticks after its 16 immediate debits to the even queues 30 down to 0, while its walker still sends 100 older dues without recheck. The flush starts with queues 26 down to 0 and then 40 to 48 in the buffer, and the scanner pops queues 0, 2, 4 and 6 while each is still in the buffer. A copy whose immediate path sends during the flush pops three queues twice:
+
+    BENCH FAIL power cycle 17175: pop0 of queue 0xc08, which owes no pop (1 debits accepted, 1 popped)
+
+R20, skid buffer. The third power-down follows the release of about 400 held pops of group 13 in slices 0 to 5 and 7, all due at the release tick, and 32 debits to slice 6 in the next two ticks. The merge sends the older held pops first, so slice 6 runs out of pop credits, its immediate buffer and input FIFO fill and debit credits run out. When `DRAIN` starts the port 0 skid buffer holds one debit for slice 6, with no credit for it:
+
+    PROBE STATE t=21412000 4 -> 5 steer_empty=0 idle=00000000
+    PROBE STEER t=21413000 count=1,0 credit6=0 ready=00
+    PROBE STEER t=21418000 count=0,0 credit6=1 ready=00
+
+The run passes on the RTL, on a copy whose `DRAIN` ends on `idle` alone, and on a copy whose steering reports empty without looking at the skid buffers. The first copy still fails `+test=directed` (`BENCH FAIL directed cycle 37787: queue 0x7ce still owes a pop (2 debits accepted, at most 1 popped)`). A debit waits in a skid buffer only while its slice has no debit credit, and that already keeps `DRAIN` from ending. It is sent within a cycle of the credit's return, and the slice that returned the credit still has to drain its pipeline before `idle` can rise, which takes longer than the debit takes to reach its input FIFO. So the skid buffer part of the fix cannot be told apart at the ports, and the design review says so.
+
+The bench runs on both configurations at COMMIT_FINAL: BENCH_FIGURES.
