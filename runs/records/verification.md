@@ -163,16 +163,16 @@ The CI run at 62e30c1 caught 21 of the 30 drawn mutants. Most directed stimulus 
 |---|---|---|---|---|
 | 62e30c1 | 21 (1 proved equivalent) | 16 | | CI |
 | d84fd7f | 23 (1 proved equivalent) | 16 | 1,298 s | copy of d84fd7f, `build/sig_top_m` |
-| MUT_COMMIT | MUT_ALL | MUT_CONTROL | MUT_TIME | copy of MUT_COMMIT, `build/sig_top_m` |
+| 3dc162d | 24 (1 proved equivalent) | 16 | 1,159 s | copy of 3dc162d, `build/sig_top_m` |
 
 Stimulus added to `+test=directed`, in every slice:
 
 - Queues 320 and 321 of VF 12 debited in consecutive cycles and followed by a queue of VF 0, so that 321 takes the VF count forwarded from one stage ahead while the operation behind it has no hit. This catches mutant 3 (the near-forward select of slice 4 taken from the next stage): `BENCH FAIL directed cycle 14074: pop0 of queue 0x141 in tick 877, outside its window [927, 929]` on the hand-written copy.
-- Two debits of one queue of the unshaped VF 7 at 1 to 6 cycles apart (queues 323 and 370 to 374), and then a debit of a queue of VF 23, which must find VF 23 at 0. This is meant for mutant 29 (bit 4 of a forwarded VF stuck at 1 in slice 2). The run of d84fd7f had the 1-cycle pair only and mutant 29 survived it, because the mutant sits in the forward from one stage. Copies with the bit stuck in the forward from each stage 1 to 6 alone each fail, on the queue of that spacing (`BENCH FAIL directed cycle 19353: pop0 of queue 0x172 in tick 1207, outside its window [957, 959]` for stage 2).
+- Two debits of one queue of the unshaped VF 7 at 1 to 6 cycles apart (queues 323 and 370 to 374), and then a debit of a queue of VF 23, which must find VF 23 at 0. This catches mutant 29 (bit 4 of a forwarded VF stuck at 1 in slice 2), which survived the run of d84fd7f with the 1-cycle pair alone, because it sits in the forward from two stages ahead. The mutant run fails with `BENCH FAIL directed cycle 19353: pop0 of queue 0x572 in tick 1207, outside its window [957, 959] (debits 1 to 2)`. Copies with the bit stuck in the forward from each of the six stages alone each fail on the queue of that spacing.
 - An indirect read of queue 325 while 24 debits pass through the same slice's pipeline ahead of it. This catches mutant 27 (every debit of slice 7 reported as a finished configuration access): `BENCH FAIL directed cycle 15793: read of 0x108 (size 2) read 0x00000000, expected 0x4b0003e8 under mask 0xffc00000`.
 - A walker backlog of 60 queues in slice 5 whose heads all carry a recheck and are still short at their due (for mutant 8, below).
 
-Survivors of the all draw at MUT_COMMIT and why they stay:
+Survivors of the all draw at 3dc162d and why they stay:
 
 | Mutant | Change | Why it survives |
 |---|---|---|
@@ -182,11 +182,10 @@ Survivors of the all draw at MUT_COMMIT and why they stay:
 | 16 | write clock of one state RAM of slice 5 inverted | The write lands half a cycle early. Every read of a queue whose write-back is still pending is forwarded from the pipeline, so the RAM's earlier content is never used. |
 | 20 | test pin of the clock gate of slice 1 held low | It acts only in scan mode, where the RTL has no chains, the handshake synchronizers are held and the slices are reset again at the next `WAKE`. |
 | 25 | `fab_rst_n` left out of the fab half's handshake reset | Only the acknowledge synchronizer of the AHB slave then misses a `fab_clk` reset. The core half clears the acknowledge toggle as soon as that reset asserts, and the synchronizer follows within two `fab_clk` cycles, before the slave leaves reset. |
-MUT_SURVIVOR_29
 
 The control survivors are 97 (the VF term of the recheck clear in slice 4 inverted, which only keeps a recheck that is already clear at a new run), 100 (the length bus of a slice loaded while its valid is low), 104 (scrub grant in slice 1, no run reaches a scrub) and 108 (held-list choice against a pending append in slice 1), the same four as at 62e30c1.
 
-Mutants 4, 9, 16, 20 and 25 were judged by reading the RTL, not by a proof, and the check's own equivalence proof did not decide them. With them, reaching 26 of 30 needs a different draw or a design change, and neither is made here.
+Mutants 4, 9, 16, 20 and 25 were judged by reading the RTL and mutant 8 by a probe, not by a proof, and the check's own proof did not decide them. If they are right, the bar of 26 cannot be reached with this draw, and the draw is not changed. The pending row stays open.
 
 ## Variants R20 and R23
 
