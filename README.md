@@ -58,7 +58,7 @@ between them.
 | SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
-| coverage, lines and branches | 90% | slice 98.4% and 96.9%, top 98.7% and 97.1% | `signoff --only coverage`, commit c8caa71 |
+| coverage, lines and branches | 90% | slice 98.6% and 97.2%, top 98.8% and 97.5% | `signoff --only coverage`, commit f8915a1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 24 of 30 with the control bar met (commit 3dc162d) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |

@@ -203,4 +203,4 @@ R20, skid buffer. The third power-down follows the release of about 400 held pop
 
 The run passes on the RTL, on a copy whose `DRAIN` ends on `idle` alone, and on a copy whose steering reports empty without looking at the skid buffers. The first copy still fails `+test=directed` (`BENCH FAIL directed cycle 37787: queue 0x7ce still owes a pop (2 debits accepted, at most 1 popped)`). A debit waits in a skid buffer only while its slice has no debit credit, and that already keeps `DRAIN` from ending. It is sent within a cycle of the credit's return, and the slice that returned the credit still has to drain its pipeline before `idle` can rise, which takes longer than the debit takes to reach its input FIFO. So the skid buffer part of the fix cannot be told apart at the ports, and the design review says so.
 
-The bench runs on both configurations at COMMIT_FINAL: BENCH_FIGURES.
+At f8915a1 `signoff run --only lock,design,bench,coverage -j 4` passes at both levels (`build/sig_slice`, `build/sig_top`). The ten runs take 20.6 s of simulation for the slice configuration and 22.8 s for the top, the longest being `+test=directed` at 40,134 cycles, and the throughput figures are as before (2,000, 376, 1,000 and 1,333). Coverage is 98.6 % of lines and 97.2 % of branches for the slice, 98.8 % and 97.5 % for the top.
