@@ -26,6 +26,6 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top placement | 8e79481 to 1daea5f | `make top` | WNS +2.2 ps, TNS 0 at SS after detailed placement; cells 4,853 to 6,050 um2, die 493.8 x 306.7 um | the pick loop selects among 280 compares registered a cycle early; the placement region was dropped (GPL-0304) ([record](records/top-placement.md)) |
 | CI on a clean checkout | 62e30c1 | `.ci/run` | 9 of 9 steps pass in 27 min with other runs on the machine; slice mutants 2 of 2 bars, top mutants 21 of 30 (open), coverage passes at both levels | the tally now expects nine steps |
 | gate-level simulation, slice | af02815, then 515725c | `signoff run signoff/slice.toml --only gatesim` | 0 of 10 runs pass from seed 1 and all ones (regulator watch at cycle 0), then 10 of 10 from every start on `1_synth.v` | no output is judged before the first reset has acted ([record](records/verification.md)) |
-| gate-level simulation, both levels | GS_COMMIT | `signoff run signoff/slice.toml --only gatesim`, and the same for `top.toml` with the slice views of global route | GS_RESULT | the final netlists are still missing |
+| gate-level simulation, both levels | f8915a1 | `signoff run signoff/slice.toml --only gatesim`, and the same for `top.toml` with the slice views of global route | 10 of 10 runs pass from every start on the synthesized netlist of each level | only the final netlists are missing |
 | top mutants | d84fd7f, 3dc162d | `signoff run signoff/top.toml --only mutants -j 4` | 23 of 30, then 24 of 30; control 16 of 20 both times, 1,159 s | stimulus in every slice; the survivors left show no port difference ([record](records/verification.md)) |
 | R20 and R23 variants | 0f252f5 | `signoff run signoff/top.toml --only bench` and faulty copies | R23's immediate-path fault fails `+test=power`; R20's skid buffer holds a debit at the command and both faults pass | R23 closed, R20's skid term cannot be told apart at the ports |

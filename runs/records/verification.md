@@ -148,8 +148,8 @@ The regulator watch sampled `pwr_req` at the first falling edge of `core_clk`, b
 |---|---|---|---|---|
 | slice | `build/slice/1_synth.v` | af02815 | 0 of 10, seed 1 and all ones fail at cycle 0 | `build/sig_slice_gs0` |
 | slice | same | 515725c | 10 of 10 | `build/sig_slice_gs1` |
-| slice | same | GS_COMMIT | GS_SLICE | `build/sig_slice_gs` |
-| top | `build/top/1_synth.v` (`make top-synth`) | GS_COMMIT | GS_TOP | `build/sig_top_gs` |
+| slice | same | f8915a1 | 10 of 10, 285 s | `build/sig_slice_gs` |
+| top | `build/top/1_synth.v` (`make top-synth`) | f8915a1 | 10 of 10, 195 s | `build/sig_top_gs` |
 
 The top's check reads the slice's Liberty views, which this build folder did not hold, so it ran with `-D slice_views=build/slice_views` on views written from the slice after global route. Both levels still fail the final netlist item, because neither level is routed.
 
