@@ -157,7 +157,7 @@ The fixed watch was shown to fail on two copies of the RTL built outside the rep
 
 ## Mutants of the top
 
-The CI run at 62e30c1 caught 21 of the 30 drawn mutants. Most directed stimulus sat in slice 0, while the draw takes mutants from every slice instance. Each survivor was read in `mutants/mutants.csv` and written again by hand into a copy of the RTL, in every slice, to see whether new stimulus shows it. The draw and the RTL are unchanged, so the draw is the same at every commit below.
+The CI run at 62e30c1 caught 21 of the 30 drawn mutants. Most directed stimulus sat in slice 0, while the draw takes mutants from every slice instance. Each survivor was read in `mutants/mutants.csv`. Those that stimulus could show (3, 8, 27 and 29) were written again by hand into a copy of the RTL, in every slice, and run against the new stimulus. The draw and the RTL are unchanged, so the draw is the same at every commit below.
 
 | Bench | All (bar 26 of 30) | Control (bar 14 of 20) | Wall time at -j 4 | Run |
 |---|---|---|---|---|
