@@ -153,7 +153,7 @@ The regulator watch sampled `pwr_req` at the first falling edge of `core_clk`, b
 
 The top's check reads the slice's Liberty views, which this build folder did not hold, so it ran with `-D slice_views=build/slice_views` on views written from the slice after global route. Both levels still fail the final netlist item, because neither level is routed.
 
-The fixed watch was shown to fail on two copies of the RTL built outside the repository with the bench's own Verilator command. A power controller that leaves `WAIT_LOW` at once fails `+test=power` (`BENCH FAIL power cycle 2040: pwr_req rose while pwr_good was still high`, then at cycle 11622 as before). A request flop that resets high fails every run at cycle 2 (`BENCH FAIL workload cycle 2: pwr_req rose while pwr_good was still high`).
+The fixed watch was shown to fail on two copies of the RTL built outside the repository with the bench's own Verilator command. A power controller that leaves `WAIT_LOW` at once fails `+test=power` (`BENCH FAIL power cycle 2040: pwr_req rose while pwr_good was still high`, then at cycle 11622 as before). A request flop that resets high fails `+test=workload` and `+test=power` (the two runs tried) at cycle 2 (`BENCH FAIL workload cycle 2: pwr_req rose while pwr_good was still high`).
 
 ## Mutants of the top
 
