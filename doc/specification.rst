@@ -596,14 +596,40 @@ The die is 4 x 62 + 3 x 10 = 278 um of slices plus 11 um at each edge for
 the bus pins, about 300 um wide, and 2 x 140 + 18 = 298 um high, so it is
 near square at about 300 x 300 um.
 
-The first placed netlists are larger than this estimate. The slice has
-43,839 cells and 7,217 scan flops (``make slice-check`` at commit bb307e2),
-so at the same 53% and 140.4 um height it is 110.2 um wide. The top has
-46,153 cells after synthesis (commit 1daea5f) and needs a spine of
-23.76 um. Two rows of four such slices with 11.2 um channels give a die of
-493.8 x 306.7 um, an aspect ratio of 1.6. A near-square outline needs
-either a smaller slice or another arrangement of the slices, and is still
-open.
+The netlists are larger than this estimate, and the outline is derived
+again from the layouts (``make outline``). The routed slice holds
+6,648 um\ :sup:`2` of cells, 53 um\ :sup:`2` of taps and
+1,788 um\ :sup:`2` of macros, which fill 56% of its 110.16 x 140.4 um
+trial outline. At 53% it needs a core of 16,016 um\ :sup:`2`. The top,
+placed and with its scan flops, holds 7,596 um\ :sup:`2` of cells and
+27 um\ :sup:`2` of taps. With the top floorplan's rules (a channel of at
+least 10 um on a 1.728 um slice pitch, 10.37 um edges for the bus pins, a
+spine sized for the top's cells at 62% density) the slice height is chosen
+so that the die comes nearest to square.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Trial (routed slice)
+     - Derived
+   * - Slice
+     - 110.16 x 140.40 um, 15,466 um\ :sup:`2`
+     - 88.13 x 185.76 um, 16,371 um\ :sup:`2`
+   * - Channel
+     - 10.80 um
+     - 10.37 um
+   * - Spine
+     - 23.76 um
+     - 33.48 um
+   * - Die
+     - 493.78 x 306.72 um, 151,451 um\ :sup:`2`
+     - 404.35 x 407.16 um, 164,636 um\ :sup:`2`
+
+The derived slice keeps both macro columns (117.6 um of macros in the
+west column) with room above them. The trial outline is the one that the
+present layouts are built on.
 
 The south pins (debit and pop) and the north pins (AHB, power, clocks,
 resets, scan) sit at the middle of their edges. The bus pins sit on the

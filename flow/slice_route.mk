@@ -102,12 +102,32 @@ $(SLICE_DIR)/11_detail_route.odb: $(SLICE_DIR)/stamps/11_detail_route.sha
 	FILL_CELLS="$(SLICE_FILL_CELLS)" THREADS=$(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_ROUTE_ENV) \
 	  $(OPENROAD) -no_init -no_splash -threads $(SLICE_DETAIL_ROUTE_THREADS) -exit flow/common/detail_route.tcl > $(SLICE_DIR)/logs/11_detail_route.log
 
+# routing ECO
+# Hold from the scan enable port is timed only in the shift mode, so the
+# routed slice gets its hold buffers here, and only the nets they touch are
+# routed again.
+SLICE_ECO_SDC := constraints/slice.shift.sdc
+SLICE_ECO_HOLD_MARGIN := 10
+
+.PHONY: slice-eco
+slice-eco: $(SLICE_DIR)/11_eco.odb
+
+$(SLICE_DIR)/stamps/11_eco.sha: $(SLICE_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< $(SLICE_ECO_SDC) flow/common/eco.tcl $(slice_route_scripts),$(SLICE_ECO_HOLD_MARGIN) $(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_FILL_CELLS))
+
+$(SLICE_DIR)/11_eco.odb: $(SLICE_DIR)/stamps/11_eco.sha
+	ECO_SDC=$(SLICE_ECO_SDC) HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FILL_CELLS="$(SLICE_FILL_CELLS)" THREADS=$(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_ROUTE_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads $(SLICE_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(SLICE_DIR)/logs/11_eco.log
+
 # final database, extraction and picture
-$(SLICE_DIR)/stamps/12_final.sha: $(SLICE_DIR)/11_detail_route.odb FORCE
+# The final stage reads the detailed route until the ECO above routes clean.
+SLICE_ROUTED := 11_detail_route
+
+$(SLICE_DIR)/stamps/12_final.sha: $(SLICE_DIR)/$(SLICE_ROUTED).odb FORCE
 	$(call stamp,$< $(SLICE_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(slice_route_scripts),)
 
 $(SLICE_DIR)/12_final.odb: $(SLICE_DIR)/stamps/12_final.sha
-	$(SLICE_ROUTE_OPENROAD) flow/common/final.tcl > $(SLICE_DIR)/logs/12_final.log
+	ROUTED_DB=$(SLICE_ROUTED).odb $(SLICE_ROUTE_OPENROAD) flow/common/final.tcl > $(SLICE_DIR)/logs/12_final.log
 	QT_QPA_PLATFORM=offscreen $(SLICE_ROUTE_OPENROAD) flow/common/final_picture.tcl > $(SLICE_DIR)/logs/12_picture.log 2>&1
 
 # GDS

@@ -46,3 +46,8 @@ reason = "scan flops are swapped in after the floorplan and the four chains are 
 what = "unread_input"
 names = ["scan_mode"]
 reason = "every slice reset is synchronous and the slice clock gate sits at the top, so the slice has no bypass for scan_mode to drive"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_data[54]", "cfg_req_data[55]", "cfg_req_data[56]", "cfg_req_data[57]", "cfg_req_data[58]", "cfg_req_data[59]", "cfg_req_data[60]", "cfg_req_data[61]", "cfg_req_data[62]", "cfg_req_data[63]"]
+reason = "a queue write takes bits 48 to 0 and stamps the entry itself, a VF write takes bits 53 to 0 (63 to 54 are zero in its format), and the counters are read only"

@@ -1,10 +1,26 @@
 set build $::env(BUILD_DIR)
 source flow/common/corners.tcl
-read_db $build/11_detail_route.odb
+# a routing ECO, where one has run, gives the routed database
+set routed 11_detail_route.odb
+if {[info exists ::env(ROUTED_DB)]} {
+  set routed $::env(ROUTED_DB)
+}
+read_db $build/$routed
 source flow/common/rc.tcl
 
 global_connect
 check_placement -verbose
+
+# The scan stitch names its port buffers and their nets after the port bit
+# (scan_out[1]_buffer). Such names do not survive the SPEF, so the bit index
+# is written plainly (scan_out_1_buffer).
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^(\w+)\[(\d+)\]_(buffer|buffered|chain)$} $name -> port bit suffix]} {
+    $object rename ${port}_${bit}_$suffix
+  }
+}
 
 # products
 set physical {}

@@ -1,0 +1,63 @@
+set build $::env(BUILD_DIR)
+source flow/common/corners.tcl
+read_db $build/11_detail_route.odb
+source flow/common/rc.tcl
+
+# parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/logs/11_eco_before.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/logs/11_eco_before.spef
+}
+
+# The shift paths from the scan enable port are timed only in the shift
+# mode, whose SDC gives the port its input delay, so the repair reads it.
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(ECO_SDC)
+source flow/common/timing.tcl
+report_worst_slack -min
+report_tns -min
+
+# repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 100
+detailed_placement
+check_placement -verbose
+
+# Every net on a new or moved cell loses its wires, so that the router
+# connects it again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength [dict keys $touched]] nets rerouted"
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $build/reports/11_eco_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/11_eco_antennas.rpt
+
+write_db $build/11_eco.odb

@@ -315,6 +315,35 @@ columns, so the outline has room to spare above it.
 | Detailed route, iterations 1 to 7 | | | | | | 14,246, 2,227, 1,696, 34, 2, 2, 0 | 68.8 min |
 | Final, extracted | 10.0 | 0.0 | 37.7 | 173.9 | 7.9 | 0 | 4 min |
 
+## Routing ECO for shift hold
+
+The first whole sign-off run on this layout found hold missed in the shift
+mode at two endpoints, by 13.4 ps at SS, 11.9 ps at TT and 11.3 ps at FF,
+from the `scan_enable` port to the SE pins of `u_calendar.held_count`
+flops. The flow times the enable without an input delay, since the
+functional SDC gives it none, so neither the tree's nor global route's hold
+repair saw these paths.
+
+`make slice-eco` (`flow/common/eco.tcl`) read the routed database, extracted
+it, read the shift SDC and repaired hold, which put in 3 hold buffers. It
+then took the wires off the 47 nets on new or moved cells and routed
+incrementally. The router reassigned tracks to every net (229,729 vertical
+wires) over the wiring that was still in place, and its first iteration
+stood at 995,812 markers at 60%, so the run was stopped after 19 minutes.
+The final stage therefore still reads the detailed route
+(`SLICE_ROUTED`), and the two endpoints stay open. Giving the enable its
+shift input delay in the flow's SDC, so that the tree's hold repair covers
+it, is the fix at the source for the next pass.
+
+## Port buffer names
+
+The same run found 16 nets without parasitics, and the power and drop
+checks stopped on them: the scan stitch names its port buffers and their
+nets after the port bit (`scan_out[1]_buffer`), and the names come back
+from the SPEF escaped where the netlist has none. The final stage now
+writes such names with the bit as a plain suffix (`scan_out_1_buffer`)
+before the netlist, DEF and SPEF are written.
+
 ## Unchecked
 
 The register files are still clocked about 50 ps after the flops (227.0 ps
