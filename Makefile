@@ -67,10 +67,21 @@ include flow/slice_route.mk
 include flow/xcheck.mk
 include flow/flat.mk
 
-SIGNOFF_CONFIGS := $(wildcard signoff/slice.toml signoff/top.toml)
+# sign-off of every level from a clean checkout
+# The slice is built to its GDS and views first, because the top reads
+# them, then the top to its GDS. Each level's sign-off run and the
+# project's own checks run even when an earlier one fails, and the target
+# fails if any of them did.
+SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline
 
-signoff: slice top
-	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; exit $$status
+signoff:
+	$(MAKE) slice-route
+	$(MAKE) top-route
+	status=0; \
+	signoff run signoff/slice.toml || status=1; \
+	signoff run signoff/top.toml || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 
 # the checks of every landing
 .PHONY: ci
