@@ -30,3 +30,7 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | gate-level simulation, both levels | f8915a1 | `signoff run signoff/slice.toml --only gatesim`, and the same for `top.toml` with the slice views of global route | 10 of 10 runs pass from every start on the synthesized netlist of each level | only the final netlists are missing |
 | top mutants | d84fd7f, 3dc162d | `signoff run signoff/top.toml --only mutants -j 4` | 23 of 30, then 24 of 30; control 16 of 20 both times, 1,159 s | stimulus in every slice; the survivors left show no port difference ([record](records/verification.md)) |
 | R20 and R23 variants | 0f252f5 | `signoff run signoff/top.toml --only bench` and faulty copies | R23's immediate-path fault fails `+test=power`; R20's skid buffer holds a debit at the command and both faults pass | R23 closed, R20's skid term cannot be told apart at the ports |
+| slice detailed route on the closed placement | 7ad094f, run again at 626707a | `make slice-detail-route` (8 threads) | 14,246, 2,227, 1,696, 34, 2, 2 and 0 markers in seven iterations, 68.8 min, 17.0 GB; extracted setup +10.0 ps at SS, hold +7.9 ps at FF | the slice routes clean on M2 to M5 ([record](records/slice-route.md)) |
+| first whole slice sign-off | 66365da | `signoff run signoff/slice.toml -j 6` | 24 checks pass; structure, parasitics, power, ir and shift hold fail | scan port buffers renamed in the final stage, configuration bits allowed ([record](records/slice-signoff.md)) |
+| slice routing ECO for shift hold | 9d68cb9 | `make slice-eco` | 3 hold buffers; the router reassigned every net, 995,812 markers at 60% of its first iteration, stopped | the final stage reads the detailed route, shift hold stays open ([record](records/slice-route.md)) |
+| second whole slice sign-off | 36f4054 | `signoff run signoff/slice.toml -j 6` | SIGNOFF OPEN under the present list: shift hold -13.4 ps, drop 0.72% against 0.5%, no recorded run | the slice's open items ([record](records/slice-signoff.md)) |
