@@ -531,6 +531,23 @@ and holds the slice resets and the synchronizer outputs inactive.
 capture. Without that, the shift would load the flop with scan data and
 could drop the regulator request, and ``VDD_SW`` with it, during test.
 
+Clock trees
+~~~~~~~~~~~
+
+Every register that times a port path takes the edge within the setup
+uncertainty of ``core_clk`` (33 ps) of its level's mean arrival, and
+within 75 ps on ``fab_clk``, because the port budgets count from that mean.
+Clock pins see at most 60 ps of slew at TT. The slice's tree is built from
+its ``core_clk`` pin, with a buffer of its own at each register file clock
+pin. At the top, each slice's clock passes one ICG at the slice's pin edge,
+and the top's tree root is delayed so that the top's flops that exchange
+data with the slices take the edge within 33 ps of the slices' flops, whose
+insertion delay is read from the slice's Liberty views.
+
+The routed slice meets these targets with an insertion delay of 198.6 ps at
+SS, a skew of 17.7 ps, a spread of 9.3 ps among its port registers and a
+clock slew of 15.1 ps (whole slice sign-off run at commit 36f4054).
+
 Floorplan
 ---------
 
