@@ -20,12 +20,16 @@ intent) and the review table `design_review.rst`.
 | `make ci` | the test command, called by `.ci/run` |
 | `make slice-check` | slice from RTL through placement and scan stitching, then the floorplan check |
 | `make slice-scan-sim` | shift simulation of the four stitched slice chains |
-| `make slice-cts`, `slice-global-route`, `slice-route` | the slice's clock tree, global route, detailed route, GDS and views |
+| `make slice-cts`, `slice-global-route`, `slice-route` | the slice's clock tree, global route, detailed route, final stage, GDS and hand-off views (`build/slice/views/`) |
+| `make slice-eco` | routing ECO of the slice for shift-mode hold (not used by the final stage, see Open) |
 | `make slice-abstract` | the placed slice's LEF and its slow, typical and fast Liberty views |
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
+| `make flat-timing` | timing across the hierarchy in OpenSTA, both final netlists and SPEFs, one corner a session |
+| `make outline` | the near-square outline derived from the measured areas of both levels |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks |
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS is signed off), Yosys with read_slang,
