@@ -132,17 +132,30 @@ $(SLICE_DIR)/12_final.gds: $(SLICE_DIR)/stamps/12_gds.sha $(SLICE_GDS_DIR)/klayo
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_DIR)/logs/12_gds.log 2>&1
 
 # hand-off views, one corner a session
-$(SLICE_DIR)/stamps/views.sha: $(SLICE_DIR)/12_final.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) flow/slice/views.tcl flow/common/libraries.tcl,)
+# The top can read views of the slice before it is routed. Those are written
+# from the global route, with the built clock tree and wires estimated from
+# the placement, into a folder named after the stage.
+SLICE_VIEW_STAGES := 12_final 10_global_route
+slice_view_dir = $(SLICE_DIR)/views$(if $(filter-out 12_final,$(1)),_$(1))
 
-$(SLICE_DIR)/views/shp_slice.lef: $(SLICE_DIR)/stamps/views.sha
-	VIEW=lef CORNER=SS $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_lef.log
+.PHONY: slice-views-global-route
+slice-views-global-route: $(call slice_view_dir,10_global_route)/shp_slice.lef \
+  $(foreach view,slow typical fast,$(call slice_view_dir,10_global_route)/shp_slice_$(view).lib)
 
-$(SLICE_DIR)/views/shp_slice_slow.lib: $(SLICE_DIR)/stamps/views.sha
-	VIEW=slow CORNER=SS $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_slow.log
+define slice_views_rules
+$(SLICE_DIR)/stamps/views_$(1).sha: $(SLICE_DIR)/$(1).odb FORCE
+	$$(call stamp,$$< $(SLICE_SDC) flow/slice/views.tcl flow/common/libraries.tcl flow/common/rc.tcl,)
 
-$(SLICE_DIR)/views/shp_slice_typical.lib: $(SLICE_DIR)/stamps/views.sha
-	VIEW=typical CORNER=TT $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_typical.log
+$(call slice_view_dir,$(1))/shp_slice.lef: $(SLICE_DIR)/stamps/views_$(1).sha
+	VIEW=lef CORNER=SS VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_lef.log
 
-$(SLICE_DIR)/views/shp_slice_fast.lib: $(SLICE_DIR)/stamps/views.sha
-	VIEW=fast CORNER=FF $(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_fast.log
+$(call slice_view_dir,$(1))/shp_slice_slow.lib: $(SLICE_DIR)/stamps/views_$(1).sha
+	VIEW=slow CORNER=SS VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_slow.log
+
+$(call slice_view_dir,$(1))/shp_slice_typical.lib: $(SLICE_DIR)/stamps/views_$(1).sha
+	VIEW=typical CORNER=TT VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_typical.log
+
+$(call slice_view_dir,$(1))/shp_slice_fast.lib: $(SLICE_DIR)/stamps/views_$(1).sha
+	VIEW=fast CORNER=FF VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_fast.log
+endef
+$(foreach stage,$(SLICE_VIEW_STAGES),$(eval $(call slice_views_rules,$(stage))))

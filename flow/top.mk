@@ -21,8 +21,15 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
 
 # placement of the top with the slices as hardened blocks
 TOP_SDC := constraints/top.func.sdc
-TOP_SLICE_LEF := $(SLICE_DIR)/shp_slice.lef
-TOP_SLICE_LIB := $(SLICE_DIR)/shp_slice_slow.lib
+
+# slice views
+# The top reads the slice from the folder of views named here. Until the
+# routed slice's views are copied into build/slice/views, they are written
+# from the slice's global route, with its clock tree built.
+TOP_SLICE_VIEWS ?= $(call slice_view_dir,10_global_route)
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/shp_slice.lef
+TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/shp_slice_slow.lib
+TOP_SLICE_FAST_LIB := $(TOP_SLICE_VIEWS)/shp_slice_fast.lib
 
 # The spine is sized for its cells at this density, once every flop has its
 # scan twin, and placement spreads to the placement density below.
