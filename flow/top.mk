@@ -112,3 +112,156 @@ $(TOP_DIR)/reports/7_detail_place.png: $(TOP_DIR)/stamps/7_image.sha
 # early sign-off of the placed top against the placed slice's views
 top-early: $(TOP_DIR)/7_detail_place.odb $(SLICE_DIR)/shp_slice_slow.lib $(SLICE_DIR)/shp_slice_typical.lib $(SLICE_DIR)/shp_slice_fast.lib
 	signoff run signoff/top.toml --early $< -j 4 -D slice_views=$(SLICE_DIR) --out build/early_top_placed
+
+# scan chains
+# Four top chains shift on core_clk, the bus ranks among their flops, and
+# one on fab_clk. The slices' chains pass through to their own pins.
+TOP_CORE_SCAN_PORTS := 32 33 34 35
+TOP_FAB_SCAN_PORTS := 36
+TOP_SCAN_ROW_PITCH := 1.08
+TOP_SYNC_FIRST_STAGE := sync\.stage\[0\]_reg$$
+TOP_SCAN_BUFFER := BUFx2_ASAP7_75t_$(primary_tag)
+TOP_SCAN_ENV = CORE_SCAN_PORTS="$(TOP_CORE_SCAN_PORTS)" FAB_SCAN_PORTS="$(TOP_FAB_SCAN_PORTS)" SCAN_ROW_PITCH=$(TOP_SCAN_ROW_PITCH) \
+  SYNC_FIRST_STAGE='$(TOP_SYNC_FIRST_STAGE)' SCAN_PORT_BUFFER=$(TOP_SCAN_BUFFER)
+
+.PHONY: top-scan-stitch
+top-scan-stitch: $(TOP_DIR)/8_scan_stitch.odb
+
+$(TOP_DIR)/stamps/8_scan_stitch.sha: $(TOP_DIR)/7_detail_place.odb FORCE
+	$(call stamp,$< flow/top/scan_stitch.tcl $(top_views),$(TOP_CORE_SCAN_PORTS) $(TOP_FAB_SCAN_PORTS) $(TOP_SCAN_ROW_PITCH) '$(TOP_SYNC_FIRST_STAGE)' $(TOP_SCAN_BUFFER))
+
+$(TOP_DIR)/8_scan_stitch.odb: $(TOP_DIR)/stamps/8_scan_stitch.sha
+	IN_DB=$(TOP_DIR)/7_detail_place.odb OUT_DB=$@ $(TOP_SCAN_ENV) $(TOP_OPENROAD) flow/top/scan_stitch.tcl > $(TOP_DIR)/logs/8_scan_stitch.log
+
+# back end
+# From the clock tree on, the top runs the slice's stage scripts on both
+# corners, with the slice's slow or fast view beside the cells. M1 is left to
+# the rails and the cell pins, as in the slice, and M8 and M9 carry power only.
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M5
+TOP_ROUTE_ENV = LEVEL=top DESIGN=shp_top BUILD_DIR=$(TOP_DIR) FLOW_DIR=flow/top SDC_FILE=$(TOP_SDC) \
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_ENABLE_PORT=scan_enable \
+  LIBS_SS="$(LIBS_SS) $(TOP_SLICE_LIB)" LIBS_FF="$(LIBS_FF) $(TOP_SLICE_FAST_LIB)" MACRO_LIBS= \
+  SLICE_LIB_SS=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FAST_LIB)
+TOP_ROUTE_OPENROAD = $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+top_route_scripts := flow/common/corners.tcl flow/common/rc.tcl flow/common/timing.tcl flow/common/stage_reports.tcl
+top_route_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
+
+# clock tree
+# The delay buffers between core_clk and the top's tree root make up for the
+# slices' own insertion delay.
+TOP_CTS_BUFFERS := $(SLICE_CTS_BUFFERS)
+TOP_CTS_ROOT_BUFFER := $(SLICE_CTS_ROOT_BUFFER)
+TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_$(primary_tag)
+TOP_CTS_MAX_DELAY_BUFFERS := 24
+TOP_SETUP_MARGIN := 0
+TOP_HOLD_MARGIN := 15
+TOP_MAX_UTILIZATION := 85
+TOP_REPAIR_ENV = CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) \
+  CTS_MAX_DELAY_BUFFERS=$(TOP_CTS_MAX_DELAY_BUFFERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  MAX_UTILIZATION=$(TOP_MAX_UTILIZATION)
+top_repair_settings = $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_MAX_DELAY_BUFFERS) \
+  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_UTILIZATION)
+
+.PHONY: top-cts top-global-route top-detail-route top-final top-gds top-route top-clock-report
+top-cts: $(TOP_DIR)/9_cts.odb
+
+$(TOP_DIR)/stamps/9_cts.sha: $(TOP_DIR)/8_scan_stitch.odb FORCE
+	$(call stamp,$< $(TOP_SDC) flow/top/cts.tcl flow/top/clock_arrivals.tcl $(top_route_scripts) $(top_route_views),$(top_repair_settings))
+
+$(TOP_DIR)/9_cts.odb: $(TOP_DIR)/stamps/9_cts.sha
+	$(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/logs/9_cts.log
+
+# global and detailed routing
+# pdngen's straps take part of M2 and M5 to M7 in the spine, and M6 and M7
+# over the slices, so those capacities are cut beyond the platform's.
+TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.3 M6 0.2 M7 0.2
+TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
+TOP_DETAIL_ROUTE_THREADS ?= $(THREADS)
+
+top-global-route: $(TOP_DIR)/10_global_route.odb
+top-detail-route: $(TOP_DIR)/11_detail_route.odb
+top-final: $(TOP_DIR)/12_final.odb
+top-gds: $(TOP_DIR)/12_final.gds
+top-route: top-gds
+
+$(TOP_DIR)/stamps/10_global_route.sha: $(TOP_DIR)/9_cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) flow/common/global_route.tcl $(top_route_scripts) $(top_route_views),$(TOP_ROUTE_ADJUSTMENTS) $(top_repair_settings))
+
+$(TOP_DIR)/10_global_route.odb: $(TOP_DIR)/stamps/10_global_route.sha
+	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/common/global_route.tcl > $(TOP_DIR)/logs/10_global_route.log
+
+$(TOP_DIR)/stamps/11_detail_route.sha: $(TOP_DIR)/10_global_route.odb FORCE
+	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl $(top_route_views),$(TOP_SIGNAL_LAYERS) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS))
+
+$(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
+	FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_ROUTE_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/detail_route.tcl > $(TOP_DIR)/logs/11_detail_route.log
+
+# final database, extraction and picture
+$(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)
+
+$(TOP_DIR)/12_final.odb: $(TOP_DIR)/stamps/12_final.sha
+	$(TOP_ROUTE_OPENROAD) flow/common/final.tcl > $(TOP_DIR)/logs/12_final.log
+	QT_QPA_PLATFORM=offscreen $(TOP_ROUTE_OPENROAD) flow/common/final_picture.tcl > $(TOP_DIR)/logs/12_picture.log 2>&1
+
+# clock tree figures of a stage against the targets
+TOP_CLOCK_STAGE ?= 12_final
+top-clock-report: $(TOP_DIR)/reports/$(TOP_CLOCK_STAGE)_clock_tree.txt
+
+$(TOP_DIR)/reports/%_clock_tree.txt: $(TOP_DIR)/%.odb flow/top/clock_report.tcl flow/top/clock_arrivals.tcl $(top_route_views)
+	STAGE=$* OUT_REPORT=$@ $(TOP_ROUTE_OPENROAD) flow/top/clock_report.tcl > $(TOP_DIR)/logs/$*_clock_tree.log
+
+# GDS
+# The slice cell comes from TOP_SLICE_GDS where that file exists. Until then
+# it stays empty, as the register files inside it always do.
+TOP_SLICE_GDS ?= $(SLICE_DIR)/12_final.gds
+TOP_GDS_DIR := $(TOP_DIR)/gds
+top_gds_inputs = $(SLICE_CELL_GDS) $(wildcard $(TOP_SLICE_GDS))
+top_gds_empty = $(if $(wildcard $(TOP_SLICE_GDS)),fakeregfile.*,fakeregfile.*|shp_slice)
+
+$(TOP_GDS_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_SLICE_LEF)
+	@mkdir -p $(@D)
+	cp $(TECH_LEF) $(TOP_GDS_DIR)/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_GDS_DIR)/klayout_tech.lef $(CELL_LEFS) $(TOP_SLICE_LEF) --reference-dir $(TOP_DIR)
+
+$(TOP_DIR)/stamps/12_gds.sha: $(TOP_DIR)/12_final.odb FORCE
+	$(call stamp,$(TOP_DIR)/12_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py $(top_gds_inputs),$(top_gds_empty))
+
+$(TOP_DIR)/12_final.gds: $(TOP_DIR)/stamps/12_gds.sha $(TOP_GDS_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(top_gds_empty)' klayout -zz -rd design_name=shp_top -rd in_def=$(TOP_DIR)/12_final.def \
+	  -rd in_files="$(top_gds_inputs)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_GDS_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/12_gds.log 2>&1
+
+# scan shift simulation
+# The slices are simulated from their stitched netlist, so the 32 slice
+# chains are flushed through the top's clamps too. The cut run ties the scan
+# input of one flop of a top chain low and must fail.
+TOP_SCAN_SIM_DIR := $(TOP_DIR)/scan_sim
+TOP_SCAN_NETLIST ?= $(TOP_DIR)/8_scan_stitch.v
+TOP_SCAN_CUT_CHAIN := scan_in[33]
+TOP_SCAN_CUT_LINK := 700
+top_scan_sources := tb/scan/icg_model.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_32x46.v \
+  $(SLICE_SCAN_NETLIST) tb/scan/shp_top_scan_tb.sv
+top_scan_lengths = $(shell awk 'FNR == NR { split($$1, port, /[][]/); slice[port[2]] = $$3; next } \
+  { split($$1, port, /[][]/); printf "+length%s=%s ", port[2], ($$4 == "chain" ? slice[$$5] : $$3) }' \
+  $(SLICE_DIR)/reports/8_scan_chains.txt $(TOP_DIR)/reports/8_scan_chains.txt)
+
+.PHONY: top-scan-sim top-scan-sim-cut
+top-scan-sim: $(SLICE_SCAN_SIM_DIR)/cells.v $(TOP_DIR)/8_scan_stitch.odb $(SLICE_DIR)/8_scan_stitch.odb
+	@mkdir -p $(TOP_SCAN_SIM_DIR)
+	iverilog -g2012 -o $(TOP_SCAN_SIM_DIR)/shift.vvp -s shp_top_scan_tb $(SLICE_SCAN_SIM_DIR)/cells.v $(top_scan_sources) $(TOP_SCAN_NETLIST) \
+	  > $(TOP_SCAN_SIM_DIR)/compile.log 2>&1
+	vvp -n $(TOP_SCAN_SIM_DIR)/shift.vvp $(top_scan_lengths) 2>&1 | tee $(TOP_SCAN_SIM_DIR)/shift.log
+	grep -q "SCAN SHIFT PASS" $(TOP_SCAN_SIM_DIR)/shift.log
+
+top-scan-sim-cut: $(SLICE_SCAN_SIM_DIR)/cells.v $(TOP_DIR)/8_scan_stitch.odb $(SLICE_DIR)/8_scan_stitch.odb
+	@mkdir -p $(TOP_SCAN_SIM_DIR)
+	$(PYTHON) scripts/scan_cut.py --chain '$(TOP_SCAN_CUT_CHAIN)' --link $(TOP_SCAN_CUT_LINK) \
+	  $(TOP_SCAN_NETLIST) $(TOP_DIR)/reports/8_scan_order.txt $(TOP_SCAN_SIM_DIR)/cut.v | tee $(TOP_SCAN_SIM_DIR)/cut.log
+	iverilog -g2012 -o $(TOP_SCAN_SIM_DIR)/cut.vvp -s shp_top_scan_tb $(SLICE_SCAN_SIM_DIR)/cells.v $(top_scan_sources) $(TOP_SCAN_SIM_DIR)/cut.v \
+	  > $(TOP_SCAN_SIM_DIR)/cut_compile.log 2>&1
+	! vvp -n $(TOP_SCAN_SIM_DIR)/cut.vvp $(top_scan_lengths) 2>&1 | tee -a $(TOP_SCAN_SIM_DIR)/cut.log
+	grep -q "SCAN SHIFT FAIL" $(TOP_SCAN_SIM_DIR)/cut.log
