@@ -137,15 +137,16 @@ $(TOP_DIR)/8_scan_stitch.odb: $(TOP_DIR)/stamps/8_scan_stitch.sha
 # From the clock tree on, the top runs the slice's stage scripts on both
 # corners, with the slice's slow or fast view beside the cells. M1 is left to
 # the rails and the cell pins, as in the slice, and M8 and M9 carry power only.
+TOP_FLOW_SDC := flow/top/flow.func.sdc
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M5
-TOP_ROUTE_ENV = LEVEL=top DESIGN=shp_top BUILD_DIR=$(TOP_DIR) FLOW_DIR=flow/top SDC_FILE=$(TOP_SDC) \
+TOP_ROUTE_ENV = LEVEL=top DESIGN=shp_top BUILD_DIR=$(TOP_DIR) FLOW_DIR=flow/top SDC_FILE=$(TOP_FLOW_SDC) \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) SCAN_ENABLE_PORT=scan_enable \
   LIBS_SS="$(LIBS_SS) $(TOP_SLICE_LIB)" LIBS_FF="$(LIBS_FF) $(TOP_SLICE_FAST_LIB)" MACRO_LIBS= \
   SLICE_LIB_SS=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FAST_LIB)
 TOP_ROUTE_OPENROAD = $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 top_route_scripts := flow/common/corners.tcl flow/common/rc.tcl flow/common/timing.tcl flow/common/stage_reports.tcl
-top_route_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
+top_route_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_FLOW_SDC)
 
 # clock tree
 # The delay buffers between core_clk and the top's tree root make up for the
@@ -156,7 +157,9 @@ TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_$(primary_tag)
 TOP_CTS_MAX_DELAY_BUFFERS := 24
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 15
-TOP_MAX_UTILIZATION := 85
+# The slices count into the utilization that the repairs see (87% once
+# placed), so only the legalizer bounds the spine.
+TOP_MAX_UTILIZATION := 100
 TOP_REPAIR_ENV = CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) \
   CTS_MAX_DELAY_BUFFERS=$(TOP_CTS_MAX_DELAY_BUFFERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   MAX_UTILIZATION=$(TOP_MAX_UTILIZATION)

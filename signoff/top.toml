@@ -1,14 +1,24 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
-# an early run can point this at views of a placed slice with -D
+# the slice views that the top was built on; an early run can point this at
+# views of a placed slice with -D
 [vars]
-slice_views = "build/slice"
+slice_views = "build/slice/views_10_global_route"
 
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+odb = "build/top/12_final.odb"
+gds = "build/top/12_final.gds"
+
+# Each slice counts at its register files' 11.7 mW, as the specification
+# states under Power and IR drop. The feed points are the bumps' straps on
+# M9 as the grid stage writes them (build/top/reports/3_bumps.toml).
+[power]
+macro_mw.shp_slice = 11.7
+sources.VDD_AON = [["M9", 23.500, 153.360], ["M9", 123.500, 153.360], ["M9", 223.500, 153.360], ["M9", 323.500, 153.360], ["M9", 423.500, 153.360]]
+sources.VDD_SW = [["M9", 28.500, 53.360], ["M9", 18.500, 53.360], ["M9", 128.500, 53.360], ["M9", 118.500, 53.360], ["M9", 228.500, 53.360], ["M9", 218.500, 53.360], ["M9", 328.500, 53.360], ["M9", 318.500, 53.360], ["M9", 428.500, 53.360], ["M9", 418.500, 53.360], ["M9", 78.500, 103.360], ["M9", 68.500, 103.360], ["M9", 178.500, 103.360], ["M9", 168.500, 103.360], ["M9", 278.500, 103.360], ["M9", 268.500, 103.360], ["M9", 378.500, 103.360], ["M9", 368.500, 103.360], ["M9", 478.500, 103.360], ["M9", 468.500, 103.360], ["M9", 78.500, 203.360], ["M9", 68.500, 203.360], ["M9", 178.500, 203.360], ["M9", 168.500, 203.360], ["M9", 278.500, 203.360], ["M9", 268.500, 203.360], ["M9", 378.500, 203.360], ["M9", 368.500, 203.360], ["M9", 478.500, 203.360], ["M9", 468.500, 203.360], ["M9", 28.500, 253.360], ["M9", 18.500, 253.360], ["M9", 128.500, 253.360], ["M9", 118.500, 253.360], ["M9", 228.500, 253.360], ["M9", 218.500, 253.360], ["M9", 328.500, 253.360], ["M9", 318.500, 253.360], ["M9", 428.500, 253.360], ["M9", 418.500, 253.360]]
+sources.VSS = [["M9", 73.500, 53.360], ["M9", 173.500, 53.360], ["M9", 273.500, 53.360], ["M9", 373.500, 53.360], ["M9", 473.500, 53.360], ["M9", 23.500, 103.360], ["M9", 123.500, 103.360], ["M9", 223.500, 103.360], ["M9", 323.500, 103.360], ["M9", 423.500, 103.360], ["M9", 76.150, 153.360], ["M9", 66.150, 153.360], ["M9", 176.150, 153.360], ["M9", 166.150, 153.360], ["M9", 276.150, 153.360], ["M9", 266.150, 153.360], ["M9", 376.150, 153.360], ["M9", 366.150, 153.360], ["M9", 476.150, 153.360], ["M9", 466.150, 153.360], ["M9", 23.500, 203.360], ["M9", 123.500, 203.360], ["M9", 223.500, 203.360], ["M9", 323.500, 203.360], ["M9", 423.500, 203.360], ["M9", 73.500, 253.360], ["M9", 173.500, 253.360], ["M9", 273.500, 253.360], ["M9", 373.500, 253.360], ["M9", 473.500, 253.360]]
 
 # the functional port budgets hold in shift too
 [[timing.port]]
@@ -83,8 +93,8 @@ sdc = ["constraints/top.shift.sdc"]
 
 [[macro]]
 name = "shp_slice"
-lef = "build/slice/shp_slice.lef"
-gds = "build/slice/6_final.gds"
+lef = "$slice_views/shp_slice.lef"
+gds = "build/slice/12_final.gds"
 lib = { slow = "$slice_views/shp_slice_slow.lib", typical = "$slice_views/shp_slice_typical.lib", fast = "$slice_views/shp_slice_fast.lib" }
 
 # the platform's fakeregfile views are typical only, so one file serves every role
