@@ -109,21 +109,29 @@ set slice_root [[$block findInst clkbuf_slices_root] findITerm A]
 
 lassign [offset] gap top slices
 puts [format "before balancing: top flops %.1f ps, slice pins %.1f ps, slice flops %.1f ps, gap %.1f ps" $top $slices [expr {$slices + $internal}] $gap]
+# After the first buffer has shown its delay, the rest of the estimate goes
+# in at once, and single buffers then settle the remainder.
 set added 0
 set step 0
 while {$added < $::env(CTS_MAX_DELAY_BUFFERS)} {
   if {$gap > $step / 2.0 && $gap > 0} {
-    delay_root [$top_root getNet] $top_root clkbuf_top_delay_$added
+    set count [expr {$step > 0 ? max(1, int(round($gap / $step))) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_root [$top_root getNet] $top_root clkbuf_top_delay_[expr {$added + $index}]
+    }
   } elseif {-$gap > $step / 2.0 && $gap < 0} {
-    delay_root [$slice_root getNet] $slice_root clkbuf_slices_delay_$added
+    set count [expr {$step > 0 ? max(1, int(round(-$gap / $step))) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_root [$slice_root getNet] $slice_root clkbuf_slices_delay_[expr {$added + $index}]
+    }
   } else {
     break
   }
-  incr added
+  incr added $count
   set before $gap
   lassign [offset] gap top slices
-  set step [expr {abs($before - $gap)}]
-  puts [format "delay buffer %d: top flops %.1f ps, slice flops %.1f ps, gap %.1f ps" $added $top [expr {$slices + $internal}] $gap]
+  set step [expr {abs($before - $gap) / $count}]
+  puts [format "delay buffers %d: top flops %.1f ps, slice flops %.1f ps, gap %.1f ps" $added $top [expr {$slices + $internal}] $gap]
 }
 
 detailed_placement
@@ -142,7 +150,10 @@ tee -quiet -append -file $build/reports/9_cts_before_repair.rpt \
 # repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization $::env(MAX_UTILIZATION)
-detailed_placement
+
+# The hold buffers crowd the port registers under the slice pin strips, so
+# the legalizer may move them further along the spine than by default.
+detailed_placement -max_displacement {2000 100}
 check_placement -verbose
 
 write_db $build/9_cts.odb

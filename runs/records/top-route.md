@@ -1,0 +1,129 @@
+# Top back end: scan stitch to routed layout
+
+The top was taken from detailed placement towards a routed layout by the
+stages of `flow/top.mk`: scan stitch (8), clock tree (9), global route (10),
+detailed route with fill (11), final database and extraction (12) and the
+GDS. From the clock tree on, the top runs the slice's stage scripts
+(`flow/common/global_route.tcl`, `detail_route.tcl`, `final.tcl`) with both
+corners loaded and the slice's slow or fast view beside the cells. Only the
+clock tree has a script of its own (`flow/top/cts.tcl`), because the
+slice's would take the slices' clock pins off their clock gates.
+
+## Slice views
+
+The routed slice's final views did not exist when these runs started, so
+the top read views written from the slice's global-route database
+(`make slice-views-global-route`, folder `build/slice/views_10_global_route`),
+with the slice's clock tree built and its wires estimated from the
+placement. The folder is the make variable `TOP_SLICE_VIEWS`. Once the
+routed slice's views are copied into `build/slice/views`, `make top-route
+TOP_SLICE_VIEWS=build/slice/views` rebuilds the top on them from the
+floorplan on. The slice flow gained only the view stage as a variable
+(`flow/slice/views.tcl`, `flow/slice_route.mk`); none of its stamped stages
+changed.
+
+| View | Clock tree path, rise (ps) |
+|---|---|
+| slow | 177.2 to 213.0 |
+| typical | 135.7 to 162.1 |
+| fast | 111.4 to 132.8 |
+
+These figures may read up to about 40 ps over the routed slice's, as the
+clock tree of a block did before routing on this machine, so the top's
+balance must be checked again on the final views.
+
+With these views the top was placed again (`make top`, 12.5 minutes):
+setup WNS +1.8 ps and TNS 0 at SS with ideal clocks.
+
+## Scan stitch
+
+`flow/top/scan_stitch.tcl` traces each SDFH's clock pin back to its port,
+which gives 6,128 flops on `core_clk` and 90 on `fab_clk`. Each domain is
+cut by x into bands of equal count, and each chain comes down the west half
+of its band from the north edge of the spine and goes back up the east
+half, so that it starts and ends below the scan pins. Three synchronizer
+first stages are scan flops (the request, acknowledge and `pwr_good`
+synchronizers), and none ends a chain. The eight reset synchronizer flops
+have asynchronous resets, so they have no scan twin and are in no chain.
+
+```
+scan_in[32] scan_out[32] 1532 flops 2054 um core_clk first u_bus_stage_w.side_out\[1\]_reg
+scan_in[33] scan_out[33] 1532 flops 2744 um core_clk
+scan_in[34] scan_out[34] 1532 flops 5268 um core_clk
+scan_in[35] scan_out[35] 1532 flops 2106 um core_clk
+scan_in[36] scan_out[36] 90 flops 479 um fab_clk
+```
+
+The RTL takes `scan_in[31:0]` through the input clamps to the slices'
+`scan_in` pins, but ends each slice's `scan_out` at its output clamp and
+ties every `scan_out` port low. The stitch checks that each slice
+`scan_in[k]` of slice `s` comes from port `4s+k` (through repair buffers if
+any), and joins the output clamp of each slice `scan_out[k]` to port
+`scan_out[4s+k]`. Every one of the 74 scan ports gets a BUFx2 in the spine
+row below its pin, since the pins stand at the die edge of the channel,
+which has no rows.
+
+The shift simulation (`make top-scan-sim`) runs the stitched top netlist
+with the slices from their own stitched netlist (`build/slice/8_scan_stitch.v`),
+so all 37 chains shift through the top: 256 random bits each, both clocks
+at 10 ns, `scan_mode` high. It passed, each chain returning its stream after
+1,532, 90 or the slice's 1,805 and 1,802 edges, and took 39.4 minutes in
+Icarus for about 410,000 cells.
+
+With the scan input of flop 700 of chain 33 (`u_group_bucket.tokens[357]_reg`)
+tied low (`make top-scan-sim-cut`) it failed with 129 mismatches, all on
+chain 33, as it must (37 minutes). The testbench repeats the shift and
+check loop of the slice's, which was left as it is so that the slice's
+passing run still stands for its committed files.
+
+## Clock tree
+
+The slices' clocks leave the top's tree at an ICG each. Their flops take
+the edge the slice view's insertion delay (about 195 ps at SS) after the
+slice pin, so the top's flops must be later than the slice pins by that
+much for the port budgets of both levels to hold. The tree builder cannot
+do this: it would balance the gates' clock pins with the top's flops and
+leave every slice about 220 ps late.
+
+So the eight gates leave `core_clk` while the tree is built for the top's
+flops alone (6,464 sinks, BUFx4 to BUFx12, path depth 7 to 8). The gates
+are then driven from a branch of their own: a BUFx12 below the `core_clk`
+pin, and one BUFx12 for the west four gates and one for the east four, each
+at the middle of its gates. Delay buffers (BUFx4) then go in ahead of the
+top's tree root, one at a time, until the mean arrival at the top's flops
+is within half a buffer of that of the slices' flops (pin arrival plus the
+view's mean insertion delay):
+
+```
+before balancing: top flops 396.2 ps, slice pins 354.8 ps, slice flops 549.9 ps, gap 153.7 ps
+delay buffer 1: top flops 433.2 ps, slice flops 548.0 ps, gap 114.8 ps
+...
+delay buffer 6: top flops 554.3 ps, slice flops 548.0 ps, gap -6.3 ps
+```
+
+`flow/top/clock_report.tcl` (`make top-clock-report TOP_CLOCK_STAGE=...`)
+measures each clock's insertion delay and skew at both corners, the
+registers on port paths against their mean, and each slice's flops (pin plus
+view) against the top's mean. The specification gives no skew figure of its
+own, so the script holds both the slices' offset and the port registers'
+spread to the clock's setup uncertainty (33 ps on `core_clk`, 75 ps on
+`fab_clk`), the margin that the port budgets leave for them. On the
+untreed database (`8_scan_stitch`) it fails, as it must, with 18 targets
+missed.
+
+The flow frees `scan_enable` so that the shift paths get hold repair, and
+through the input clamps it then reaches each slice's `scan_enable` pin,
+whose view asks 1.34 ns of setup for the slice's own enable tree. The first
+tree run met -826 ps there. The functional constraints hold `scan_enable`
+at 0, and the shift mode's 10 ns meets it, so the flow's constraints
+(`flow/top/flow.func.sdc`) add a setup false path to those pins. Sign-off
+reads only `constraints/top.*.sdc`.
+
+The second run repaired setup from -172.0 ps (TNS -21.2 ns at the
+endpoints, 715 endpoints: the clamp enable to the slice scan outputs, and
+the pop merge's pick loop, which lost its margin to the tree's skew) to
+-0.8 ps, and then stopped with RSZ-0025: the repairs count the slices into
+the utilization, which is 87% once placed, against the limit of 85 given.
+The limit is now 100, since the legalizer alone bounds the spine.
+
+RESULT_TREE
