@@ -1,15 +1,16 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
-# the slice views that the top was built on; an early run can point this at
-# views of a placed slice with -D
+# the slice views that the top was built on, and its final stage; an early
+# run can point these at views of a placed slice or an earlier stage with -D
 [vars]
 slice_views = "build/slice/views_10_global_route"
+top_stage = "12_final"
 
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/12_final.odb"
-gds = "build/top/12_final.gds"
+odb = "build/top/$top_stage.odb"
+gds = "build/top/$top_stage.gds"
 
 # Each slice counts at its register files' 11.7 mW, as the specification
 # states under Power and IR drop. The feed points are the bumps' straps on
