@@ -126,4 +126,57 @@ the pop merge's pick loop, which lost its margin to the tree's skew) to
 the utilization, which is 87% once placed, against the limit of 85 given.
 The limit is now 100, since the legalizer alone bounds the spine.
 
-RESULT_TREE
+The third run, with the utilization limit at 100, repaired setup to
++0.007 ps and hold at FF from -92.0 ps to +15.0 ps with 5,695 hold buffers
+on 2,072 endpoints. The legalizer then failed within its default reach of
+27 um: the hold buffers crowd the port registers under the slices' pin
+strips. It is now allowed to move cells further, and moved them at most
+99.7 um (3.2 um on average), which cost 10% of wire length and left setup
+at -17.6 ps at SS. The stage took 31 minutes.
+
+| Stage | Setup WNS at SS (ps) | TNS (ps) | Hold WNS at FF (ps) |
+|---|---|---|---|
+| detailed placement, ideal clocks | +1.8 | 0 | (SS) -7.7 |
+| tree built, before repair | -172.0 | -21,237 | -92.0 |
+| after repair, before legalization | +0.007 | 0 | +15.0 |
+| after legalization (`9_cts`) | -17.6 | -32.1 | +12.2 |
+
+The clock report on `9_cts` (`build/top/reports/9_cts_clock_tree.txt`)
+meets every target:
+
+```
+corner SS
+core_clk: 6132 registers, insertion delay 534.4 to 578.2 ps, mean 545.6 ps, skew 43.8 ps
+core_clk: 1382 port registers, farthest +13.2 ps from the mean (u_tick.local_tick[58]_reg/CLK), target 33 ps, met
+fab_clk: 94 registers, insertion delay 233.9 to 243.7 ps, mean 238.8 ps, skew 9.8 ps
+u_slice_0/core_clk: pin 372.5 ps, flops 549.7 to 585.5 ps, mean +22.0 ps from the top's, met
+u_slice_1/core_clk: pin 345.3 ps, flops 522.6 to 558.3 ps, mean -5.2 ps from the top's, met
+corner FF
+core_clk: 6132 registers, insertion delay 322.2 to 354.4 ps, mean 329.8 ps, skew 32.2 ps
+u_slice_1/core_clk: pin 195.4 ps, flops 306.8 to 328.2 ps, mean -12.3 ps from the top's, met
+CLOCK TREE MET
+```
+
+The slices' branch takes 345 to 373 ps to their pins at SS, nearly as long
+as the top's own tree before the delay buffers, and the two share no
+buffer. The 5% derates therefore act on the whole of both paths between
+the top and a slice, about 27 ps either way at SS. A slice branch that
+leaves the top's tree below its root would share part of that.
+
+## Sign-off on the clock-tree database
+
+`signoff run signoff/top.toml -D top_stage=9_cts --only ...` (all but
+bench, coverage, mutants and drc, `--out build/sig_top_cts`, 11 minutes)
+judged the clock-tree database in place of the final one. It passed lock and
+design. Size, equiv, rtl, crossings, placement, macros and antenna passed
+and so failed only on their pending rows, and size is judged on the
+synthesized netlist alone, so its row is gone (46,145 cells, within 1.5
+times the planned 32,000). The rows of the others stay, since the final
+database they name does not exist. Structure found `ahb_htrans[0]` unread
+and not listed. Grid found 35,172 supply pins of late buffers on no net,
+which the final stage's global_connect joins. Routing, parasitics, slack,
+clocks, electrical, corners, power and ir need the routed layout, lvs and
+levels a GDS, and goals errs in any run that leaves out the bench.
+Gatesim fails on the synthesized netlist at cycle 0 as the slice's does.
+
+RESULT_ROUTE
