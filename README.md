@@ -62,6 +62,8 @@ between them.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 21 of 30 with the control bar met (commit 62e30c1) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
+| scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
+| top after clock tree | slices balanced with the top's flops | slices' flops within 22 ps of the top's mean at SS, setup -17.6 ps at SS, hold +12.2 ps at FF | `make top-cts top-clock-report`, commit 82dd547 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -86,14 +88,16 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 Nothing is signed off. Every open sign-off item is a row of
 `signoff/pending`.
 
-- The top is over its limit of 32,000 cells, and the slice is 1.7 times
-  the planned 26,000, so the die is 494 x 307 um rather than near square.
+- The top has 46,145 cells after synthesis, within sign-off's bar of 1.5
+  times the planned 32,000, and the slice is 1.7 times the planned 26,000,
+  so the die is 494 x 307 um rather than near square.
 - The top's mutant score (21 of 30) is under its bar.
 - The slice's clock tree and global route hold timing (setup -0.1 ps at
   SS, hold +15 ps at FF, no overflow), but its detailed route had 1,696
   markers after three iterations and has not finished, so there is no GDS,
-  no view from a routed slice and no whole sign-off run. The top has no
-  clock tree and is not routed. RTL freeze is not declared.
+  no view from a routed slice and no whole sign-off run. The top is built
+  through its clock tree on views from the slice's global route, and is not
+  yet routed. RTL freeze is not declared.
 - Icarus cannot compile four constructs of the RTL, so the four-state
   reset check runs only on the Yosys-elaborated copy.
 - R20's skid-buffer variant and R23's immediate-path variant are provoked

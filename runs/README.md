@@ -25,3 +25,8 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | slice mutants | edc802a on RTL 890bfd5 | `signoff run signoff/slice.toml --only mutants` | 27 of 30, 14 of 20 | mutants join CI |
 | top placement | 8e79481 to 1daea5f | `make top` | WNS +2.2 ps, TNS 0 at SS after detailed placement; cells 4,853 to 6,050 um2, die 493.8 x 306.7 um | the pick loop selects among 280 compares registered a cycle early; the placement region was dropped (GPL-0304) ([record](records/top-placement.md)) |
 | CI on a clean checkout | 62e30c1 | `.ci/run` | 9 of 9 steps pass in 27 min with other runs on the machine; slice mutants 2 of 2 bars, top mutants 21 of 30 (open), coverage passes at both levels | the tally now expects nine steps |
+| slice views from its global route | 1968607 | `make slice-views-global-route` | clock tree path 177.2 to 213.0 ps at SS, 111.4 to 132.8 ps at FF | the top reads them (`TOP_SLICE_VIEWS`) until the routed slice's views exist ([record](records/top-route.md)) |
+| top placement on those views | 1968607 | `make top` | WNS +1.8 ps, TNS 0 at SS with ideal clocks | placement holds on views with the slice's tree |
+| top scan stitch and shift | fc20fe8, 82dd547 | `make top-scan-stitch top-scan-sim top-scan-sim-cut` | 4 core_clk chains of 1,532 flops, 1 fab_clk chain of 90, the 32 slice chains joined to their ports; all 37 chains shift through the slices' stitched netlists in 39 min, and a cut chain fails with 129 mismatches | top chains stitched ([record](records/top-route.md)) |
+| top clock tree, runs 1 to 3 | 94b7e25 to 82dd547 | `make top-cts` | run 1 met -826 ps at the slices' scan_enable pins and was stopped; run 2 repaired setup to -0.8 ps and stopped at the utilization limit (RSZ-0025); run 3: six delay buffers balance the top's flops with the slices' (core_clk 534 to 578 ps at SS, slices within 22 ps), 5,695 hold buffers, setup -17.6 ps at SS, hold +12.2 ps at FF | a branch of its own for the slice clock gates and delay buffers ahead of the top's tree ([record](records/top-route.md)) |
+| sign-off on the clock-tree database | e38a7cf | `signoff run signoff/top.toml -D top_stage=9_cts --only ...` | SIGNOFF FAIL: size, equiv, rtl, crossings, placement, macros and antenna pass under their pending rows; structure finds ahb_htrans[0] unread | top:size row removed; the layout checks wait for the routed top |
