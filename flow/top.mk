@@ -268,3 +268,8 @@ top-scan-sim-cut: $(SLICE_SCAN_SIM_DIR)/cells.v $(TOP_DIR)/8_scan_stitch.odb $(S
 	  > $(TOP_SCAN_SIM_DIR)/cut_compile.log 2>&1
 	! vvp -n $(TOP_SCAN_SIM_DIR)/cut.vvp $(top_scan_lengths) 2>&1 | tee -a $(TOP_SCAN_SIM_DIR)/cut.log
 	grep -q "SCAN SHIFT FAIL" $(TOP_SCAN_SIM_DIR)/cut.log
+
+# congestion estimate of the clock-tree database, with few rip-up rounds
+.PHONY: top-congestion
+top-congestion: $(TOP_DIR)/9_cts.odb
+	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_ROUTE_OPENROAD) flow/top/congestion.tcl > $(TOP_DIR)/logs/9_congestion.log

@@ -179,4 +179,57 @@ clocks, electrical, corners, power and ir need the routed layout, lvs and
 levels a GDS, and goals errs in any run that leaves out the bench.
 Gatesim fails on the synthesized netlist at cycle 0 as the slice's does.
 
-RESULT_ROUTE
+## Global route
+
+`make top-global-route` (signals on M2 to M7, clock on M4 and M5,
+adjustments M2 0.5, M3 0.25, M4 0.25, M5 0.3, M6 0.2, M7 0.2) spent 12
+minutes on pin access, found overflow after the first pass, and was still
+removing it at extra iteration 9 of 50 after 52 minutes, each iteration
+taking 3 to 4 minutes. It was stopped as not converging, and there is no
+`10_global_route.odb`.
+
+The congestion was then read from the clock-tree database with two rip-up
+rounds only (`make top-congestion`, `flow/top/congestion.tcl`, 15 minutes):
+
+```
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+M2              571407        327343           57.29%            28 /  2 / 134266
+M3             1027907        396819           38.60%             2 / 32 / 43335
+M4              783838        485104           61.89%            31 /  1 / 177224
+M5              678196        304585           44.91%             2 / 23 / 80354
+M6             1431498        730721           51.05%            62 /  2 / 339768
+M7             2469422        497833           20.16%             2 / 15 / 85017
+Total          6962268       2742405           39.39%            127 / 75 / 859964
+```
+
+Of the 20,000 congested cells that the report lists, 17,429 lie over the
+slice rows and hold 90% of the listed overflow (horizontal 138,435 there
+against 6,396 in the spine). Over a slice only M6 and M7 are free, M6
+alone runs horizontally, and the M6 straps of the grid take its whole
+capacity in some rows of cells. The nets there are the bus between the
+ranks (`rxb_mid_data`), repair and hold buffer nets, and spine signals
+that leave the 24 um spine. The cause is that the spine's horizontal
+traffic does not fit the spine's M2, M4 and M6 and spills onto the one
+horizontal layer over the slices. The 5,695 hold buffers and their 10%
+longer wires add to it. The possible fixes are a taller spine, a spine
+with fewer repair buffers (a slice branch that shares the top's tree
+would need fewer hold buffers), and fewer M6 straps over the slices.
+None of them was tried.
+
+## Not run or not checked
+
+- Detailed route, fill, the final stage (SPEF, netlist, DEF), the GDS and
+  the layout picture: the global route did not finish, so none of them
+  ran. `make top-route` has the stages, untested beyond global route.
+  No picture is added under doc/images for the same reason.
+- The routed slice's final views: the top used the global-route views
+  throughout.
+- The whole sign-off run on a final database: only the run on the
+  clock-tree database above was made, and drc was left out.
+- `TOP_SLICE_GDS`: the merge with the slice's GDS, or with an empty slice
+  cell (GDS_ALLOW_EMPTY) before it exists, has not run.
+- The shift simulation ran on the stitched netlist (`8_scan_stitch.v`), not
+  on a netlist after the tree and repairs.
+- `flow/top/scan_stitch.tcl` repeats the row sweep of the slice's stitch,
+  and the top's shift testbench the slice's shift loop; the slice's files
+  are left as they are so that their stamped results stand.
