@@ -96,8 +96,9 @@ Nothing is signed off. Every open sign-off item is a row of
   SS, hold +15 ps at FF, no overflow), but its detailed route had 1,696
   markers after three iterations and has not finished, so there is no GDS,
   no view from a routed slice and no whole sign-off run. The top is built
-  through its clock tree on views from the slice's global route, and is not
-  yet routed. RTL freeze is not declared.
+  through its clock tree on views from the slice's global route. Its global
+  route does not converge, because the spine's horizontal traffic spills
+  onto M6 over the slices, so it is not routed. RTL freeze is not declared.
 - Icarus cannot compile four constructs of the RTL, so the four-state
   reset check runs only on the Yosys-elaborated copy.
 - R20's skid-buffer variant and R23's immediate-path variant are provoked
