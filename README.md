@@ -67,6 +67,8 @@ between them.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 14 (commit edc802a), top 24 of 30 with the control bar met (commit 3dc162d) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
+| scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
+| top after clock tree | slices balanced with the top's flops | slices' flops within 22 ps of the top's mean at SS, setup -17.6 ps at SS, hold +12.2 ps at FF | `make top-cts top-clock-report`, commit 82dd547 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 

@@ -34,3 +34,9 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | first whole slice sign-off | 66365da | `signoff run signoff/slice.toml -j 6` | 24 checks pass; structure, parasitics, power, ir and shift hold fail | scan port buffers renamed in the final stage, configuration bits allowed ([record](records/slice-signoff.md)) |
 | slice routing ECO for shift hold | 9d68cb9 | `make slice-eco` | 3 hold buffers; the router reassigned every net, 995,812 markers at 60% of its first iteration, stopped | the final stage reads the detailed route, shift hold stays open ([record](records/slice-route.md)) |
 | second whole slice sign-off | 36f4054 | `signoff run signoff/slice.toml -j 6` | SIGNOFF OPEN under the present list: shift hold -13.4 ps, drop 0.72% against 0.5%, no recorded run | the slice's open items ([record](records/slice-signoff.md)) |
+| slice views from its global route | 1968607 | `make slice-views-global-route` | clock tree path 177.2 to 213.0 ps at SS, 111.4 to 132.8 ps at FF | the top reads them (`TOP_SLICE_VIEWS`) until the routed slice's views exist ([record](records/top-route.md)) |
+| top placement on those views | 1968607 | `make top` | WNS +1.8 ps, TNS 0 at SS with ideal clocks | placement holds on views with the slice's tree |
+| top scan stitch and shift | fc20fe8, 82dd547 | `make top-scan-stitch top-scan-sim top-scan-sim-cut` | 4 core_clk chains of 1,532 flops, 1 fab_clk chain of 90, the 32 slice chains joined to their ports; all 37 chains shift through the slices' stitched netlists in 39 min, and a cut chain fails with 129 mismatches | top chains stitched ([record](records/top-route.md)) |
+| top clock tree, runs 1 to 3 | 94b7e25 to 82dd547 | `make top-cts` | run 1 met -826 ps at the slices' scan_enable pins and was stopped; run 2 repaired setup to -0.8 ps and stopped at the utilization limit (RSZ-0025); run 3: six delay buffers balance the top's flops with the slices' (core_clk 534 to 578 ps at SS, slices within 22 ps), 5,695 hold buffers, setup -17.6 ps at SS, hold +12.2 ps at FF | a branch of its own for the slice clock gates and delay buffers ahead of the top's tree ([record](records/top-route.md)) |
+| sign-off on the clock-tree database | e38a7cf | `signoff run signoff/top.toml -D top_stage=9_cts --only ...` | SIGNOFF FAIL: size, equiv, rtl, crossings, placement, macros and antenna pass under their pending rows; structure finds ahb_htrans[0] unread | top:size row removed; the layout checks wait for the routed top |
+| top global route | 82dd547, 3e5e85b | `make top-global-route`, `make top-congestion` | stopped at extra iteration 9 of 50 after 52 min; two rip-up rounds leave 859,964 overflow, 90% of it over the slice rows (M6 max 62 horizontal) | the spine's horizontal traffic spills onto M6 over the slices; no detailed route ([record](records/top-route.md)) |
