@@ -618,8 +618,8 @@ again from the layouts (``make outline``). The routed slice holds
 6,648 um\ :sup:`2` of cells, 53 um\ :sup:`2` of taps and
 1,788 um\ :sup:`2` of macros, which fill 56% of its 110.16 x 140.4 um
 trial outline. At 53% it needs a core of 16,016 um\ :sup:`2`. The top,
-placed and with its scan flops, holds 7,596 um\ :sup:`2` of cells and
-27 um\ :sup:`2` of taps. With the top floorplan's rules (a channel of at
+with its scan flops, clock tree and hold buffers, holds
+8,165 um\ :sup:`2` of cells and 27 um\ :sup:`2` of taps. With the top floorplan's rules (a channel of at
 least 10 um on a 1.728 um slice pitch, 10.37 um edges for the bus pins, a
 spine sized for the top's cells at 62% density) the slice height is chosen
 so that the die comes nearest to square.
@@ -633,20 +633,24 @@ so that the die comes nearest to square.
      - Derived
    * - Slice
      - 110.16 x 140.40 um, 15,466 um\ :sup:`2`
-     - 88.13 x 185.76 um, 16,371 um\ :sup:`2`
+     - 88.61 x 184.68 um, 16,365 um\ :sup:`2`
    * - Channel
      - 10.80 um
-     - 10.37 um
+     - 11.61 um
    * - Spine
      - 23.76 um
-     - 33.48 um
+     - 34.56 um
    * - Die
      - 493.78 x 306.72 um, 151,451 um\ :sup:`2`
-     - 404.35 x 407.16 um, 164,636 um\ :sup:`2`
+     - 410.02 x 406.08 um, 166,502 um\ :sup:`2`
 
 The derived slice keeps both macro columns (117.6 um of macros in the
 west column) with room above them. The trial outline is the one that the
-present layouts are built on.
+present layouts are built on. The areas come from the routed slice
+(commit 36f4054) and the top's clock-tree database (commit b6a470f).
+The spine's horizontal wiring overflowed onto M6 over the slices in the
+top's global route on the trial outline. The derived spine is taller, but
+no route has been tried on it.
 
 The south pins (debit and pop) and the north pins (AHB, power, clocks,
 resets, scan) sit at the middle of their edges. The bus pins sit on the
