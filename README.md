@@ -39,15 +39,25 @@ and `PDK_ROOT` at the kits.
 
 ## Layout
 
-![placed slice](doc/images/slice_placed.png)
+![routed slice](doc/images/slice_routed.png)
 ![placed top](doc/images/top_placed.png)
 
-The slice after detailed placement (`make slice-check` at commit 37139da),
-109.3 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
-RAM), the east column (state 2, state 3, link RAM), pins on the south edge.
-The top after detailed placement at commit 1daea5f, 493.8 x 306.7 um: two
-rows of four slices, the lower row mirrored, and the always-on spine
-between them.
+The routed slice (`make slice-route` at commit 626707a, final stage at
+9d68cb9), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
+RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
+south edge, signals on M2 to M5. The top after detailed placement at commit
+1daea5f, 493.8 x 306.7 um: two rows of four slices, the lower row mirrored,
+and the always-on spine between them. The top is not routed.
+
+## RTL freeze
+
+The RTL is frozen at commit b2287e6, the last commit that changed `rtl/`.
+Its last change rewrote four top modules in constructs that Icarus
+compiles, proved equal to the RTL before it by `make rtl-equiv`. The routed
+slice is built from this RTL. The top's clock-tree database was built from
+the netlist of the RTL before that rewrite (commit af02815), which the
+proof covers. From here on an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -68,6 +78,9 @@ between them.
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
+| slice, routed and extracted | setup and hold met in every mode | func setup +10.0 ps at SS, hold +10.9 ps at FF; shift hold -13.4 ps at SS on 2 endpoints; no router marker, drc and lvs clean | `signoff run signoff/slice.toml`, commit 36f4054 |
+| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 198.6 ps at SS, skew 17.7 ps, port skew 9.3 ps, slew 15.1 ps | same run |
+| slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files), drop 0.72% | same run |
 | top after clock tree | slices balanced with the top's flops | slices' flops within 22 ps of the top's mean at SS, setup -17.6 ps at SS, hold +12.2 ps at FF | `make top-cts top-clock-report`, commit 82dd547 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
@@ -78,36 +91,55 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - Function at both levels: `signoff run --only lock,design,bench` passes
   all ten testbench runs against the reference model
   (`model/shp_model.py`), and coverage passes at both levels.
-- Placed timing at SS is within 5% of the period at both levels (slice
-  -5.0 ps, top +2.2 ps).
-- The early runs of both levels pass sdc, constrained and exceptions.
-- The stitched slice meets its floorplan and scan targets (utilization,
-  keep-outs, pin sides, macro orientation, scan flops, four chains,
-  routing layers), checked by `scripts/check_floorplan.py`, which CI also
-  shows failing on a rotated macro.
+- The slice is routed to GDS with hand-off views (LEF, Liberty at SS, TT
+  and FF each written in a session of its own, SPEF, netlist). Its whole
+  sign-off run (commit 36f4054) passes 24 checks, among them routing, drc,
+  lvs, equiv, gatesim on the final netlist, crossings, clocks, electrical,
+  power and functional timing at every corner.
+- The stitched slice meets its floorplan and scan targets, checked by
+  `scripts/check_floorplan.py`, which CI also shows failing on a rotated
+  macro. The slice's four chains and the top's 37 (its own five and the
+  slices' 32 through it) flush in the shift simulations, and a cut chain
+  fails them.
+- The top's clock tree balances the slices' flops within 22 ps of the
+  top's mean, checked by `make top-clock-report` (top route record).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
   fails without the fix.
 - The testbench passes on the synthesized netlists of both levels from
   three random starts and from all ones (`signoff --only gatesim`).
 - The four-state reset check of the top passes in Icarus on the RTL as
-  written and on its Yosys-elaborated copy (`make xcheck`, commit b2287e6),
-  and fails on a copy with a register left without reset.
+  written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
+  fails on a copy with a register left without reset.
+- The outline is derived from the measured areas (`make outline`): slice
+  88.61 x 184.68 um (16,365 um2) and die 410.02 x 406.08 um (166,502 um2)
+  at 53% utilization with 11.6 um channels (specification, Floorplan).
 
 ## Open
 
 Nothing is signed off. Every open sign-off item is a row of
 `signoff/pending`.
 
-- The top is over its limit of 32,000 cells, and the slice is 1.7 times
-  the planned 26,000, so the die is 494 x 307 um rather than near square.
+- Slice: hold in the shift mode misses by 13.4 ps at 2 endpoints from the
+  `scan_enable` port, because the flow times the enable without its shift
+  input delay. The routing ECO for it (`make slice-eco`) rerouted every
+  net and was stopped, so the final stage reads the detailed route. The
+  static drop is 0.72% against 0.5%, worst at the register files on the
+  west edge. No whole run has passed, so none is recorded.
+- Top: built through its clock tree on views from the slice's global route
+  (setup -17.6 ps at SS, hold +12.2 ps at FF). Its global route did not
+  converge (860k overflow, 90% of it over the slice rows, where the spine's
+  horizontal wiring spills onto M6 beside the power straps), so it has no
+  detailed route, GDS, extraction or whole sign-off run, and
+  `make flat-timing` has not run on final netlists. Both layouts are on the
+  trial outline, not yet on the derived one.
 - The top's mutant score (24 of 30) is under its bar. The survivors
   left show no difference at the ports by reading or by probe.
-- The slice's clock tree and global route hold timing (setup -0.1 ps at
-  SS, hold +15 ps at FF, no overflow), but its detailed route had 1,696
-  markers after three iterations and has not finished, so there is no GDS,
-  no view from a routed slice and no whole sign-off run. The top has no
-  clock tree and is not routed. RTL freeze is not declared.
+- The top has 46,218 cells after synthesis against the planned 16,000, and
+  the slice 43,799 against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
   buffer part of its fix cannot be told apart at the ports.
+- `make signoff` (every level from a clean checkout) has not been run
+  whole, since the top does not route.
 
-Figures above come from the commits named in each row.
+Figures above come from the commits named in each row; this page was
+brought up to date at the commit that follows commit eccff3f.
