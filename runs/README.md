@@ -40,3 +40,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top clock tree, runs 1 to 3 | 94b7e25 to 82dd547 | `make top-cts` | run 1 met -826 ps at the slices' scan_enable pins and was stopped; run 2 repaired setup to -0.8 ps and stopped at the utilization limit (RSZ-0025); run 3: six delay buffers balance the top's flops with the slices' (core_clk 534 to 578 ps at SS, slices within 22 ps), 5,695 hold buffers, setup -17.6 ps at SS, hold +12.2 ps at FF | a branch of its own for the slice clock gates and delay buffers ahead of the top's tree ([record](records/top-route.md)) |
 | sign-off on the clock-tree database | e38a7cf | `signoff run signoff/top.toml -D top_stage=9_cts --only ...` | SIGNOFF FAIL: size, equiv, rtl, crossings, placement, macros and antenna pass under their pending rows; structure finds ahb_htrans[0] unread | top:size row removed; the layout checks wait for the routed top |
 | top global route | 82dd547, 3e5e85b | `make top-global-route`, `make top-congestion` | stopped at extra iteration 9 of 50 after 52 min; two rip-up rounds leave 859,964 overflow, 90% of it over the slice rows (M6 max 62 horizontal) | the spine's horizontal traffic spills onto M6 over the slices; no detailed route ([record](records/top-route.md)) |
+| CI on a clean checkout | 2f24fcc | `.ci/run` | 10 of 10 steps pass in about 20 min with other runs on the machine; top mutants 23 of 30 on the rewritten RTL (open), xcheck passes | the four-state check runs in CI |
