@@ -266,7 +266,7 @@ The worst setup path after global route runs inside `u_debit_pipe`
 (`vf_fill[74]_reg` to `vf_floor_margin[29]_reg`), and none of the ten worst
 paths starts or ends at a register file.
 
-The run was stopped there when the earlier sign-off work ended, and was
+The run was stopped there, and was
 started again on the same global route with the same 8 threads. The router
 is repeatable at a fixed thread count: it gave the same 14,246, 2,227 and
 1,696 markers, then 34 after the fourth iteration, 2 after the fifth and
