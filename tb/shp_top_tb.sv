@@ -34,6 +34,7 @@ module shp_top_tb;
   localparam logic [7:0] POP_DRAIN = 8'h02;
   localparam logic [7:0] POP_HELD = 8'h04;
   localparam logic [7:0] POP_AMBIGUOUS = 8'h08;
+  localparam logic [7:0] POP_ORDERED = 8'h20;
 
   // debit flags
   localparam logic [7:0] D_REFUSED = 8'h01;
@@ -264,6 +265,9 @@ module shp_top_tb;
   longint last_pop_cycle;
   int     cycle_due0;
   bit     cycle_due0_valid;
+  longint ordered_last;
+  int     ordered_queue;
+  bit     ordered_valid;
 
   // throughput windows
   bit     window_open;
@@ -478,6 +482,15 @@ module shp_top_tb;
                        port, queue, due, slice, last_due[slice]));
       if (!last_due_valid[slice] || due > last_due[slice]) last_due[slice] = int'(due);
       last_due_valid[slice] = 1'b1;
+      // ordered pops reach the merge in due order, so they must leave by due and then slice
+      if ((rec_flags[found_record] & POP_ORDERED) != 0) begin
+        if (ordered_valid && due * 8 + slice < ordered_last)
+          fail($sformatf("pop%0d of queue 0x%03x due %0d leaves after queue 0x%03x due %0d",
+                         port, queue, due, ordered_queue, ordered_last / 8));
+        ordered_last = due * 8 + slice;
+        ordered_queue = queue;
+        ordered_valid = 1'b1;
+      end
       if (port == 0) begin
         cycle_due0 = int'(due);
         cycle_due0_valid = 1'b1;
@@ -1349,6 +1362,7 @@ module shp_top_tb;
     last_pop_cycle = 0;
     cycle_due0 = 0;
     cycle_due0_valid = 1'b0;
+    ordered_valid = 1'b0;
     window_open = 1'b0;
     window_intake = 1'b0;
     window_least = 1'b0;

@@ -26,6 +26,9 @@ OP_IDLE, OP_CALIBRATE, OP_WAIT, OP_CHECK_FAULT, OP_HEADER = 0x0A, 0x0B, 0x0C, 0x
 # debit flags
 D_REFUSED, D_PACED, D_FREE = 0x01, 0x04, 0x08
 
+# pops whose order across slices the bench checks
+FLAG_ORDERED = 0x20
+
 # AHB flags
 A_WRITE, A_ERROR, A_EITHER, A_UNTIMED, A_CHECK, A_TRANSLATE, A_MARK = 1, 2, 4, 8, 16, 32, 64
 
@@ -558,6 +561,52 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
         timed_debits(case, items)
         case.after(1)
     return due
+
+
+def merge_pair_order(case, low, high, fillers=216):
+    """Two other slices fill both pop ports with older pops at one a cycle each, while low and
+    high queue pops behind them in the order L L H L H L L H L H L L H, one due tick apart
+    except within a pair of low. The fillers end within a cycle or two of each other, so on
+    either parity low later sends two pops in one cycle, and the next cycle's pop1 must be its
+    new head, which is older than the second entry of high."""
+    others = [s for s in range(2, 8) if s != high][:2]
+    fills = [[qid(s, 40 + local) for local in range(fillers)] for s in others]
+    low_queues = [qid(low, 470 + local) for local in range(8)]
+    high_queues = [qid(high, 490 + local) for local in range(5)]
+    config_pool(case, fills[0] + fills[1] + low_queues + high_queues, tokens=0, rate=16, burst=0)
+    case.rebase()
+    case.after(1)
+
+    # rate 16 makes the wait exactly the length in ticks
+    due = case.tick + fillers // 4 + 2
+    order = "LLHLHLLHLHLLH"
+    leads = {"L": [], "H": []}
+    lead = 1
+    for index, side in enumerate(order):
+        if index == 0 or order[index - 1:index + 1] != "LL":
+            lead += 1
+        leads[side].append(due + lead)
+    streams = [[(queue, due) for queue in fill] for fill in fills]
+    streams.append(list(zip(low_queues, leads["L"])))
+    streams.append(list(zip(high_queues, leads["H"])))
+
+    # every slice takes at most four reschedules a tick
+    debits = []
+    while any(streams):
+        chunk = []
+        for stream in streams:
+            chunk += stream[:4]
+            del stream[:4]
+        items = [(index // 2, index % 2, queue, at - case.tick, 0) for index, (queue, at) in enumerate(chunk)]
+        timed_debits(case, items)
+        debits.extend(case.model.debits[-len(items):])
+        case.after(1)
+    case.after(due + 30 - case.tick)
+
+    watched = set(low_queues + high_queues)
+    for debit in debits:
+        if debit.pop is not None and debit.pop.queue in watched:
+            debit.pop.flags |= FLAG_ORDERED
 
 
 def loosen_before(case, tick):
@@ -1172,6 +1221,10 @@ def directed():
         timed_debits(case, items)
         case.after(1)
     case.after(100)
+
+    # pair order of the merge for slice 1 against every higher slice
+    for high in range(2, 8):
+        merge_pair_order(case, 1, high)
 
     # power-down with full calendars, held lists and recheck bits
     case.group_tokens(9, -(1 << 30), timed=True)
