@@ -164,6 +164,8 @@ The CI run at 62e30c1 caught 21 of the 30 drawn mutants. Most directed stimulus 
 | 62e30c1 | 21 (1 proved equivalent) | 16 | | CI |
 | d84fd7f | 23 (1 proved equivalent) | 16 | 1,298 s | copy of d84fd7f, `build/sig_top_m` |
 | 3dc162d | 24 (1 proved equivalent) | 16 | 1,159 s | copy of 3dc162d, `build/sig_top_m` |
+| 2f24fcc, RTL rewritten for Icarus | 23 | 16 | | CI |
+| 7749e46 | 24 (1 proved equivalent) | 16 | 1,188 s | `build/sig_top_m` |
 
 Stimulus added to `+test=directed`, in every slice:
 
@@ -186,6 +188,16 @@ Survivors of the all draw at 3dc162d and why they stay:
 The control survivors are 97 (the VF term of the recheck clear in slice 4 inverted, which only keeps a recheck that is already clear at a new run), 100 (the length bus of a slice loaded while its valid is low), 104 (scrub grant in slice 1, no run reaches a scrub) and 108 (held-list choice against a pending append in slice 1), the same four as at 62e30c1.
 
 Mutants 4, 9, 16, 20 and 25 were judged by reading the RTL and mutant 8 by a probe, not by a proof, and the check's own proof did not decide them. If they are right, the bar of 26 cannot be reached with this draw, and the draw is not changed. The pending row stays open.
+
+### Pair order of the pop merge
+
+The RTL rewritten for Icarus moves the draw, and the CI run at 2f24fcc caught 23 of 30. Its new survivor 29 holds one term of the merge's pair order at 1 (`shp_pop_merge.sv:106`, entry 2 of the lower slice against entry 1 of the higher). In the mutated netlist the term feeds the bit of slice 1 in the follower compare of a higher slice. It decides whether that slice's follower beats the head of slice 1 in the cycle after slice 1 sent both pops and the higher slice sent none. Held at 1, the higher slice's follower takes `pop1` from an older head of slice 1, which leaves a cycle later. No pop is lost, so only the order across slices shows the mutant.
+
+`+test=directed` now sets this up for slice 1 against each of slices 2 to 7. Two other slices keep both pop ports busy with older pops at one a cycle each, while slices 1 and H queue 13 pops behind them with dues in the order L L H L H L L H L H L L H. Slice 1 then sends two pops in one cycle on either parity of the fillers' last cycle. The bench checks that these flagged pops leave by due and then slice, which holds on the RTL because each slice sends them in their own due ticks. A copy of the RTL under the build folder with the term of pair (1, H) held at 1 for every H (not committed) fails once per pair, the first being
+
+    BENCH FAIL directed cycle 61155: pop0 of queue 0x3d8 due 3810 leaves after queue 0x5eb due 3811
+
+`signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` at 7749e46 catches mutant 29 in `+test=directed` (`BENCH FAIL directed cycle 178723: pop0 of queue 0x3d8 due 11158 leaves after queue 0xfeb due 11159`, the pair of slices 1 and 7) and gives 24 of 30 with 1 proved equivalent, control 16 of 20. The survivors of the all draw are 4, 8, 9, 16, 20 and 25 as described above, and those of the control draw are 97, 100, 104 and 108. `+test=directed` grows to 180,179 cycles, and the ten runs took 35.3 s of simulation together in that run, against the limit of 40 s. A variant that configured the 686 queues once for all six pairs, to save about 100,000 cycles, failed on the RTL in the sixth pair (pops of slice 1 up to 40 ticks after their window, from cycle 77891). That difference from the model was not analysed, and the committed stimulus configures the queues before each pair.
 
 ## Variants R20 and R23
 
