@@ -74,7 +74,7 @@ review or a failing test.
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
 | coverage, lines and branches | 90% | slice 98.6% and 97.2%, top 98.8% and 97.5% | `signoff --only coverage`, commit f8915a1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 15 (commit 36f4054), top 23 of 30 with the control bar met (CI at commit 2f24fcc; 24 at 3dc162d before the rewrite for Icarus moved the draw) | `signoff --only mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 15 (commit 36f4054), top 24 of 30 with the control bar met at 16 of 20 (commit 7749e46; 23 in CI at 2f24fcc before the pair-order stimulus) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
@@ -132,10 +132,15 @@ Nothing is signed off. Every open sign-off item is a row of
   detailed route, GDS, extraction or whole sign-off run, and
   `make flat-timing` has not run on final netlists. Both layouts are on the
   trial outline, not yet on the derived one.
-- The top's mutant score (23 of 30) is under its bar. Six survivors show
-  no difference at the ports by reading or by probe. Survivor 29, a
-  pair-order term of the pop merge, came with the new draw and has no test
-  yet.
+- The top's mutant score (24 of 30, commit 7749e46) is under its bar.
+  The six survivors show no difference at the ports by reading the RTL or
+  by probe, and none is proved.
+- A variant of the pop merge pair-order stimulus that configured its 686
+  queues once for all six slice pairs failed on the RTL in the sixth pair:
+  pops of slice 1 left up to 40 ticks after their window, from cycle
+  77,891. The difference from the model has not been analysed. The
+  committed stimulus configures the queues before each pair and passes
+  (verification record).
 - The top has 46,218 cells after synthesis against the planned 16,000, and
   the slice 43,799 against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
