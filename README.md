@@ -148,5 +148,5 @@ Nothing is signed off. Every open sign-off item is a row of
 - `make signoff` (every level from a clean checkout) has not been run
   whole, since the top does not route.
 
-Figures above come from the commits named in each row; this page was
-brought up to date at the commit that follows commit eccff3f.
+Figures above come from the commits named in each row. The page was
+last brought up to date at commit 836a9f5.
