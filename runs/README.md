@@ -42,3 +42,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top global route | 82dd547, 3e5e85b | `make top-global-route`, `make top-congestion` | stopped at extra iteration 9 of 50 after 52 min; two rip-up rounds leave 859,964 overflow, 90% of it over the slice rows (M6 max 62 horizontal) | the spine's horizontal traffic spills onto M6 over the slices; no detailed route ([record](records/top-route.md)) |
 | CI on a clean checkout | 2f24fcc | `.ci/run` | 10 of 10 steps pass in about 20 min with other runs on the machine; top mutants 23 of 30 on the rewritten RTL (open), xcheck passes | the four-state check runs in CI |
 | top mutants after the pair-order stimulus | 7749e46 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` | 24 of 30 (1 proved equivalent), control 16 of 20, 1,188 s; survivor 29 caught in `+test=directed` | the merge order of slice 1 against slices 2 to 7 is checked at the ports, the bar of 26 is still missed ([record](records/verification.md)) |
+| CI on a clean checkout | 836a9f5 | `.ci/run` | 10 of 10 steps pass in about 21 min; top mutants 24 of 30 (open), bench 14 of 14 items | the pair-order stimulus holds in CI |
