@@ -23,10 +23,12 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
 TOP_SDC := constraints/top.func.sdc
 
 # slice views
-# The top reads the slice from the folder of views named here. Until the
-# routed slice's views are copied into build/slice/views, they are written
-# from the slice's global route, with its clock tree built.
-TOP_SLICE_VIEWS ?= $(call slice_view_dir,10_global_route)
+# The top reads the slice from the folder of views named here: by default
+# the routed slice's final views, one corner a session. The first top runs
+# read views written from the slice's global route
+# (TOP_SLICE_VIEWS=$(call slice_view_dir,10_global_route)), whose clock
+# insertion reads up to about 40 ps over the routed slice's.
+TOP_SLICE_VIEWS ?= $(call slice_view_dir,12_final)
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/shp_slice.lef
 TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/shp_slice_slow.lib
 TOP_SLICE_FAST_LIB := $(TOP_SLICE_VIEWS)/shp_slice_fast.lib
@@ -35,9 +37,16 @@ TOP_SLICE_FAST_LIB := $(TOP_SLICE_VIEWS)/shp_slice_fast.lib
 # scan twin, and placement spreads to the placement density below.
 TOP_SPINE_DENSITY := 0.62
 TOP_PLACE_DENSITY := 0.68
+# The spine's height is set by its horizontal wiring. About 2,000 nets cross
+# each vertical cut of the placed top (at 50 um steps across the trial
+# outline, 1,113 to 2,093), against some 39 horizontal tracks per um on M2,
+# M4 and M6 in the spine after the route adjustments, and some 10 per um on
+# M6 over the slices. The 23.76 um spine sized for cells at 62% overflowed
+# onto M6 over the slices (top route record); 54 um holds about 2,000 tracks.
+TOP_SPINE_HEIGHT := 54.0
 
 TOP_ENV = FLOW_DIR=flow/top SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SDC=$(TOP_SDC) \
-  REPORT_DIR=$(TOP_DIR)/reports SPINE_DENSITY=$(TOP_SPINE_DENSITY) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  REPORT_DIR=$(TOP_DIR)/reports SPINE_DENSITY=$(TOP_SPINE_DENSITY) SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 TOP_OPENROAD = $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 top_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/libs.tcl
 
@@ -54,7 +63,7 @@ top-image: $(TOP_DIR)/reports/7_detail_place.png
 
 # floorplan: slices by their LEF, spine rows, pins
 $(TOP_DIR)/stamps/2_floorplan.sha: $(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) FORCE
-	$(call stamp,$< $(TOP_SDC) flow/top/floorplan.tcl $(top_views),$(TOP_SPINE_DENSITY))
+	$(call stamp,$< $(TOP_SDC) flow/top/floorplan.tcl $(top_views),$(TOP_SPINE_DENSITY) $(TOP_SPINE_HEIGHT))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan.sha
 	IN_NETLIST=$(TOP_DIR)/1_synth.v OUT_DB=$@ $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log
@@ -180,7 +189,8 @@ $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/stamps/9_cts.sha
 # over the slices, so those capacities are cut beyond the platform's.
 TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.3 M6 0.2 M7 0.2
 TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
-TOP_DETAIL_ROUTE_THREADS ?= $(THREADS)
+# pinned, as the slice's, so that the routed result repeats
+TOP_DETAIL_ROUTE_THREADS ?= 8
 
 top-global-route: $(TOP_DIR)/10_global_route.odb
 top-detail-route: $(TOP_DIR)/11_detail_route.odb

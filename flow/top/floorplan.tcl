@@ -44,6 +44,12 @@ set die_width [expr {2 * $edge_x + 4 * $slice_width + 3 * $channel}]
 set row_height 0.27
 set keep_out 1.08
 set spine_height [expr {($cell_area + $scan_growth) / ($die_width * $::env(SPINE_DENSITY)) + 2 * $keep_out}]
+# The spine is wiring-bound rather than cell-bound: every horizontal net of
+# the top runs in it or on M6 over the slices, the only horizontal layer
+# above them. SPINE_HEIGHT, where it is larger, sets the height instead.
+if {[info exists ::env(SPINE_HEIGHT)] && $::env(SPINE_HEIGHT) > $spine_height} {
+  set spine_height $::env(SPINE_HEIGHT)
+}
 set spine_height [expr {ceil($spine_height / (4 * $row_height)) * 4 * $row_height}]
 set die_height [expr {2 * $edge_y + 2 * $slice_height + $spine_height}]
 puts [format "slice %.3f x %.3f um, channel %.3f um" $slice_width $slice_height $channel]
