@@ -164,18 +164,18 @@ slice-views-global-route: $(call slice_view_dir,10_global_route)/shp_slice.lef \
 
 define slice_views_rules
 $(SLICE_DIR)/stamps/views_$(1).sha: $(SLICE_DIR)/$(1).odb FORCE
-	$$(call stamp,$$< $(SLICE_SDC) flow/slice/views.tcl flow/common/libraries.tcl flow/common/rc.tcl,)
+	$$(call stamp,$$< $(SLICE_SDC) flow/common/views.tcl flow/common/libraries.tcl flow/common/rc.tcl,)
 
 $(call slice_view_dir,$(1))/shp_slice.lef: $(SLICE_DIR)/stamps/views_$(1).sha
-	VIEW=lef CORNER=SS VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_lef.log
+	VIEW=lef CORNER=SS VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/common/views.tcl > $(SLICE_DIR)/logs/views_$(1)_lef.log
 
 $(call slice_view_dir,$(1))/shp_slice_slow.lib: $(SLICE_DIR)/stamps/views_$(1).sha
-	VIEW=slow CORNER=SS VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_slow.log
+	VIEW=slow CORNER=SS VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/common/views.tcl > $(SLICE_DIR)/logs/views_$(1)_slow.log
 
 $(call slice_view_dir,$(1))/shp_slice_typical.lib: $(SLICE_DIR)/stamps/views_$(1).sha
-	VIEW=typical CORNER=TT VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_typical.log
+	VIEW=typical CORNER=TT VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/common/views.tcl > $(SLICE_DIR)/logs/views_$(1)_typical.log
 
 $(call slice_view_dir,$(1))/shp_slice_fast.lib: $(SLICE_DIR)/stamps/views_$(1).sha
-	VIEW=fast CORNER=FF VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/slice/views.tcl > $(SLICE_DIR)/logs/views_$(1)_fast.log
+	VIEW=fast CORNER=FF VIEW_STAGE=$(1) VIEW_DIR=$$(@D) $$(SLICE_ROUTE_OPENROAD) flow/common/views.tcl > $(SLICE_DIR)/logs/views_$(1)_fast.log
 endef
 $(foreach stage,$(SLICE_VIEW_STAGES),$(eval $(call slice_views_rules,$(stage))))

@@ -248,6 +248,31 @@ $(TOP_DIR)/12_final.gds: $(TOP_DIR)/stamps/12_gds.sha $(TOP_GDS_DIR)/klayout.lyt
 	  -rd in_files="$(top_gds_inputs)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_GDS_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/12_gds.log 2>&1
 
+# hand-off views, one corner a session
+# The views are written from the sign-off SDC, whose slice pins are timed
+# by the slice's views of the same corner.
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_ENV = $(TOP_ROUTE_ENV) SDC_FILE=$(TOP_SDC) VIEW_STAGE=12_final VIEW_DIR=$(TOP_VIEW_DIR) \
+  BLOCK_LIBS_TT=$(TOP_SLICE_VIEWS)/shp_slice_typical.lib
+TOP_VIEW_OPENROAD = $(TOP_VIEW_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_DIR)/shp_top.lef $(foreach view,slow typical fast,$(TOP_VIEW_DIR)/shp_top_$(view).lib)
+top-route: top-views
+
+$(TOP_DIR)/stamps/views.sha: $(TOP_DIR)/12_final.odb FORCE
+	$(call stamp,$< $(TOP_SDC) flow/common/views.tcl flow/common/libraries.tcl $(top_route_views) $(TOP_SLICE_VIEWS)/shp_slice_typical.lib,)
+
+view_corner_lef := SS
+view_corner_slow := SS
+view_corner_typical := TT
+view_corner_fast := FF
+
+$(TOP_VIEW_DIR)/shp_top.lef: VIEW := lef
+$(foreach view,slow typical fast,$(eval $(TOP_VIEW_DIR)/shp_top_$(view).lib: VIEW := $(view)))
+$(TOP_VIEW_DIR)/shp_top.lef $(foreach view,slow typical fast,$(TOP_VIEW_DIR)/shp_top_$(view).lib): $(TOP_DIR)/stamps/views.sha
+	VIEW=$(VIEW) CORNER=$(view_corner_$(VIEW)) $(TOP_VIEW_OPENROAD) flow/common/views.tcl > $(TOP_DIR)/logs/views_$(VIEW).log
+
 # scan shift simulation
 # The slices are simulated from their stitched netlist, so the 32 slice
 # chains are flushed through the top's clamps too. The cut run ties the scan
