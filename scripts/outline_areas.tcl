@@ -22,4 +22,16 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 dict set totals die_width [expr {[$die dx] / double($dbu)}]
 dict set totals die_height [expr {[$die dy] / double($dbu)}]
+
+# rows and the keep-out around them give the top's spine
+set rows [$block getRows]
+if {[llength $rows] > 0} {
+  set low [$die yMax]
+  set high [$die yMin]
+  foreach row $rows {
+    set low [expr {min($low, [[$row getBBox] yMin])}]
+    set high [expr {max($high, [[$row getBBox] yMax])}]
+  }
+  dict set totals rows_height [expr {($high - $low) / double($dbu)}]
+}
 puts "AREAS $totals"
