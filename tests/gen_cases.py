@@ -563,18 +563,23 @@ def walker_backlog(case, slice_number, locals_, lead=44, per_tick=5, recheck_fro
     return due
 
 
-def merge_pair_order(case, low, high, fillers=216):
-    """Two other slices fill both pop ports with older pops at one a cycle each, while low and
-    high queue pops behind them in the order L L H L H L L H L H L L H, one due tick apart
-    except within a pair of low. The fillers end within a cycle or two of each other, so on
-    either parity low later sends two pops in one cycle, and the next cycle's pop1 must be its
-    new head, which is older than the second entry of high."""
+def merge_pair_queues(low, high, fillers=216):
     others = [s for s in range(2, 8) if s != high][:2]
     fills = [[qid(s, 40 + local) for local in range(fillers)] for s in others]
     low_queues = [qid(low, 470 + local) for local in range(8)]
     high_queues = [qid(high, 490 + local) for local in range(5)]
-    config_pool(case, fills[0] + fills[1] + low_queues + high_queues, tokens=0, rate=16, burst=0)
-    case.rebase()
+    return fills, low_queues, high_queues
+
+
+def merge_pair_order(case, low, high):
+    """Two other slices fill both pop ports with older pops at one a cycle each, while low and
+    high queue pops behind them in the order L L H L H L L H L H L L H, one due tick apart
+    except within a pair of low. The fillers end within a cycle or two of each other, so on
+    either parity low later sends two pops in one cycle, and the next cycle's pop1 must be its
+    new head, which is older than the second entry of high. The queues must be idle at rate 16
+    with an empty bucket."""
+    fills, low_queues, high_queues = merge_pair_queues(low, high)
+    fillers = len(fills[0])
     case.after(1)
 
     # rate 16 makes the wait exactly the length in ticks
@@ -601,6 +606,9 @@ def merge_pair_order(case, low, high, fillers=216):
         timed_debits(case, items)
         debits.extend(case.model.debits[-len(items):])
         case.after(1)
+
+    # the last pops leave about 14 ticks after the fillers' due, and the next pair must not
+    # debit a queue whose pop is still in the merge, so the queues are idle again at its start
     case.after(due + 30 - case.tick)
 
     watched = set(low_queues + high_queues)
@@ -1222,7 +1230,16 @@ def directed():
         case.after(1)
     case.after(100)
 
-    # pair order of the merge for slice 1 against every higher slice
+    # pair order of the merge for slice 1 against every higher slice, the 686 queues written
+    # once. Each pair leaves every queue idle at 0 tokens, as the write would.
+    pair_queues = []
+    for high in range(2, 8):
+        fills, low_queues, high_queues = merge_pair_queues(1, high)
+        for queue in fills[0] + fills[1] + low_queues + high_queues:
+            if queue not in pair_queues:
+                pair_queues.append(queue)
+    config_pool(case, pair_queues, tokens=0, rate=16, burst=0)
+    case.rebase()
     for high in range(2, 8):
         merge_pair_order(case, 1, high)
 
