@@ -263,6 +263,7 @@ module shp_top_tb;
 
   // pop ordering
   longint last_pop_cycle;
+  longint free_port_cycle;
   int     cycle_due0;
   bit     cycle_due0_valid;
   longint ordered_last;
@@ -397,14 +398,18 @@ module shp_top_tb;
     int late_record;
     int inner_lo;
     int inner_hi;
+    longint merge_limit;
     longint window_low;
     longint window_high;
     longint due;
     int slice;
     string text;
 
+    // a pop waits in the merge behind older pops for as long as both ports stay busy, so the
+    // debits it must cover are those accepted lmax cycles before the last cycle with a free port
+    merge_limit = (free_port_cycle < cycle) ? free_port_cycle : cycle;
     low = cut_lo[queue] + 1;
-    if (accepted_before(queue, cycle - lmax) > low) low = accepted_before(queue, cycle - lmax);
+    if (accepted_before(queue, merge_limit - lmax) > low) low = accepted_before(queue, merge_limit - lmax);
     high = accepted_before(queue, cycle - lmin);
     if (high < cut_lo[queue] + 1) begin
       fail($sformatf("pop%0d of queue 0x%03x, which owes no pop (%0d debits accepted, %0d popped)",
@@ -472,9 +477,11 @@ module shp_top_tb;
     // due order is judged only where the processing tick is known, that is for debits the bench
     // placed in the first half of a tick; under backpressure the due is not seen at the ports.
     // A held pop reports its release tick and its list is walked ahead of the calendar, so it
-    // is left out as well.
+    // is left out as well, and so is a pop that covers only part of an ambiguous record, whose
+    // due is not the record's.
     if ((rec_flags[found_record] & (POP_DRAIN | POP_HELD)) == 0
-        && (d_flags[rec_debit[found_record]] & (D_PACED | D_FREE)) == 0) begin
+        && (d_flags[rec_debit[found_record]] & (D_PACED | D_FREE)) == 0
+        && found_lo == rec_last_ordinal[found_record]) begin
       due = due_of(found_record);
       slice = queue >> 9;
       if (last_due_valid[slice] && due < last_due[slice] - latency_ticks - slack)
@@ -616,6 +623,7 @@ module shp_top_tb;
       if (pop1_valid && !pop0_valid) fail("pop1_valid without pop0_valid");
       if (core_in_reset && cycle > core_reset_since + 2 && (pop0_valid || pop1_valid))
         fail("pop valid during core reset");
+      if (!(pop0_valid && pop1_valid)) free_port_cycle = cycle;
       if (calibrated && !core_in_reset) begin
         if (pop0_valid) take_pop(int'(pop0_queue), 0);
         if (pop1_valid) take_pop(int'(pop1_queue), 1);
@@ -1360,6 +1368,7 @@ module shp_top_tb;
     bus_fill = 0;
     for (int slot = 0; slot < 3; slot++) bus_sent[slot] = '0;
     last_pop_cycle = 0;
+    free_port_cycle = 0;
     cycle_due0 = 0;
     cycle_due0_valid = 1'b0;
     ordered_valid = 1'b0;
