@@ -607,8 +607,8 @@ def merge_pair_order(case, low, high):
         debits.extend(case.model.debits[-len(items):])
         case.after(1)
 
-    # the last pops leave about 14 ticks after the fillers' due, and the next pair must not
-    # debit a queue whose pop is still in the merge, so the queues are idle again at its start
+    # the last pops leave about 14 ticks after the fillers' due. The next pair waits for them,
+    # so that it finds its queues idle with an empty bucket and its dues fall as planned.
     case.after(due + 30 - case.tick)
 
     watched = set(low_queues + high_queues)

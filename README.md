@@ -132,15 +132,18 @@ Nothing is signed off. Every open sign-off item is a row of
   detailed route, GDS, extraction or whole sign-off run, and
   `make flat-timing` has not run on final netlists. Both layouts are on the
   trial outline, not yet on the derived one.
-- The top's mutant score (24 of 30, commit 7749e46) is under its bar.
-  The six survivors show no difference at the ports by reading the RTL or
-  by probe, and none is proved.
-- A variant of the pop merge pair-order stimulus that configured its 686
-  queues once for all six slice pairs failed on the RTL in the sixth pair:
-  pops of slice 1 left up to 40 ticks after their window, from cycle
-  77,891. The difference from the model has not been analysed. The
-  committed stimulus configures the queues before each pair and passes
-  (verification record).
+- The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
+  26. The six survivors were taken again one by one, and none changes
+  anything at the ports that the specification fixes (two move a pop or
+  the end of `DRAIN` by a few cycles), so no better test reaches the bar
+  with this draw. The reasons are argued from the RTL in the verification
+  record, and none is proved.
+- The pop merge pair-order stimulus writes its 686 queues once (commit
+  bffc4b8). Variants with the pairs closer than one wait failed on two
+  faults of the bench, fixed at e61dcaf. The run that first failed that
+  way was not kept, and its own difference (pops of slice 1 carrying six
+  debits, up to 40 ticks after the window of a model record of one) has
+  not been reproduced or explained.
 - The top has 46,218 cells after synthesis against the planned 16,000, and
   the slice 43,799 against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid

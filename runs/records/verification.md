@@ -126,6 +126,10 @@ The margin is small. A copy of the testbench that prints each pop's tick against
 | e7f2f5b | 25 of 30 (83.3 %), fails | 14 of 20 (70 %), passes | 468 s | `build/mut_slice_final` |
 | 337da02 | 25 of 30 (83.3 %), fails | 14 of 20 (70 %), passes | 453 s | `build/mut_slice_final2` |
 | edc802a | 27 of 30 (90 %), passes | 14 of 20 (70 %), passes | 443 s | `build/mut_slice_final3` |
+| bffc4b8 | 27 of 30 (90 %), passes | 16 of 20 (80 %), passes | 540 s | `build/sig_slice_m` |
+| e61dcaf | 27 of 30 (90 %), passes | 16 of 20 (80 %), passes | 539 s | `build/sig_slice_m2` |
+
+The last two rows are `signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j 4` on the frozen RTL of b2287e6, with the pair-order stimulus written once and then with the bench that allows for the merge wait (Pair order configured once, below).
 
 The draw differs from the one in the Mutants section above, because the RTL changed. Survivors of the all draw at e7f2f5b: 2 (a head bit of the bucket word on an insert into an occupied bucket, as before), 18 (recheck set of queue 443 of the slice stuck off), 21 (recheck of queue 4 cleared by the emission strobe of any queue 0 to 15), 23 (a constant bit of the queue write port inside the pipeline) and 28 (scrub sweep skip, no run reaches a scrub). Survivors of the control draw: 93, 94, 96, 97, 100 and 102.
 
@@ -166,6 +170,8 @@ The CI run at 62e30c1 caught 21 of the 30 drawn mutants. Most directed stimulus 
 | 3dc162d | 24 (1 proved equivalent) | 16 | 1,159 s | copy of 3dc162d, `build/sig_top_m` |
 | 2f24fcc, RTL rewritten for Icarus | 23 | 16 | | CI |
 | 7749e46 | 24 (1 proved equivalent) | 16 | 1,188 s | `build/sig_top_m` |
+| bffc4b8, pair order configured once | 24 (1 proved equivalent) | 16 | 1,137 s | `build/sig_top_m` |
+| e61dcaf, bench with the merge wait | 24 (1 proved equivalent) | 16 | 1,117 s | `build/sig_top_m2` |
 
 Stimulus added to `+test=directed`, in every slice:
 
@@ -174,20 +180,20 @@ Stimulus added to `+test=directed`, in every slice:
 - An indirect read of queue 325 while 24 debits pass through the same slice's pipeline ahead of it. This catches mutant 27 (every debit of slice 7 reported as a finished configuration access): `BENCH FAIL directed cycle 15793: read of 0x108 (size 2) read 0x00000000, expected 0x4b0003e8 under mask 0xffc00000`.
 - A walker backlog of 60 queues in slice 5 whose heads all carry a recheck and are still short at their due (for mutant 8, below).
 
-Survivors of the all draw at 3dc162d and why they stay:
+Survivors of the all draw and why they stay (the same six at 3dc162d, 7749e46, bffc4b8 and e61dcaf):
 
 | Mutant | Change | Why it survives |
 |---|---|---|
-| 4 | in slice 3, emission does not clear the recheck of queues 4, 20, 36 and so on | Emission clears a recheck only when it injects a refresh, whose write-back clears or sets the bit again, or in the flush, after which the slices are reset. No port difference is expected. |
-| 8 | in slice 5, a refresh finds room in the reschedule queue with 10 and 11 places reserved | With the slice 5 backlog the hand-written copy reached 12 reservations for 10 places, but the queue held at most 9 entries (probe), because each refresh is counted from its injection and the three dividers free places while it travels through the pipeline. No overflow was provoked. |
-| 9 | in slice 6, the immediate buffer reports empty while a second-port push is still registered | `empty` feeds only `idle`, which also waits for every `pending` bit. The pushed queue is pending unless the scanner has already popped it, and then the entry is discarded anyway. |
-| 16 | write clock of one state RAM of slice 5 inverted | The write lands half a cycle early. Every read of a queue whose write-back is still pending is forwarded from the pipeline, so the RAM's earlier content is never used. |
-| 20 | test pin of the clock gate of slice 1 held low | It acts only in scan mode, where the RTL has no chains, the handshake synchronizers are held and the slices are reset again at the next `WAKE`. |
-| 25 | `fab_rst_n` left out of the fab half's handshake reset | Only the acknowledge synchronizer of the AHB slave then misses a `fab_clk` reset. The core half clears the acknowledge toggle as soon as that reset asserts, and the synchronizer follows within two `fab_clk` cycles, before the slave leaves reset. |
+| 4 | in slice 3, emission does not clear the recheck of queues 4, 20, 36 and so on | Emission clears a recheck only as it injects a refresh, or in the flush. No path emits a queue with an operation in flight, and the flush scanner waits for one too, so the refresh finds its queue pending and its write-back clears or sets the bit again before any path reads it. After the flush the slices are reset in `SLEEP`, or at once on a fault. |
+| 8 | in slice 5, a refresh finds room in the reschedule queue with 10 and 11 places reserved | Up to 12 places can then be reserved for the 10 entries, but the queue cannot overflow. A place is reserved at least 7 cycles before its entry is pushed, and in any 7 cycles the three dividers take at least 2 entries while the queue is not empty, so it holds at most 12 - 2 = 10. What remains is a refresh injected a few cycles earlier, which moves a pop by a few cycles inside its window. The probe of the slice 5 backlog at 3dc162d reached 9 entries. |
+| 9 | in slice 6, the immediate buffer reports empty while a second-port push is still registered | `empty` feeds only `idle`, which also waits for every `pending` bit. With every bit clear, a registered push is a stale entry whose queue the flush scanner has already popped. `DRAIN` can then end one or two cycles earlier, and the entry is dropped behind the closed clamps of `ISOLATE` and reset in `SLEEP`. The specification gives no cycle for the end of `DRAIN`. |
+| 16 | write clock of one state RAM of slice 5 inverted | A write lands at the falling edge, half a cycle early, with the same address and data. A read in the cycle of the write then returns the new word, but the pipeline forwards every field from the writing stage. The one extra write, in the last cycle before the clock stops on a fault, is overwritten by the initialization in the next `WAKE`. |
+| 20 | test pin of the clock gate of slice 1 held low | It acts only while `scan_mode` is high and the clock enable of the power controller is low. Scan mode forces the synchronized `pwr_good` low, so the controller is in `OFF` or a wait state within a cycle and `slices_reset` holds the merge and the steering empty. When `scan_mode` falls the slice clocks stop, and the slices are reset in the next `WAKE` before their outputs are opened. |
+| 25 | `fab_rst_n` left out of the fab half's handshake reset | Only the acknowledge synchronizer of the AHB slave then misses a `fab_clk` reset. The same reset clears the acknowledge toggle in the core half within a `core_clk` cycle of its assertion. The slave leaves reset two `fab_clk` edges after the release, and a transfer reads the synchronized acknowledge no sooner than two cycles later, when it holds 0 as after its own reset. |
 
 The control survivors are 97 (the VF term of the recheck clear in slice 4 inverted, which only keeps a recheck that is already clear at a new run), 100 (the length bus of a slice loaded while its valid is low), 104 (scrub grant in slice 1, no run reaches a scrub) and 108 (held-list choice against a pending append in slice 1), the same four as at 62e30c1.
 
-Mutants 4, 9, 16, 20 and 25 were judged by reading the RTL and mutant 8 by a probe, not by a proof, and the check's own proof did not decide them. If they are right, the bar of 26 cannot be reached with this draw, and the draw is not changed. The pending row stays open.
+At e61dcaf the six were taken again one by one against the mutated line of `mutants/mutants.csv` and the specification. Mutants 8 and 9 change the cycle of a pop or of the end of `DRAIN` by a few cycles, inside what the specification leaves open, and the other four change nothing at the ports. No stimulus was added for them, since none would fail on a difference that the specification fixes. These are arguments from the RTL, not proofs, and the check's own proof did not decide them. With this draw the bar of 26 cannot be met by a better test, and the draw is not changed. The pending row stays open.
 
 ### Pair order of the pop merge
 
@@ -197,7 +203,42 @@ The RTL rewritten for Icarus moves the draw, and the CI run at 2f24fcc caught 23
 
     BENCH FAIL directed cycle 61155: pop0 of queue 0x3d8 due 3810 leaves after queue 0x5eb due 3811
 
-`signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` at 7749e46 catches mutant 29 in `+test=directed` (`BENCH FAIL directed cycle 178723: pop0 of queue 0x3d8 due 11158 leaves after queue 0xfeb due 11159`, the pair of slices 1 and 7) and gives 24 of 30 with 1 proved equivalent, control 16 of 20. The survivors of the all draw are 4, 8, 9, 16, 20 and 25 as described above, and those of the control draw are 97, 100, 104 and 108. `+test=directed` grows to 180,179 cycles, and the ten runs took 35.3 s of simulation together in that run, against the limit of 40 s. A variant that configured the 686 queues once for all six pairs, to save about 100,000 cycles, failed on the RTL in the sixth pair (pops of slice 1 up to 40 ticks after their window, from cycle 77891). That difference from the model was not analysed, and the committed stimulus configures the queues before each pair.
+`signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` at 7749e46 catches mutant 29 in `+test=directed` (`BENCH FAIL directed cycle 178723: pop0 of queue 0x3d8 due 11158 leaves after queue 0xfeb due 11159`, the pair of slices 1 and 7) and gives 24 of 30 with 1 proved equivalent, control 16 of 20. `+test=directed` grew to 180,179 cycles, and the ten runs took 35.3 s of simulation together in that run, against the limit of 40 s.
+
+### Pair order configured once
+
+At bffc4b8 the 686 queues of the six pairs are written once, before the first pair, instead of before each. Each pair waits until 30 ticks after the fillers' due, and its last pops leave about 14 ticks after that due, so the next pair finds its queues idle with an empty bucket, as the write would leave them. `+test=directed` falls from 180,179 to 81,809 cycles. The ten runs took 22.8 s of simulation together in `build/sig_top_once`, against 33.2 s for the stimulus before, measured the same day in `build/sig_base`, and 23.5 s and 25.2 s in the two mutant runs above. The copy of the merge with the term of pair (1, H) held at 1 still fails once per pair:
+
+    BENCH FAIL directed cycle 73379: pop0 of queue 0x3d8 due 4574 leaves after queue 0x5eb due 4575
+
+The mutant runs at bffc4b8 and e61dcaf catch mutant 29 in `+test=directed` (`BENCH FAIL directed cycle 80339: pop0 of queue 0x3d8 due 5009 leaves after queue 0xfeb due 5010`) and give the same verdict for every mutant.
+
+The variant that failed earlier was not kept and could not be run again. Its lines were
+
+    BENCH FAIL directed cycle 77891: pop1 of queue 0x3d7 due 4854 leaves after queue 0xfee due 4863
+    BENCH FAIL directed cycle 78057: pop0 of queue 0x3d8 in tick 4876, outside its window [4856, 4867] (debits 6 to 6)
+
+and then queues 0x3da, 0x3d9 and 0x3db in ticks 4883, 4888 and 4895, and 0x3dc and 0x3dd together in tick 4907. The gaps of 7, 5, 7 and 12 ticks are those of pops that carry all six debits of each low queue (6 x 60, 6 x 61 + 1, 6 x 62, 6 x 63 + 1 and 6 x 65 + 1 ticks from the first pair's debits). Its sixth pair had its fillers due at tick 4852, against 5005 with the pairs 87 ticks apart, which fits pairs about 56 ticks apart. Pairs that close follow each other within one wait of the low queues (58 to 65 ticks), so each pair's debits meet the pops of the pair before. The interface allows either order there (Interface, Debit ports).
+
+Variants with the queues written once and the pairs 55 to 70, 73, 77 and 81 ticks apart were built under the build folder and are not committed. Every one from 55 to 68 ticks apart but 57 failed on the RTL, in two ways that are both faults of the bench:
+
+- A pop had to cover every debit accepted `lmax` (24) cycles before it left. A pop of a low queue that the slice sent before the next pair's debit waited about 10 ticks in the merge behind the fillers, so the bench held it to a debit that had opened the next pop. With the pairs 58 ticks apart: `BENCH FAIL directed cycle 77089: pop0 of queue 0x3d7 in tick 4816, outside its window [4862, 4875] (debits 1 to 6)`. With 59: `BENCH FAIL directed cycle 73377: pop0 of queue 0x3d7 in tick 4584, outside its window [4631, 4644] (debits 2 to 2)`.
+- A pop that covers only part of an ambiguous record was judged in the due-order checks by the due of the whole record. With the pairs 56 ticks apart: `BENCH FAIL directed cycle 73165: pop1 of queue 0x82c due 4570 leaves after a pop of slice 4 due 4626`.
+
+At e61dcaf the bound counts `lmax` from the last cycle in which a pop port was free. In such a cycle the merge had at most one pop to send, so a pop that leaves later reached the merge in that cycle or after it. In every cycle with a free port the bound is as before. A pop matched to part of an ambiguous record is left out of the due-order checks, as held pops are.
+
+| Pairs apart (ticks) | Bench of bffc4b8 | Bench of e61dcaf |
+|---|---|---|
+| 55, 56 | fails, due order of filler pops | passes |
+| 57 | passes | passes |
+| 58 | fails in the sixth pair, slice 1 | passes |
+| 59 to 68 | fails in the first pair, slice 1 | passes |
+| 69, 70, 73, 77 and 81 | passes | passes |
+| 87 (committed) | passes | passes |
+
+Both benches fail alike on the merge copy above (the same six lines) and on a copy whose slices send the pops of local queue 0 40 cycles late (`+test=single`, `power` and `directed` fail with 35, 2 and 8 checks on both, the first being `BENCH FAIL single cycle 4481: pop0 of queue 0xa00 in tick 278, outside its window [271, 275] (debits 6 to 6)`). Both copies were built under the build folder and are not committed. With the bench of e61dcaf both levels pass `--only lock,design,bench` (`build/sig_top_tbfix`, `build/sig_slice_tbfix`).
+
+None of the rebuilt variants shows the earlier failure itself, in which the model holds a record of the sixth debit alone while the RTL's pops carry all six and leave 9 to 40 ticks after that record's window. With the pairs 57 ticks apart the model and the RTL both carry the six debits in one pop, and the run passes on both benches. What spacing gave the earlier run, and whether its difference lies in the RTL or in the model, is not known.
 
 ## Variants R20 and R23
 
