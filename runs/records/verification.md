@@ -193,7 +193,7 @@ Survivors of the all draw and why they stay (the same six at 3dc162d, 7749e46, b
 
 The control survivors are 97 (the VF term of the recheck clear in slice 4 inverted, which only keeps a recheck that is already clear at a new run), 100 (the length bus of a slice loaded while its valid is low), 104 (scrub grant in slice 1, no run reaches a scrub) and 108 (held-list choice against a pending append in slice 1), the same four as at 62e30c1.
 
-At e61dcaf the six were taken again one by one against the mutated line of `mutants/mutants.csv` and the specification. Mutants 8 and 9 change the cycle of a pop or of the end of `DRAIN` by a few cycles, inside what the specification leaves open, and the other four change nothing at the ports. No stimulus was added for them, since none would fail on a difference that the specification fixes. These are arguments from the RTL, not proofs, and the check's own proof did not decide them. With this draw the bar of 26 cannot be met by a better test, and the draw is not changed. The pending row stays open.
+At e61dcaf the six were taken again one by one against the mutated line of `mutants/mutants.csv` and the specification. Two probes under the build folder (not committed) back the cycle-level reasons. A copy with mutant 8 written into every slice passes all ten runs, and its fullest reschedule queue, in slice 5 of `+test=directed`, reaches 12 reservations and 9 entries. A copy that reports each cycle in which `idle` would rise with a registered push in the immediate buffer, which is where mutant 9 acts, reports none in the ten runs. Mutants 8 and 9 change the cycle of a pop or of the end of `DRAIN` by a few cycles, inside what the specification leaves open, and the other four change nothing at the ports. No stimulus was added for them, since none would fail on a difference that the specification fixes. These are arguments from the RTL, not proofs, and the check's own proof did not decide them. With this draw the bar of 26 cannot be met by a better test, and the draw is not changed. The pending row stays open.
 
 ### Pair order of the pop merge
 
