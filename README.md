@@ -74,7 +74,7 @@ review or a failing test.
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
 | coverage, lines and branches | 90% | slice 98.6% and 97.2%, top 98.8% and 97.5% | `signoff --only coverage`, commit f8915a1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 15 (commit 36f4054), top 24 of 30 with the control bar met at 16 of 20 (commit 7749e46; 23 in CI at 2f24fcc before the pair-order stimulus) | `signoff --only mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16, top 24 of 30 with the control bar met at 16 of 20 (commit e61dcaf) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |

@@ -43,3 +43,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | CI on a clean checkout | 2f24fcc | `.ci/run` | 10 of 10 steps pass in about 20 min with other runs on the machine; top mutants 23 of 30 on the rewritten RTL (open), xcheck passes | the four-state check runs in CI |
 | top mutants after the pair-order stimulus | 7749e46 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` | 24 of 30 (1 proved equivalent), control 16 of 20, 1,188 s; survivor 29 caught in `+test=directed` | the merge order of slice 1 against slices 2 to 7 is checked at the ports, the bar of 26 is still missed ([record](records/verification.md)) |
 | CI on a clean checkout | 836a9f5 | `.ci/run` | 10 of 10 steps pass in about 21 min; top mutants 24 of 30 (open), bench 14 of 14 items | the pair-order stimulus holds in CI |
+| pair-order stimulus written once, bench allowing for the merge wait | bffc4b8, e61dcaf | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` and the same for the slice | `+test=directed` 81,809 cycles (from 180,179), ten runs 22.8 to 25.2 s of simulation; top 24 of 30 (1 proved equivalent), control 16 of 20; slice 27 of 30, control 16 of 20; variants with the pairs 55 to 68 ticks apart failed on two bench faults before e61dcaf and pass after it | the six top survivors change nothing at the ports that the specification fixes, argued from the RTL and not proved ([record](records/verification.md)) |
