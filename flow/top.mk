@@ -169,11 +169,12 @@ TOP_HOLD_MARGIN := 15
 # The slices count into the utilization that the repairs see (87% once
 # placed), so only the legalizer bounds the spine.
 TOP_MAX_UTILIZATION := 100
+TOP_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_$(primary_tag) HB2xp67_ASAP7_75t_$(primary_tag) HB3xp67_ASAP7_75t_$(primary_tag) HB4xp67_ASAP7_75t_$(primary_tag)
 TOP_REPAIR_ENV = CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) \
   CTS_MAX_DELAY_BUFFERS=$(TOP_CTS_MAX_DELAY_BUFFERS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-  MAX_UTILIZATION=$(TOP_MAX_UTILIZATION)
+  MAX_UTILIZATION=$(TOP_MAX_UTILIZATION) HOLD_DELAY_CELLS="$(TOP_HOLD_DELAY_CELLS)"
 top_repair_settings = $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_MAX_DELAY_BUFFERS) \
-  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_UTILIZATION)
+  $(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_UTILIZATION) $(TOP_HOLD_DELAY_CELLS)
 
 .PHONY: top-cts top-global-route top-detail-route top-final top-gds top-route top-clock-report
 top-cts: $(TOP_DIR)/9_cts.odb
@@ -185,9 +186,12 @@ $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/stamps/9_cts.sha
 	$(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/logs/9_cts.log
 
 # global and detailed routing
-# pdngen's straps take part of M2 and M5 to M7 in the spine, and M6 and M7
-# over the slices, so those capacities are cut beyond the platform's.
-TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.25 M5 0.3 M6 0.2 M7 0.2
+# M2 keeps room for the vias from the M1 pins. The straps are obstructions
+# that the router sees, so M4 to M7 keep only a small margin for the
+# detailed router beyond them. Overflow left after the rounds given goes to
+# the detailed router.
+TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.1 M5 0.15 M6 0.1 M7 0.1
+TOP_CONGESTION_ITERATIONS := 10
 TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
 # pinned, as the slice's, so that the routed result repeats
 TOP_DETAIL_ROUTE_THREADS ?= 8
@@ -199,10 +203,11 @@ top-gds: $(TOP_DIR)/12_final.gds
 top-route: top-gds
 
 $(TOP_DIR)/stamps/10_global_route.sha: $(TOP_DIR)/9_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) flow/common/global_route.tcl $(top_route_scripts) $(top_route_views),$(TOP_ROUTE_ADJUSTMENTS) $(top_repair_settings))
+	$(call stamp,$< $(TOP_SDC) flow/top/global_route.tcl flow/common/global_route.tcl $(top_route_scripts) $(top_route_views),$(TOP_ROUTE_ADJUSTMENTS) $(TOP_CONGESTION_ITERATIONS) $(top_repair_settings))
 
 $(TOP_DIR)/10_global_route.odb: $(TOP_DIR)/stamps/10_global_route.sha
-	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/common/global_route.tcl > $(TOP_DIR)/logs/10_global_route.log
+	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) $(TOP_REPAIR_ENV) \
+	  $(TOP_ROUTE_OPENROAD) flow/top/global_route.tcl > $(TOP_DIR)/logs/10_global_route.log
 
 $(TOP_DIR)/stamps/11_detail_route.sha: $(TOP_DIR)/10_global_route.odb FORCE
 	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl $(top_route_views),$(TOP_SIGNAL_LAYERS) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS))

@@ -23,6 +23,31 @@ foreach inst [$block getInsts] {
 }
 puts "slice clock gates off the tree: [llength $gates]"
 
+# The placer left some gates at the far edge of the spine from their slice,
+# so that an ICGx1 drove 50 um of wire to the slice's clock pin. Each gate
+# now stands beside that pin, on the spine's row nearest to it.
+set row_low [[$block getDieArea] yMax]
+set row_high 0
+foreach row [$block getRows] {
+  set row_low [expr {min($row_low, [[$row getBBox] yMin])}]
+  set row_high [expr {max($row_high, [[$row getBBox] yMax])}]
+}
+foreach gate $gates {
+  set slice_pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set slice_pin $iterm
+    }
+  }
+  if {$slice_pin eq ""} {
+    error "[$gate getName] drives no slice"
+  }
+  lassign [$slice_pin getAvgXY] found x y
+  set height [[$gate getMaster] getHeight]
+  set y [expr {$y > ($row_low + $row_high) / 2 ? $row_high - $height : $row_low}]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+}
+
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -repair_clock_nets
 
@@ -48,12 +73,6 @@ proc center {inst} {
 set branch_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set core_net [[$block findBTerm core_clk] getNet]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set row_low [[$block getDieArea] yMax]
-set row_high 0
-foreach row [$block getRows] {
-  set row_low [expr {min($row_low, [[$row getBBox] yMin])}]
-  set row_high [expr {max($row_high, [[$row getBBox] yMax])}]
-}
 set spine_y [expr {($row_low + $row_high) / 2}]
 set root_net [place_buffer clkbuf_slices_root $branch_master $core_net [$pin_box xMin] [expr {$row_high - [$branch_master getHeight]}]]
 
@@ -148,6 +167,13 @@ tee -quiet -append -file $build/reports/9_cts_before_repair.rpt \
   {report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -digits 1}
 
 # repair
+# Hold repair may use the platform's delay cells, which the dont-use list
+# bars with the other xp cells, and which the resizer prunes from its
+# buffers unless told not to. The inputs of the bus rank at the west end
+# need about 90 ps each at FF, which took 3,580 buffers there and congested
+# the spine's west end.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_opt_config -disable_buffer_pruning true
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization $::env(MAX_UTILIZATION)
 
