@@ -233,3 +233,63 @@ None of them was tried.
 - `flow/top/scan_stitch.tcl` repeats the row sweep of the slice's stitch,
   and the top's shift testbench the slice's shift loop; the slice's files
   are left as they are so that their stamped results stand.
+
+## Second pass: a 54 um spine on the routed slice's views
+
+The top was built again from its floorplan on the routed slice's final
+views (`build/slice/views`, written one corner a session from the slice's
+`12_final` database), with the spine set by its wiring. About 2,000 nets
+cross each vertical cut of the placed top (1,113 to 2,093 at 50 um steps,
+counted from the pins of each net on the first pass's clock-tree
+database), and the spine's M2, M4 and M6 give some 39 horizontal tracks per
+um after the route adjustments. `TOP_SPINE_HEIGHT` is therefore 54 um,
+which makes the die 493.78 x 336.96 um. The bumps were taken again from
+the new grid (70 bumps, 105 source points).
+
+Each run below started from the stage that its change touched, in a build
+folder of its own.
+
+| Run | Change | Hold buffers | Overflow after two rip-up rounds | Result |
+|---|---|---|---|---|
+| A | 54 um spine, final slice views | 4,946 | 11,351 | stopped at extra iteration 21 of 50 after 2 h 15 min |
+| B | A, and each slice's ICG beside its clock pin | 4,935 | not measured | stopped at extra iteration 20 |
+| C | B, and a placement density of 0.45 for 0.68 | 4,521 | 15,393 (wire length +9%) | stopped at extra iteration 7 |
+| D | B, and the HB delay cells for hold repair | 2,305 | 7,717 | stopped at extra iteration 11 |
+| E | D, and adjustments of 0.1 to 0.15 on M4 to M7, 10 rounds | 2,305 | 1,497 after 20 rounds | written with the overflow left to the detailed router |
+
+On the first pass the overflow was 859,964. Run A's remainder sat at the
+west end of the spine (4,070), at its centre east of the middle channel
+(x 250 to 350 um, about 3,600 in the spine and 1,400 over the slices) and
+at the east end (766). Of A's hold buffers 3,580 stood in the first 25 um
+of the spine, on the inputs of the west bus rank: an input of `rxb_in_*`
+arrives at the mean clock arrival with no delay, and with the 5% derates
+on the whole tree and no common path credit between the input's reference
+and the capture flop it needs about 90 ps at FF. The repair used BUFx2,
+because the dont-use list bars the platform's xp cells and the resizer
+prunes weak buffers. With the four HB cells freed and pruning off it used
+HB4xp67, and the west end's overflow fell to 607.
+
+Run A's clock report missed one target: `u_slice_7` was clocked 52.7 ps
+after the top's mean at SS (target 33 ps). Its ICG had been placed at the
+far edge of the spine, 50 um from the slice's clock pin, which an ICGx1
+drives. Each gate is now moved beside its slice's pin before the tree is
+built, and on run C's tree all eight slice pins lie within 4.5 ps of each
+other (slices' flops +15.5 to +20.0 ps from the top's mean at SS).
+
+A lower placement density spread the centre's logic over the empty parts
+of the spine but lengthened its wires, and its overflow rose. The centre's
+congested nets are mostly repair and hold buffer nets, clock leaves, the
+pop merge and the register bus. The straps are obstructions that the
+global router already sees, so the adjustments on M4 to M7 were cut to a
+margin for the detailed router, which took the overflow to 1,497 (at most
+3 on any cell edge). The route does not converge to zero, and run E hands
+its remainder to the detailed router.
+
+```
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+M2              842642        294648           34.97%             3 /  0 / 156
+M4             1322035        508783           38.48%             3 /  1 / 679
+M5             1274244        153672           12.06%             1 /  1 / 599
+M6             1819907        348730           19.16%             2 /  0 / 62
+Total          9885161       1723306           17.43%             9 /  3 / 1497
+```
