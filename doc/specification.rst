@@ -621,7 +621,8 @@ trial outline. At 53% it needs a core of 16,016 um\ :sup:`2`. The top,
 with its scan flops, clock tree and hold buffers, holds
 8,165 um\ :sup:`2` of cells and 27 um\ :sup:`2` of taps. With the top floorplan's rules (a channel of at
 least 10 um on a 1.728 um slice pitch, 10.37 um edges for the bus pins, a
-spine sized for the top's cells at 62% density) the slice height is chosen
+spine sized for the top's cells at 62% density and never lower than the
+measured spine) the slice height is chosen
 so that the die comes nearest to square.
 
 .. list-table::
@@ -633,24 +634,25 @@ so that the die comes nearest to square.
      - Derived
    * - Slice
      - 110.16 x 140.40 um, 15,466 um\ :sup:`2`
-     - 88.61 x 184.68 um, 16,365 um\ :sup:`2`
+     - 90.77 x 180.36 um, 16,372 um\ :sup:`2`
    * - Channel
      - 10.80 um
-     - 11.61 um
+     - 11.18 um
    * - Spine
-     - 23.76 um
-     - 34.56 um
+     - 54.00 um
+     - 54.00 um
    * - Die
-     - 493.78 x 306.72 um, 151,451 um\ :sup:`2`
-     - 410.02 x 406.08 um, 166,502 um\ :sup:`2`
+     - 493.78 x 336.96 um, 166,384 um\ :sup:`2`
+     - 417.37 x 416.88 um, 173,992 um\ :sup:`2`
 
 The derived slice keeps both macro columns (117.6 um of macros in the
 west column) with room above them. The trial outline is the one that the
 present layouts are built on. The areas come from the routed slice
-(commit 36f4054) and the top's clock-tree database (commit b6a470f).
-The spine's horizontal wiring overflowed onto M6 over the slices in the
-top's global route on the trial outline. The derived spine is taller, but
-no route has been tried on it.
+(commit 36f4054) and the top's clock-tree database on the 54 um spine
+(commit 17c6350). A spine of 23.76 um, sized for the top's cells at 62%,
+overflowed onto M6 over the slices in global route, because about 2,000
+nets cross each vertical cut of the top. The spine is therefore set by its
+wiring at 54 um, and the derived outline keeps it.
 
 The south pins (debit and pop) and the north pins (AHB, power, clocks,
 resets, scan) sit at the middle of their edges. The bus pins sit on the

@@ -81,7 +81,8 @@ review or a failing test.
 | slice, routed and extracted | setup and hold met in every mode | func setup +10.0 ps at SS, hold +10.9 ps at FF; shift hold -13.4 ps at SS on 2 endpoints; no router marker, drc and lvs clean | `signoff run signoff/slice.toml`, commit 36f4054 |
 | slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 198.6 ps at SS, skew 17.7 ps, port skew 9.3 ps, slew 15.1 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files), drop 0.72% | same run |
-| top after clock tree | slices balanced with the top's flops | slices' flops within 22 ps of the top's mean at SS, setup -17.6 ps at SS, hold +12.2 ps at FF | `make top-cts top-clock-report`, commit 82dd547 |
+| top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
+| top global route | no overflow | 1,497 after 20 rounds on the 54 um spine | `make top-global-route`, commit ce109a9 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -93,7 +94,7 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   (`model/shp_model.py`), and coverage passes at both levels.
 - The slice is routed to GDS with hand-off views (LEF, Liberty at SS, TT
   and FF each written in a session of its own, SPEF, netlist). Its whole
-  sign-off run (commit 36f4054) passes 24 checks, among them routing, drc,
+  sign-off run (commit 2fceefa, with the present bench) passes 25 checks, among them routing, drc,
   lvs, equiv, gatesim on the final netlist, crossings, clocks, electrical,
   power and functional timing at every corner.
 - The stitched slice meets its floorplan and scan targets, checked by
@@ -110,9 +111,11 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - The four-state reset check of the top passes in Icarus on the RTL as
   written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
   fails on a copy with a register left without reset.
-- The outline is derived from the measured areas (`make outline`): slice
-  88.61 x 184.68 um (16,365 um2) and die 410.02 x 406.08 um (166,502 um2)
-  at 53% utilization with 11.6 um channels (specification, Floorplan).
+- The outline is derived from the measured areas (`make outline`). With
+  the spine kept at the 54 um that its wiring needs, the routed slice
+  (commit 36f4054) and the top's clock-tree database (commit 17c6350) give
+  a slice of 90.77 x 180.36 um (16,372 um2) and a die of 417.37 x 416.88
+  um (173,992 um2), with 11.18 um channels.
 
 ## Open
 
@@ -125,13 +128,15 @@ Nothing is signed off. Every open sign-off item is a row of
   net and was stopped, so the final stage reads the detailed route. The
   static drop is 0.72% against 0.5%, worst at the register files on the
   west edge. No whole run has passed, so none is recorded.
-- Top: built through its clock tree on views from the slice's global route
-  (setup -17.6 ps at SS, hold +12.2 ps at FF). Its global route did not
-  converge (860k overflow, 90% of it over the slice rows, where the spine's
-  horizontal wiring spills onto M6 beside the power straps), so it has no
-  detailed route, GDS, extraction or whole sign-off run, and
-  `make flat-timing` has not run on final netlists. Both layouts are on the
-  trial outline, not yet on the derived one.
+- Top: rebuilt on the routed slice's views with a 54 um spine (die
+  493.78 x 336.96 um), each slice's clock gate beside its pin and delay
+  cells for hold. After the tree, setup is -2.3 ps at SS and hold +14.7 ps
+  at FF. Global routing leaves 1,497 overflow (859,964 on the first pass's
+  23.76 um spine), and the repair that follows it stalled, so the top has
+  no detailed route, GDS, extraction, views or whole sign-off run, and
+  `make flat-timing` has not run on final netlists (top route record,
+  second pass). Both layouts are on the trial outline, not yet on the
+  derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
   anything at the ports that the specification fixes (two move a pop or
@@ -150,6 +155,8 @@ Nothing is signed off. Every open sign-off item is a row of
   buffer part of its fix cannot be told apart at the ports.
 - `make signoff` (every level from a clean checkout) has not been run
   whole, since the top does not route.
+- `flow/top/global_route.tcl` wraps the shared stage script rather than
+  changing it, because a change there would rebuild the routed slice.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 836a9f5.
+last brought up to date at commit ce109a9.

@@ -44,3 +44,7 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top mutants after the pair-order stimulus | 7749e46 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` | 24 of 30 (1 proved equivalent), control 16 of 20, 1,188 s; survivor 29 caught in `+test=directed` | the merge order of slice 1 against slices 2 to 7 is checked at the ports, the bar of 26 is still missed ([record](records/verification.md)) |
 | CI on a clean checkout | 836a9f5 | `.ci/run` | 10 of 10 steps pass in about 21 min; top mutants 24 of 30 (open), bench 14 of 14 items | the pair-order stimulus holds in CI |
 | pair-order stimulus written once, bench allowing for the merge wait | bffc4b8, e61dcaf | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4` and the same for the slice | `+test=directed` 81,809 cycles (from 180,179), ten runs 22.8 to 25.2 s of simulation; top 24 of 30 (1 proved equivalent), control 16 of 20; slice 27 of 30, control 16 of 20; variants with the pairs 55 to 68 ticks apart failed on two bench faults before e61dcaf and pass after it | the six top survivors change nothing at the ports that the specification fixes, argued from the RTL and not proved ([record](records/verification.md)) |
+| whole slice sign-off with the present bench | 2fceefa | `signoff run signoff/slice.toml -j 6` | SIGNOFF OPEN in 36 min: 25 checks pass, gatesim 20 of 20 on the final netlist; shift hold -13.4 ps and drop 0.72% stay open, no recorded run | the bench change of e61dcaf holds on the final slice ([record](records/slice-signoff.md)) |
+| top, second pass, runs A to E | 17c6350 to ce109a9 | `make top-global-route` from the floorplan (A), the tree (B, D) or placement (C), and the global route (E), each in its own build folder | 54 um spine; overflow after two rounds 11,351 (A), 15,393 (C), 7,717 (D), and 1,497 after 20 rounds (E); hold buffers 4,946 to 2,305 with the HB cells; slice 7 clocked 52.7 ps late in A, within 4.5 ps with the gates beside the pins; run E's repair after the route stalled for over 90 min | the top reaches global route with little overflow but has no routed database ([record](records/top-route.md)) |
+| top scan shift on the 54 um spine | 17c6350 | `make top-scan-sim` | all 37 chains flush (4 of 1,532, 1 of 90, the slices' 32) | chains restitched on the new placement |
+| CI on a clean checkout | 98c589e | `.ci/run` | 10 of 10 steps pass in about 25 min with the top's runs on the machine | the merged bench holds in CI |

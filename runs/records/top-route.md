@@ -293,3 +293,24 @@ M5             1274244        153672           12.06%             1 /  1 / 599
 M6             1819907        348730           19.16%             2 /  0 / 62
 Total          9885161       1723306           17.43%             9 /  3 / 1497
 ```
+
+Run E's global route took 30.9 minutes and wrote its routes. The stage's
+repair on routed parasitics then began from setup -224.2 ps at SS and hold
+-155.7 ps at FF, and `repair_design` reported no progress past its first
+line (58,652 nets to check) for more than 90 minutes, against about a
+minute for the slice's 47,811. The stage was still running when this
+record was written, so there is no `10_global_route.odb`, no detailed
+route and no final database of the top. Why the repair stalls was not
+found. Only `core_clk` drew a warning (EST-0026, a missing route to its
+port pin), and the next run should first time `repair_design` alone on
+the routed database with that net checked.
+
+## Not run or not checked (second pass)
+
+- The detailed route, fill, final stage, GDS, the top's views
+  (`make top-views`, added in this pass), the whole sign-off of the top and
+  `make flat-timing` on final netlists.
+- The shift simulation of the second pass's stitched netlist passed (all
+  37 chains, `make top-scan-sim`); the cut run was not repeated.
+- The clock report was run on runs A and C, not on run E's tree, which is
+  built by the same script as D's.
