@@ -61,3 +61,20 @@ straps feed through the M1 and M2 rails alone. Straps over the macro
 columns, or M4 stripes joined to the macros' pins, are the next step. The
 shift-mode hold miss needs the enable's input delay in the flow's SDC and a
 new tree and route, or an ECO that keeps the existing wiring.
+
+## Third whole run, with the present bench
+
+`signoff run signoff/slice.toml -j 6` at commit 2fceefa, after the bench
+learned to allow for the merge wait, took 36 minutes and ended SIGNOFF
+OPEN under the present pending list. Twenty-five checks pass, gatesim
+with 20 of 20 runs on the final netlist among them, and mutants with 27 of
+30 and 16 of 20. The open items are those of the second run, with the
+same figures:
+
+```
+OPEN  slack        33 of 36 items passed
+        fail hold/shift/SS: -0.013363 ns (at least 0), scan_enable to u_calendar.held_count[4][6]_reg/SE
+OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 0.72043 % (at most 0.5), 5.04 mV at u_vf_ram.u_macro (3.472, 45.408)
+OPEN  record
+```
