@@ -189,9 +189,14 @@ $(TOP_DIR)/9_cts.odb: $(TOP_DIR)/stamps/9_cts.sha
 # M2 keeps room for the vias from the M1 pins. The straps are obstructions
 # that the router sees, so M4 to M7 keep only a small margin for the
 # detailed router beyond them. Overflow left after the rounds given goes to
-# the detailed router.
+# the detailed router: with the clock on M4 and M5, 20 rounds (31 minutes)
+# left 1,497 and 2 rounds 1,698; with the clock on M4 to M7, 2 rounds left
+# 1,058 (top route record).
 TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.1 M5 0.15 M6 0.1 M7 0.1
-TOP_CONGESTION_ITERATIONS := 10
+TOP_CONGESTION_ITERATIONS := 2
+# The core_clk port pin is on M7 (the north pins take M3, M5 and M7 in turn),
+# so the clock nets are routed on M4 to M7.
+TOP_ROUTE_CLOCK_LAYERS := M4-M7
 TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
 # pinned, as the slice's, so that the routed result repeats
 TOP_DETAIL_ROUTE_THREADS ?= 8
@@ -203,10 +208,10 @@ top-gds: $(TOP_DIR)/12_final.gds
 top-route: top-gds
 
 $(TOP_DIR)/stamps/10_global_route.sha: $(TOP_DIR)/9_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) flow/top/global_route.tcl flow/common/global_route.tcl $(top_route_scripts) $(top_route_views),$(TOP_ROUTE_ADJUSTMENTS) $(TOP_CONGESTION_ITERATIONS) $(top_repair_settings))
+	$(call stamp,$< $(TOP_SDC) flow/top/global_route.tcl $(top_route_scripts) $(top_route_views),$(TOP_ROUTE_ADJUSTMENTS) $(TOP_CONGESTION_ITERATIONS) $(TOP_ROUTE_CLOCK_LAYERS) $(top_repair_settings))
 
 $(TOP_DIR)/10_global_route.odb: $(TOP_DIR)/stamps/10_global_route.sha
-	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) $(TOP_REPAIR_ENV) \
+	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) $(TOP_REPAIR_ENV) \
 	  $(TOP_ROUTE_OPENROAD) flow/top/global_route.tcl > $(TOP_DIR)/logs/10_global_route.log
 
 $(TOP_DIR)/stamps/11_detail_route.sha: $(TOP_DIR)/10_global_route.odb FORCE
@@ -216,12 +221,32 @@ $(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
 	FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_ROUTE_ENV) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/detail_route.tcl > $(TOP_DIR)/logs/11_detail_route.log
 
+# routing ECO
+# Slew, setup and hold are repaired on the extracted routed top, whose
+# global-route stage repairs only on placement parasitics, and only the nets
+# that the new and moved cells touch are routed again.
+TOP_ECO_REPAIRS := design setup hold
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/11_eco.odb
+
+$(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS))
+
+$(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
+	ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
+	  $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
+
 # final database, extraction and picture
-$(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/11_detail_route.odb FORCE
+# The final stage reads the detailed route until the ECO above routes clean.
+TOP_ROUTED := 11_detail_route
+
+$(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)
 
 $(TOP_DIR)/12_final.odb: $(TOP_DIR)/stamps/12_final.sha
-	$(TOP_ROUTE_OPENROAD) flow/common/final.tcl > $(TOP_DIR)/logs/12_final.log
+	ROUTED_DB=$(TOP_ROUTED).odb $(TOP_ROUTE_OPENROAD) flow/common/final.tcl > $(TOP_DIR)/logs/12_final.log
 	QT_QPA_PLATFORM=offscreen $(TOP_ROUTE_OPENROAD) flow/common/final_picture.tcl > $(TOP_DIR)/logs/12_picture.log 2>&1
 
 # clock tree figures of a stage against the targets

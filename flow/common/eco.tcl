@@ -16,6 +16,7 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(ECO_SDC)
 source flow/common/timing.tcl
+report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
@@ -27,7 +28,23 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 100
+# The slice repairs hold alone. The top repairs slew and setup on the
+# extracted routes first (ECO_REPAIRS).
+set repairs hold
+if {[info exists ::env(ECO_REPAIRS)]} {
+  set repairs $::env(ECO_REPAIRS)
+}
+if {"design" in $repairs} {
+  repair_design
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 100
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 100
+}
+report_worst_slack -max
+report_worst_slack -min
 detailed_placement
 check_placement -verbose
 
