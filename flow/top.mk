@@ -334,6 +334,15 @@ top-scan-sim-cut: $(SLICE_SCAN_SIM_DIR)/cells.v $(TOP_DIR)/8_scan_stitch.odb $(S
 	! vvp -n $(TOP_SCAN_SIM_DIR)/cut.vvp $(top_scan_lengths) 2>&1 | tee -a $(TOP_SCAN_SIM_DIR)/cut.log
 	grep -q "SCAN SHIFT FAIL" $(TOP_SCAN_SIM_DIR)/cut.log
 
+# congestion map of the global route
+.PHONY: top-congestion-picture
+top-congestion-picture: $(TOP_DIR)/reports/10_congestion.png
+
+$(TOP_DIR)/reports/10_congestion.png: $(TOP_DIR)/10_global_route.odb flow/top/congestion_picture.tcl
+	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+	  OUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(TOP_ROUTE_ENV) $(OPENROAD) -no_init -no_splash -gui -threads $(THREADS) -exit \
+	  flow/top/congestion_picture.tcl > $(TOP_DIR)/logs/10_congestion_picture.log 2>&1
+
 # congestion estimate of the clock-tree database, with few rip-up rounds
 .PHONY: top-congestion
 top-congestion: $(TOP_DIR)/9_cts.odb
