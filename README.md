@@ -24,6 +24,9 @@ intent) and the review table `design_review.rst`.
 | `make slice-eco` | routing ECO of the slice for shift-mode hold (not used by the final stage, see Open) |
 | `make slice-abstract` | the placed slice's LEF and its slow, typical and fast Liberty views |
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
+| `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
+| `make top-congestion-picture` | congestion map of the top's global route |
+| `make top-eco` | routing ECO of the top for slew, setup and hold (not run, see Open) |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -82,7 +85,8 @@ review or a failing test.
 | slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 198.6 ps at SS, skew 17.7 ps, port skew 9.3 ps, slew 15.1 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files), drop 0.72% | same run |
 | top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
-| top global route | no overflow | 1,497 after 20 rounds on the 54 um spine | `make top-global-route`, commit ce109a9 |
+| top global route | no overflow | 1,058 after 2 rounds on the 54 um spine, setup -73.7 ps at SS and hold -27.3 ps at FF on the routes (run F) | `make top-global-route`, commit 2638dcf |
+| top detailed route | no marker | 639 markers after 12 iterations, most on M4, not finished (run F) | `make top-detail-route`, commit 2638dcf |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -131,12 +135,20 @@ Nothing is signed off. Every open sign-off item is a row of
 - Top: rebuilt on the routed slice's views with a 54 um spine (die
   493.78 x 336.96 um), each slice's clock gate beside its pin and delay
   cells for hold. After the tree, setup is -2.3 ps at SS and hold +14.7 ps
-  at FF. Global routing leaves 1,497 overflow (859,964 on the first pass's
-  23.76 um spine), and the repair that follows it stalled, so the top has
-  no detailed route, GDS, extraction, views or whole sign-off run, and
-  `make flat-timing` has not run on final netlists (top route record,
-  second pass). Both layouts are on the trial outline, not yet on the
-  derived one.
+  at FF. The global route of run F (commit 2638dcf) leaves 1,058 overflow
+  after two rounds, and on its routes setup is -73.7 ps and hold -27.3 ps,
+  mostly from routed clock leaves. Repair on routed parasitics crashed or
+  stopped in probes, so `make top-eco` exists but has not run. Run F's
+  detailed route came down from 33,593 markers to 639 in 12 iterations,
+  most of them on M4, the bus ports' layer, and had not finished when this
+  page was written. The top therefore has no routed database, GDS,
+  extraction, views or whole sign-off run, and `make flat-timing` has not
+  run on final netlists (top route record, third pass). With the bus ports
+  three tracks apart (branch commit da3fdae, run G), the global route's
+  overflow fell to 768, but the placement came out 24% longer and setup
+  on the routes fell to -101.0 ps, for a reason not found, so that
+  floorplan is not on main. Both layouts are
+  on the trial outline, not yet on the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
   anything at the ports that the specification fixes (two move a pop or
@@ -155,8 +167,9 @@ Nothing is signed off. Every open sign-off item is a row of
   buffer part of its fix cannot be told apart at the ports.
 - `make signoff` (every level from a clean checkout) has not been run
   whole, since the top does not route.
-- `flow/top/global_route.tcl` wraps the shared stage script rather than
-  changing it, because a change there would rebuild the routed slice.
+- The top's global-route stage (`flow/top/global_route.tcl`) is a script
+  of its own, and the slice keeps the shared one, since a change there
+  would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit ce109a9.
+last brought up to date at commit 2638dcf (top) and 2fceefa (slice).

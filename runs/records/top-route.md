@@ -301,7 +301,9 @@ line (58,652 nets to check) for more than 90 minutes, against about a
 minute for the slice's 47,811. The stage was still running when this
 record was written, so there is no `10_global_route.odb`, no detailed
 route and no final database of the top. Why the repair stalls was not
-found. Only `core_clk` drew a warning (EST-0026, a missing route to its
+found. (The log read later shows that the repair did end, about 2 h 20 min
+after the route, and that the stage then stopped at the incremental
+router's end with GRT-0232. See the third pass.) Only `core_clk` drew a warning (EST-0026, a missing route to its
 port pin), and the next run should first time `repair_design` alone on
 the routed database with that net checked.
 
@@ -314,3 +316,123 @@ the routed database with that net checked.
   37 chains, `make top-scan-sim`); the cut run was not repeated.
 - The clock report was run on runs A and C, not on run E's tree, which is
   built by the same script as D's.
+
+## Third pass: global route without the incremental repair (run F)
+
+Run E's log, read after the stop, ends differently from the note above.
+`repair_design` did finish, with no change, about 2 h 20 min after the
+route, and the stage then stopped at `global_route -end_incremental` with
+GRT-0232 (congestion too high). The routes of run E kept 1,497 overflow,
+and every update of the incremental router ripped up and rerouted around
+it. The top's global-route stage is therefore a script of its own
+(`flow/top/global_route.tcl`, commit 2638dcf). It repairs slew on
+placement parasitics before routing (20 nets, 34 buffers), routes with two
+rip-up rounds, reports the routed timing and writes the routes with their
+overflow. It leaves the shared stage script, and so the routed slice,
+unchanged.
+
+The first try of this stage left `core_clk`'s port pin without a route
+(EST-0026), as run E had. The pin stands on M7, since the north pins take
+M3, M5 and M7 in turn, and the clock nets were held to M4 and M5. The
+stage now routes the clock nets on M4 to M7 (`TOP_ROUTE_CLOCK_LAYERS`).
+That also freed M5, and the overflow fell.
+
+| Global route from the tree of run E | Clock layers | Rounds | Time | Overflow | Setup at SS | Hold at FF |
+|---|---|---|---|---|---|---|
+| run E | M4, M5 | 20 | 30.9 min | 1,497 | -224.2 ps | -155.7 ps |
+| probe, no repair before it | M4, M5 | 2 | about 5 min | 1,698 | -63.5 ps | -22.7 ps |
+| first try of run F (stopped) | M4, M5 | 2 | 1.5 min | 1,988 | -49.6 ps | -19.2 ps |
+| run F | M4 to M7 | 2 | 2.2 min | 1,058 | -73.7 ps | -27.3 ps |
+
+```
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+M2              842642        266339           31.61%             4 /  0 / 450
+M4             1322035        498619           37.72%             4 /  0 / 470
+M6             1819907        389137           21.38%             5 /  0 / 132
+Total          9885161       1674707           16.94%            13 /  3 / 1058
+```
+
+![top congestion after global route](../../doc/images/top_global_route_congestion.png)
+
+The congestion map (`make top-congestion-picture` at commit bfb4179 on
+run F's database, reduced to 800 px and 64 colours for this page) shows
+the spine's centre from about x = 100 to 385 um and the bus ports at the
+west and east ends as the hot parts. The slices show as full because their
+layers up to M5 are obstructions.
+
+Run F's worst setup path after the route runs inside the pop merge
+(`u_pop_merge.taken[2]_reg` to `u_pop_merge.older[79]_reg`, -73.7 ps),
+and the worst hold paths are the merge's FIFO shifts (-27.3 ps at FF).
+In the probe the launching leaf buffer of the worst path took 75.6 ps
+against 34.8 ps for the capturing one, so routed clock leaves, not logic,
+make most of the loss from -2.3 ps after the tree. At global route 240
+pins break the slew or capacitance limit.
+
+Two ways of repairing on the routed parasitics were tried in probes (not
+committed). Without the incremental router, `repair_design` fixed 31 of
+293 slew violators in 57 s, and `repair_timing -setup` then crashed with
+signal 11. With the incremental router started on run F's database,
+the first repair stopped with GRT-0183 (heap underflow in 3D maze routing
+on a repair net). Neither gives a repaired database, so run F goes to the
+detailed router with the timing above, and the routing ECO target
+(`make top-eco`, repair of slew, setup and hold on the extracted top) has
+not been run.
+
+### Detailed route of run F
+
+`make top-detail-route` at 8 threads, 16 to 19.5 GB. Pin access took
+3.7 minutes and the first iteration 38 minutes.
+
+| Iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Markers | 33,593 | 10,323 | 10,035 | 2,048 | 1,292 | 1,217 | 1,051 | 1,022 | 901 | 836 | 735 | 639 |
+
+After iteration 8 most markers are on M4 (264 end-of-line keep-outs and
+149 shorts of 901), the layer of the bus ports, which stand two tracks
+apart along the spine's ends. From iteration 5 on each iteration took 5
+to 7 minutes and removed about a tenth of the markers.
+
+### Bus ports at a three-track pitch (run G)
+
+The ports of `rxb_in_*` and `rxb_out_*` (590 a side) are placed on M4 and
+M6 in turn, two tracks apart, within the spine's height. Their nets leave
+the die edge horizontally, so the gcells next to the edge are short of
+horizontal tracks. Placed at three tracks (0.144 um on M4, 0.192 um on
+M6, branch commit da3fdae), the ports spread over 42.5 um of M4 and 56.6
+um of M6. Both placed databases were routed globally with two rounds
+(clock on M4 and M5, no tree):
+
+| Placed top | Overflow | at the east edge (x 450 to 494 um) |
+|---|---|---|
+| ports two tracks apart (run E's placement) | 732 | 332 |
+| ports three tracks apart | 498 | 111 |
+
+Run G carried that floorplan through the tree and the global route in a
+build folder of its own. Its placement came out 24% longer than run E's
+(HPWL 973,315 um against 784,339 um after detailed placement), which the
+overflow comparison above hides.
+
+| Run | Placed HPWL | After the tree, setup and hold | Global route overflow | Wire length | Setup at SS | Hold at FF | Slew and capacitance violators |
+|---|---|---|---|---|---|---|---|
+| F | 784,339 um | -2.3 ps, +14.7 ps | 1,058 | 1,096,184 um | -73.7 ps | -27.3 ps | 240 |
+| G | 973,315 um | -1.1 ps, +15.0 ps | 768 | 1,324,532 um | -101.0 ps | -32.0 ps | 1,187 |
+
+G's worst slews are on the scan enable of the east bus rank (506 ps
+against 320 ps). Why a wider pitch of the ports alone lengthened the
+placement by a quarter was not found, so the floorplan stays on its branch
+and main keeps run F's.
+
+## Not run or not checked (third pass)
+
+- Run F's detailed route had not finished when this record was written
+  (639 markers after iteration 11), so there is still no routed database,
+  fill, final stage, GDS, extraction, views, whole sign-off of the top or
+  `make flat-timing` on final netlists.
+- `make top-eco` and the changed ECO script were not run on the top. The
+  slice's ECO target reads the same script with its repairs unchanged
+  (hold only), and was not run again either.
+- The clock report was not run on run F's or run G's tree.
+- The DRC markers of run F's detailed route were counted from its log by
+  layer and type only. No marker file is written before the route ends, so
+  their places at the bus ports are inferred from M4 being the ports'
+  layer, not read.
