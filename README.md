@@ -144,9 +144,10 @@ Nothing is signed off. Every open sign-off item is a row of
   page was written. The top therefore has no routed database, GDS,
   extraction, views or whole sign-off run, and `make flat-timing` has not
   run on final netlists (top route record, third pass). With the bus ports
-  three tracks apart (branch commit da3fdae, run G), the global route's
-  overflow fell to 768, but the placement came out 24% longer and setup
-  on the routes fell to -101.0 ps, for a reason not found, so that
+  three tracks apart (run G, 2638dcf with the change given in the top
+  route record), the global route's overflow fell to 768, but the
+  placement came out 24% longer and setup on the routes fell to -101.0 ps,
+  for a reason not found, so that
   floorplan is not on main. Both layouts are
   on the trial outline, not yet on the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of

@@ -398,8 +398,16 @@ The ports of `rxb_in_*` and `rxb_out_*` (590 a side) are placed on M4 and
 M6 in turn, two tracks apart, within the spine's height. Their nets leave
 the die edge horizontally, so the gcells next to the edge are short of
 horizontal tracks. Placed at three tracks (0.144 um on M4, 0.192 um on
-M6, branch commit da3fdae), the ports spread over 42.5 um of M4 and 56.6
-um of M6. Both placed databases were routed globally with two rounds
+M6), the ports spread over 42.5 um of M4 and 56.6
+um of M6. Run G is commit 2638dcf with these two lines of
+`flow/top/floorplan.tcl` changed:
+
+```
+place_edge_pins $bus_in {M4 M6} {0.144 0.192} $spine_center west
+place_edge_pins $bus_out {M4 M6} {0.144 0.192} $spine_center east
+```
+
+Both placed databases were routed globally with two rounds
 (clock on M4 and M5, no tree):
 
 | Placed top | Overflow | at the east edge (x 450 to 494 um) |
