@@ -146,9 +146,9 @@ Nothing is signed off. Every open sign-off item is a row of
   run on final netlists (top route record, third pass). With the bus ports
   three tracks apart (run G, 2638dcf with the change given in the top
   route record), the global route's overflow fell to 768, but the
-  placement came out 24% longer and setup on the routes fell to -101.0 ps,
-  for a reason not found, so that
-  floorplan is not on main. Both layouts are
+  placement came out 24% longer (its placer's routability mode inflated
+  the cells by 11.0% against 7.5%) and setup on the routes fell to
+  -101.0 ps, so that floorplan is not on main. Both layouts are
   on the trial outline, not yet on the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes

@@ -426,9 +426,11 @@ overflow comparison above hides.
 | G | 973,315 um | -1.1 ps, +15.0 ps | 768 | 1,324,532 um | -101.0 ps | -32.0 ps | 1,187 |
 
 G's worst slews are on the scan enable of the east bus rank (506 ps
-against 320 ps). Why a wider pitch of the ports alone lengthened the
-placement by a quarter was not found, so the floorplan stays on its branch
-and main keeps run F's.
+against 320 ps). Both global placements reached about the same HPWL before
+their routability mode (850 and 863 mm). G's routability mode then ran
+1,509 iterations against 1,009, inflated the cells by 11.0% against 7.5%
+and ended at a weighted congestion of 1.031 against 1.000. Why the port
+pitch drives that was not found, so main keeps run F's floorplan.
 
 ## Not run or not checked (third pass)
 
