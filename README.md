@@ -86,7 +86,7 @@ review or a failing test.
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files), drop 0.72% | same run |
 | top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 1,058 after 2 rounds on the 54 um spine, setup -73.7 ps at SS and hold -27.3 ps at FF on the routes (run F) | `make top-global-route`, commit 2638dcf |
-| top detailed route | no marker | 639 markers after 12 iterations, most on M4, not finished (run F) | `make top-detail-route`, commit 2638dcf |
+| top detailed route | no marker | 505 markers after 15 iterations, most on M4, not finished (run F) | `make top-detail-route`, commit 2638dcf |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -137,9 +137,9 @@ Nothing is signed off. Every open sign-off item is a row of
   cells for hold. After the tree, setup is -2.3 ps at SS and hold +14.7 ps
   at FF. The global route of run F (commit 2638dcf) leaves 1,058 overflow
   after two rounds, and on its routes setup is -73.7 ps and hold -27.3 ps,
-  mostly from routed clock leaves. Repair on routed parasitics crashed or
+  mostly from clock leaves that the global router put on M2 and M3. Repair on routed parasitics crashed or
   stopped in probes, so `make top-eco` exists but has not run. Run F's
-  detailed route came down from 33,593 markers to 639 in 12 iterations,
+  detailed route came down from 33,593 markers to 505 in 15 iterations,
   most of them on M4, the bus ports' layer, and had not finished when this
   page was written. The top therefore has no routed database, GDS,
   extraction, views or whole sign-off run, and `make flat-timing` has not

@@ -49,6 +49,6 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top scan shift on the 54 um spine | 17c6350 | `make top-scan-sim` | all 37 chains flush (4 of 1,532, 1 of 90, the slices' 32) | chains restitched on the new placement |
 | CI on a clean checkout | 98c589e | `.ci/run` | 10 of 10 steps pass in about 25 min with the top's runs on the machine | the merged bench holds in CI |
 | top global route, run F | 2638dcf | `make top-global-route` from run E's tree, and probes of the routed repair | slew repair on placement parasitics, clock nets on M4 to M7 (core_clk's pin is on M7); 1,058 overflow after 2 rounds in 2.2 min (run E: 1,497 after 20 in 30.9 min, and its repair ended in GRT-0232 after 2 h 20 min); setup -73.7 ps at SS, hold -27.3 ps at FF; repair on routed parasitics crashed (signal 11) or stopped (GRT-0183) | the top's global route is a stage of its own, with no repair after routing ([record](records/top-route.md)) |
-| top detailed route, run F | 2638dcf | `make top-detail-route` (8 threads) | 33,593, 10,323, 10,035, 2,048, 1,292, 1,217, 1,051, 1,022, 901, 836, 735 and 639 markers in 12 iterations, most on M4, the bus ports' layer; not finished when the work stopped | the bus ports two tracks apart block the router at the spine's ends |
+| top detailed route, run F | 2638dcf | `make top-detail-route` (8 threads) | 33,593, 10,323, 10,035, 2,048, 1,292, 1,217, 1,051, 1,022, 901, 836, 735, 639, 599, 509 and 505 markers in 15 iterations, most on M4, the bus ports' layer; not finished when the work stopped | the bus ports two tracks apart block the router at the spine's ends |
 | bus ports three tracks apart, run G | 2638dcf and the two floorplan lines in the record | global route of both placed tops with 2 rounds, then `make top-cts` | placed overflow 732 to 498, east edge 332 to 111, but placed HPWL 24% longer; after the tree setup -1.1 ps at SS, hold +15.0 ps at FF, 1,923 hold buffers; global route 768 overflow, wire length +21%, setup -101.0 ps, hold -32.0 ps, 1,187 slew and capacitance violators | main keeps run F's floorplan until the longer placement is understood ([record](records/top-route.md)) |
 | CI on a clean checkout | bfb4179 | `.ci/run` | 10 of 10 steps pass with the top's detailed route on the machine | the top's new stage and targets hold in CI |

@@ -368,6 +368,14 @@ against 34.8 ps for the capturing one, so routed clock leaves, not logic,
 make most of the loss from -2.3 ps after the tree. At global route 240
 pins break the slew or capacitance limit.
 
+A later probe on run F's routes read the launching leaf of that path
+(`clknet_leaf_243_core_clk`, 12 flops). Its guides lie on M2 (20), M3 (6)
+and M4 (1) besides the pin guides on M1, although the stage holds clock
+nets to M4 to M7. The leaf buffer then takes 101.2 ps on the routes
+against 63.2 ps with the clock wires estimated as M5, and the same path
+has +31.2 ps of slack with the placement estimate. Why the router puts
+clock leaves on M2 and M3 was not found.
+
 Two ways of repairing on the routed parasitics were tried in probes (not
 committed). Without the incremental router, `repair_design` fixed 31 of
 293 slew violators in 57 s, and `repair_timing -setup` then crashed with
@@ -383,9 +391,9 @@ not been run.
 `make top-detail-route` at 8 threads, 16 to 19.5 GB. Pin access took
 3.7 minutes and the first iteration 38 minutes.
 
-| Iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Markers | 33,593 | 10,323 | 10,035 | 2,048 | 1,292 | 1,217 | 1,051 | 1,022 | 901 | 836 | 735 | 639 |
+| Iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Markers | 33,593 | 10,323 | 10,035 | 2,048 | 1,292 | 1,217 | 1,051 | 1,022 | 901 | 836 | 735 | 639 | 599 | 509 | 505 |
 
 After iteration 8 most markers are on M4 (264 end-of-line keep-outs and
 149 shorts of 901), the layer of the bus ports, which stand two tracks
@@ -435,7 +443,7 @@ pitch drives that was not found, so main keeps run F's floorplan.
 ## Not run or not checked (third pass)
 
 - Run F's detailed route had not finished when this record was written
-  (639 markers after iteration 11), so there is still no routed database,
+  (505 markers after iteration 14), so there is still no routed database,
   fill, final stage, GDS, extraction, views, whole sign-off of the top or
   `make flat-timing` on final netlists.
 - `make top-eco` and the changed ECO script were not run on the top. The
