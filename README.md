@@ -132,24 +132,24 @@ Nothing is signed off. Every open sign-off item is a row of
   net and was stopped, so the final stage reads the detailed route. The
   static drop is 0.72% against 0.5%, worst at the register files on the
   west edge. No whole run has passed, so none is recorded.
-- Top: rebuilt on the routed slice's views with a 54 um spine (die
-  493.78 x 336.96 um), each slice's clock gate beside its pin and delay
-  cells for hold. After the tree, setup is -2.3 ps at SS and hold +14.7 ps
-  at FF. The global route of run F (commit 2638dcf) leaves 1,058 overflow
-  after two rounds, and on its routes setup is -73.7 ps and hold -27.3 ps,
-  mostly from clock leaves that the global router put on M2 and M3. Repair on routed parasitics crashed or
-  stopped in probes, so `make top-eco` exists but has not run. Run F's
-  detailed route came down from 33,593 markers to 505 in 15 iterations,
-  most of them on M4, the bus ports' layer, and had not finished when this
-  page was written. The top therefore has no routed database, GDS,
-  extraction, views or whole sign-off run, and `make flat-timing` has not
-  run on final netlists (top route record, third pass). With the bus ports
-  three tracks apart (run G, 2638dcf with the change given in the top
-  route record), the global route's overflow fell to 768, but the
-  placement came out 24% longer (its placer's routability mode inflated
-  the cells by 11.0% against 7.5%) and setup on the routes fell to
-  -101.0 ps, so that floorplan is not on main. Both layouts are
-  on the trial outline, not yet on the derived one.
+- Top: rebuilt on the routed slice's views with a 54 um spine (die 493.78 x
+  336.96 um), each slice's clock gate beside its pin and delay cells for
+  hold. After the tree, setup is -2.3 ps at SS and hold +14.7 ps at FF.
+  The global route of run F (commit 2638dcf) leaves 1,058 overflow after
+  two rounds, and on its routes setup is -73.7 ps and hold -27.3 ps,
+  mostly from clock leaves that the global router put on M2 and M3. Repair
+  on routed parasitics crashed or stopped in probes, so `make top-eco`
+  exists but has not run. Run F's detailed route came down from 33,593
+  markers to 505 in 15 iterations, most of them on M4, the bus ports'
+  layer, and had not finished when this page was written. The top
+  therefore has no routed database, GDS, extraction, views or whole sign-
+  off run, and `make flat-timing` has not run on final netlists (top route
+  record, third pass). With the bus ports three tracks apart (run G,
+  2638dcf with the change given in the top route record), the global
+  route's overflow fell to 768, but the placement came out 24% longer (its
+  placer's routability mode inflated the cells by 11.0% against 7.5%) and
+  setup on the routes fell to -101.0 ps, so that floorplan is not on main.
+  Both layouts are on the trial outline, not yet on the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
   anything at the ports that the specification fixes (two move a pop or
