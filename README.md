@@ -142,8 +142,8 @@ Nothing is signed off. Every open sign-off item is a row of
   exists but has not run. Run F's detailed route came down from 33,593
   markers to 505 in 15 iterations, most of them on M4, the bus ports'
   layer, and had not finished when this page was written. The top
-  therefore has no routed database, GDS, extraction, views or whole sign-
-  off run, and `make flat-timing` has not run on final netlists (top route
+  therefore has no routed database, GDS, extraction, views or whole
+  sign-off run, and `make flat-timing` has not run on final netlists (top route
   record, third pass). With the bus ports three tracks apart (run G,
   2638dcf with the change given in the top route record), the global
   route's overflow fell to 768, but the placement came out 24% longer (its
