@@ -200,6 +200,13 @@ TOP_ROUTE_CLOCK_LAYERS := M4-M7
 TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
 # pinned, as the slice's, so that the routed result repeats
 TOP_DETAIL_ROUTE_THREADS ?= 8
+# The detailed route stops after this many iterations (run F: 33,593
+# markers after the first, 1,051 after 7, 429 after 16, four hours), and an
+# antenna round routes its changes for a few more. A DRC report is written
+# every DRC_REPORT_STEP iterations.
+TOP_DETAIL_ROUTE_END_ITER := 10
+TOP_ANTENNA_ROUTE_END_ITER := 2
+TOP_DRC_REPORT_STEP := 2
 
 top-global-route: $(TOP_DIR)/10_global_route.odb
 top-detail-route: $(TOP_DIR)/11_detail_route.odb
@@ -215,11 +222,12 @@ $(TOP_DIR)/10_global_route.odb: $(TOP_DIR)/stamps/10_global_route.sha
 	  $(TOP_ROUTE_OPENROAD) flow/top/global_route.tcl > $(TOP_DIR)/logs/10_global_route.log
 
 $(TOP_DIR)/stamps/11_detail_route.sha: $(TOP_DIR)/10_global_route.odb FORCE
-	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl $(top_route_views),$(TOP_SIGNAL_LAYERS) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS))
+	$(call stamp,$< flow/top/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl $(top_route_views),$(TOP_SIGNAL_LAYERS) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_DETAIL_ROUTE_END_ITER) $(TOP_ANTENNA_ROUTE_END_ITER) $(TOP_DRC_REPORT_STEP))
 
 $(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
-	FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_ROUTE_ENV) \
-	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/detail_route.tcl > $(TOP_DIR)/logs/11_detail_route.log
+	FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) DETAIL_ROUTE_END_ITER=$(TOP_DETAIL_ROUTE_END_ITER) \
+	  ANTENNA_ROUTE_END_ITER=$(TOP_ANTENNA_ROUTE_END_ITER) DRC_REPORT_STEP=$(TOP_DRC_REPORT_STEP) $(TOP_ROUTE_ENV) \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/detail_route.tcl > $(TOP_DIR)/logs/11_detail_route.log
 
 # routing ECO
 # Slew, setup and hold are repaired on the extracted routed top, whose
