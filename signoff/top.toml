@@ -1,5 +1,8 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
+# The top is read flat with its eight slices (about 224,000 cells), so every
+# tool gets four times its time-out.
+patience = 4
 
 # the slice views that the top was built on, and its final stage; an early
 # run can point these at views of a placed slice or an earlier stage with -D
