@@ -52,3 +52,7 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top detailed route, run F | 2638dcf | `make top-detail-route` (8 threads) | 33,593, 10,323, 10,035, 2,048, 1,292, 1,217, 1,051, 1,022, 901, 836, 735, 639, 599, 509 and 505 markers in 15 iterations, most on M4, the bus ports' layer; not finished when the work stopped | the bus ports two tracks apart block the router at the spine's ends |
 | bus ports three tracks apart, run G | 2638dcf and the two floorplan lines in the record | global route of both placed tops with 2 rounds, then `make top-cts` | placed overflow 732 to 498, east edge 332 to 111, but placed HPWL 24% longer; after the tree setup -1.1 ps at SS, hold +15.0 ps at FF, 1,923 hold buffers; global route 768 overflow, wire length +21%, setup -101.0 ps, hold -32.0 ps, 1,187 slew and capacitance violators | main keeps run F's floorplan until the longer placement is understood ([record](records/top-route.md)) |
 | CI on a clean checkout | bfb4179 | `.ci/run` | 10 of 10 steps pass with the top's detailed route on the machine | the top's new stage and targets hold in CI |
+| top detailed route, run F bounded | 4e0f4a7 | `make top-gds` (detailed route at 8 threads, 11 iterations) | 33,593 to 735 markers in 3 h 8 min, 698 of them within 25 um of the bus ports at the west and east edges, 237 against a supply net; extracted setup -134.3 ps at SS (TNS -21.3 ns), hold -42.3 ps at FF, 467 slew violators | the top has a routed database, GDS and views; the bus ports and the always-on grid at the edge block the last markers ([record](records/top-route.md)) |
+| global route in the resistance-aware mode, run H | 4e0f4a7 and one line in the record | `make top-global-route top-detail-route` in a build folder of its own, route stopped after 2 iterations | overflow 1,054, setup -62.4 ps at SS and hold -18.6 ps at FF on the routes; 34,978 and 11,111 markers after iterations 0 and 1 | better timing at global route, no fewer markers; not on main |
+| repair on the routed top, probes | 4e0f4a7 | `repair_timing` on the routed database with its SPEF, and on the global routes | signal 11 at the first resize (`GlobalRouter::addDirtyNet`), GRT-0183 on a repair net with the clock rules taken off, no first pass in 19 min with `-sequence "sizeup,swap"` | `make top-eco` not run; the final stage reads the detailed route |
+

@@ -454,3 +454,102 @@ pitch drives that was not found, so main keeps run F's floorplan.
   layer and type only. No marker file is written before the route ends, so
   their places at the bus ports are inferred from M4 being the ports'
   layer, not read.
+
+## Fourth pass: the first routed top (run F, bounded detailed route)
+
+The top's detailed route is now a stage of its own
+(`flow/top/detail_route.tcl`, commit 4e0f4a7). It places fill, routes
+with `-droute_end_iter 10`, writes a marker report every two iterations,
+writes the routed database whatever is left, and runs one antenna round
+with a short route where `check_antennas` finds anything. Run F's global
+route was routed again with it at 8 threads, from 18:17 to 21:30 (3 h 8
+min, 19.7 GB at most). The markers repeat run F's first route iteration
+for iteration, since the thread count is pinned:
+
+| Iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Markers | 33,593 | 10,323 | 10,035 | 2,048 | 1,292 | 1,217 | 1,051 | 1,022 | 901 | 836 | 735 |
+| Minutes | 31.5 | 45.6 | 33.7 | 21.5 | 8.5 | 6.1 | 5.9 | 7.2 | 7.0 | 9.6 | 10.9 |
+
+Iterations 1 to 3 ran beside another detailed route (below), so they are
+slower than run F's. `check_antennas` found no violation, so no antenna
+round ran (the kit has no antenna rules). The final stage, extraction
+and the GDS with the routed slice merged took 5 minutes, the three
+Liberty views and the LEF 10 minutes.
+
+![routed top](../../doc/images/top_routed.png)
+
+The routed top (`make top-gds`, final stage picture of the database of
+commit 4e0f4a7, reduced to 900 px for this page): the spine carries the
+top's wiring on M2 to M7, the slices are the hardened blocks, and the
+centre channel carries the north pins' nets.
+
+### Where the markers are
+
+Of the 735 markers that the last iteration leaves (the marker report
+`build/top/reports/11_route_drc.rpt`, counted by a short script that was
+not committed), 304 lie within 25 um of the west edge and 394 within 25
+um of the east edge, where the 590 bus ports of each side stand on M4
+and M6 two tracks apart. The other 37 are near the north pins at x = 225
+to 250 um. By type, 224 are end-of-line keep-outs and 129 shorts on M4,
+63 cut spacings on V3, and 237 of the 735 have a supply net as one side.
+At the west edge the supply side is `VDD_AON`, on M3 to M6 at x = 0.25
+um, beside the ports' pins (for example `VDD_AON` and
+`rxb_in_data[132]` at 0.249, 160.659 um in sign-off's routing report):
+the always-on grid reaches the die edge in the rows where the ports
+stand, and the router cannot take the pins out past it.
+
+### Timing on the extracted top
+
+From the final stage's report (`build/top/reports/12_final_summary.rpt`)
+and the whole sign-off run below, which agree:
+
+| | Setup at SS | Hold at SS | Hold at FF | Slew violators at SS | Capacitance violators |
+|---|---|---|---|---|---|
+| run F, global routes | -73.7 ps | | -27.3 ps | 240 (slew and capacitance) | |
+| run F, routed and extracted | -134.3 ps (705 endpoints, TNS -21.3 ns) | -42.4 ps | -42.3 ps | 467 | 1 |
+
+The worst setup path stays in the pop merge (`u_pop_merge.taken[10]_reg`
+to `u_pop_merge.older[191]_reg`). Its clock arrives at 532.2 ps at the
+launching flop and 463.9 ps at the capturing one, and on its data path a
+BUFx2 drives 22.2 fF through a routed detour in 152 ps. The worst hold
+paths are the merge's FIFO shifts and the debit inputs into
+`u_debit_steer.entry_1` (-42.4 ps at SS from `dbt1_queue[1]`). The
+worst slews are on the west bus rank's scan inputs (523 ps against 320
+ps). `make top-clock-report` on the final database finds core_clk's 6,132
+registers at 477.5 to 582.9 ps at SS (skew 105.4 ps) and its 1,383 port
+registers up to +49.2 ps from the mean against the target of 33 ps
+(+35.7 ps at FF), so the report fails. The mean arrival at the flops of
+each of the eight slices lies within 12.0 ps of the top's mean at both
+corners, and fab_clk meets its target.
+
+### Repair on the routed top
+
+A probe (not committed) loaded the routed database with the final SPEF
+and ran `repair_timing -setup -sequence "sizeup,swap"`, with no router
+started. It crashed with signal 11 at the first resize, in
+`grt::GlobalRouter::addDirtyNet` called from `dbInst::swapMaster`: the
+global router's callback on the database is live although no global
+route was loaded. A probe on the global routes with the incremental
+router started found GRT-0183 again during `repair_design`, now with the
+tree's non-default rule taken off all 8 clock nets that carried it, so
+that rule is not its cause; the net (`net31244`) is one that the repair
+had just made. With the default move sequence `repair_timing -setup`
+crashed with signal 11 in `RepairSetup::setupMoveSequence` on the global
+routes; with `-sequence "sizeup,swap"` it ran 19 minutes without
+finishing its first pass and was stopped. `make top-eco` was therefore
+not run, and the final stage reads the detailed route.
+
+### Global route in the resistance-aware mode (run H)
+
+`global_route -resistance_aware` on run F's tree (commit 4e0f4a7 with
+`-resistance_aware` added to the `global_route` call of
+`flow/top/global_route.tcl`, in a build folder of its own, not on main) took the clock trunks up to
+M6 and M7 (`clknet_3_6_1_core_clk`: 49 guides on M6 and 18 on M7,
+against few there before). Overflow was 1,054 against 1,058, setup -62.4
+ps at SS and hold -18.6 ps at FF on the routes, against -73.7 and -27.3
+ps. Its detailed route, beside run F's, left 34,978 markers after
+iteration 0 and 11,111 after iteration 1 (run F: 33,593 and 10,323), and
+was stopped then to give the cores to run F's final stage and sign-off.
+The mode helps timing at global route but not the markers, which come
+from the bus ports.
