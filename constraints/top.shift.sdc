@@ -85,7 +85,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 # the synchronizers in core_clk remove any hold relation to fab_clk
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# scan_enable's fab_clk input delay is there for the fab_clk flops that it switches; its core_clk flops are
-# timed by its core_clk input delay above, so the bounds between the clocks do not apply to it
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_enable] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_enable] -to [get_clocks fab_clk]
+# scan_enable is one tester signal for the flops of both clocks, which shift at the same 10 ns period, so its paths from
+# the port to either clock's flops are bounded by one shift period instead of by the 1 ns bound between the clocks above
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks fab_clk]
