@@ -43,14 +43,15 @@ and `PDK_ROOT` at the kits.
 ## Layout
 
 ![routed slice](doc/images/slice_routed.png)
-![placed top](doc/images/top_placed.png)
+![routed top](doc/images/top_routed.png)
 
 The routed slice (`make slice-route` at commit 626707a, final stage at
 9d68cb9), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The top after detailed placement at commit
-1daea5f, 493.8 x 306.7 um: two rows of four slices, the lower row mirrored,
-and the always-on spine between them. The top is not routed.
+south edge, signals on M2 to M5. The routed top (`make top-gds`, database
+of commit 4e0f4a7), 493.78 x 336.96 um: two rows of four slices, the lower
+row mirrored, and the always-on spine between them, signals on M2 to M7.
+Its detailed route stops at 11 iterations and leaves 735 markers (Open).
 
 ## RTL freeze
 
@@ -86,7 +87,9 @@ review or a failing test.
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files), drop 0.72% | same run |
 | top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 1,058 after 2 rounds on the 54 um spine, setup -73.7 ps at SS and hold -27.3 ps at FF on the routes (run F) | `make top-global-route`, commit 2638dcf |
-| top detailed route | no marker | 505 markers after 15 iterations, most on M4, not finished (run F) | `make top-detail-route`, commit 2638dcf |
+| top detailed route | no marker | 735 markers after 11 iterations (the stage's bound) in 3 h 8 min, 698 of them at the bus ports (run F) | `make top-detail-route`, commit 4e0f4a7 |
+| top, routed and extracted | setup and hold met in every mode | func setup -134.3 ps at SS, hold -42.4 ps at SS and -42.3 ps at FF; shift setup met; 467 slew violators; drop on VSS 2.25% against 1.9% | `signoff run signoff/top.toml`, commit c26e5c7 |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 105.4 ps at SS, port registers up to +49.2 ps from the mean (MISSED), slices' flops within 12.0 ps of the top's mean | `make top-clock-report` on the database of commit 4e0f4a7 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -106,6 +109,16 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   macro. The slice's four chains and the top's 37 (its own five and the
   slices' 32 through it) flush in the shift simulations, and a cut chain
   fails them.
+- The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
+  TT and FF each in a session of its own, SPEF and netlist. Its whole
+  sign-off run (commit c26e5c7, 4,391 s at 12 cores) passes lock, design,
+  bench, coverage, size and goals, and 14 checks fail only on pending rows
+  that no longer apply and are now removed (gatesim on the final netlist,
+  equiv, rtl, structure, crossings, placement, macros, grid, antenna,
+  power 119.7 mW, corners, parasitics, clocks, sdc in the functional mode);
+  routing, drc, lvs, slack, electrical, ir, mutants, levels and record
+  stay open with their figures in `signoff/pending`. `make flat-timing`
+  ran on both final netlists and fails on the same setup and hold misses.
 - The top's clock tree balances the slices' flops within 22 ps of the
   top's mean, checked by `make top-clock-report` (top route record).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
@@ -134,22 +147,23 @@ Nothing is signed off. Every open sign-off item is a row of
   west edge. No whole run has passed, so none is recorded.
 - Top: rebuilt on the routed slice's views with a 54 um spine (die 493.78 x
   336.96 um), each slice's clock gate beside its pin and delay cells for
-  hold. After the tree, setup is -2.3 ps at SS and hold +14.7 ps at FF.
-  The global route of run F (commit 2638dcf) leaves 1,058 overflow after
-  two rounds, and on its routes setup is -73.7 ps and hold -27.3 ps,
-  mostly from clock leaves that the global router put on M2 and M3. Repair
-  on routed parasitics crashed or stopped in probes, so `make top-eco`
-  exists but has not run. Run F's detailed route came down from 33,593
-  markers to 505 in 15 iterations, most of them on M4, the bus ports'
-  layer, and had not finished when this page was written. The top
-  therefore has no routed database, GDS, extraction, views or whole
-  sign-off run, and `make flat-timing` has not run on final netlists (top route
-  record, third pass). With the bus ports three tracks apart (run G,
-  2638dcf with the change given in the top route record), the global
-  route's overflow fell to 768, but the placement came out 24% longer (its
-  placer's routability mode inflated the cells by 11.0% against 7.5%) and
-  setup on the routes fell to -101.0 ps, so that floorplan is not on main.
-  Both layouts are on the trial outline, not yet on the derived one.
+  hold. The global route of run F leaves 1,058 overflow after two rounds.
+  Its detailed route now stops at 11 iterations (commit 4e0f4a7) and
+  leaves 735 markers, 698 of them within 25 um of the 590 bus ports of
+  each side, where the always-on grid also reaches the west edge beside
+  the port pins. The GDS (slice merged), LEF, Liberty at SS, TT and FF,
+  SPEF and netlist are built from that database, so LVS finds the
+  router's shorts. On the extracted top func setup is -134.3 ps at SS
+  (705 endpoints) and hold -42.4 ps, 467 pins break the slew limit, and
+  the drop on VSS is 2.25% against 1.9%. The project's clock report finds
+  core_clk's port registers up to 49.2 ps from the mean against 33 ps.
+  Repair on the routed top crashed in probes (signal 11 at the first
+  resize), so `make top-eco` has not run and the final stage reads the
+  detailed route (top route record, fourth pass). The resistance-aware
+  global route (run H) improves setup on the routes to -62.4 ps but not
+  the markers, and is not on main. The floorplan of run G (bus ports
+  three tracks apart) is not on main either. Both layouts are on the
+  trial outline, not yet on the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
   anything at the ports that the specification fixes (two move a pop or
@@ -167,10 +181,10 @@ Nothing is signed off. Every open sign-off item is a row of
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
   buffer part of its fix cannot be told apart at the ports.
 - `make signoff` (every level from a clean checkout) has not been run
-  whole, since the top does not route.
+  whole: the top's stages were run one by one in the build folder.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 2638dcf (top) and 2fceefa (slice).
+last brought up to date at commit c26e5c7 and 6e3f7a7 (top) and 2fceefa (slice).
