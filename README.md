@@ -118,7 +118,9 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   power 119.7 mW, corners, parasitics, clocks, sdc in the functional mode);
   routing, drc, lvs, slack, electrical, ir, mutants, levels and record
   stay open with their figures in `signoff/pending`. `make flat-timing`
-  ran on both final netlists and fails on the same setup and hold misses.
+  ran on both final netlists (shift sessions with the SDC of 6e3f7a7) and
+  fails on the same setup and hold misses, and on 6,033 drivers that the
+  SPEF files leave without parasitics, not yet looked into.
 - The top's clock tree balances the slices' flops within 22 ps of the
   top's mean, checked by `make top-clock-report` (top route record).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
