@@ -53,11 +53,13 @@ set_input_delay {*}$fabric -min 0 [get_ports scan_in\[36\]]
 set_output_delay {*}$fabric -max 3000 [get_ports scan_out\[36\]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out\[36\]]
 
-# scan_enable switches the flops of both clocks
-set_input_delay {*}$core -max 3000 [get_ports scan_enable]
-set_input_delay {*}$core -min 0 [get_ports scan_enable]
-set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_enable]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_enable]
+# scan_enable is driven by the tester, which gives both clocks in this mode at one 10 ns period and one phase; its timing
+# is referred to a tester clock that reaches the pins with core_clk's mean arrival at the registers, as the other ports'
+# budgets are, so its paths to the flops of either clock are timed against the shift period and not bounded as a crossing
+create_clock -name scan_tester_clk -period 10000
+set_clock_latency -source [mean_clock_arrival core_clk] [get_clocks scan_tester_clk]
+set_input_delay -clock scan_tester_clk -max 3000 [get_ports scan_enable]
+set_input_delay -clock scan_tester_clk -min 0 [get_ports scan_enable]
 
 # regulator handshake
 # pwr_good comes from the board regulator with no clock and is taken in by shp_sync
@@ -84,8 +86,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # the synchronizers in core_clk remove any hold relation to fab_clk
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-
-# scan_enable is one tester signal for the flops of both clocks, which shift at the same 10 ns period, so its paths from
-# the port to either clock's flops are bounded by one shift period instead of by the 1 ns bound between the clocks above
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks core_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_enable] -to [get_clocks fab_clk]

@@ -55,4 +55,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top detailed route, run F bounded | 4e0f4a7 | `make top-gds` (detailed route at 8 threads, 11 iterations) | 33,593 to 735 markers in 3 h 8 min, 698 of them within 25 um of the bus ports at the west and east edges, 237 against a supply net; extracted setup -134.3 ps at SS (TNS -21.3 ns), hold -42.3 ps at FF, 467 slew violators | the top has a routed database, GDS and views; the bus ports and the always-on grid at the edge block the last markers ([record](records/top-route.md)) |
 | global route in the resistance-aware mode, run H | 4e0f4a7 and one line in the record | `make top-global-route top-detail-route` in a build folder of its own, route stopped after 2 iterations | overflow 1,054, setup -62.4 ps at SS and hold -18.6 ps at FF on the routes; 34,978 and 11,111 markers after iterations 0 and 1 | better timing at global route, no fewer markers; not on main |
 | repair on the routed top, probes | 4e0f4a7 | `repair_timing` on the routed database with its SPEF, and on the global routes | signal 11 at the first resize (`GlobalRouter::addDirtyNet`), GRT-0183 on a repair net with the clock rules taken off, no first pass in 19 min with `-sequence "sizeup,swap"` | `make top-eco` not run; the final stage reads the detailed route |
-
+| shift constraints for scan_enable | this commit | `signoff run signoff/top.toml --early build/top/1_synth.v` | constrained, exceptions and sdc pass with `scan_enable` referred to a virtual tester clock; the 10 ns max delay of 6e3f7a7 had failed sdc against the 1 ns limit | the shift SDC needs no exception beyond 1 ns ([record](records/top-route.md)) |

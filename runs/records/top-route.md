@@ -553,3 +553,29 @@ iteration 0 and 11,111 after iteration 1 (run F: 33,593 and 10,323), and
 was stopped then to give the cores to run F's final stage and sign-off.
 The mode helps timing at global route but not the markers, which come
 from the bus ports.
+
+## Shift constraints for scan_enable
+
+In the shift mode `scan_enable` had input delays on both clocks (3 ns
+each, from their mean arrival at the registers). The 1 ns bound between
+the clocks then applied to its fab_clk-launched paths into the core_clk
+flops, and gave -5.6 ns of shift setup at the slices' `scan_enable`
+pins, whose view alone asks 1.34 ns of setup for the slice's own enable
+tree (whole sign-off run at commit c26e5c7). False paths from the port
+to either clock were refused by sign-off (they matched no path and left
+the crossing unbounded), and a 10 ns `set_max_delay` from the port
+passed shift setup, exceptions and constrained but broke the
+specification's largest max delay of 1 ns in the sdc check (run `--only
+slack,exceptions,constrained,sdc` at commit 6e3f7a7, and CI's early run).
+
+The tester gives both clocks in this mode at one period and one phase,
+so `scan_enable` is now referred to a virtual tester clock,
+`scan_tester_clk` at 10 ns, with core_clk's mean arrival at the
+registers as its source latency (the reference that the other port
+budgets use), and 3 ns and 0 of input delay. Its paths to the flops of
+both clocks are then timed against the shift period, and no exception
+reaches past 1 ns. `signoff run signoff/top.toml --early
+build/top/1_synth.v` passes constrained, exceptions (3 of 3) and sdc (23
+of 23) with it; a first form with 1 ns of minimum input delay was
+refused by sdc (the minimum must be at most 0). It has not yet been
+read on the routed top, where the paths reach the slices' views.
