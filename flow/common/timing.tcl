@@ -16,6 +16,11 @@ foreach name $::env(MACRO_NAMES) {
 # The functional SDC holds scan enable at 0, which keeps repair_design off its
 # net. The flow leaves it free so that the enable gets its buffer tree.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+# In the shift mode the enable changes no earlier than core_clk's mean arrival
+# at the registers, as the shift SDCs say. That minimum alone gives the
+# enable's paths their hold repair here, while their setup, which only the
+# 10 ns shift period has to meet, stays untimed at the functional period.
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 
 # cells the repairs leave alone
 set_dont_use [get_lib_cells $::env(DONT_USE)]
