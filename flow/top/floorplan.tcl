@@ -56,8 +56,16 @@ puts [format "slice %.3f x %.3f um, channel %.3f um" $slice_width $slice_height 
 puts [format "cells %.0f um2 (+%.0f um2 scan, %d flops), spine %.2f um, die %.3f x %.3f um" \
   $cell_area $scan_growth $flop_count $spine_height $die_width $die_height]
 
+# The bus pins stand on M4 and M6 two tracks apart at the west and east die
+# edges. With the core out to the die edge, the always-on grid's straps,
+# rails and via stacks reached the edge beside those pins, and 698 of the
+# routed top's 735 markers lay within 25 um of them (top route record,
+# fourth pass). The grid ends at the core boundary, so the core stands back
+# from the west and east edges by three slice steps, which leaves the pins'
+# nets a margin free of supply shapes to leave the edge and spread.
+set pin_margin [expr {3 * $step}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list $pin_margin 0 [expr {$die_width - $pin_margin}] $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # rows only in the spine, the slices and their channels are on VDD_SW

@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/settings.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+# the bus pockets start at the core's west and east edges, inside the pins' margin
+set core [$block getCoreArea]
 
 # bus ranks
 # Rank W is the flops fed by the west pins, rank E the flops that drive the
@@ -38,7 +39,7 @@ foreach bterm [$block getBTerms] {
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+  if {[$box xMin] == [$core xMin] && [$box xMax] == [$core xMax]} {
     dict set rows [$box yMin] $row
   }
 }
@@ -62,7 +63,7 @@ foreach {side rank} [list west $rank_w east $rank_e] {
     set width [[$inst getMaster] getWidth]
     set spans [expr {[dict exists $fixed $y] ? [lsort -integer -index 0 [dict get $fixed $y]] : {}}]
     if {$column == 0} {
-      set cursor [expr {$side eq "west" ? [$die xMin] : [$die xMax]}]
+      set cursor [expr {$side eq "west" ? [$core xMin] : [$core xMax]}]
     }
     if {$side eq "west"} {
       set x $cursor
@@ -73,7 +74,7 @@ foreach {side rank} [list west $rank_w east $rank_e] {
         }
       }
       set cursor [expr {$x + $width + $site}]
-      set reach [expr {max($reach, $cursor - [$die xMin])}]
+      set reach [expr {max($reach, $cursor - [$core xMin])}]
     } else {
       set x [expr {$cursor - $width}]
       foreach span [lreverse $spans] {
@@ -83,7 +84,7 @@ foreach {side rank} [list west $rank_w east $rank_e] {
         }
       }
       set cursor [expr {$x - $site}]
-      set reach [expr {max($reach, [$die xMax] - $cursor)}]
+      set reach [expr {max($reach, [$core xMax] - $cursor)}]
     }
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y

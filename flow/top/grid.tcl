@@ -34,9 +34,23 @@ foreach row $rows {
 set row_margin [expr {round(1.08 * $dbu)}]
 set spine_low [expr {$spine_low - $row_margin}]
 set spine_high [expr {$spine_high + $row_margin}]
+# The regions span the core's width, as the always-on grid does, so that the
+# straps of both grids count their offsets from one edge and the VSS straps
+# on M7 meet where the spine meets the slice rows.
+set core [$block getCoreArea]
 foreach {name y0 y1} [list switched_south [$die yMin] $spine_low switched_north $spine_high [$die yMax]] {
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [$die xMin] $y0 [$die xMax] $y1
+  odb::dbBox_create $region [$core xMin] $y0 [$core xMax] $y1
+}
+
+# Vertical straps count their offsets from the core's west edge, which stands
+# back from the die edge for the bus pins. Each offset below is given on the
+# die's own grid and moved to the core's, so that the straps keep their places
+# on the die under the bumps.
+proc die_offset {offset pitch} {
+  global core dbu
+  set core_x [expr {[$core xMin] / double($dbu)}]
+  return [format %.3f [expr {fmod(fmod($offset - $core_x, $pitch) + $pitch, $pitch)}]]
 }
 
 set_voltage_domain -name CORE -power VDD_AON -ground VSS
@@ -47,11 +61,11 @@ set_voltage_domain -name NORTH -region switched_north -power VDD_SW -ground VSS
 define_pdn_grid -name aon -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid aon -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD_AON VSS}
 add_pdn_stripe -grid aon -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD_AON VSS}
-add_pdn_stripe -grid aon -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AON VSS}
+add_pdn_stripe -grid aon -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [die_offset 0.3 5.4] -nets {VDD_AON VSS}
 add_pdn_stripe -grid aon -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -nets {VDD_AON VSS}
-add_pdn_stripe -grid aon -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0 -nets {VDD_AON VSS}
+add_pdn_stripe -grid aon -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset [die_offset 1.0 5.4] -nets {VDD_AON VSS}
 add_pdn_stripe -grid aon -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 1.0 -nets {VDD_AON VSS}
-add_pdn_stripe -grid aon -layer M9 -width 1.6 -spacing 1.05 -pitch 10.0 -offset 3.5 -starts_with GROUND -nets {VDD_AON VSS}
+add_pdn_stripe -grid aon -layer M9 -width 1.6 -spacing 1.05 -pitch 10.0 -offset [die_offset 3.5 10.0] -nets {VSS VDD_AON}
 add_pdn_connect -grid aon -layers {M1 M2}
 add_pdn_connect -grid aon -layers {M2 M5}
 add_pdn_connect -grid aon -layers {M5 M6}
@@ -62,9 +76,9 @@ add_pdn_connect -grid aon -layers {M8 M9} -cut_pitch 0.114
 # switched grid over the slice rows, with VSS on M9 in line with the spine's
 define_pdn_grid -name switched -voltage_domains {SOUTH NORTH} -pins {M9}
 add_pdn_stripe -grid switched -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset [die_offset 1.0 5.4]
 add_pdn_stripe -grid switched -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid switched -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.5 -starts_with GROUND
+add_pdn_stripe -grid switched -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset [die_offset 3.5 10.0] -starts_with GROUND
 add_pdn_connect -grid switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid switched -layers {M7 M8}
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
@@ -101,6 +115,40 @@ foreach swire [$vdd_sw getSWires] {
     }
   }
 }
+
+# join the spine's VSS to the slice rows': each VSS strap on M9 stands in line with one of the spine's, across the gap that
+# keeps the rows' VDD_SW from the spine's VDD_AON, and is carried over it. Without this, the two met only where an M5 strap
+# of the spine happened to touch a slice's VSS pin.
+set vss [$block findNet VSS]
+set spine_vss [dict create]
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box yMin] > $spine_low && [$box yMax] < $spine_high} {
+      dict set spine_vss [$box xMin] [list [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set vss_bridge [odb::dbSWire_create $vss ROUTED]
+set vss_bridges 0
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || ![dict exists $spine_vss [$box xMin]]} {
+      continue
+    }
+    lassign [dict get $spine_vss [$box xMin]] x_max spine_y0 spine_y1
+    if {$x_max != [$box xMax]} {
+      continue
+    }
+    if {[$box yMax] == $spine_low} {
+      odb::dbSBox_create $vss_bridge $m9 [$box xMin] $spine_low $x_max $spine_y0 STRIPE
+      incr vss_bridges
+    } elseif {[$box yMin] == $spine_high} {
+      odb::dbSBox_create $vss_bridge $m9 [$box xMin] $spine_y1 $x_max $spine_high STRIPE
+      incr vss_bridges
+    }
+  }
+}
+puts "VSS straps carried across the spine's edges on M9: $vss_bridges"
 
 write_db $::env(OUT_DB)
 

@@ -207,6 +207,10 @@ foreach inst [$block getInsts] {
   for {set chain 0} {$chain < 4} {incr chain} {
     set bit [expr {4 * $slice + $chain}]
     set clamp_in [[[$inst findITerm "scan_in\[$chain\]"] getNet] getFirstOutput]
+    # the placement's repair may buffer the clamp's output to the slice pin
+    while {[string match BUF* [[[$clamp_in getInst] getMaster] getName]]} {
+      set clamp_in [[[[$clamp_in getInst] findITerm A] getNet] getFirstOutput]
+    }
     set source [[[$clamp_in getInst] findITerm A] getNet]
     while {![llength [$source getBTerms]] && [string match BUF* [[[[$source getFirstOutput] getInst] getMaster] getName]]} {
       set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
