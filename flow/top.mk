@@ -199,7 +199,7 @@ TOP_CONGESTION_ITERATIONS := 2
 TOP_ROUTE_CLOCK_LAYERS := M4-M7
 TOP_FILL_CELLS := $(SLICE_FILL_CELLS)
 # pinned, as the slice's, so that the routed result repeats
-TOP_DETAIL_ROUTE_THREADS ?= 8
+TOP_DETAIL_ROUTE_THREADS ?= 12
 # The detailed route stops after this many iterations (run F: 33,593
 # markers after the first, 1,051 after 7, 429 after 16, four hours), and an
 # antenna round routes its changes for a few more. A DRC report is written
