@@ -657,18 +657,26 @@ wiring at 54 um, and the derived outline keeps it.
 The south pins (debit and pop) and the north pins (AHB, power, clocks,
 resets, scan) sit at the middle of their edges. The bus pins sit on the
 west and east edges beside the spine, on M4 and M6, and the bus crosses the
-die on M6 and M7 over the slices.
+die on M6 and M7 over the slices. The top's core stands 5.184 um (three
+slice steps) back from the west and east die edges, and the grid ends at
+the core, so no supply strap, rail or via lies between the bus pins and
+the first cells.
 
 Layers and grid
 ~~~~~~~~~~~~~~~
 
 Slices route signals on M1 to M5. Their grid is M1 and M2 rails with M5
-straps, which are also their supply pins. The top routes on M1 to M7. Its
-grid is M6 and M7 straps over the whole die, and an M8 and M9 mesh that
+straps at a 1.488 um pitch, which are also their supply pins and feed the
+register files' M4 supply pins where they cross them. The top routes on M1 to M7. Its
+grid is M6 and M7 straps over the whole core, and an M8 and M9 mesh that
 carries power only, split where the spine meets the slice rows. Bumps
 stand at a 50 um pitch, alternating supply and ``VSS`` along each row and
 offset between rows. The row centred on the spine carries ``VDD_AON`` and
-``VSS``, and every other row carries ``VDD_SW`` and ``VSS``.
+``VSS``, and every other row carries ``VDD_SW`` and ``VSS``. The M9
+mesh stops short of the spine's edges so that ``VDD_AON`` and ``VDD_SW``
+stay apart; every ``VSS`` strap on M9 stands in line with one of the
+spine's and is carried across that gap, and every fifth ``VDD_SW`` strap
+crosses the spine to join the two slice rows.
 
 Budgets
 -------

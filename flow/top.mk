@@ -234,16 +234,23 @@ $(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
 # global-route stage repairs only on placement parasitics, and only the nets
 # that the new and moved cells touch are routed again.
 TOP_ECO_REPAIRS := design setup hold
+# The ECO's detailed route is bounded as the first one is, since the markers
+# left at its end would otherwise keep the router going.
+TOP_ECO_ROUTE_END_ITER := 6
+# The rerouted nets change their parasitics after the repair has read them,
+# so setup is repaired with a margin.
+TOP_ECO_SETUP_MARGIN := 10
 
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/11_eco.odb
 
 $(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/11_detail_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS))
+	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN))
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 	ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+	  DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) \
+	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 
 # final database, extraction and picture

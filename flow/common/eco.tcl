@@ -27,6 +27,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 remove_fillers
+# The incremental router works on the global routes that the detailed route
+# followed. Without them, the first resize crashed in the router's callback
+# (top route record).
+read_guides $build/10_global_route.guide
 global_route -start_incremental
 # The slice repairs hold alone. The top repairs slew and setup on the
 # extracted routes first (ECO_REPAIRS).
@@ -35,7 +39,7 @@ if {[info exists ::env(ECO_REPAIRS)]} {
   set repairs $::env(ECO_REPAIRS)
 }
 if {"design" in $repairs} {
-  repair_design
+  repair_design -slew_margin 10
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 100
@@ -74,7 +78,12 @@ global_route -end_incremental
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $build/reports/11_eco_drc.rpt -verbose 1
+# The router's iterations may be bounded, as the top's detailed route is.
+set route_bound {}
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+  set route_bound [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+}
+detailed_route -output_drc $build/reports/11_eco_drc.rpt -verbose 1 {*}$route_bound
 check_antennas -report_file $build/reports/11_eco_antennas.rpt
 
 write_db $build/11_eco.odb

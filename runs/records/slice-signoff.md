@@ -78,3 +78,49 @@ OPEN  ir           0 of 2 items passed
         fail drop/VDD: 0.72043 % (at most 0.5), 5.04 mV at u_vf_ram.u_macro (3.472, 45.408)
 OPEN  record
 ```
+
+## Fourth whole run: grid at half pitch, enable hold in the flow
+
+Two changes took the slice through its flow again from the grid (commits
+c0099d3 and f59af8d), on a machine whose build folder had been emptied,
+so every stage ran from the committed files:
+
+- The flow's timing script gives `scan_enable` the shift mode's minimum
+  input delay (0 from core_clk's mean arrival at the registers), and no
+  maximum, so that the enable's paths get hold repair and their setup
+  stays untimed at the functional period. The clock-tree stage found 1,580
+  hold endpoints and put in 1,794 hold buffers.
+- The M5 straps, which are the slice's supply pins and feed the register
+  files' M4 supply pins where they cross them, stand at 1.488 um in place
+  of 2.976 um.
+
+The detailed route took 30.4 minutes at 8 threads and left no marker
+after the fifth iteration (16,521, 3,292, 2,557, 110, 9, 0).
+
+`signoff run signoff/slice.toml -j 4` on that build took 28 minutes:
+24 checks pass, among them drc, lvs, routing, equiv, gatesim (20 of 20),
+mutants (27 of 30, control 16 of 20), crossings, clocks, power (62.4 mW)
+and the shift mode's hold (+36.6 ps at SS, +11.0 ps at FF).
+
+| Item | Third run (2fceefa) | Fourth run (f59af8d) |
+|---|---|---|
+| static drop, VDD and VSS | 0.72%, 0.72% | 0.34%, 0.33% (limit 0.5%) |
+| shift hold at SS | -13.4 ps at 2 endpoints | +36.6 ps |
+| func setup at SS | +10.0 ps | -3.1 ps at 1 endpoint |
+| slew | met | 6 pins at up to 320.7 ps against 320 ps |
+
+```
+FAIL  electrical   11 of 13 items passed, 485 s
+        fail slew/func/SS: 6 pins over; worst _64527_/B 0.3207 ns (at most 0.32), _64414_/B 0.3206 ns (at most 0.32)
+OPEN  slack        35 of 36 items passed, 486 s
+        fail setup/func/SS: -0.003054 ns (at least 0), u_calendar.walker_tick[1]_reg/QN to u_calendar.occupied[120]_reg/D; 1 of 15084 endpoints miss, by 0.003054 ns in all
+FAIL  ir           2 of 3 items passed, 1098 s
+        fail pending/*: nothing fails under the pending row slice:ir: remove the row
+SIGNOFF FAIL slice (not signed off): 24 passed; failed: ir, electrical; open: slack, record
+```
+
+The drop now peaks at the same pins of `u_vf_ram`, at less than half its
+former value. The setup miss is the calendar's walker through a 45-load
+buffer to `occupied[120]`, and the six slews sit on one net's loads, each
+within 0.7 ps of the limit: both were repaired to zero on global-route
+parasitics and came out just over once extracted.
