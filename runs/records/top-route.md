@@ -579,3 +579,74 @@ build/top/1_synth.v` passes constrained, exceptions (3 of 3) and sdc (23
 of 23) with it; a first form with 1 ns of minimum input delay was
 refused by sdc (the minimum must be at most 0). It has not yet been
 read on the routed top, where the paths reach the slices' views.
+
+## Fifth pass: a margin for the bus pins (run J)
+
+The machine's build folder was empty at the start of this pass, so the
+slice was built again first (slice sign-off record, fourth run) and the top
+from its synthesis on the new slice's views.
+
+### Floorplan and grid
+
+In run F the core reached the die edge, so the always-on grid's M5 straps
+with their via stacks to the rails stood at x = 0.3 um and its M6 straps
+ran out to the die edge, beside and under the bus pins, which stand on M4
+and M6 two tracks apart. Commit b4e3188 changes the floorplan and grid:
+
+- The core stands three slice steps (5.184 um) back from the west and east
+  die edges. The grid ends at the core, so no strap, rail or via lies
+  between a bus pin and the first cells. The bus pockets now start at the
+  core's edges.
+- Vertical straps count their offsets from the core's edge, so each offset
+  is given on the die's grid and moved to the core's, which keeps every
+  strap where it stood on the die, under the same bumps. The switched
+  regions span the core, as the always-on grid does.
+- Reading the first try of this grid showed that the spine's VSS and the
+  slice rows' VSS had met only where one M5 strap of the spine happened to
+  touch a slice's VSS pin: with the straps moved, `check_power_grid`
+  failed on VSS. The spine's VSS straps on M9 now stand in line with the
+  rows' (the always-on grid lists VSS first), and each of the 96 pairs is
+  carried across the 1 um gap that keeps VDD_SW from VDD_AON.
+- The scan stitch follows a buffer that the placement's repair put between
+  a slice's input clamp and its scan pin.
+
+Both floorplans were carried to global route side by side on the slice's
+global-route views (`make top-global-route THREADS=3
+TOP_SLICE_VIEWS=...`, build folders of their own), and the new one again
+on the routed slice's views (run J, main's build). Overflow by band of x
+is summed from the congestion report by `scripts/congestion_bands.py`
+(25 um bands), and from the same report in finer bands by a short script
+that was not committed:
+
+| Run | Views | Overflow | West, middle, east (25 um bands) | Within 10 um of an edge | 10 to 25 um | Setup at SS | Hold at FF | Wire length |
+|---|---|---|---|---|---|---|---|---|
+| old floorplan | slice global route | 1,065 | 219, 528, 310 | 529 | 0 | -68.8 ps | -17.6 ps | 1,109,159 um |
+| margin | slice global route | 962 | 185, 491, 282 | 92 | 375 | -77.1 ps | -25.1 ps | 1,108,775 um |
+| margin (run J) | routed slice | 890 | 204, 422, 262 | 101 | 365 | -87.3 ps | -47.1 ps | 1,100,334 um |
+
+The margin took the overflow off the pins' own gcells: what is left at the
+ends lies 10 to 25 um in, where the pockets' nets turn into the spine, and
+is horizontal. Overflow fell by a tenth, and the detailed route is the
+judge of the markers that the pins caused.
+
+Run J's clock tree put 5 delay buffers ahead of the top's tree (top flops
+529.9 ps, slice flops 528.3 ps at SS), 2,315 hold buffers (run F: 5,695)
+and ended at -1.1 ps of setup and +15.0 ps of hold on placement
+parasitics. On the global routes its worst hold path is a debit input into
+`u_debit_steer.entry_1[26]_reg` (-47.1 ps at FF), whose clock arrives 86.4
+ps after the mean at the registers against which the input is budgeted:
+the port registers' spread, not the data path, makes that miss.
+
+### Repair on a routed database
+
+The crash at the first resize came from the incremental global router
+being started on a routed database whose global routes had not been
+loaded. A probe (not committed) on the routed slice of commit f59af8d
+read the database, extracted it, read the guides of its global route
+(`read_guides`), started the incremental router and ran `repair_design
+-slew_margin 10` and `repair_timing -setup -setup_margin 15`: it ran
+without a crash and took setup from -3.1 to +15.0 ps at SS with 35
+resized cells (32 of them a change of threshold voltage only), in a few
+minutes. `flow/common/eco.tcl` now reads the guides before starting the
+router (commit f30b005), and the top's ECO bounds its detailed route at 6
+iterations and repairs setup with a 10 ps margin.
