@@ -41,8 +41,13 @@ if {[info exists ::env(ECO_REPAIRS)]} {
 if {"design" in $repairs} {
   repair_design -slew_margin 10
 }
+# The moves of the setup repair may be limited (ECO_SETUP_SEQUENCE).
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_SEQUENCE)]} {
+  set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+}
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 100 {*}$setup_moves
 }
 if {"hold" in $repairs} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 100
