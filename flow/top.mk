@@ -244,16 +244,20 @@ TOP_ECO_SETUP_MARGIN := 10
 # RepairSetup::setupMoveSequence, also with vt_swap first and with the slices
 # held), and sizing and pin swaps alone ran (top route record).
 TOP_ECO_SETUP_SEQUENCE := sizeup,swap
+# With those moves the repair's last phase still swapped threshold voltages,
+# and crashed there (signal 11 in VTSwapSpeedMove::isSwappable), so every
+# threshold-voltage swap is skipped.
+TOP_ECO_SETUP_SKIP := vt_swap crit_vt_swap
 
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/11_eco.odb
 
 $(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/11_detail_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE))
+	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 	ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) \
+	  DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) ECO_SETUP_SKIP="$(TOP_ECO_SETUP_SKIP)" \
 	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 

@@ -41,10 +41,16 @@ if {[info exists ::env(ECO_REPAIRS)]} {
 if {"design" in $repairs} {
   repair_design -slew_margin 10
 }
-# The moves of the setup repair may be limited (ECO_SETUP_SEQUENCE).
+# The moves of the setup repair may be limited (ECO_SETUP_SEQUENCE), and
+# some of its phases skipped (ECO_SETUP_SKIP, names of -skip_ options).
 set setup_moves {}
 if {[info exists ::env(ECO_SETUP_SEQUENCE)]} {
   set setup_moves [list -sequence $::env(ECO_SETUP_SEQUENCE)]
+}
+if {[info exists ::env(ECO_SETUP_SKIP)]} {
+  foreach phase $::env(ECO_SETUP_SKIP) {
+    lappend setup_moves -skip_$phase
+  }
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 100 {*}$setup_moves
