@@ -20,9 +20,9 @@ gds = "build/top/$top_stage.gds"
 # M9 as the grid stage writes them (build/top/reports/3_bumps.toml).
 [power]
 macro_mw.shp_slice = 11.7
-sources.VDD_AON = [["M9", 23.500, 168.480], ["M9", 123.500, 168.480], ["M9", 223.500, 168.480], ["M9", 323.500, 168.480], ["M9", 423.500, 168.480]]
+sources.VDD_AON = [["M9", 26.150, 168.480], ["M9", 16.150, 168.480], ["M9", 126.150, 168.480], ["M9", 116.150, 168.480], ["M9", 226.150, 168.480], ["M9", 216.150, 168.480], ["M9", 326.150, 168.480], ["M9", 316.150, 168.480], ["M9", 426.150, 168.480], ["M9", 416.150, 168.480]]
 sources.VDD_SW = [["M9", 78.500, 18.480], ["M9", 68.500, 18.480], ["M9", 178.500, 18.480], ["M9", 168.500, 18.480], ["M9", 278.500, 18.480], ["M9", 268.500, 18.480], ["M9", 378.500, 18.480], ["M9", 368.500, 18.480], ["M9", 478.500, 18.480], ["M9", 468.500, 18.480], ["M9", 28.500, 68.480], ["M9", 18.500, 68.480], ["M9", 128.500, 68.480], ["M9", 118.500, 68.480], ["M9", 228.500, 68.480], ["M9", 218.500, 68.480], ["M9", 328.500, 68.480], ["M9", 318.500, 68.480], ["M9", 428.500, 68.480], ["M9", 418.500, 68.480], ["M9", 78.500, 118.480], ["M9", 68.500, 118.480], ["M9", 178.500, 118.480], ["M9", 168.500, 118.480], ["M9", 278.500, 118.480], ["M9", 268.500, 118.480], ["M9", 378.500, 118.480], ["M9", 368.500, 118.480], ["M9", 478.500, 118.480], ["M9", 468.500, 118.480], ["M9", 78.500, 218.480], ["M9", 68.500, 218.480], ["M9", 178.500, 218.480], ["M9", 168.500, 218.480], ["M9", 278.500, 218.480], ["M9", 268.500, 218.480], ["M9", 378.500, 218.480], ["M9", 368.500, 218.480], ["M9", 478.500, 218.480], ["M9", 468.500, 218.480], ["M9", 28.500, 268.480], ["M9", 18.500, 268.480], ["M9", 128.500, 268.480], ["M9", 118.500, 268.480], ["M9", 228.500, 268.480], ["M9", 218.500, 268.480], ["M9", 328.500, 268.480], ["M9", 318.500, 268.480], ["M9", 428.500, 268.480], ["M9", 418.500, 268.480], ["M9", 78.500, 318.480], ["M9", 68.500, 318.480], ["M9", 178.500, 318.480], ["M9", 168.500, 318.480], ["M9", 278.500, 318.480], ["M9", 268.500, 318.480], ["M9", 378.500, 318.480], ["M9", 368.500, 318.480], ["M9", 478.500, 318.480], ["M9", 468.500, 318.480]]
-sources.VSS = [["M9", 23.500, 18.480], ["M9", 123.500, 18.480], ["M9", 223.500, 18.480], ["M9", 323.500, 18.480], ["M9", 423.500, 18.480], ["M9", 73.500, 68.480], ["M9", 173.500, 68.480], ["M9", 273.500, 68.480], ["M9", 373.500, 68.480], ["M9", 473.500, 68.480], ["M9", 23.500, 118.480], ["M9", 123.500, 118.480], ["M9", 223.500, 118.480], ["M9", 323.500, 118.480], ["M9", 423.500, 118.480], ["M9", 76.150, 168.480], ["M9", 66.150, 168.480], ["M9", 176.150, 168.480], ["M9", 166.150, 168.480], ["M9", 276.150, 168.480], ["M9", 266.150, 168.480], ["M9", 376.150, 168.480], ["M9", 366.150, 168.480], ["M9", 476.150, 168.480], ["M9", 466.150, 168.480], ["M9", 23.500, 218.480], ["M9", 123.500, 218.480], ["M9", 223.500, 218.480], ["M9", 323.500, 218.480], ["M9", 423.500, 218.480], ["M9", 73.500, 268.480], ["M9", 173.500, 268.480], ["M9", 273.500, 268.480], ["M9", 373.500, 268.480], ["M9", 473.500, 268.480], ["M9", 23.500, 318.480], ["M9", 123.500, 318.480], ["M9", 223.500, 318.480], ["M9", 323.500, 318.480], ["M9", 423.500, 318.480]]
+sources.VSS = [["M9", 23.500, 18.480], ["M9", 123.500, 18.480], ["M9", 223.500, 18.480], ["M9", 323.500, 18.480], ["M9", 423.500, 18.480], ["M9", 73.500, 68.480], ["M9", 173.500, 68.480], ["M9", 273.500, 68.480], ["M9", 373.500, 68.480], ["M9", 473.500, 68.480], ["M9", 23.500, 118.480], ["M9", 123.500, 118.480], ["M9", 223.500, 118.480], ["M9", 323.500, 118.480], ["M9", 423.500, 118.480], ["M9", 73.500, 168.480], ["M9", 173.500, 168.480], ["M9", 273.500, 168.480], ["M9", 373.500, 168.480], ["M9", 473.500, 168.480], ["M9", 23.500, 218.480], ["M9", 123.500, 218.480], ["M9", 223.500, 218.480], ["M9", 323.500, 218.480], ["M9", 423.500, 218.480], ["M9", 73.500, 268.480], ["M9", 173.500, 268.480], ["M9", 273.500, 268.480], ["M9", 373.500, 268.480], ["M9", 473.500, 268.480], ["M9", 23.500, 318.480], ["M9", 123.500, 318.480], ["M9", 223.500, 318.480], ["M9", 323.500, 318.480], ["M9", 423.500, 318.480]]
 
 # the functional port budgets hold in shift too
 [[timing.port]]

@@ -650,3 +650,83 @@ resized cells (32 of them a change of threshold voltage only), in a few
 minutes. `flow/common/eco.tcl` now reads the guides before starting the
 router (commit f30b005), and the top's ECO bounds its detailed route at 6
 iterations and repairs setup with a 10 ps margin.
+
+### Detailed route of run J
+
+`make top-detail-route` at 12 threads (commit 50bfaf1 pins that count),
+from 04:49 to 06:16 (1 h 27 min), beside the slice's second rebuild for
+most of it:
+
+| Iteration | 0 | 1 | 2 | 3 | 4 to 9 | 10 |
+|---|---|---|---|---|---|---|
+| Markers, run J | 35,753 | 10,154 | 8,775 | 397 | 361 to 340 | 329 |
+| Markers, run F | 33,593 | 10,323 | 10,035 | 2,048 | 1,292 to 836 | 735 |
+
+Of the 329 markers left (sign-off's routing report, sorted by place with a
+short script that was not committed), 273 lie in one corner of the east
+bus pocket (x 482 to 484 um, y 141 to 152 um), where the pocket's
+western edge meets `u_slice_7`'s north-east corner: 832 cells stand within
+that box and 2 um around it, among them 140 rank flops, 132 inverters and
+121 port buffers of the east rank and 48 hold delay cells. 38 lie at the
+north pins (x 244 to 251 um), where the switched grid's M6 and M7 straps
+reach the north die edge beside `ahb_hrdata`, `scan_in` and `scan_out`
+pins (the same fault that the margin removed at the west and east
+edges), and 18 in the west pocket. None is left at the bus pins.
+
+### Sign-off of run J
+
+`signoff run signoff/top.toml -j 12` on run J's final database (commit
+f30b005, the slice of commit f59af8d), 06:41 to 07:19:
+
+```
+FAIL  clocks       12 of 16 items passed, 875 s
+        fail port_skew/func/SS/core_clk: 0.069506 ns (at most 0.05555), u_pop_merge.pop1_queue[5]_reg/CLK at 0.5945, mean 0.525; 1 of 1383 port registers over
+OPEN  slack        28 of 36 items passed, 235 s
+        fail setup/func/SS: -0.22643 ns (at least 0), u_pop_merge.took[5]_reg/QN to u_pop_merge.pop1_queue[0]_reg/D; 678 of 13520 endpoints miss, by 19.88 ns in all
+        fail hold/func/SS: -0.052886 ns (at least 0), dbt0_queue[6] to u_debit_steer.entry_1[24]_reg/D; 22 of 13520 endpoints miss, by 0.6256 ns in all
+OPEN  routing      329 markers (111 shorts)
+OPEN  drc          32 results in 5 rules (M4.S.2 20, V4.S.1-2-3 5, M5.S.2 4, M6.S.1 2, V6.S.1-2-3 1)
+OPEN  lvs          44 shorts
+PASS  sdc          23 of 23 items passed, 877 s
+```
+
+| Item | Run F (commit c26e5c7) | Run J (commit f30b005) |
+|---|---|---|
+| router markers | 735 | 329 |
+| drc results | 196 in 13 rules | 32 in 5 rules |
+| lvs shorts | 90 | 44 |
+| func setup at SS | -134.3 ps, 705 endpoints | -226.4 ps, 678 endpoints |
+| hold at SS, FF | -42.4 ps, -42.3 ps | -52.9 ps, -47.2 ps |
+| slew violators at SS | 467 | 449 |
+| drop, VDD_AON, VDD_SW, VSS | passes, passes, 2.25% | 1.27%, 0.91%, 1.37% (limit 1.9%) |
+| sdc | 10 ns max delay against 1 ns | passes |
+
+The drop figures come from `signoff run signoff/top.toml --only ir` after
+`power.sources` in `signoff/top.toml` was written again from the grid
+stage's bump file: the whole run still read the bump points of the old
+grid, two of which no longer lie on a strap of their net. The VSS drop
+at the west pocket fell from 2.25% to 1.37% with the VSS straps carried
+across the spine's edges.
+
+The worst setup path runs in the pop merge, from `took[5]` to
+`pop1_queue[0]`: the launching flop's clock arrives at 609.1 ps and the
+capturing one's at 482.5 ps, and single-drive cells (an INVx1 into 21.7
+fF with 277 ps of slew, an OR4x1 into 19.9 fF) drive long routed wires.
+`make top-clock-report` on the final database: core_clk's 6,132
+registers at 491.5 to 594.5 ps at SS (skew 103.0 ps), the port registers
+up to +69.5 ps from the mean against 33 ps (MISSED, and +52.0 ps at FF),
+each slice's flops within 16.2 ps of the top's mean at both corners,
+fab_clk within 7.2 ps.
+
+### Routing ECO on run J
+
+`make top-eco` (commit f30b005) read the routed database, its extraction
+and the guides, and started the incremental router. `repair_design`
+inserted 171 buffers on 145 nets; `repair_timing -setup` then crashed
+with signal 11 in `RepairSetup::setupMoveSequence`. Two probes (not
+committed) crashed the same way with the sequence `vt_swap,sizeup,swap`
+and with the slices held by `set_dont_touch`; with `sizeup,swap` the
+repair ran, and took setup from -226.4 to -65.1 ps in its first 300
+passes (177 resized cells, 51 pin swaps). The ECO now repairs setup with
+those moves alone (commit 1b73e05); its run reached -61.0 ps after 1,242
+passes and is described in the README as far as it got.
