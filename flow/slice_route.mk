@@ -55,7 +55,10 @@ $(SLICE_SCAN_SIM_DIR)/cells.v: scripts/scan_models.sh
 SLICE_CTS_BUFFERS := BUFx4_ASAP7_75t_$(primary_tag) BUFx8_ASAP7_75t_$(primary_tag) BUFx12_ASAP7_75t_$(primary_tag)
 SLICE_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(primary_tag)
 SLICE_MACRO_CLOCK_BUFFER := BUFx12_ASAP7_75t_$(primary_tag)
-SLICE_SETUP_MARGIN := 0
+# The repairs work on estimated and global-route parasitics. The extracted
+# slice of commit f59af8d missed setup by 3.1 ps at one endpoint, so they
+# aim 15 ps above zero.
+SLICE_SETUP_MARGIN := 15
 SLICE_HOLD_MARGIN := 15
 SLICE_MAX_UTILIZATION := 70
 SLICE_REPAIR_ENV = CTS_BUFFERS="$(SLICE_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(SLICE_CTS_ROOT_BUFFER) MACRO_CLOCK_BUFFER=$(SLICE_MACRO_CLOCK_BUFFER) \

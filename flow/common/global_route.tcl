@@ -20,7 +20,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+# Slews repaired to the limit on these parasitics came out up to 0.7 ps over
+# it once extracted (six pins of the slice of commit f59af8d), so the repair
+# aims 10% under the limit.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement

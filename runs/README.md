@@ -56,3 +56,8 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | global route in the resistance-aware mode, run H | 4e0f4a7 and one line in the record | `make top-global-route top-detail-route` in a build folder of its own, route stopped after 2 iterations | overflow 1,054, setup -62.4 ps at SS and hold -18.6 ps at FF on the routes; 34,978 and 11,111 markers after iterations 0 and 1 | better timing at global route, no fewer markers; not on main |
 | repair on the routed top, probes | 4e0f4a7 | `repair_timing` on the routed database with its SPEF, and on the global routes | signal 11 at the first resize (`GlobalRouter::addDirtyNet`), GRT-0183 on a repair net with the clock rules taken off, no first pass in 19 min with `-sequence "sizeup,swap"` | `make top-eco` not run; the final stage reads the detailed route |
 | shift constraints for scan_enable | this commit | `signoff run signoff/top.toml --early build/top/1_synth.v` | constrained, exceptions and sdc pass with `scan_enable` referred to a virtual tester clock; the 10 ns max delay of 6e3f7a7 had failed sdc against the 1 ns limit | the shift SDC needs no exception beyond 1 ns ([record](records/top-route.md)) |
+| slice rebuilt: half-pitch straps, enable hold in the flow | f59af8d | `make slice-route`, `signoff run signoff/slice.toml -j 4` | routed with no marker after 5 iterations in 30.4 min; 24 checks pass; drop 0.34% (was 0.72%), shift hold +36.6 ps (was -13.4 ps); func setup -3.1 ps at 1 endpoint and 6 slews 0.7 ps over the limit | the grid and the enable's hold are closed; the repairs need a margin over global-route parasitics ([record](records/slice-signoff.md)) |
+| slice with repair margins | this commit's slice flow, in a build folder of its own | `make slice-route`, `signoff run signoff/slice.toml -j 4 --record` | setup +13.3 ps at SS after the final stage, no router marker; SIGNOFF PASS, 27 checks | the slice is signed off; its figures are recorded in `runs/signoff.csv` ([record](records/slice-signoff.md)) |
+| top floorplans at global route, old and with the pin margin | b4e3188 | `make top-global-route THREADS=3 TOP_SLICE_VIEWS=...` in two build folders | overflow 1,065 and 962, of which 529 and 92 within 10 um of the west and east edges | the core stands back from the bus pins ([record](records/top-route.md)) |
+| top run J to detailed route | b4e3188, 50bfaf1 | `make top-global-route top-detail-route` (12 threads) | overflow 890; markers 35,753, 10,154, 8,775, 397 after iterations 0 to 3 and 329 after 10, in 1 h 27 min; 272 of them in one corner of the east bus pocket | the pins no longer cause the markers; one hotspot is left ([record](records/top-route.md)) |
+| routing ECO on the top, probes | f30b005 | `make top-eco`, and probes with a given move sequence | `repair_design` put in 171 buffers on 145 nets; `repair_timing -setup` then crashed with signal 11 in `RepairSetup::setupMoveSequence`, with the default sequence, with `vt_swap,sizeup,swap` and with the slices held by `set_dont_touch` | the top is not repaired after routing ([record](records/top-route.md)) |

@@ -124,3 +124,47 @@ former value. The setup miss is the calendar's walker through a 45-load
 buffer to `occupied[120]`, and the six slews sit on one net's loads, each
 within 0.7 ps of the limit: both were repaired to zero on global-route
 parasitics and came out just over once extracted.
+
+## Fifth whole run: repair margins, SIGNOFF PASS
+
+The fourth run's two misses were each repaired to zero on global-route
+parasitics and came out just over once extracted, so the flow's repairs
+now aim past zero: setup with a margin of 15 ps (`SLICE_SETUP_MARGIN`,
+clock-tree and global-route stages) and slew 10% under the limit
+(`repair_design -slew_margin 10` in the global-route stage). The slice was
+built again from its clock tree with these settings, in a build folder of
+its own beside the top's run, at the pinned thread counts. The global
+route's repair resized 288 cells (231 of them a change of threshold
+voltage) and ended at +14.3 ps; the detailed route left no marker after
+the fifth iteration (16,567, 3,456, 2,732, 111, 0) in 50.5 minutes, slower
+than the fourth run's 30.4 because it shared the machine; the final stage
+read +13.3 ps of setup.
+
+`signoff run signoff/slice.toml -j 4 --record`, with the slice's three
+pending rows removed, took 31 minutes:
+
+```
+PASS  electrical   13 of 13 items passed, 1056 s
+PASS  slack        36 of 36 items passed, 1058 s
+PASS  ir           2 of 2 items passed, 878 s
+PASS  drc          3 of 3 items passed, 1446 s
+PASS  gatesim      20 of 20 items passed, 1586 s
+PASS  mutants      2 of 2 items passed, 1834 s
+N/A   record       17 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+```
+
+| Figure | Value |
+|---|---|
+| func setup at SS, hold at FF | +13.3 ps, +10.6 ps |
+| shift hold at SS, FF | +36.3 ps, +10.6 ps |
+| clock latency, skew, port skew, slew at SS | 205.4 ps, 18.6 ps, 11.1 ps, 15.3 ps |
+| static drop | 0.34% (limit 0.5%) |
+| power at TT | 62.4 mW, 45.9 mW of it in the register files |
+| cells placed, utilization | 47,357, 56.2% |
+| wire length | 266,350 um |
+| mutants, all and control | 27 of 30, 16 of 20 |
+
+The figures stand in `runs/signoff.csv`. The top's run of this pass read
+the slice of the fourth run, since its stages had started before this
+slice was built.
