@@ -26,7 +26,7 @@ intent) and the review table `design_review.rst`.
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
 | `make top-congestion-picture` | congestion map of the top's global route |
-| `make top-eco` | routing ECO of the top for slew, setup and hold (not run, see Open) |
+| `make top-eco` | routing ECO of the top for slew, setup and hold (no routed result yet, see Open) |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -45,22 +45,22 @@ and `PDK_ROOT` at the kits.
 ![routed slice](doc/images/slice_routed.png)
 ![routed top](doc/images/top_routed.png)
 
-The routed slice (`make slice-route` at commit 626707a, final stage at
-9d68cb9), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
+The routed slice (`make slice-route` on the flow of commit 155f9c7, which
+signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-gds`, database
-of commit 4e0f4a7), 493.78 x 336.96 um: two rows of four slices, the lower
-row mirrored, and the always-on spine between them, signals on M2 to M7.
-Its detailed route stops at 11 iterations and leaves 735 markers (Open).
+south edge, signals on M2 to M5. The routed top (`make top-route`, database
+of commit f30b005 on the slice of commit f59af8d), 493.78 x 336.96 um: two
+rows of four slices, the lower row mirrored, and the always-on spine
+between them, signals on M2 to M7, the core 5.184 um back from the west
+and east edges for the bus pins. Its detailed route stops at 11
+iterations and leaves 329 markers (Open).
 
 ## RTL freeze
 
 The RTL is frozen at commit b2287e6, the last commit that changed `rtl/`.
 Its last change rewrote four top modules in constructs that Icarus
 compiles, proved equal to the RTL before it by `make rtl-equiv`. The routed
-slice is built from this RTL. The top's clock-tree database was built from
-the netlist of the RTL before that rewrite (commit af02815), which the
-proof covers. From here on an RTL change needs a reason from a report, a
+slice and the top are both built from this RTL. From here on an RTL change needs a reason from a report, a
 review or a failing test.
 
 ## Targets and results
@@ -82,14 +82,14 @@ review or a failing test.
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
-| slice, routed and extracted | setup and hold met in every mode | func setup +10.0 ps at SS, hold +10.9 ps at FF; shift hold -13.4 ps at SS on 2 endpoints; no router marker, drc and lvs clean | `signoff run signoff/slice.toml`, commit 36f4054 |
-| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 198.6 ps at SS, skew 17.7 ps, port skew 9.3 ps, slew 15.1 ps | same run |
-| slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files), drop 0.72% | same run |
+| slice, routed and extracted | setup and hold met in every mode | SIGNOFF PASS: func setup +13.3 ps at SS, hold +10.6 ps at FF, shift hold +36.3 ps at SS; no router marker, drc and lvs clean | `signoff run signoff/slice.toml --record` on the flow of commit 155f9c7 |
+| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 205.4 ps at SS, skew 18.6 ps, port skew 11.1 ps, slew 15.3 ps | same run |
+| slice power and drop | drop at most 0.5% | 62.4 mW at TT (45.9 mW in the register files), drop 0.34% | same run |
 | top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
-| top global route | no overflow | 1,058 after 2 rounds on the 54 um spine, setup -73.7 ps at SS and hold -27.3 ps at FF on the routes (run F) | `make top-global-route`, commit 2638dcf |
-| top detailed route | no marker | 735 markers after 11 iterations (the stage's bound) in 3 h 8 min, 698 of them at the bus ports (run F) | `make top-detail-route`, commit 4e0f4a7 |
-| top, routed and extracted | setup and hold met in every mode | func setup -134.3 ps at SS, hold -42.4 ps at SS and -42.3 ps at FF; shift setup met; 467 slew violators; drop on VSS 2.25% against 1.9% | `signoff run signoff/top.toml`, commit c26e5c7 |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 105.4 ps at SS, port registers up to +49.2 ps from the mean (MISSED), slices' flops within 12.0 ps of the top's mean | `make top-clock-report` on the database of commit 4e0f4a7 |
+| top global route | no overflow | 890 after 2 rounds, none in the bus pins' gcells; setup -87.3 ps at SS and hold -47.1 ps at FF on the routes (run J) | `make top-global-route`, commit b4e3188 |
+| top detailed route | no marker | 329 markers after 11 iterations (the stage's bound) in 1 h 27 min at 12 threads, 273 of them in one corner of the east bus pocket (run J) | `make top-detail-route`, commit 50bfaf1 |
+| top, routed and extracted | setup and hold met in every mode | func setup -226.4 ps at SS, hold -52.9 ps at SS and -47.2 ps at FF; shift setup met; 449 slew violators; drop 1.27% (VDD_AON), 0.91% (VDD_SW), 1.37% (VSS) against 1.9% | `signoff run signoff/top.toml`, commit f30b005 (drop: `--only ir` with this commit's bump points) |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 103.0 ps at SS, port registers up to +69.5 ps from the mean (MISSED), slices' flops within 16.2 ps of the top's mean | `make top-clock-report` on the database of commit f30b005 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -99,11 +99,15 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - Function at both levels: `signoff run --only lock,design,bench` passes
   all ten testbench runs against the reference model
   (`model/shp_model.py`), and coverage passes at both levels.
-- The slice is routed to GDS with hand-off views (LEF, Liberty at SS, TT
-  and FF each written in a session of its own, SPEF, netlist). Its whole
-  sign-off run (commit 2fceefa, with the present bench) passes 25 checks, among them routing, drc,
-  lvs, equiv, gatesim on the final netlist, crossings, clocks, electrical,
-  power and functional timing at every corner.
+- The slice is signed off: `signoff run signoff/slice.toml --record` on
+  the slice that the flow of commit 155f9c7 builds (in a build folder of its
+  own) says SIGNOFF PASS with 27 checks, and its figures stand in
+  `runs/signoff.csv`. The grid's M5 straps at half pitch took the drop
+  from 0.72% to 0.34%, the enable's hold repair in the flow took shift
+  hold from -13.4 to +36.3 ps, and the repairs' margins (15 ps of setup,
+  10% of slew) closed the last 3.1 ps of setup and 0.7 ps of slew (slice
+  sign-off record). It is routed to GDS with hand-off views (LEF, Liberty
+  at SS, TT and FF each written in a session of its own, SPEF, netlist).
 - The stitched slice meets its floorplan and scan targets, checked by
   `scripts/check_floorplan.py`, which CI also shows failing on a rotated
   macro. The slice's four chains and the top's 37 (its own five and the
@@ -111,17 +115,24 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (commit c26e5c7, 4,391 s at 12 cores) passes lock, design,
-  bench, coverage, size and goals, and 14 checks fail only on pending rows
-  that no longer apply and are now removed (gatesim on the final netlist,
-  equiv, rtl, structure, crossings, placement, macros, grid, antenna,
-  power 119.7 mW, corners, parasitics, clocks, sdc in the functional mode);
-  routing, drc, lvs, slack, electrical, ir, mutants, levels and record
-  stay open with their figures in `signoff/pending`. `make flat-timing`
-  ran on both final netlists (shift sessions with the SDC of 6e3f7a7) and
-  fails on the same setup and hold misses, and on 6,033 drivers that the
-  SPEF files leave without parasitics, not yet looked into.
-- The top's clock tree balances the slices' flops within 22 ps of the
+  sign-off run (commit f30b005, on the slice of commit f59af8d, 38 min at
+  12 cores) passes lock, size, placement, design, structure, bench, grid,
+  macros, equiv, coverage, crossings, parasitics, corners, gatesim on the
+  final netlist, power, exceptions, constrained, sdc in both modes, rtl
+  and goals; `--only ir` with this commit's bump points passes the drop on
+  all three supplies. Routing, drc, lvs, slack, clocks, electrical,
+  mutants, levels and record stay open with their figures in
+  `signoff/pending`.
+- The shift mode's constraints need no exception beyond the
+  specification's 1 ns: `scan_enable` is referred to a virtual tester
+  clock at core_clk's mean arrival, and the sdc, exceptions and
+  constrained checks pass (CI's early run and the whole run).
+- The top's bus pins no longer cause router markers: with the core 5.184
+  um back from the west and east edges, none of the 329 left lies at a
+  bus pin (735 before, 698 of them at the pins), and the spine's VSS now
+  joins the slice rows' on M9 at 96 straps, where before it met them only
+  through one M5 strap (top route record, fifth pass).
+- The top's clock tree balances the slices' flops within 16.2 ps of the
   top's mean, checked by `make top-clock-report` (top route record).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
   fails without the fix.
@@ -131,41 +142,41 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
   fails on a copy with a register left without reset.
 - The outline is derived from the measured areas (`make outline`). With
-  the spine kept at the 54 um that its wiring needs, the routed slice
-  (commit 36f4054) and the top's clock-tree database (commit 17c6350) give
-  a slice of 90.77 x 180.36 um (16,372 um2) and a die of 417.37 x 416.88
-  um (173,992 um2), with 11.18 um channels.
+  the spine kept at the 54 um that its wiring needs, the routed slice of
+  commit f59af8d and the routed top of commit f30b005 give a slice of
+  90.72 x 180.36 um (16,362 um2) and a die of 417.31 x 416.88 um (173,969
+  um2), with 11.23 um channels.
 
 ## Open
 
-Nothing is signed off. Every open sign-off item is a row of
-`signoff/pending`.
+The slice is signed off; the top is not. Every open sign-off item is a
+row of `signoff/pending`.
 
-- Slice: hold in the shift mode misses by 13.4 ps at 2 endpoints from the
-  `scan_enable` port, because the flow times the enable without its shift
-  input delay. The routing ECO for it (`make slice-eco`) rerouted every
-  net and was stopped, so the final stage reads the detailed route. The
-  static drop is 0.72% against 0.5%, worst at the register files on the
-  west edge. No whole run has passed, so none is recorded.
-- Top: rebuilt on the routed slice's views with a 54 um spine (die 493.78 x
-  336.96 um), each slice's clock gate beside its pin and delay cells for
-  hold. The global route of run F leaves 1,058 overflow after two rounds.
-  Its detailed route now stops at 11 iterations (commit 4e0f4a7) and
-  leaves 735 markers, 698 of them within 25 um of the 590 bus ports of
-  each side, where the always-on grid also reaches the west edge beside
-  the port pins. The GDS (slice merged), LEF, Liberty at SS, TT and FF,
-  SPEF and netlist are built from that database, so LVS finds the
-  router's shorts. On the extracted top func setup is -134.3 ps at SS
-  (705 endpoints) and hold -42.4 ps, 467 pins break the slew limit, and
-  the drop on VSS is 2.25% against 1.9%. The project's clock report finds
-  core_clk's port registers up to 49.2 ps from the mean against 33 ps.
-  Repair on the routed top crashed in probes (signal 11 at the first
-  resize), so `make top-eco` has not run and the final stage reads the
-  detailed route (top route record, fourth pass). The resistance-aware
-  global route (run H) improves setup on the routes to -62.4 ps but not
-  the markers, and is not on main. The floorplan of run G (bus ports
-  three tracks apart) is not on main either. Both layouts are on the
-  trial outline, not yet on the derived one.
+- Top: built on the slice of commit f59af8d, which misses by 3.1 ps of
+  setup and 0.7 ps of slew; the slice that signs off (flow of commit
+  155f9c7) is not yet under the top, so the top's stages from the floorplan
+  on run again on the next build. Global route of run J leaves 890
+  overflow, and its bounded detailed route 329 markers: 273 in one
+  corner of the east bus pocket beside `u_slice_7`, 38 at the north pins,
+  where the switched grid's M6 and M7 straps reach the die edge as the
+  always-on grid did at the bus pins, and 18 in the west pocket. So drc
+  finds 32 results in 5 rules and LVS 44 shorts. On the extracted top
+  func setup is -226.4 ps at SS (678 endpoints) in the pop merge, where
+  the launching flop's clock arrives 127 ps after the capturing one's,
+  hold -52.9 ps at the debit inputs, 449 pins break the slew limit, and
+  one port register is 69.5 ps after core_clk's mean (sign-off's clocks
+  check) against 55.6 ps. The project's clock report finds core_clk's
+  skew at 103.0 ps and misses its 33 ps port-register target.
+  The routing ECO (`make top-eco`, commit 8b981a9) now runs on the
+  routed top: it reads the global routes' guides before the incremental
+  router starts, and repairs setup by sizing and pin swaps without
+  threshold-voltage swaps, whose move crashed (signal 11). On the
+  extracted routes it took setup from -226.4 to -21.7 ps (66 endpoints
+  left) and hold to +15.0 ps with 998 hold buffers, and marked 3,887 nets
+  for rerouting; its detailed route was stopped in its first iteration,
+  so it has no routed result and no sign-off yet.
+  The final stage reads the detailed route. The layouts are on the trial
+  outline, not yet on the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
   anything at the ports that the specification fixes (two move a pop or
@@ -183,10 +194,22 @@ Nothing is signed off. Every open sign-off item is a row of
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
   buffer part of its fix cannot be told apart at the ports.
 - `make signoff` (every level from a clean checkout) has not been run
-  whole: the top's stages were run one by one in the build folder.
+  whole: both levels were built stage by stage from an empty build
+  folder, and the top's sign-off run and own checks were run one by one.
+- `make flat-timing` ran on both final netlists (commit f30b005, slice of
+  commit f59af8d) and fails on the same setup and hold misses. Of its
+  5,900 drivers without parasitics, 5,689 are the clock tree's dummy
+  loads, which drive no net, and the rest unread register file outputs,
+  33 tie cells, 27 unread AHB inputs and 86 buffers inside and outside the
+  slices, not yet looked into one by one. Sign-off extracts on its own and is not affected.
+- The scan stitch names its port buffers and their nets with brackets
+  (`scan_out[17]_buffer` and the like), which OpenSTA does not match when
+  it reads a SPEF back (148 nets and pins in the routing ECO's read);
+  sign-off extracts on its own and is not affected.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit c26e5c7 and 6e3f7a7 (top) and 2fceefa (slice).
+last brought up to date at commit f30b005 (top, on the slice of f59af8d)
+and 155f9c7 (slice).

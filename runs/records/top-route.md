@@ -727,6 +727,14 @@ with signal 11 in `RepairSetup::setupMoveSequence`. Two probes (not
 committed) crashed the same way with the sequence `vt_swap,sizeup,swap`
 and with the slices held by `set_dont_touch`; with `sizeup,swap` the
 repair ran, and took setup from -226.4 to -65.1 ps in its first 300
-passes (177 resized cells, 51 pin swaps). The ECO now repairs setup with
-those moves alone (commit 1b73e05); its run reached -61.0 ps after 1,242
-passes and is described in the README as far as it got.
+passes (177 resized cells, 51 pin swaps). The ECO then repaired setup with
+those moves alone (commit 1b73e05); it reached -61.0 ps after 1,242
+passes and crashed in the repair's last phase, which swaps threshold
+voltages whatever the sequence (signal 11 in
+`VTSwapSpeedMove::isSwappable`). With those swaps skipped (commit
+8b981a9) the ECO ran through its repairs: setup -220.9 to -21.7 ps at SS
+on the extracted routes (339 cells sized up, 190 pin swaps, 66 endpoints
+left), hold -57.2 to +15.0 ps with 998 hold buffers, and 3,887 nets
+marked for rerouting. Its detailed route was stopped in its first
+iteration, before the end of this pass, so there is no routed ECO
+database, and the final stage still reads the detailed route.
