@@ -62,3 +62,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top run J to detailed route | b4e3188, 50bfaf1 | `make top-global-route top-detail-route` (12 threads) | overflow 890; markers 35,753, 10,154, 8,775, 397 after iterations 0 to 3 and 329 after 10, in 1 h 27 min; 272 of them in one corner of the east bus pocket | the pins no longer cause the markers; one hotspot is left ([record](records/top-route.md)) |
 | routing ECO on the top, probes | f30b005 | `make top-eco`, and probes with a given move sequence | `repair_design` put in 171 buffers on 145 nets; `repair_timing -setup` then crashed with signal 11 in `RepairSetup::setupMoveSequence`, with the default sequence, with `vt_swap,sizeup,swap` and with the slices held by `set_dont_touch` | the top is not repaired after routing ([record](records/top-route.md)) |
 | routing ECO on the top, sizing and pin swaps without threshold-voltage swaps | 8b981a9 | `make top-eco` | setup -220.9 to -21.7 ps and hold -57.2 to +15.0 ps on the extracted routes (339 resized, 998 hold buffers), 3,887 nets to reroute; detailed route stopped in its first iteration | the ECO's repairs run on the routed top; its route is still to be run ([record](records/top-route.md)) |
+| CI on a clean checkout | 565ae81 | `.ci/run` with an empty HOME | 10 of 10 steps pass in about 14 min | the shift SDC, slice grid and flow changes hold in CI |
