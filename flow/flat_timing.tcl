@@ -24,7 +24,55 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 set report $out/${mode}_${corner}.rpt
-report_parasitic_annotation > $out/${mode}_${corner}_annotation.rpt
+report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt
+
+# Drivers without parasitics, sorted by what they drive: a net that nothing
+# reads (the clock tree's dummy loads, unread register file outputs, the
+# scan outputs' old tie net), or a net with a load, an output port or a
+# pin of a hierarchical instance on it, whose paths are then timed without
+# their wires. Only the second kind fails the judge.
+proc classify_unannotated {report out} {
+  set unread 0
+  set timed {}
+  set handle [open $report r]
+  while {[gets $handle line] >= 0} {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name not found"
+    }
+    set loads 0
+    if {$net ne ""} {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $other] ne $name && ([get_property $other direction] eq "input" || [get_property $other is_hierarchical])} {
+          incr loads
+        }
+      }
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+      incr unread
+    } else {
+      lappend timed $name
+    }
+  }
+  close $handle
+  set handle [open $out w]
+  puts $handle "unread $unread"
+  puts $handle "timed [llength $timed]"
+  foreach name $timed {
+    puts $handle "timed driver $name"
+  }
+  close $handle
+}
+classify_unannotated $out/${mode}_${corner}_annotation.rpt $out/${mode}_${corner}_unannotated.txt
 
 # worst paths by group
 set slice_inputs [get_pins -filter "direction == input" u_slice_*/*]

@@ -12,15 +12,22 @@ def main():
     for session in sessions:
         summary = out / f"{session}.summary"
         annotation = out / f"{session}_annotation.rpt"
-        if not summary.exists() or not annotation.exists():
-            failures.append(f"{session}: no summary or annotation report")
+        unannotated = out / f"{session}_unannotated.txt"
+        if not summary.exists() or not annotation.exists() or not unannotated.exists():
+            failures.append(f"{session}: no summary, annotation or unannotated-driver report")
             continue
-        text = annotation.read_text()
-        found = re.search(r"Found (\d+) unannotated drivers", text)
-        if not found:
-            failures.append(f"{session}: annotation report not understood")
-        elif int(found.group(1)) > 0:
-            failures.append(f"{session}: {found.group(1)} drivers without parasitics")
+        found = re.search(r"Found (\d+) unannotated drivers", annotation.read_text())
+        counts = dict(re.findall(r"^(unread|timed) (\d+)$", unannotated.read_text(), re.M))
+        if not found or set(counts) != {"unread", "timed"}:
+            failures.append(f"{session}: annotation reports not understood")
+        elif int(counts["unread"]) + int(counts["timed"]) != int(found.group(1)):
+            failures.append(f"{session}: {found.group(1)} drivers without parasitics, "
+                            f"{counts['unread']} unread and {counts['timed']} timed")
+        else:
+            rows.append(f"{session:10} unannotated    drivers {found.group(1):>6} "
+                        f"({counts['unread']} on unread nets)")
+            if int(counts["timed"]) > 0:
+                failures.append(f"{session}: {counts['timed']} drivers of timed nets without parasitics")
         for line in summary.read_text().splitlines():
             fields = line.split()
             if len(fields) != 3:
