@@ -44,9 +44,13 @@ TOP_PLACE_DENSITY := 0.68
 # M6 over the slices. The 23.76 um spine sized for cells at 62% overflowed
 # onto M6 over the slices (top route record); 54 um holds about 2,000 tracks.
 TOP_SPINE_HEIGHT := 54.0
+# Share of the bus pockets' rows that their flops take, the rest left to the
+# inverters and buffers between them and the pins (flow/top/global_place.tcl).
+TOP_POCKET_FILL := 0.4
 
 TOP_ENV = FLOW_DIR=flow/top SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SDC=$(TOP_SDC) \
-  REPORT_DIR=$(TOP_DIR)/reports SPINE_DENSITY=$(TOP_SPINE_DENSITY) SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  REPORT_DIR=$(TOP_DIR)/reports SPINE_DENSITY=$(TOP_SPINE_DENSITY) SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  POCKET_FILL=$(TOP_POCKET_FILL)
 TOP_OPENROAD = $(TOP_ENV) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 top_views := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) flow/top/libs.tcl
 
@@ -92,7 +96,7 @@ $(TOP_DIR)/5_scan.odb: $(TOP_DIR)/stamps/5_scan.sha
 
 # placement
 $(TOP_DIR)/stamps/6_global_place.sha: $(TOP_DIR)/5_scan.odb FORCE
-	$(call stamp,$< $(TOP_SDC) flow/top/global_place.tcl flow/top/settings.tcl $(top_views),$(TOP_PLACE_DENSITY) $(DONT_USE))
+	$(call stamp,$< $(TOP_SDC) flow/top/global_place.tcl flow/top/settings.tcl $(top_views),$(TOP_PLACE_DENSITY) $(TOP_POCKET_FILL) $(DONT_USE))
 
 $(TOP_DIR)/6_global_place.odb: $(TOP_DIR)/stamps/6_global_place.sha
 	IN_DB=$(TOP_DIR)/5_scan.odb OUT_DB=$@ $(TOP_OPENROAD) flow/top/global_place.tcl > $(TOP_DIR)/logs/6_global_place.log
@@ -248,22 +252,25 @@ TOP_ECO_SETUP_SEQUENCE := sizeup,swap
 # and crashed there (signal 11 in VTSwapSpeedMove::isSwappable), so every
 # threshold-voltage swap is skipped.
 TOP_ECO_SETUP_SKIP := vt_swap crit_vt_swap
+# Input ports that meet logic get a buffer each in the ECO (42 of run J's
+# ports had none, sign-off's electrical check).
+TOP_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_$(primary_tag)
 
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/11_eco.odb
 
 $(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/11_detail_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
+	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl flow/common/port_buffers.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(TOP_ECO_PORT_BUFFER) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 	ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) ECO_SETUP_SKIP="$(TOP_ECO_SETUP_SKIP)" \
+	  DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) ECO_SETUP_SKIP="$(TOP_ECO_SETUP_SKIP)" ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) \
 	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 
 # final database, extraction and picture
-# The final stage reads the detailed route until the ECO above routes clean.
-TOP_ROUTED := 11_detail_route
+# The final stage reads the routing ECO's database.
+TOP_ROUTED := 11_eco
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)

@@ -38,6 +38,13 @@ set repairs hold
 if {[info exists ::env(ECO_REPAIRS)]} {
   set repairs $::env(ECO_REPAIRS)
 }
+# Input ports that meet logic get a buffer of their own (ECO_PORT_BUFFER),
+# placed in the row nearest the pin, so that every port that switches has
+# one; ports that reach only flops or buffers are left as they are.
+if {[info exists ::env(ECO_PORT_BUFFER)]} {
+  source flow/common/port_buffers.tcl
+  buffer_input_ports [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+}
 if {"design" in $repairs} {
   repair_design -slew_margin 10
 }

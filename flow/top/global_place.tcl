@@ -35,7 +35,11 @@ foreach bterm [$block getBTerms] {
 # bus pockets
 # Each rank is packed from its edge in pin order, an equal share of flops to
 # every spine row, so it stays within about 20 um of its pins. Taps and
-# endcaps in the way are stepped over.
+# endcaps in the way are stepped over. Packed flop to flop (5.72 um deep),
+# the east pocket and the inverters and port buffers beside it filled their
+# rows to 90-100%, and 273 of run J's 329 router markers lay in its corner
+# (top route record, fifth pass), so each flop is followed by a gap that
+# leaves the pocket at POCKET_FILL of its rows.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -51,6 +55,11 @@ foreach inst [$block getInsts] {
   }
 }
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill $::env(POCKET_FILL)
+proc pocket_gap {width} {
+  global fill site
+  return [expr {max($site, int(ceil($width * (1.0 / $fill - 1.0) / $site)) * $site)}]
+}
 set reach 0
 foreach {side rank} [list west $rank_w east $rank_e] {
   set per_row [expr {([llength $rank] + [llength $row_ys] - 1) / [llength $row_ys]}]
@@ -73,7 +82,7 @@ foreach {side rank} [list west $rank_w east $rank_e] {
           set x $high
         }
       }
-      set cursor [expr {$x + $width + $site}]
+      set cursor [expr {$x + $width + [pocket_gap $width]}]
       set reach [expr {max($reach, $cursor - [$core xMin])}]
     } else {
       set x [expr {$cursor - $width}]
@@ -83,7 +92,7 @@ foreach {side rank} [list west $rank_w east $rank_e] {
           set x [expr {$low - $width}]
         }
       }
-      set cursor [expr {$x - $site}]
+      set cursor [expr {$x - [pocket_gap $width]}]
       set reach [expr {max($reach, [$core xMax] - $cursor)}]
     }
     $inst setOrient [$row getOrient]

@@ -36,9 +36,16 @@ set spine_low [expr {$spine_low - $row_margin}]
 set spine_high [expr {$spine_high + $row_margin}]
 # The regions span the core's width, as the always-on grid does, so that the
 # straps of both grids count their offsets from one edge and the VSS straps
-# on M7 meet where the spine meets the slice rows.
+# on M7 meet where the spine meets the slice rows. They stand back from the
+# north and south die edges by the margin that the core keeps from the west
+# and east ones: with the regions out to the edge, the switched M6 and M7
+# straps reached the north pins, and 38 of run J's 329 router markers and
+# two of its traced shorts (VDD_SW and VSS with ahb_hrdata bits) lay there
+# (top route record, fifth pass).
 set core [$block getCoreArea]
-foreach {name y0 y1} [list switched_south [$die yMin] $spine_low switched_north $spine_high [$die yMax]] {
+set pin_margin [expr {[$core xMin] - [$die xMin]}]
+foreach {name y0 y1} [list switched_south [expr {[$die yMin] + $pin_margin}] $spine_low \
+    switched_north $spine_high [expr {[$die yMax] - $pin_margin}]] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [$core xMin] $y0 [$core xMax] $y1
 }

@@ -120,6 +120,13 @@ foreach row [$block getRows] {
   set row_low [expr {min($row_low, [$box yMin])}]
   set row_high [expr {max($row_high, [$box yMax])}]
 }
+# Buffers and their nets take the port's bit index plainly (scan_in_3_buffer),
+# since a name with brackets did not come back from a SPEF that the routing
+# ECO read (148 nets and pins of run J).
+proc plain_name {port_name} {
+  regsub {\[(\d+)\]$} $port_name {_\1} plain
+  return $plain
+}
 proc port_buffer {name port net_in net_out} {
   global block buffer_master row_low row_high
   set inst [odb::dbInst_create $block $buffer_master $name]
@@ -137,12 +144,12 @@ proc buffer_input {port_name} {
   global block
   set port [$block findBTerm $port_name]
   set port_net [$port getNet]
-  set inner [odb::dbNet_create $block "${port_name}_buffered"]
+  set inner [odb::dbNet_create $block "[plain_name $port_name]_buffered"]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $inner
   }
-  port_buffer "${port_name}_buffer" $port $port_net $inner
+  port_buffer "[plain_name $port_name]_buffer" $port $port_net $inner
   return $inner
 }
 
@@ -158,7 +165,7 @@ proc buffer_output {port_name driver_net} {
   }
   set tail [odb::dbNet_create $block $port_name]
   $port connect $tail
-  port_buffer "${port_name}_buffer" $port $driver_net $tail
+  port_buffer "[plain_name $port_name]_buffer" $port $driver_net $tail
 }
 
 # top chains
