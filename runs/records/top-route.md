@@ -738,3 +738,48 @@ left), hold -57.2 to +15.0 ps with 998 hold buffers, and 3,887 nets
 marked for rerouting. Its detailed route was stopped in its first
 iteration, before the end of this pass, so there is no routed ECO
 database, and the final stage still reads the detailed route.
+
+## Sixth pass: the top on the signed-off slice (run K)
+
+Run K builds the top from its floorplan on the slice that the flow of
+commit 155f9c7 builds and signs off (the slice's build was reused: every
+one of its stage stamps matched main's flow). It reads run J's markers
+and sign-off as follows (commit 45a5049):
+
+- **East bus pocket.** The pocket's 592 flops were packed flop to flop,
+  5.72 um deep, and the inverters and port buffers between them and the
+  pins were placed beside them: cell area filled 90 to 103% of the rows
+  in 4 um bins at x 480 to 488 um and the spine's bottom 40 um, against
+  next to nothing west of x 476 um at those heights (read from run J's
+  global-route database). 273 of its 329 markers lay there. Each pocket
+  flop is now followed by a gap that leaves the pocket at 40% of its rows
+  (`TOP_POCKET_FILL`), 13.72 um deep.
+- **North pins.** The switched grid's regions spanned the die in y, so its
+  M6 and M7 straps reached the north pins (38 markers, two of the traced
+  shorts). The regions now stand back from the north and south edges by
+  the core's 5.184 um margin at the west and east ones.
+- **Scan port buffer names.** The top's scan stitch names its port
+  buffers and their nets with the bit written plainly (`scan_in_3_buffer`),
+  so that the routing ECO's SPEF read finds them.
+- **Unbuffered ports.** Sign-off's electrical check found 42 input ports
+  of run J that meet logic with no buffer between. The routing ECO now
+  gives each input port whose net reaches a cell that is not a flop, a
+  buffer or a delay cell a BUFx2 of its own (`flow/common/port_buffers.tcl`);
+  on run K's global-route database that rule finds 22 ports (AHB address,
+  size, select and ready bits and the debit queue inputs), and
+  legalization moved the new buffers at most 1.6 um (a probe, not
+  committed).
+- **Routing ECO in the flow.** The final stage reads the ECO's database
+  (`TOP_ROUTED := 11_eco`), so `make top-route` runs detailed route, ECO,
+  final stage and GDS in turn.
+
+Global route (run K, 4 threads): overflow 763 after the extra rounds
+(740 in the congestion report: west 104, middle 636, east 0 in 25 um
+bands, against run J's 204, 422 and 262), setup -124.7 ps at SS and hold
+-5.6 ps at FF on the routes (run J: -87.3 and -47.1 ps). The clock tree
+put 5 delay buffers ahead of the top's tree (top flops 527.6 ps, slice
+flops 530.0 ps) and 2,502 hold buffers, and ended at +0.1 ps of setup.
+The worst setup path at global route is again in the pop merge, from
+`took[18]` (clock at 576.4 ps) to `pop1_queue[1]` (521.0 ps). The east
+end of the spine no longer overflows; the middle carries more, since
+the pockets now take 14 um of every spine row at each end.
