@@ -22,9 +22,19 @@ report_tns -min
 
 # repair
 set block [ord::get_db_block]
+# Each cell's place, master and pin connections, so that the nets of every
+# cell that the repairs move, resize or rewire are routed again.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [cell_state $inst]
 }
 remove_fillers
 # The incremental router works on the global routes that the detailed route
@@ -70,12 +80,15 @@ report_worst_slack -min
 detailed_placement
 check_placement -verbose
 
-# Every net on a new or moved cell loses its wires, so that the router
-# connects it again.
+# Every net on a new, moved, resized or rewired cell loses its wires, so
+# that the router connects it again. With moved and new cells alone, the
+# pins of resized cells and of swapped pins were left on old wires, and the
+# router stopped with connectivity breaks and then signal 11 (top route
+# record, sixth pass).
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
