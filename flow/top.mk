@@ -269,8 +269,9 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 
 # final database, extraction and picture
-# The final stage reads the routing ECO's database.
-TOP_ROUTED := 11_eco
+# The final stage reads the detailed route: the routing ECO's own route
+# stops with signal 11 (top route record, sixth pass).
+TOP_ROUTED := 11_detail_route
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)

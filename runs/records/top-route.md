@@ -783,3 +783,36 @@ The worst setup path at global route is again in the pop merge, from
 `took[18]` (clock at 576.4 ps) to `pop1_queue[1]` (521.0 ps). The east
 end of the spine no longer overflows; the middle carries more, since
 the pockets now take 14 um of every spine row at each end.
+
+Detailed route (run K, 12 threads): 33,304 markers after the first
+iteration, 8,613 after the second, 26 after the eighth and none after
+the tenth, in 56 min, with no antenna violation after it; run J left 329
+after eleven iterations in 1 h 27 min. The pocket gaps and the inset
+regions removed both of run J's hotspots.
+
+### Routing ECO of run K
+
+The ECO (`make top-eco` as part of `make top-route`, commit 45a5049) read
+the routed database with its extraction: setup -166.9 ps at SS and hold
+-28.5 ps on the extracted routes, and no SPEF name left unmatched (run J's
+read had 148). It buffered 22 input ports, `repair_design` put in 174
+buffers on 158 nets, the setup repair sized up 349 cells and swapped pins
+on 121 (-166.9 to -5.6 ps), and hold repair put in 306 buffers (+15.0 ps).
+Its detailed route stopped with signal 11 about 19 minutes into its first
+iteration, after `checkConnectivity break` on nets such as `_41322_` and
+`ahb_haddr[10]`: the script destroyed the wires of the 1,869 nets on new
+and moved cells only, so the pins of resized cells and the nets of
+swapped pins were left on wires that no longer met them. From commit
+bd6ca64 the script records each cell's place, master and pin connections
+before the repairs and reroutes every net of a cell whose record
+changed: 5,626 nets in the run that followed.
+
+With that change (commit bd6ca64) the ECO's repairs gave the same
+figures (setup -5.6 ps, hold +15.0 ps) and 5,626 nets lost their wires,
+but its detailed route stopped again with signal 11, 26 minutes into its
+first iteration, after 6,123 `checkConnectivity break` messages on nets
+such as `_00003_`, most of them nets that the repairs had not touched by
+the record above. The cause was not found in this pass. The final stage
+reads the detailed route again (`TOP_ROUTED := 11_detail_route`), which
+has no marker; its extracted timing is the ECO's starting point, setup
+-166.9 ps at SS and hold -28.5 ps.
