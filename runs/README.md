@@ -63,3 +63,6 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | routing ECO on the top, probes | f30b005 | `make top-eco`, and probes with a given move sequence | `repair_design` put in 171 buffers on 145 nets; `repair_timing -setup` then crashed with signal 11 in `RepairSetup::setupMoveSequence`, with the default sequence, with `vt_swap,sizeup,swap` and with the slices held by `set_dont_touch` | the top is not repaired after routing ([record](records/top-route.md)) |
 | routing ECO on the top, sizing and pin swaps without threshold-voltage swaps | 8b981a9 | `make top-eco` | setup -220.9 to -21.7 ps and hold -57.2 to +15.0 ps on the extracted routes (339 resized, 998 hold buffers), 3,887 nets to reroute; detailed route stopped in its first iteration | the ECO's repairs run on the routed top; its route is still to be run ([record](records/top-route.md)) |
 | CI on a clean checkout | 565ae81 | `.ci/run` with an empty HOME | 10 of 10 steps pass in about 14 min | the shift SDC, slice grid and flow changes hold in CI |
+| top run K to detailed route, on the signed-off slice | 45a5049 | `make top-route` (12 threads in detailed route) | bus pockets at 40% of their rows and the switched grid back from the north and south pins: overflow 763 (east edge 0, was 262), setup -124.7 ps at SS and hold -5.6 ps at FF on the routes; markers 33,304, 8,613, 8,061 after iterations 0 to 2, none after 10, in 56 min | both of run J's hotspots are gone; the top routes clean ([record](records/top-route.md)) |
+| routing ECO on run K, twice | 45a5049, bd6ca64 | `make top-route` | 22 input ports buffered, setup -166.9 to -5.6 ps and hold -28.5 to +15.0 ps on the extracted routes; detailed route stopped with signal 11 in its first iteration both times (1,869 and then 5,626 nets rerouted; 6,123 connectivity breaks the second time) | the final stage reads the clean detailed route; the ECO's route is open ([record](records/top-route.md)) |
+| slice sign-off in main's build | bd6ca64 | `signoff run signoff/slice.toml -j 3` | SIGNOFF PASS, 28 checks; setup +13.3 ps, hold +10.6 ps, 62.4 mW | the slice under run K is the signed-off one |
