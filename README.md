@@ -48,12 +48,13 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, database
-of commit f30b005 on the slice of commit f59af8d), 493.78 x 336.96 um: two
-rows of four slices, the lower row mirrored, and the always-on spine
-between them, signals on M2 to M7, the core 5.184 um back from the west
-and east edges for the bus pins. Its detailed route stops at 11
-iterations and leaves 329 markers (Open).
+south edge, signals on M2 to M5. The routed top (`make top-route`, run K at commit
+adb9fa2 on the signed-off slice), 493.78 x 336.96 um: two rows of four
+slices, the lower row mirrored, and the always-on spine between them,
+signals on M2 to M7, the core 5.184 um back from the west and east edges
+for the bus pins, the bus pockets at 40% of their rows, and the switched
+grid 5.184 um back from the north and south pins. Its detailed route ends
+with no marker.
 
 ## RTL freeze
 
@@ -86,8 +87,9 @@ review or a failing test.
 | slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 205.4 ps at SS, skew 18.6 ps, port skew 11.1 ps, slew 15.3 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.4 mW at TT (45.9 mW in the register files), drop 0.34% | same run |
 | top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
-| top global route | no overflow | 890 after 2 rounds, none in the bus pins' gcells; setup -87.3 ps at SS and hold -47.1 ps at FF on the routes (run J) | `make top-global-route`, commit b4e3188 |
-| top detailed route | no marker | 329 markers after 11 iterations (the stage's bound) in 1 h 27 min at 12 threads, 273 of them in one corner of the east bus pocket (run J) | `make top-detail-route`, commit 50bfaf1 |
+| top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
+| top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
+| top, extracted (flow's own report) | setup and hold met | setup -166.9 ps at SS, hold -28.5 ps (run K, final stage) | `make top-route`, commit adb9fa2 |
 | top, routed and extracted | setup and hold met in every mode | func setup -226.4 ps at SS, hold -52.9 ps at SS and -47.2 ps at FF; shift setup met; 449 slew violators; drop 1.27% (VDD_AON), 0.91% (VDD_SW), 1.37% (VSS) against 1.9% | `signoff run signoff/top.toml`, commit f30b005 (drop: `--only ir` with this commit's bump points) |
 | top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 103.0 ps at SS, port registers up to +69.5 ps from the mean (MISSED), slices' flops within 16.2 ps of the top's mean | `make top-clock-report` on the database of commit f30b005 |
 
@@ -127,6 +129,21 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   specification's 1 ns: `scan_enable` is referred to a virtual tester
   clock at core_clk's mean arrival, and the sdc, exceptions and
   constrained checks pass (CI's early run and the whole run).
+- The top routes clean: run K's detailed route (commit 45a5049, on the
+  signed-off slice) ends with no marker after 10 iterations in 56 min. The
+  bus pockets' flops now leave 60% of their rows to the inverters and
+  buffers beside them (273 of run J's 329 markers lay in the packed east
+  pocket), and the switched grid stands back from the north and south
+  pins (38 markers there in run J).
+- The slice's sign-off passes in main's build too (`signoff run
+  signoff/slice.toml`, SIGNOFF PASS with 28 checks), which the top's
+  levels check reads.
+- `make flat-timing` sorts the drivers without parasitics: those on nets
+  that nothing reads are counted, and a driver of a timed net fails the
+  judge. A SPEF with one register output's net taken out was seen to
+  fail with one such driver (run J's netlists, func TT).
+- The top's scan port buffers and their nets carry the bit index plainly
+  (`scan_in_3_buffer`), so a SPEF read back matches them.
 - The top's bus pins no longer cause router markers: with the core 5.184
   um back from the west and east edges, none of the 329 left lies at a
   bus pin (735 before, 698 of them at the pins), and the spine's VSS now
@@ -152,31 +169,20 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
-- Top: built on the slice of commit f59af8d, which misses by 3.1 ps of
-  setup and 0.7 ps of slew; the slice that signs off (flow of commit
-  155f9c7) is not yet under the top, so the top's stages from the floorplan
-  on run again on the next build. Global route of run J leaves 890
-  overflow, and its bounded detailed route 329 markers: 273 in one
-  corner of the east bus pocket beside `u_slice_7`, 38 at the north pins,
-  where the switched grid's M6 and M7 straps reach the die edge as the
-  always-on grid did at the bus pins, and 18 in the west pocket. So drc
-  finds 32 results in 5 rules and LVS 44 shorts. On the extracted top
-  func setup is -226.4 ps at SS (678 endpoints) in the pop merge, where
-  the launching flop's clock arrives 127 ps after the capturing one's,
-  hold -52.9 ps at the debit inputs, 449 pins break the slew limit, and
-  one port register is 69.5 ps after core_clk's mean (sign-off's clocks
-  check) against 55.6 ps. The project's clock report finds core_clk's
-  skew at 103.0 ps and misses its 33 ps port-register target.
-  The routing ECO (`make top-eco`, commit 8b981a9) now runs on the
-  routed top: it reads the global routes' guides before the incremental
-  router starts, and repairs setup by sizing and pin swaps without
-  threshold-voltage swaps, whose move crashed (signal 11). On the
-  extracted routes it took setup from -226.4 to -21.7 ps (66 endpoints
-  left) and hold to +15.0 ps with 998 hold buffers, and marked 3,887 nets
-  for rerouting; its detailed route was stopped in its first iteration,
-  so it has no routed result and no sign-off yet.
-  The final stage reads the detailed route. The layouts are on the trial
-  outline, not yet on the derived one.
+- Top (run K, commit adb9fa2, on the signed-off slice): routed with no
+  marker, but the extracted top misses timing: setup -166.9 ps at SS in
+  the pop merge, where the launching flop's clock arrives about 55 ps
+  after the capturing port register's, and hold -28.5 ps, by the final
+  stage's own report. The top's global-route stage repairs on placement
+  parasitics only, and the routing ECO that repairs on the extracted
+  routes (`make top-eco`) reaches setup -5.6 ps and hold +15.0 ps and
+  buffers the 22 input ports that meet logic, but its detailed route
+  stopped with signal 11 in its first iteration twice, the second time
+  after 6,123 connectivity breaks on nets it had not touched; the cause
+  is not found, and the final stage reads the detailed route. The
+  sign-off run of run K and its pending rows are in `signoff/pending` and
+  the top route record. The layouts are on the trial outline, not yet on
+  the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
   anything at the ports that the specification fixes (two move a pop or
@@ -196,20 +202,12 @@ row of `signoff/pending`.
 - `make signoff` (every level from a clean checkout) has not been run
   whole: both levels were built stage by stage from an empty build
   folder, and the top's sign-off run and own checks were run one by one.
-- `make flat-timing` ran on both final netlists (commit f30b005, slice of
-  commit f59af8d) and fails on the same setup and hold misses. Of its
-  5,900 drivers without parasitics, 5,689 are the clock tree's dummy
-  loads, which drive no net, and the rest unread register file outputs,
-  33 tie cells, 27 unread AHB inputs and 86 buffers inside and outside the
-  slices, not yet looked into one by one. Sign-off extracts on its own and is not affected.
-- The scan stitch names its port buffers and their nets with brackets
-  (`scan_out[17]_buffer` and the like), which OpenSTA does not match when
-  it reads a SPEF back (148 nets and pins in the routing ECO's read);
-  sign-off extracts on its own and is not affected.
+- `make flat-timing` has not run on run K's netlists; on run J's it
+  failed on the same setup and hold misses as sign-off.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit f30b005 (top, on the slice of f59af8d)
-and 155f9c7 (slice).
+last brought up to date at commit adb9fa2 (top run K) and 155f9c7
+(slice).
