@@ -91,7 +91,7 @@ review or a failing test.
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top, extracted (flow's own report) | setup and hold met | setup -166.9 ps at SS, hold -28.5 ps (run K, final stage) | `make top-route`, commit adb9fa2 |
 | top, routed and extracted | setup and hold met in every mode | func setup -226.4 ps at SS, hold -52.9 ps at SS and -47.2 ps at FF; shift setup met; 449 slew violators; drop 1.27% (VDD_AON), 0.91% (VDD_SW), 1.37% (VSS) against 1.9% | `signoff run signoff/top.toml`, commit f30b005 (drop: `--only ir` with this commit's bump points) |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 103.0 ps at SS, port registers up to +69.5 ps from the mean (MISSED), slices' flops within 16.2 ps of the top's mean | `make top-clock-report` on the database of commit f30b005 |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 61.3 ps at SS (42.3 ps at FF), port registers up to +31.0 ps from the mean at SS and +20.2 ps at FF (met), slices' flops within 29.1 ps of the top's mean | `make top-clock-report` on run K's final database, commit adb9fa2 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -159,10 +159,10 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
   fails on a copy with a register left without reset.
 - The outline is derived from the measured areas (`make outline`). With
-  the spine kept at the 54 um that its wiring needs, the routed slice of
-  commit f59af8d and the routed top of commit f30b005 give a slice of
-  90.72 x 180.36 um (16,362 um2) and a die of 417.31 x 416.88 um (173,969
-  um2), with 11.23 um channels.
+  the spine kept at the 54 um that its wiring needs, the signed-off slice
+  (flow of commit 155f9c7) and run K's routed top (commit adb9fa2) give a
+  slice of 90.774 x 180.36 um (16,372 um2) and a die of 417.366 x 416.88
+  um (173,992 um2), with 11.178 um channels.
 
 ## Open
 
