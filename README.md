@@ -90,7 +90,7 @@ review or a failing test.
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top, extracted (flow's own report) | setup and hold met | setup -166.9 ps at SS, hold -28.5 ps (run K, final stage) | `make top-route`, commit adb9fa2 |
-| top, routed and extracted | setup and hold met in every mode | func setup -226.4 ps at SS, hold -52.9 ps at SS and -47.2 ps at FF; shift setup met; 449 slew violators; drop 1.27% (VDD_AON), 0.91% (VDD_SW), 1.37% (VSS) against 1.9% | `signoff run signoff/top.toml`, commit f30b005 (drop: `--only ir` with this commit's bump points) |
+| top, routed and extracted | setup and hold met in every mode | func setup -166.9 ps at SS, hold -28.2 ps at SS and -22.1 ps at FF; 430 slew violators at SS; drop passes on all three supplies; power 119.2 mW | `signoff run signoff/top.toml -j 12`, run K at commit adb9fa2 |
 | top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 61.3 ps at SS (42.3 ps at FF), port registers up to +31.0 ps from the mean at SS and +20.2 ps at FF (met), slices' flops within 29.1 ps of the top's mean | `make top-clock-report` on run K's final database, commit adb9fa2 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
@@ -117,14 +117,14 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (commit f30b005, on the slice of commit f59af8d, 38 min at
-  12 cores) passes lock, size, placement, design, structure, bench, grid,
+  sign-off run (run K at commit adb9fa2, on the signed-off slice, 40 min at
+  12 cores) passes routing, drc, lvs, clocks and levels for the first
+  time, with lock, size, placement, design, structure, bench, grid,
   macros, equiv, coverage, crossings, parasitics, corners, gatesim on the
-  final netlist, power, exceptions, constrained, sdc in both modes, rtl
-  and goals; `--only ir` with this commit's bump points passes the drop on
-  all three supplies. Routing, drc, lvs, slack, clocks, electrical,
-  mutants, levels and record stay open with their figures in
-  `signoff/pending`.
+  final netlist, power, ir, exceptions, constrained, sdc, rtl and goals.
+  That run still read the pending rows of run J, so it ended SIGNOFF FAIL
+  on five stale rows, which are now gone. Slack, electrical, mutants and
+  record stay open with their figures in `signoff/pending`.
 - The shift mode's constraints need no exception beyond the
   specification's 1 ns: `scan_enable` is referred to a virtual tester
   clock at core_clk's mean arrival, and the sdc, exceptions and
@@ -149,8 +149,9 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   bus pin (735 before, 698 of them at the pins), and the spine's VSS now
   joins the slice rows' on M9 at 96 straps, where before it met them only
   through one M5 strap (top route record, fifth pass).
-- The top's clock tree balances the slices' flops within 16.2 ps of the
-  top's mean, checked by `make top-clock-report` (top route record).
+- The top's clock tree balances the slices' flops within 29.1 ps of the
+  top's mean and its port registers within 31.0 ps (target 33 ps), checked
+  by `make top-clock-report` on run K (top route record).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
   fails without the fix.
 - The testbench passes on the synthesized netlists of both levels from
@@ -179,9 +180,9 @@ row of `signoff/pending`.
   buffers the 22 input ports that meet logic, but its detailed route
   stopped with signal 11 in its first iteration twice, the second time
   after 6,123 connectivity breaks on nets it had not touched; the cause
-  is not found, and the final stage reads the detailed route. The
-  sign-off run of run K and its pending rows are in `signoff/pending` and
-  the top route record. The layouts are on the trial outline, not yet on
+  is not found, and the final stage reads the detailed route. Sign-off also
+  finds 430 pins over the slew limit at SS and 21 input ports that meet
+  logic with no buffer between (`signoff/pending`). The layouts are on the trial outline, not yet on
   the derived one.
 - The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
   26. The six survivors were taken again one by one, and none changes
