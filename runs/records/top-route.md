@@ -816,3 +816,40 @@ the record above. The cause was not found in this pass. The final stage
 reads the detailed route again (`TOP_ROUTED := 11_detail_route`), which
 has no marker; its extracted timing is the ECO's starting point, setup
 -166.9 ps at SS and hold -28.5 ps.
+
+### Sign-off of run K
+
+`signoff run signoff/top.toml -j 12` on run K's final database (commit
+adb9fa2, 40 min), with excerpts of its report:
+
+    PASS  ir           3 of 3 items passed, 723 s
+    FAIL  clocks       16 of 17 items passed, 796 s
+            fail pending/*: nothing fails under the pending row top:clocks: remove the row
+    FAIL  lvs          7 of 8 items passed, 806 s
+            fail pending/*: nothing fails under the pending row top:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 2337 s
+            fail pending/*: nothing fails under the pending row top:drc: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row top:levels: remove the row
+    OPEN  slack        28 of 36 items passed, 180 s
+            fail setup/func/SS: -0.16693 ns (at least 0), u_pop_merge.took[18]_reg/QN to u_pop_merge.pop1_queue[1]_reg/D; 569 of 13520 endpoints miss, by 14.89 ns in all
+            fail hold/func/SS: -0.028222 ns (at least 0), dbt1_queue[4] to u_debit_steer.entry_1[52]_reg/D; 13 of 13520 endpoints miss, by 0.1661 ns in all
+    SIGNOFF FAIL top (not signed off): 21 passed; failed: routing, drc, lvs, clocks, levels; open: mutants, slack, electrical, record
+
+Routing, drc, lvs, clocks and levels failed only on their pending rows,
+which described run J and had nothing left under them; they were
+removed (commit b239491). Open: setup -166.9 ps at SS and output setup
+-36.7 ps at `scan_out[3]`; hold -28.2 ps at SS, -23.0 ps at TT and -22.1
+ps at FF from the debit queue inputs; 430 pins over the slew limit at SS
+(236 at TT, 244 at FF) and one over the capacitance limit; 21 input
+ports that meet logic with no buffer between; mutants 24 of 30 (as
+before). Power 119.2 mW at TT. The deck ran on 340 of the die's 1,700
+windows, as sign-off draws them.
+
+`make top-clock-report` on the same database: core_clk's 6,132 registers
+at 500.1 to 561.4 ps at SS (skew 61.3 ps; run J 103.0 ps), the 1,383 port
+registers within +31.0 ps of the mean at SS and +20.2 ps at FF against
+33 ps (met; run J +69.5 ps), each slice's flops within 29.1 ps of the
+top's mean. `make outline` on the signed-off slice and this top: slice
+90.774 x 180.36 um (16,372 um2), die 417.366 x 416.88 um (173,992 um2),
+channels 11.178 um, spine 54 um.
