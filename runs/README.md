@@ -66,3 +66,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top run K to detailed route, on the signed-off slice | 45a5049 | `make top-route` (12 threads in detailed route) | bus pockets at 40% of their rows and the switched grid back from the north and south pins: overflow 763 (east edge 0, was 262), setup -124.7 ps at SS and hold -5.6 ps at FF on the routes; markers 33,304, 8,613, 8,061 after iterations 0 to 2, none after 10, in 56 min | both of run J's hotspots are gone; the top routes clean ([record](records/top-route.md)) |
 | routing ECO on run K, twice | 45a5049, bd6ca64 | `make top-route` | 22 input ports buffered, setup -166.9 to -5.6 ps and hold -28.5 to +15.0 ps on the extracted routes; detailed route stopped with signal 11 in its first iteration both times (1,869 and then 5,626 nets rerouted; 6,123 connectivity breaks the second time) | the final stage reads the clean detailed route; the ECO's route is open ([record](records/top-route.md)) |
 | slice sign-off in main's build | bd6ca64 | `signoff run signoff/slice.toml -j 3` | SIGNOFF PASS, 28 checks; setup +13.3 ps, hold +10.6 ps, 62.4 mW | the slice under run K is the signed-off one |
+| whole top sign-off of run K | adb9fa2 | `signoff run signoff/top.toml -j 12` | 21 checks pass, routing, drc, lvs, clocks and levels among them (each failed only on its stale pending row); open: setup -166.9 ps, hold -28.2 ps, 430 slews and 21 unbuffered input ports, mutants 24 of 30, record | the routed top is clean in layout and clock; its timing and electrical repair after routing are left ([record](records/top-route.md)) |
