@@ -203,8 +203,12 @@ row of `signoff/pending`.
 - `make signoff` (every level from a clean checkout) has not been run
   whole: both levels were built stage by stage from an empty build
   folder, and the top's sign-off run and own checks were run one by one.
-- `make flat-timing` has not run on run K's netlists; on run J's it
-  failed on the same setup and hold misses as sign-off.
+- `make flat-timing` on run K's final netlists (commit adb9fa2) fails:
+  setup -166.9 ps at SS, as sign-off; hold -0.5, -7.4 and -13.2 ps in the
+  func mode at SS, TT and FF, and -28.2 and -22.1 ps in the shift mode.
+  All 5,909 drivers without parasitics drive nets that nothing reads.
+  Why flat func hold (-0.5 ps at SS) reads better than sign-off's (-28.2
+  ps on the same debit input paths) was not looked into.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
   would rebuild the routed slice. The two share their first lines.

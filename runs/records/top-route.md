@@ -853,3 +853,10 @@ registers within +31.0 ps of the mean at SS and +20.2 ps at FF against
 top's mean. `make outline` on the signed-off slice and this top: slice
 90.774 x 180.36 um (16,372 um2), die 417.366 x 416.88 um (173,992 um2),
 channels 11.178 um, spine 54 um.
+
+`make flat-timing` on run K's final netlists and SPEFs: setup -166.9 ps
+at SS, hold -0.5, -7.4 and -13.2 ps (func, SS, TT, FF) and -28.2 and
+-22.1 ps (shift, SS, FF); every one of the 5,909 drivers without
+parasitics drives a net that nothing reads, so the judge fails on timing
+alone. The func hold reads better flat than in sign-off (-28.2 ps at SS
+on the debit input paths); the difference was not looked into.
