@@ -67,3 +67,5 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | routing ECO on run K, twice | 45a5049, bd6ca64 | `make top-route` | 22 input ports buffered, setup -166.9 to -5.6 ps and hold -28.5 to +15.0 ps on the extracted routes; detailed route stopped with signal 11 in its first iteration both times (1,869 and then 5,626 nets rerouted; 6,123 connectivity breaks the second time) | the final stage reads the clean detailed route; the ECO's route is open ([record](records/top-route.md)) |
 | slice sign-off in main's build | bd6ca64 | `signoff run signoff/slice.toml -j 3` | SIGNOFF PASS, 28 checks; setup +13.3 ps, hold +10.6 ps, 62.4 mW | the slice under run K is the signed-off one |
 | whole top sign-off of run K | adb9fa2 | `signoff run signoff/top.toml -j 12` | 21 checks pass, routing, drc, lvs, clocks and levels among them (each failed only on its stale pending row); open: setup -166.9 ps, hold -28.2 ps, 430 slews and 21 unbuffered input ports, mutants 24 of 30, record | the routed top is clean in layout and clock; its timing and electrical repair after routing are left ([record](records/top-route.md)) |
+| top sign-off with the new pending rows, in part | c5905f6 | `signoff run signoff/top.toml --only routing,lvs,clocks,levels,electrical,slack,record -j 12` | routing, lvs, clocks and levels pass; slack, electrical and record open as listed (SIGNOFF PARTIAL) | the pending rows match run K |
+| CI on a clean checkout | c5905f6 | `.ci/run` with an empty HOME | 10 of 10 steps pass | this pass's flow and sign-off changes hold in CI |
