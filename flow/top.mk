@@ -238,9 +238,14 @@ $(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
 # global-route stage repairs only on placement parasitics, and only the nets
 # that the new and moved cells touch are routed again.
 TOP_ECO_REPAIRS := design setup hold
-# The ECO's detailed route is bounded as the first one is, since the markers
-# left at its end would otherwise keep the router going.
-TOP_ECO_ROUTE_END_ITER := 6
+# After the repairs every net is routed again (ECO_REROUTE_ALL): rerouting
+# only the nets of changed cells left the router's guides without pins of
+# untouched nets, and its detailed route stopped with signal 11 twice (top
+# route record, sixth pass). The global route takes the settings of its own
+# stage. The detailed route is bounded, as the first one is; it ends earlier
+# once no marker is left (run K's first route reached none at its tenth).
+TOP_ECO_REROUTE_ALL := 1
+TOP_ECO_ROUTE_END_ITER := 16
 # The rerouted nets change their parasitics after the repair has read them,
 # so setup is repaired with a margin.
 TOP_ECO_SETUP_MARGIN := 10
@@ -260,18 +265,18 @@ TOP_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_$(primary_tag)
 top-eco: $(TOP_DIR)/11_eco.odb
 
 $(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/11_detail_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl flow/common/port_buffers.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REPAIRS) $(TOP_ECO_PORT_BUFFER) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
+	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl flow/common/eco_reroute.tcl flow/common/port_buffers.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_ADJUSTMENTS) $(TOP_CONGESTION_ITERATIONS) $(TOP_ANTENNA_ROUTE_END_ITER) $(TOP_ECO_REPAIRS) $(TOP_ECO_PORT_BUFFER) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 	ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
-	  DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) ECO_SETUP_SKIP="$(TOP_ECO_SETUP_SKIP)" ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) \
+	  ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) \
+	  ANTENNA_ROUTE_END_ITER=$(TOP_ANTENNA_ROUTE_END_ITER) DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) ECO_SETUP_SKIP="$(TOP_ECO_SETUP_SKIP)" ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) \
 	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 
 # final database, extraction and picture
-# The final stage reads the detailed route: the routing ECO's own route
-# stops with signal 11 (top route record, sixth pass).
-TOP_ROUTED := 11_detail_route
+# The final stage reads the routing ECO's database.
+TOP_ROUTED := 11_eco
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)

@@ -3,6 +3,14 @@ source flow/common/corners.tcl
 read_db $build/11_detail_route.odb
 source flow/common/rc.tcl
 
+# ECO_REROUTE_ALL: after the repairs every signal and clock wire is
+# destroyed and the whole design is routed again from a new global route.
+# On the top the incremental reroute left the router's guides without
+# thousands of pins of untouched nets (DRT "pin not visited", 10,444 times),
+# and the detailed route stopped with connectivity breaks and signal 11 (top
+# route record, sixth pass).
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+
 # parasitics of the routed layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -80,41 +88,46 @@ report_worst_slack -min
 detailed_placement
 check_placement -verbose
 
-# Every net on a new, moved, resized or rewired cell loses its wires, so
-# that the router connects it again. With moved and new cells alone, the
-# pins of resized cells and of swapped pins were left on old wires, and the
-# router stopped with connectivity breaks and then signal 11 (top route
-# record, sixth pass).
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+if {$reroute_all} {
+  global_route -end_incremental
+  source flow/common/eco_reroute.tcl
+} else {
+  # Every net on a new, moved, resized or rewired cell loses its wires, so
+  # that the router connects it again. With moved and new cells alone, the
+  # pins of resized cells and of swapped pins were left on old wires, and the
+  # router stopped with connectivity breaks and then signal 11 (top route
+  # record, sixth pass).
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "eco: [llength [dict keys $touched]] nets rerouted"
-global_route -end_incremental
+  puts "eco: [llength [dict keys $touched]] nets rerouted"
+  global_route -end_incremental
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-# The router's iterations may be bounded, as the top's detailed route is.
-set route_bound {}
-if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
-  set route_bound [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  # The router's iterations may be bounded, as the top's detailed route is.
+  set route_bound {}
+  if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+    set route_bound [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+  }
+  detailed_route -output_drc $build/reports/11_eco_drc.rpt -verbose 1 {*}$route_bound
+  check_antennas -report_file $build/reports/11_eco_antennas.rpt
 }
-detailed_route -output_drc $build/reports/11_eco_drc.rpt -verbose 1 {*}$route_bound
-check_antennas -report_file $build/reports/11_eco_antennas.rpt
 
 write_db $build/11_eco.odb
