@@ -73,7 +73,8 @@
       "+test=pwrgood",
       "+test=regs",
       "+test=directed",
-      "+test=scanmode"
+      "+test=scanmode",
+      "+test=fabreset +core_period_ns=4"
     ]
   },
   "spec": "doc/specification.rst",

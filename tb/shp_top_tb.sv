@@ -11,6 +11,7 @@ module shp_top_tb;
   localparam int MAX_TRANSFERS = 65536;
   localparam int MAX_SEGMENTS = 256;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam real FAB_PERIOD_NS = 2.5;
 
   // operation codes
   localparam logic [7:0] OP_END = 8'h00;
@@ -50,9 +51,12 @@ module shp_top_tb;
   localparam logic [7:0] A_TRANSLATE = 8'h20;
   localparam logic [7:0] A_MARK = 8'h40;
 
+  localparam logic [31:0] ID = 32'h000;
+  localparam logic [31:0] ID_VALUE = 32'h5348_5001;
   localparam logic [31:0] POWER_CMD = 32'h004;
   localparam logic [31:0] POWER_STATUS = 32'h008;
   localparam logic [31:0] TICK = 32'h00C;
+  localparam logic [31:0] GROUP_CFG = 32'h040;
 
   // ports
   logic         core_clk;
@@ -283,18 +287,24 @@ module shp_top_tb;
   int     window_taken;
 
   // clocks
+  // a run may set core_period_ns to make core_clk the slower clock, so that the reset
+  // crossings of the register handshake are also tried with the clocks the other way round
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    if (!$value$plusargs("core_period_ns=%f", period_ns))
+      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     core_clk = 1'b0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
   // fab_clk starts off an odd phase so that its edges drift against core_clk
+  realtime fab_rise;
   initial begin
     fab_clk = 1'b0;
     #0.731;
-    forever #1.25 fab_clk = ~fab_clk;
+    forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
   end
+
+  always @(posedge fab_clk) fab_rise = $realtime;
 
   function automatic void fail(string message);
     failures++;
@@ -1134,6 +1144,67 @@ module shp_top_tb;
     if (first >= 0) wait_transfer(first);
   endtask
 
+  // fab_clk reset shorter than a fab_clk cycle. It starts just after a core_clk edge and ends
+  // just before the fab_clk edge that follows within a nanosecond, so that with core_clk the
+  // slower clock the fab_clk half leaves reset before the core_clk half has taken the reset in.
+  task automatic start_short_fab_reset(output realtime hold);
+    realtime lead;
+    forever begin
+      @(posedge core_clk);
+      lead = fab_rise + FAB_PERIOD_NS;
+      while (lead <= $realtime) lead = lead + FAB_PERIOD_NS;
+      lead = lead - $realtime;
+      if (lead >= 0.45 && lead < 1.0) break;
+    end
+    #0.1;
+    fab_rst_n = 1'b0;
+    hold = lead - 0.2;
+  endtask
+
+  task automatic checked_access(logic [31:0] address, logic [31:0] data, bit write, bit either,
+                                output int index);
+    index = new_transfer(address, data, write);
+    if (!write) a_flags[index] = a_flags[index] | A_CHECK;
+    if (either) a_flags[index] = a_flags[index] | A_EITHER;
+    a_op[index] = 0;
+    ahb_fifo.push_back(index);
+  endtask
+
+  // short fab_clk resets at both parities of the handshake, mostly with both toggles high.
+  // The access dispatched before each release may end with ERROR, and every other access
+  // must return what the register holds.
+  task automatic fab_reset_run();
+    int index;
+    int handshakes;
+    int group;
+    logic [31:0] value;
+    realtime hold;
+    handshakes = 0;
+    for (int round = 0; round < 16; round++) begin
+      group = round % 16;
+      value = {8'd0, 8'(round + 1), 2'd0, 14'(32'h155 * (round + 1))};
+      checked_access(GROUP_CFG + 4 * group, value, 1'b1, 1'b0, index);
+      checked_access(GROUP_CFG + 4 * group, value, 1'b0, 1'b0, index);
+      handshakes += 2;
+      if (handshakes % 2 != ((round % 4 == 3) ? 0 : 1)) begin
+        checked_access(ID, ID_VALUE, 1'b0, 1'b0, index);
+        handshakes++;
+      end
+      wait_quiet();
+
+      start_short_fab_reset(hold);
+      checked_access(ID, ID_VALUE, 1'b0, 1'b1, index);
+      #(hold);
+      fab_rst_n = 1'b1;
+      handshakes = 1;
+
+      checked_access(GROUP_CFG + 4 * group, value, 1'b0, 1'b0, index);
+      checked_access(ID, ID_VALUE, 1'b0, 1'b0, index);
+      handshakes += 2;
+      wait_quiet();
+    end
+  endtask
+
   task automatic dispatch_first_access(int position);
     logic [255:0] word;
     int index;
@@ -1411,7 +1482,8 @@ module shp_top_tb;
     scan_mode = 1'b0;
     scan_in = '0;
 
-    load_case();
+    if (test == "fabreset") watchdog = 100_000;
+    else load_case();
 
     // both resets from the start, released apart
     repeat (8) @(negedge fab_clk);
@@ -1422,7 +1494,8 @@ module shp_top_tb;
     core_in_reset = 1'b0;
     repeat (8) @(posedge core_clk);
 
-    run_ops();
+    if (test == "fabreset") fab_reset_run();
+    else run_ops();
     finish_run();
   end
 
