@@ -195,6 +195,8 @@ The control survivors are 97 (the VF term of the recheck clear in slice 4 invert
 
 At e61dcaf the six were taken again one by one against the mutated line of `mutants/mutants.csv` and the specification. Two probes under the build folder (not committed) back the cycle-level reasons. A copy with mutant 8 written into every slice passes all ten runs, and its fullest reschedule queue, in slice 5 of `+test=directed`, reaches 12 reservations and 9 entries. A copy that reports each cycle in which `idle` would rise with a registered push in the immediate buffer, which is where mutant 9 acts, reports none in the ten runs. Mutants 8 and 9 change the cycle of a pop or of the end of `DRAIN` by a few cycles, inside what the specification leaves open, and the other four change nothing at the ports. No stimulus was added for them, since none would fail on a difference that the specification fixes. These are arguments from the RTL, not proofs, and the check's own proof did not decide them. With this draw the bar of 26 cannot be met by a better test, and the draw is not changed. The pending row stays open.
 
+Mutant 25 shows only when the core_clk half clears its acknowledge toggle after the fab_clk half, leaving a reset, has sampled it twice. With core_clk at 1.111 ns the clear always comes first, and three probes of 400 fab_clk resets each, of 0.05 to 4 ns at random phases and each followed by reads, gave the same answers with and without the mutant. `+test=fabreset` (07b8714) therefore runs core_clk at 4 ns, slower than fab_clk, and gives `fab_rst_n` pulses of 0.25 to 0.8 ns that start just after a core_clk edge and end just before a fab_clk edge, with a read dispatched before each release. That read may end with ERROR, and every other access must return what the register holds (Interface, Reset of one domain). The RTL passes in 780 cycles, and so do the synthesized and final netlists from three random starts and from all ones. `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 3` catches mutant 25 in this run (`BENCH FAIL fabreset cycle 51: read of 0x000 (size 2) read 0x00000000, expected 0x53485001`) and gives 25 of 30 with 1 proved equivalent, 16 of 20 in control logic and the coverage as before. The same run fails on the RTL itself with core_clk at 6 or 8 ns, so the handshake's reset holds only while core_clk is faster than about two fab_clk cycles, which the specification does not say. Traces of every pop, `pwr_req` edge and AHB response of the ten other runs are identical with each of the other five survivors and without them, as the reasons above expect.
+
 ### Pair order of the pop merge
 
 The RTL rewritten for Icarus moves the draw, and the CI run at 2f24fcc caught 23 of 30. Its new survivor 29 holds one term of the merge's pair order at 1 (`shp_pop_merge.sv:106`, entry 2 of the lower slice against entry 1 of the higher). In the mutated netlist the term feeds the bit of slice 1 in the follower compare of a higher slice. It decides whether that slice's follower beats the head of slice 1 in the cycle after slice 1 sent both pops and the higher slice sent none. Held at 1, the higher slice's follower takes `pop1` from an older head of slice 1, which leaves a cycle later. No pop is lost, so only the order across slices shows the mutant.
