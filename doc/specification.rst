@@ -67,11 +67,13 @@ Parameters
      - ``dbtN_ready`` is a flop
    * - Immediate buffer
      - 16
-     - At least the pipeline depth plus the reschedule queue and
-       ``DIVIDERS``
+     - Slots are reserved ahead of intake, so a full buffer only holds
+       debit intake
    * - Reschedule queue
-     - 4
-     - Full stops debit intake
+     - 10
+     - A place is reserved when an operation is taken in and kept
+       until its write-back, so the places cover the pipeline too. Full
+       stops debit intake
    * - Calendar horizon
      - 255 ticks
      - 256 buckets
