@@ -36,6 +36,11 @@ Every run is self-checking through the ports. A second pop of a queue that owes 
 - R20: the fault is caught through pops still in the merge at the final power-down of `+test=directed`. A debit in a skid buffer at the command is now provoked (above), but neither fault is seen through it. A skid entry waits only for a debit credit of its slice, so the credit test holds `DRAIN` while it waits, and it is sent within a cycle of the credit's return. The slice that returned the credit still has its pipeline to drain, which takes longer than the debit takes to reach its input FIFO, so `idle` cannot rise in between. The skid buffer part of the empty test cannot be told apart at the ports.
 - R23: the immediate-path fault passed every run while the only flush with immediate entries was that of slice 4, whose immediate debits were still in the input FIFO at the command and reached the buffer after the scanner had passed their queues. The second power-down of slice 6 puts its immediate debits two ticks after the walker's dues, so they are in the buffer when the flush starts.
 - R21 is shown with a regulator that is slow to drop `pwr_good`. A `WAIT_LOW` that samples the raw `pwr_good` instead of the synchronized one cannot be told apart at the ports.
+- The AHB master never starts an address phase during a data phase, nor right after the first ERROR cycle, so back-to-back transfers are not driven.
+- No debit is offered while the fab_clk domain is in reset. That debits go on through a fabric reset is shown for pops only.
+- Every run but `+test=fabreset` uses the specified periods and one start phase of the two clocks.
+- `+test=scanmode` cannot see the slices at the ports, and no run reaches a scrub round.
+- The fab_clk half's handshake reset holds only while core_clk is faster than about two fab_clk cycles. `+test=fabreset` fails on the RTL with core_clk at 6 or 8 ns (probes, not kept as runs), against Interface, Reset of one domain, which bounds the clock ratio nowhere. The specified periods (1.111 and 2.5 ns) are not affected.
 
 ## Mutants
 
