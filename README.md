@@ -26,7 +26,7 @@ intent) and the review table `design_review.rst`.
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
 | `make top-congestion-picture` | congestion map of the top's global route |
-| `make top-eco` | routing ECO of the top for slew, setup and hold (no routed result yet, see Open) |
+| `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again; the final stage reads it |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -48,13 +48,13 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run K at commit
-adb9fa2 on the signed-off slice), 493.78 x 336.96 um: two rows of four
+south edge, signals on M2 to M5. The routed top (`make top-route`, run L at commit
+cdf41af on the signed-off slice, through the routing ECO), 493.78 x 336.96 um: two rows of four
 slices, the lower row mirrored, and the always-on spine between them,
 signals on M2 to M7, the core 5.184 um back from the west and east edges
 for the bus pins, the bus pockets at 40% of their rows, and the switched
-grid 5.184 um back from the north and south pins. Its detailed route ends
-with no marker.
+grid 5.184 um back from the north and south pins. Its ECO's detailed
+route ends with no marker.
 
 ## RTL freeze
 
@@ -79,7 +79,7 @@ review or a failing test.
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
 | coverage, lines and branches | 90% | slice 98.6% and 97.2%, top 98.8% and 97.5% | `signoff --only coverage`, commit f8915a1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16, top 24 of 30 with the control bar met at 16 of 20 (commit e61dcaf) | `signoff --only mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16, top 25 of 30 with the control bar met at 16 of 20 (commit 07b8714, and the whole run of run L) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
@@ -89,9 +89,10 @@ review or a failing test.
 | top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
-| top, extracted (flow's own report) | setup and hold met | setup -166.9 ps at SS, hold -28.5 ps (run K, final stage) | `make top-route`, commit adb9fa2 |
-| top, routed and extracted | setup and hold met in every mode | func setup -166.9 ps at SS, hold -28.2 ps at SS and -22.1 ps at FF; 430 slew violators at SS; drop passes on all three supplies; power 119.2 mW | `signoff run signoff/top.toml -j 12`, run K at commit adb9fa2 |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 61.3 ps at SS (42.3 ps at FF), port registers up to +31.0 ps from the mean at SS and +20.2 ps at FF (met), slices' flops within 29.1 ps of the top's mean | `make top-clock-report` on run K's final database, commit adb9fa2 |
+| top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
+| top, extracted (flow's own report) | setup and hold met | setup -80.6 ps at SS (TNS -5.76 ns), hold +3.1 ps (run L, final stage; run K -166.9 and -28.5 ps) | `make top-route`, commit cdf41af |
+| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 26 checks pass: func setup -80.6 ps at SS (310 endpoints), hold -3.1 ps at FF (7 endpoints, met at SS and TT); 73 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); drop 1.20%; power 119.3 mW | `signoff run signoff/top.toml -j 12`, run L at commit cdf41af |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +34.5 ps from the mean at SS (missed by 1.5 ps; sign-off's clocks check passes) and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean | `make top-clock-report` on run L's final database, commit cdf41af |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -117,14 +118,21 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (run K at commit adb9fa2, on the signed-off slice, 40 min at
-  12 cores) passes routing, drc, lvs, clocks and levels for the first
-  time, with lock, size, placement, design, structure, bench, grid,
-  macros, equiv, coverage, crossings, parasitics, corners, gatesim on the
-  final netlist, power, ir, exceptions, constrained, sdc, rtl and goals.
-  That run still read the pending rows of run J, so it ended SIGNOFF FAIL
-  on five stale rows, which are now gone. Slack, electrical, mutants and
-  record stay open with their figures in `signoff/pending`.
+  sign-off run (run L at commit cdf41af, on the signed-off slice, 39 min
+  at 12 cores) ends SIGNOFF OPEN: routing, drc, lvs, clocks, levels,
+  lock, size, placement, design, structure, bench, grid, macros, equiv,
+  coverage, crossings, parasitics, corners, gatesim on the final netlist,
+  power, ir, exceptions, constrained, sdc, rtl and goals pass, and
+  slack, electrical, mutants and record are open on their rows of
+  `signoff/pending`.
+- The routing ECO routes the top clean (run L, commit 9f91063). After
+  its repairs on the extracted routes it destroys every signal and clock
+  wire and routes the design again, since the incremental reroute's
+  guides missed pins of untouched nets and its detailed route stopped
+  with signal 11. It buffers every input port that meets logic (the
+  check of unbuffered ports now passes), takes setup from -166.9 to -80.6
+  ps and hold at SS from -28.2 ps to met, and slews at SS from 430 pins
+  to 73 (top route record, seventh pass).
 - The shift mode's constraints need no exception beyond the
   specification's 1 ns: `scan_enable` is referred to a virtual tester
   clock at core_clk's mean arrival, and the sdc, exceptions and
@@ -170,26 +178,33 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
-- Top (run K, commit adb9fa2, on the signed-off slice): routed with no
-  marker, but the extracted top misses timing: setup -166.9 ps at SS in
-  the pop merge, where the launching flop's clock arrives about 55 ps
-  after the capturing port register's, and hold -28.5 ps, by the final
-  stage's own report. The top's global-route stage repairs on placement
-  parasitics only, and the routing ECO that repairs on the extracted
-  routes (`make top-eco`) reaches setup -5.6 ps and hold +15.0 ps and
-  buffers the 22 input ports that meet logic, but its detailed route
-  stopped with signal 11 in its first iteration twice, the second time
-  after 6,123 connectivity breaks on nets it had not touched; the cause
-  is not found, and the final stage reads the detailed route. Sign-off also
-  finds 430 pins over the slew limit at SS and 21 input ports that meet
-  logic with no buffer between (`signoff/pending`). The layouts are on the trial outline, not yet on
-  the derived one.
-- The top's mutant score (24 of 30, commit e61dcaf) is under its bar of
-  26. The six survivors were taken again one by one, and none changes
-  anything at the ports that the specification fixes (two move a pop or
-  the end of `DRAIN` by a few cycles), so no better test reaches the bar
-  with this draw. The reasons are argued from the RTL in the verification
-  record, and none is proved.
+- Top (run L, commit cdf41af, on the signed-off slice): routed with no
+  marker through the routing ECO, but sign-off finds setup -80.6 ps at SS
+  (310 endpoints) in the pop merge, about 1.1 ns of logic from
+  `u_pop_merge.taken` to `u_pop_merge.older` whose launching clock
+  arrives 73 ps after the capturing one, hold -3.1 ps at FF at 7
+  endpoints, 73 pins over the slew limit at SS and one 0.02 fF over the
+  capacitance limit at FF. The ECO's repairs read setup -5.6 ps on their
+  own estimate, which did not hold once every net was routed again. The
+  layouts are on the trial outline, not yet on the derived one.
+- `make top-clock-report` on run L misses one target: a port register of
+  the debit steer is +34.5 ps from the mean at SS against 33 ps (run K
+  +31.0 ps), while sign-off's clocks check passes (row `top-clock-report`
+  of `signoff/pending`).
+- The top's mutant score (25 of 30, commit 07b8714) is under its bar of
+  26. Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
+  4 ns, slower than fab_clk. The other five change nothing at the ports
+  that the specification fixes (two move a pop or the end of `DRAIN` by a
+  few cycles), so no better test reaches the bar with this draw. The
+  reasons are argued from the RTL in the verification record, and none
+  is proved.
+- The fab_clk half's handshake reset holds only while core_clk is faster
+  than about two fab_clk cycles: `+test=fabreset` fails on the RTL with
+  core_clk at 6 or 8 ns (probes, not kept as runs), against Interface,
+  Reset of one domain. The specified periods are not affected, and no
+  RTL change has been made for it after freeze.
+- The testbench drives no back-to-back AHB transfers, offers no debit
+  during a fabric reset and reaches no scrub round (verification record).
 - The pop merge pair-order stimulus writes its 686 queues once (commit
   bffc4b8). Variants with the pairs closer than one wait failed on two
   faults of the bench, fixed at e61dcaf. The run that first failed that

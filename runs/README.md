@@ -69,3 +69,6 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | whole top sign-off of run K | adb9fa2 | `signoff run signoff/top.toml -j 12` | 21 checks pass, routing, drc, lvs, clocks and levels among them (each failed only on its stale pending row); open: setup -166.9 ps, hold -28.2 ps, 430 slews and 21 unbuffered input ports, mutants 24 of 30, record | the routed top is clean in layout and clock; its timing and electrical repair after routing are left ([record](records/top-route.md)) |
 | top sign-off with the new pending rows, in part | c5905f6 | `signoff run signoff/top.toml --only routing,lvs,clocks,levels,electrical,slack,record -j 12` | routing, lvs, clocks and levels pass; slack, electrical and record open as listed (SIGNOFF PARTIAL) | the pending rows match run K |
 | CI on a clean checkout | c5905f6 | `.ci/run` with an empty HOME | 10 of 10 steps pass | this pass's flow and sign-off changes hold in CI |
+| routing ECO routing every net again (run L) | 9f91063 | `make top-eco top-route` (12 threads in the ECO) | repairs as in run K (22 ports buffered, 174 slew buffers, 349 resized, 306 hold buffers), then a new global route (overflow 753) and detailed route: 33,486, 8,642, 7,600, 493 markers after iterations 0 to 3, none after 8, in 51 min; final stage setup -80.6 ps at SS, hold +3.1 ps | the ECO routes clean; its repair estimate (-5.6 ps) did not hold after the reroute ([record](records/top-route.md)) |
+| bench run for mutant 25 | 07b8714 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 3` | `+test=fabreset` (core_clk at 4 ns) catches survivor 25: 25 of 30, control 16 of 20, coverage as before; the RTL fails the same run with core_clk at 6 or 8 ns | top mutants one short of the bar; a reset-handshake weakness at slow core clocks is listed ([record](records/verification.md)) |
+| whole top sign-off of run L | cdf41af | `signoff run signoff/top.toml -j 12` | SIGNOFF OPEN, 26 checks pass; open: setup -80.6 ps (310 endpoints), hold -3.1 ps at FF (7 endpoints), 73 slews at SS and one capacitance at FF, mutants 25 of 30, record; power 119.3 mW, drop 1.20% | every failure is on a pending row; the top is not signed off ([record](records/top-route.md)) |

@@ -860,3 +860,101 @@ at SS, hold -0.5, -7.4 and -13.2 ps (func, SS, TT, FF) and -28.2 and
 parasitics drives a net that nothing reads, so the judge fails on timing
 alone. The func hold reads better flat than in sign-off (-28.2 ps at SS
 on the debit input paths); the difference was not looked into.
+
+## Seventh pass: the routing ECO routes every net again (run L)
+
+Run L is run K's detailed route taken through the routing ECO (commit
+9f91063) and the final stage. Both earlier ECO routes had stopped in
+their first iteration. The router's log of the second showed where its
+guides went wrong before any wire was laid:
+
+    Error: _00003_ 2Error: Error: _28771_ 2 pin not visited #guides = 6
+    Error: checkConnectivity break, net _00003_
+
+`pin not visited` came 10,444 times, `bp.y() >= ep.y()` (a guide of zero
+length) 61 times, and run K's own detailed route, from the same global
+route, had neither. The guides that the incremental global route handed
+on after `read_guides` missed pins of nets that the repairs had not
+touched, so rerouting only the touched nets cannot work from them. The
+ECO now keeps its repairs as before (on the extracted routes, with the
+router in incremental mode), then destroys every signal and clock wire
+and clears every guide, and runs a new global route and a detailed route
+with the settings of their own stages (`flow/common/eco_reroute.tcl`,
+`TOP_ECO_REROUTE_ALL := 1`). A first try placed the repairs on placement
+estimates beside the read SPEF and stopped at once with EST-0104
+(inconsistent parasitics state).
+
+The repairs read as in run K: 22 input ports buffered, 174 buffers on
+158 nets for slew and capacitance, 349 cells resized and 121 pin swaps
+for setup (-166.9 to -5.6 ps on their own estimate), 306 hold buffers
+(-28.5 to +15.0 ps).
+
+| Step of `make top-eco` | Run L |
+|---|---|
+| extraction and repairs | 7 min |
+| global route (2 rounds) | 2 min, overflow 753 (run K 763) |
+| detailed route | 33,486, 8,642, 7,600, 493, 37, 16, 16 and 0 markers, 51 min at 12 threads |
+| antennas | none |
+| whole stage | 62.5 min |
+
+The final stage's own report on the extracted routes gives setup -80.6
+ps at SS (TNS -5.76 ns) and hold +3.1 ps, against -166.9 ps and -28.5 ps
+for run K. The repairs' estimate of -5.6 ps did not hold, because the
+changed nets were estimated from wire-load models
+(`EST-0027 no estimated parasitics`) and every other net was routed
+afresh. The worst path is still the pop merge:
+
+    594.6  594.6   clock network delay (propagated)
+           773.3 ^ u_pop_merge.taken[4]_reg/QN (SDFHx1_ASAP7_75t_L)
+          1695.9 ^ u_pop_merge.older[142]_reg/D (SDFHx1_ASAP7_75t_L)
+    521.3 1632.3   clock network delay (propagated)
+           -80.6   slack (VIOLATED)
+
+About 1.1 ns of logic at SS against a 1,111 ps cycle, with the launching
+clock 73 ps after the capturing one (44.4 ps of it given back as clock
+reconvergence pessimism).
+
+### Sign-off of run L
+
+`signoff run signoff/top.toml -j 12` on run L's final database (commit
+cdf41af, 39 min) ends SIGNOFF OPEN with 26 checks passing and no
+failure; mutants, slack, electrical and record are open on their
+pending rows:
+
+    PASS  routing      6 of 6 items passed, 1154 s
+    PASS  drc          3 of 3 items passed, 2324 s
+    PASS  lvs          7 of 7 items passed, 910 s
+    PASS  clocks       16 of 16 items passed, 1049 s
+    OPEN  slack        33 of 36 items passed, 466 s
+            fail setup/func/SS: -0.080649 ns (at least 0), u_pop_merge.taken[4]_reg/QN to u_pop_merge.older[142]_reg/D; 310 of 13520 endpoints miss, by 5.759 ns in all
+            fail hold/func/FF: -0.003123 ns (at least 0), u_pop_merge.arrival[29]_reg/QN to u_pop_merge.fifo[379]_reg/D; 7 of 13520 endpoints miss, by 0.008934 ns in all
+    OPEN  electrical   5 of 13 items passed, 464 s
+            fail slew/func/SS: 73 pins over; worst wire28252/A 0.4251 ns (at most 0.32), place25358/A 0.3992 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst _69744_/Y 23.06 fF (at most 23.04)
+    SIGNOFF OPEN top (not signed off): 26 passed; open: mutants, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+| Sign-off item | Run K (adb9fa2) | Run L (cdf41af) |
+|---|---|---|
+| setup, func, SS | -166.9 ps, 569 endpoints, 14.9 ns | -80.6 ps, 310 endpoints, 5.76 ns |
+| output setup, scan_out[3] | -36.7 ps | met |
+| hold, SS / TT / FF | -28.2 / -23.0 / -22.1 ps | met / met / -3.1 ps (7 endpoints) |
+| slew, SS / TT / FF | 430 / 236 / 244 pins | 73 / 35 / 36 pins |
+| capacitance | 1 pin at SS, 27.4 fF | 1 pin at FF, 23.06 fF against 23.04 |
+| input ports without a buffer | 21 | none |
+| mutants, all | 24 of 30 | 25 of 30 |
+| power at TT, drop | 119.2 mW | 119.3 mW, 1.20% |
+
+Routing, drc, lvs, clocks and levels pass as in run K. The worst slews
+are at the inputs of buffers from the placement-stage repair
+(`wire28252`, `place25358`), whose nets were routed again after the
+ECO's `repair_design` had judged them on run K's wires. Where these nets
+run was not looked into.
+
+`make top-clock-report` on run L: core_clk's 6,132 registers at 506.1
+to 571.2 ps at SS (skew 65.0 ps), its 1,383 port registers up to +34.5
+ps from the mean at SS (`u_debit_steer.entry_0[49]_reg`), against the
+33 ps that the script holds them to, and +23.6 ps at FF; every slice's
+flops within 17.1 ps of the top's mean. Sign-off's clocks check, which
+measures the port skew its own way, passes. The ECO routes the clock
+nets again too, and with the hold buffers the farthest port register
+went from +31.0 ps (run K) to +34.5 ps.
