@@ -6,7 +6,6 @@ and the run that covers it. R18 to R23 came from a second reading of the
 plan and are settled in the specification. Testbench runs are named by
 their plusargs. Where a run is said to fail without the fix, it was run on
 a copy of the RTL with the fault put back, which is not kept.
-Flat timing across the hierarchy is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +119,16 @@ Flat timing across the hierarchy is not built yet.
      - serious
      - The slice SDC sets 700 ps. The slice keeps 378 ps to its port
        flops.
-     - Flat timing across the hierarchy at SS and FF (not built yet)
+     - ``make flat-timing`` at SS, TT and FF on the routed levels: paths
+       into the slices keep +43.4 ps of setup at SS, paths out of them
+       +242.6 ps (run L)
    * - R15
      - The odd-even merge pruned to two outputs keeps six levels, about
        1.7 ns at SS.
      - serious
      - The eight heads are compared in parallel (28 comparators).
-     - Placed timing of the top at SS
+     - Placed timing of the top at SS (+2.2 ps). Routed and extracted,
+       the merge misses setup by 80.6 ps at SS (run L), an open item
    * - R16
      - A 62 x 126 um slice at 53% leaves an average of 0.055 um\ :sup:`2`
        for cells other than scan flops, smaller than a NAND2xp5.

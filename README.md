@@ -218,16 +218,17 @@ row of `signoff/pending`.
 - `make signoff` (every level from a clean checkout) has not been run
   whole: both levels were built stage by stage from an empty build
   folder, and the top's sign-off run and own checks were run one by one.
-- `make flat-timing` on run K's final netlists (commit adb9fa2) fails:
-  setup -166.9 ps at SS, as sign-off; hold -0.5, -7.4 and -13.2 ps in the
-  func mode at SS, TT and FF, and -28.2 and -22.1 ps in the shift mode.
-  All 5,909 drivers without parasitics drive nets that nothing reads.
-  Why flat func hold (-0.5 ps at SS) reads better than sign-off's (-28.2
-  ps on the same debit input paths) was not looked into.
+- `make flat-timing` on run L's final netlists (commit cdf41af) fails as
+  sign-off does: setup -80.6 ps at SS and hold -3.1 ps at FF, both in the
+  top's pop merge. Paths into the slices keep +43.4 ps of setup at SS and
+  +25.5 ps of hold at FF, paths out of them +242.6 ps and +22.1 ps. All
+  5,909 drivers without parasitics drive nets that nothing reads. Run K's
+  gap between flat and sign-off hold on the debit input paths is gone
+  with the port buffers, and was not explained.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit adb9fa2 (top run K) and 155f9c7
+last brought up to date at commit cdf41af (top run L) and 155f9c7
 (slice).
