@@ -274,9 +274,23 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 
+# threshold-voltage swaps on the routed ECO database
+# The ECO's own setup estimate did not hold once every net was routed
+# again (run L), and a swap between flavours changes no wire, so the cells
+# of the paths still failing on the extracted routes are swapped here.
+TOP_VT_ROUNDS := 6
+
+.PHONY: top-vt
+top-vt: $(TOP_DIR)/11_vt.odb
+
+$(TOP_DIR)/stamps/11_vt.sha: $(TOP_DIR)/11_eco.odb FORCE
+	$(call stamp,$< flow/top/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(top_repair_settings))
+
+$(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
+	VT_ROUNDS=$(TOP_VT_ROUNDS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
+
 # final database, extraction and picture
-# The final stage reads the routing ECO's database.
-TOP_ROUTED := 11_eco
+TOP_ROUTED := 11_vt
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)
