@@ -284,9 +284,10 @@ TOP_VT_ROUNDS := 6
 top-vt: $(TOP_DIR)/11_vt.odb
 
 $(TOP_DIR)/stamps/11_vt.sha: $(TOP_DIR)/11_eco.odb FORCE
-	$(call stamp,$< flow/top/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(top_repair_settings))
+	$(call stamp,$< flow/top/extract.tcl flow/top/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(top_repair_settings))
 
 $(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
+	IN_DB=11_eco.odb OUT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef $(TOP_ROUTE_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/logs/11_vt_extract.log
 	VT_ROUNDS=$(TOP_VT_ROUNDS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
 
 # final database, extraction and picture

@@ -3,10 +3,7 @@ source flow/common/corners.tcl
 read_db $build/11_eco.odb
 source flow/common/rc.tcl
 
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/logs/11_vt_before.spef
+# parasitics of the routed layout, extracted in a session of its own
 foreach corner {SS FF} {
   read_spef -corner $corner $build/logs/11_vt_before.spef
 }

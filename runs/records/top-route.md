@@ -958,3 +958,64 @@ flops within 17.1 ps of the top's mean. Sign-off's clocks check, which
 measures the port skew its own way, passes. The ECO routes the clock
 nets again too, and with the hold buffers the farthest port register
 went from +31.0 ps (run K) to +34.5 ps.
+
+## Eighth pass: threshold-voltage swaps on the routed top (run M)
+
+Run L's setup miss lay on logic paths of about 1.1 ns at SS made almost
+entirely of LVT cells (54,954 of the 58,102 cells of its netlist). An
+SLVT cell has the same footprint and pins as its LVT and RVT twins, so a
+swap between them changes no wire: the routed database stays valid and
+only the GDS changes. The resizer's own swap moves had crashed on this
+top (signal 11 in `VTSwapSpeedMove::isSwappable`), so a stage of its own,
+`flow/top/vt_swap.tcl` (`make top-vt`, commit 66edfd9), reads run L's ECO
+database and its extracted parasitics and swaps with `swapMaster`:
+
+1. every LVT or RVT cell on a path that fails setup at SS becomes SLVT
+   (the walk along each path stops at the launching register's clock
+   pin, so no clock buffer is touched), round by round until no failing
+   path has a cell left to swap;
+2. every cell on a path that fails hold at FF or SS becomes RVT (an SLVT
+   cell LVT, if RVT costs too much), and the swap is undone where worst
+   setup would fall below zero or the corner's worst hold would get worse.
+
+    vt: before                       setup SS    -80.6 ps, hold SS    3.1 ps, hold FF   -3.1 ps
+    vt: round 1, 1618 to SLVT        setup SS      5.6 ps, hold SS    3.1 ps, hold FF   -4.4 ps
+    vt: round 2, 0 to SLVT           setup SS      5.6 ps, hold SS    3.1 ps, hold FF   -4.4 ps
+    vt: hold pass 1, 34 slowed       setup SS      5.6 ps, hold SS    3.5 ps, hold FF   -0.9 ps
+    vt: hold pass 2, 0 slowed        setup SS      5.6 ps, hold SS    3.5 ps, hold FF   -0.9 ps
+
+The hold left at FF in this session is on `scan_enable`'s paths to the
+pop merge's `SE` pins (-0.85 ps at `u_pop_merge.fifo[282]_reg/SE`),
+which the flow's SDC times at core_clk's mean arrival. None of the 34
+swaps kept reached them, and their buffers were not looked into. The
+final netlist has 1,923 SLVT cells of 58,102 (3.3%, run L 306). The
+final stage's own report (functional SDC) gives setup +5.6 ps at SS and
+hold +3.5 ps, with no failing setup endpoint.
+
+The first database of this stage (commit 66edfd9) failed sign-off's
+layout checks although no wire had been touched on purpose:
+
+    FAIL  routing      5 of 21 items passed, 1298 s
+            fail rules/Min_Area/M2: 29428 in .../routing/violations.txt: _00001_ at 252.801 171.261 um, ...
+    FAIL  lvs          6 of 7 items passed, 919 s
+            fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 190.374 151.623 um, ...
+    SIGNOFF FAIL top (not signed off): 23 passed; failed: routing, drc, lvs, slack; open: mutants, electrical, record
+
+The stage had extracted the routes in the same session and then written
+its database. Counted with `dbWire::count` on the signal and clock nets,
+run L's ECO database holds 4,016,504 wire elements when read and
+749,340 once `extract_parasitics` has run on it, and the stage's
+database had the second figure. A plain `swapMaster` on the unextracted
+database leaves every wire of the cell's nets as it was. The final stage
+writes its database before it extracts, which is why run L passed. From
+commit 66edfd9's successor the extraction runs in a session of its own
+(`flow/top/extract.tcl`), which writes only the SPEF that the swap stage
+reads.
+
+The routing ECO's incremental mode (`flow/common/eco.tcl` without
+`ECO_REROUTE_ALL`) also extracts before it routes, so the wires of the
+nets it left alone had been rewritten when its detailed route read them.
+That is the likely cause of the 6,123 connectivity breaks on untouched
+nets and the signal 11 of run K's ECO (sixth pass). It was not tried
+again: the top's ECO routes every net afresh, and no final stage reads
+the slice's ECO.
