@@ -120,15 +120,16 @@ a copy of the RTL with the fault put back, which is not kept.
      - The slice SDC sets 700 ps. The slice keeps 378 ps to its port
        flops.
      - ``make flat-timing`` at SS, TT and FF on the routed levels: paths
-       into the slices keep +43.4 ps of setup at SS, paths out of them
-       +242.6 ps (run L)
+       into the slices keep +44.1 ps of setup at SS, paths out of them
+       +242.0 ps (run M)
    * - R15
      - The odd-even merge pruned to two outputs keeps six levels, about
        1.7 ns at SS.
      - serious
      - The eight heads are compared in parallel (28 comparators).
-     - Placed timing of the top at SS (+2.2 ps). Routed and extracted,
-       the merge misses setup by 80.6 ps at SS (run L), an open item
+     - Placed timing of the top at SS (+2.2 ps), and sign-off's slack
+       check on the routed top (run M), met with SLVT cells on the merge's
+       paths
    * - R16
      - A 62 x 126 um slice at 53% leaves an average of 0.055 um\ :sup:`2`
        for cells other than scan flops, smaller than a NAND2xp5.

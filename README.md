@@ -26,7 +26,8 @@ intent) and the review table `design_review.rst`.
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
 | `make top-congestion-picture` | congestion map of the top's global route |
-| `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again; the final stage reads it |
+| `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again |
+| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, with no new wire; the final stage reads it |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -48,8 +49,9 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run L at commit
-cdf41af on the signed-off slice, through the routing ECO), 493.78 x 336.96 um: two rows of four
+south edge, signals on M2 to M5. The routed top (`make top-route`, run M at commit
+9236ae9 on the signed-off slice, through the routing ECO and the
+threshold-voltage swaps), 493.78 x 336.96 um: two rows of four
 slices, the lower row mirrored, and the always-on spine between them,
 signals on M2 to M7, the core 5.184 um back from the west and east edges
 for the bus pins, the bus pockets at 40% of their rows, and the switched
@@ -90,9 +92,9 @@ review or a failing test.
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
-| top, extracted (flow's own report) | setup and hold met | setup -80.6 ps at SS (TNS -5.76 ns), hold +3.1 ps (run L, final stage; run K -166.9 and -28.5 ps) | `make top-route`, commit cdf41af |
-| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 26 checks pass: func setup -80.6 ps at SS (310 endpoints), hold -3.1 ps at FF (7 endpoints, met at SS and TT); 73 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); drop 1.20%; power 119.3 mW | `signoff run signoff/top.toml -j 12`, run L at commit cdf41af |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +34.5 ps from the mean at SS (missed by 1.5 ps; sign-off's clocks check passes) and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean | `make top-clock-report` on run L's final database, commit cdf41af |
+| top, extracted (flow's own report) | setup and hold met | setup +5.6 ps at SS, hold +3.5 ps (run M, final stage; run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commit 9236ae9 |
+| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup and hold met in both modes at SS, TT and FF); 74 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); mutants 25 of 30 | `signoff run signoff/top.toml -j 12`, run M at commit 9236ae9 |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +34.5 ps from the mean at SS (missed by 1.5 ps; sign-off's clocks check passes) and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean | `make top-clock-report` on run L's and run M's final databases, commits cdf41af and 9236ae9 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -118,13 +120,19 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (run L at commit cdf41af, on the signed-off slice, 39 min
-  at 12 cores) ends SIGNOFF OPEN: routing, drc, lvs, clocks, levels,
-  lock, size, placement, design, structure, bench, grid, macros, equiv,
-  coverage, crossings, parasitics, corners, gatesim on the final netlist,
-  power, ir, exceptions, constrained, sdc, rtl and goals pass, and
-  slack, electrical, mutants and record are open on their rows of
+  sign-off run (run M at commit 9236ae9, on the signed-off slice, 40 min
+  at 12 cores) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
+  levels, lock, size, placement, design, structure, bench, grid, macros,
+  equiv, coverage, crossings, parasitics, corners, gatesim on the final
+  netlist, power, ir, exceptions, constrained, sdc, rtl and goals pass,
+  and electrical, mutants and record are open on their rows of
   `signoff/pending`.
+- The top meets setup and hold in sign-off in both modes at SS, TT and FF
+  (run M). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
+  gives the 1,618 LVT and RVT cells on run L's failing paths SLVT twins
+  with the same footprint, so no wire changes, and 34 cells on failing
+  hold paths slower ones. Setup went from -80.6 to +5.6 ps at SS in the
+  flow's report; the final netlist has 1,923 SLVT cells of 58,102 (3.3%).
 - The routing ECO routes the top clean (run L, commit 9f91063). After
   its repairs on the extracted routes it destroys every signal and clock
   wire and routes the design again, since the incremental reroute's
@@ -178,16 +186,14 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
-- Top (run L, commit cdf41af, on the signed-off slice): routed with no
-  marker through the routing ECO, but sign-off finds setup -80.6 ps at SS
-  (310 endpoints) in the pop merge, about 1.1 ns of logic from
-  `u_pop_merge.taken` to `u_pop_merge.older` whose launching clock
-  arrives 73 ps after the capturing one, hold -3.1 ps at FF at 7
-  endpoints, 73 pins over the slew limit at SS and one 0.02 fF over the
-  capacitance limit at FF. The ECO's repairs read setup -5.6 ps on their
-  own estimate, which did not hold once every net was routed again. The
-  layouts are on the trial outline, not yet on the derived one.
-- `make top-clock-report` on run L misses one target: a port register of
+- Top (run M, commit 9236ae9, on the signed-off slice): sign-off finds
+  74 pins over the slew limit at SS (35 at TT, 37 at FF) and one 0.02 fF
+  over the capacitance limit at FF. The worst are at inputs of buffers
+  from the placement-stage repair (`wire28252`, 425 ps against 320 ps).
+  A probe that gave the violating nets' drivers SLVT cells left 46 pins
+  over and was not taken. The layouts are on the trial outline, not yet
+  on the derived one.
+- `make top-clock-report` on runs L and M misses one target: a port register of
   the debit steer is +34.5 ps from the mean at SS against 33 ps (run K
   +31.0 ps), while sign-off's clocks check passes (row `top-clock-report`
   of `signoff/pending`).
@@ -218,17 +224,23 @@ row of `signoff/pending`.
 - `make signoff` (every level from a clean checkout) has not been run
   whole: both levels were built stage by stage from an empty build
   folder, and the top's sign-off run and own checks were run one by one.
-- `make flat-timing` on run L's final netlists (commit cdf41af) fails as
-  sign-off does: setup -80.6 ps at SS and hold -3.1 ps at FF, both in the
-  top's pop merge. Paths into the slices keep +43.4 ps of setup at SS and
-  +25.5 ps of hold at FF, paths out of them +242.6 ps and +22.1 ps. All
-  5,909 drivers without parasitics drive nets that nothing reads. Run K's
-  gap between flat and sign-off hold on the debit input paths is gone
-  with the port buffers, and was not explained.
+- `make flat-timing` on run M's final netlists (commit 9236ae9) fails on
+  setup by 15.4 ps at SS (TNS -91.8 ps) from the debit inputs
+  (`dbt1_valid`) into the debit steer, where sign-off meets setup. The
+  input delay counts from core_clk's mean arrival, which flat timing
+  takes over the slices' flops as well, while sign-off times the slices
+  by their Liberty views. Hold is met at every corner; paths into the
+  slices keep +44.1 ps of setup at SS and +25.5 ps of hold at FF, paths
+  out of them +242.0 ps and +22.1 ps. All 5,909 drivers without
+  parasitics drive nets that nothing reads.
+- The routing ECO's incremental mode extracts the routes and then routes
+  the changed nets on the same database, whose wires extraction has
+  rewritten; that is the likely cause of its connectivity breaks on run
+  K, and it has not been run again since the top's ECO routes every net.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit cdf41af (top run L) and 155f9c7
+last brought up to date at commit 9236ae9 (top run M) and 155f9c7
 (slice).

@@ -72,3 +72,5 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | routing ECO routing every net again (run L) | 9f91063 | `make top-eco top-route` (12 threads in the ECO) | repairs as in run K (22 ports buffered, 174 slew buffers, 349 resized, 306 hold buffers), then a new global route (overflow 753) and detailed route: 33,486, 8,642, 7,600, 493 markers after iterations 0 to 3, none after 8, in 51 min; final stage setup -80.6 ps at SS, hold +3.1 ps | the ECO routes clean; its repair estimate (-5.6 ps) did not hold after the reroute ([record](records/top-route.md)) |
 | bench run for mutant 25 | 07b8714 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 3` | `+test=fabreset` (core_clk at 4 ns) catches survivor 25: 25 of 30, control 16 of 20, coverage as before; the RTL fails the same run with core_clk at 6 or 8 ns | top mutants one short of the bar; a reset-handshake weakness at slow core clocks is listed ([record](records/verification.md)) |
 | whole top sign-off of run L | cdf41af | `signoff run signoff/top.toml -j 12` | SIGNOFF OPEN, 26 checks pass; open: setup -80.6 ps (310 endpoints), hold -3.1 ps at FF (7 endpoints), 73 slews at SS and one capacitance at FF, mutants 25 of 30, record; power 119.3 mW, drop 1.20% | every failure is on a pending row; the top is not signed off ([record](records/top-route.md)) |
+| threshold-voltage swaps, first database | 66edfd9 | `make top-vt top-route`, `signoff run signoff/top.toml -j 12` | 1,618 cells to SLVT and 34 slowed, setup +5.6 ps in the flow; sign-off FAIL on routing (29,428 Min_Area markers on M2 among others) and lvs, since extraction in the same session had rewritten the wires before the database was written | extraction goes into a session of its own ([record](records/top-route.md)) |
+| threshold-voltage swaps (run M) | 9236ae9 | `make top-vt top-route`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | same swaps, every wire kept; SIGNOFF OPEN with 27 checks passing, slack among them; open: 74 slews at SS and one capacitance at FF, mutants 25 of 30, record; flat timing setup -15.4 ps at SS on the debit inputs | the top meets timing in sign-off; electrical and mutants stay open ([record](records/top-route.md)) |

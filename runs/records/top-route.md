@@ -1019,3 +1019,46 @@ That is the likely cause of the 6,123 connectivity breaks on untouched
 nets and the signal 11 of run K's ECO (sixth pass). It was not tried
 again: the top's ECO routes every net afresh, and no final stage reads
 the slice's ECO.
+
+### Run M after the fix
+
+With the extraction in its own session (commit 9236ae9) the swap stage
+made the same 1,618 and 34 swaps, and its database keeps all 4,016,504
+wire elements of run L's. The final stage's report gives setup +5.6 ps at
+SS and hold +3.5 ps.
+
+`signoff run signoff/top.toml -j 12` on it (40 min):
+
+    PASS  slack        36 of 36 items passed, 490 s
+    PASS  routing      6 of 6 items passed, 1224 s
+    OPEN  electrical   5 of 13 items passed, 486 s
+            fail slew/func/SS: 74 pins over; worst wire28252/A 0.4251 ns (at most 0.32), place25358/A 0.3992 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst _69744_/Y 23.06 fF (at most 23.04)
+
+| Sign-off item | Run L (cdf41af) | Run M (9236ae9) |
+|---|---|---|
+| setup, func, SS | -80.6 ps, 310 endpoints | met |
+| hold, FF | -3.1 ps, 7 endpoints | met |
+| slew, SS / TT / FF | 73 / 35 / 36 pins | 74 / 35 / 37 pins |
+| capacitance, FF | 1 pin, 23.06 fF | the same |
+
+A probe of a third step, which gave the driver of every net over the slew
+or capacitance limit an SLVT cell where no worst slack got worse, kept
+21 swaps and left 46 pins over in its own session. It did not close
+the check and was not taken.
+
+`make flat-timing` on run M fails on setup by 15.4 ps at SS from the
+debit inputs:
+
+    Startpoint: dbt1_valid (input port clocked by core_clk)
+    Endpoint: u_debit_steer.entry_1[48]_reg
+      590.6   clock core_clk mean arrival, taken by the input delay
+     1090.6 v input external delay (500 ps)
+     1570.3   data arrival time
+    -15.4   slack (VIOLATED)
+
+The input delay counts from core_clk's mean arrival at the registers,
+which the flat session takes over the slices' flops as well (590.6 ps at
+SS), while sign-off times the slices by their Liberty views and meets
+this path. Hold is met at every corner in the flat sessions. Which of the
+two references the port budget means was not settled.
