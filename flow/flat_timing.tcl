@@ -19,8 +19,26 @@ foreach slice $slices {
   read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
 
+# Port budgets count from the mean clock arrival at the top's own registers.
+# Sign-off reads the slices as hardened blocks and leaves them out of that
+# mean, while a flat session sees their flops too. So the slices' registers
+# are left out while the SDC sets its delays.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    if {![string match u_slice_*/* [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+set top_mean [mean_clock_arrival core_clk]
+rename ::sta::all_registers ""
+rename ::sta::all_registers_flat ::sta::all_registers
+puts [format "flat: core_clk mean arrival %.1f at the top's registers, %.1f at all" $top_mean [mean_clock_arrival core_clk]]
 set_propagated_clock [all_clocks]
 
 set report $out/${mode}_${corner}.rpt

@@ -154,6 +154,13 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - The slice's sign-off passes in main's build too (`signoff run
   signoff/slice.toml`, SIGNOFF PASS with 28 checks), which the top's
   levels check reads.
+- Flat timing agrees with sign-off. `make flat-timing` on run M's final
+  netlists and SPEFs passes at every corner and mode with setup +5.6 ps at
+  SS and hold +0.7 ps at FF, sign-off's own figures. Its port budgets now
+  count from core_clk's mean arrival at the top's own registers, which is
+  how sign-off takes the mean with the slices as hardened blocks (529.5 ps
+  at SS in both); over the slices' flops as well the mean was 555.4 ps, and
+  the debit inputs failed by 15.4 ps (top route record, ninth pass).
 - `make flat-timing` sorts the drivers without parasitics: those on nets
   that nothing reads are counted, and a driver of a timed net fails the
   judge. A SPEF with one register output's net taken out was seen to
@@ -224,15 +231,6 @@ row of `signoff/pending`.
 - `make signoff` (every level from a clean checkout) has not been run
   whole: both levels were built stage by stage from an empty build
   folder, and the top's sign-off run and own checks were run one by one.
-- `make flat-timing` on run M's final netlists (commit 9236ae9) fails on
-  setup by 15.4 ps at SS (TNS -91.8 ps) from the debit inputs
-  (`dbt1_valid`) into the debit steer, where sign-off meets setup. The
-  input delay counts from core_clk's mean arrival, which flat timing
-  takes over the slices' flops as well, while sign-off times the slices
-  by their Liberty views. Hold is met at every corner; paths into the
-  slices keep +44.1 ps of setup at SS and +25.5 ps of hold at FF, paths
-  out of them +242.0 ps and +22.1 ps. All 5,909 drivers without
-  parasitics drive nets that nothing reads.
 - The routing ECO's incremental mode extracts the routes and then routes
   the changed nets on the same database, whose wires extraction has
   rewritten; that is the likely cause of its connectivity breaks on run

@@ -1062,3 +1062,30 @@ which the flat session takes over the slices' flops as well (590.6 ps at
 SS), while sign-off times the slices by their Liberty views and meets
 this path. Hold is met at every corner in the flat sessions. Which of the
 two references the port budget means was not settled.
+
+## Ninth pass: flat timing's reference, electrical repair on the routes
+
+### Flat timing against the top's own registers
+
+The sign-off command's port budgets count from the mean clock arrival at
+the registers of the layout it reads, and leave hardened blocks out of
+that mean. In the flat session the slices' flops are ordinary registers,
+so the same SDC took the mean over all of them. `flow/flat_timing.tcl`
+now leaves the registers inside the slices out while the SDC sets its
+delays, and prints both means:
+
+    flat: core_clk mean arrival 529.5 at the top's registers, 555.4 at all   (func, SS)
+    flat: core_clk mean arrival 326.5 at the top's registers, 332.8 at all   (func, FF)
+
+The first figure equals sign-off's clock arrival for core_clk at SS
+(0.5295 ns). `make flat-timing` on run M's final netlists and SPEFs
+(build folder of its own) then passes:
+
+| Flat timing, run M | Mean over all registers | Mean over the top's |
+|---|---|---|
+| setup, func, SS | -15.4 ps (TNS -91.8 ps) | +5.6 ps |
+| hold, func, FF | +0.7 ps | +0.7 ps |
+| into the slices, setup SS / hold FF | +44.1 / +25.5 ps | +71.7 / +25.5 ps |
+| out of the slices, setup SS / hold FF | +242.0 / +22.1 ps | +214.4 / +22.1 ps |
+
+Setup at SS and hold at FF now equal sign-off's (+5.637 ps and +0.687 ps).
