@@ -1,0 +1,334 @@
+set build $::env(BUILD_DIR)
+source flow/common/corners.tcl
+read_db $build/$::env(IN_DB)
+source flow/common/rc.tcl
+
+proc stage_time {what} {
+  puts "STAGE [clock format [clock seconds] -gmt 1 -format %H:%M:%S] $what"
+}
+
+# parasitics of the routed layout, extracted in a session of its own
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(IN_SPEF)
+}
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+report_worst_slack -max
+report_worst_slack -min
+
+# targets
+# Pins within SLEW_MARGIN percent of the 320 ps limit count too, since the
+# rerouted nets change their neighbours' coupling.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc pin_net {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return [get_nets $name]
+  }
+  return [get_nets -of_objects $pin]
+}
+
+set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+set_max_transition $slew_limit [current_design]
+set slow_loads [dict create]
+set loaded_drivers {}
+foreach corner {SS FF} {
+  set report $build/reports/11_electrical_before_$corner.rpt
+  report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+  set section ""
+  set handle [open $report r]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+      set net [get_full_name [pin_net $name]]
+      if {$section eq "slew"} {
+        if {![dict exists $slow_loads $net] || $name ni [dict get $slow_loads $net]} {
+          dict lappend slow_loads $net $name
+        }
+      } elseif {$section eq "capacitance"} {
+        lappend loaded_drivers $net
+      } else {
+        error "electrical: violator outside a section: $line"
+      }
+    } elseif {![regexp {^(|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} {
+      error "electrical: unparsed line in $report: $line"
+    }
+  }
+  close $handle
+}
+set_max_transition 320 [current_design]
+
+# The timer's violator list leaves out a capacitance within its rounding of
+# the limit (23.06 against 23.04 fF at FF in run M), which sign-off counts,
+# so the worst driver at FF is read as well, and taken within CAP_MARGIN
+# percent of its limit.
+set report $build/reports/11_electrical_worst_capacitance.rpt
+report_check_types -max_capacitance -verbose -corner FF > $report
+set handle [open $report r]
+set text [read $handle]
+close $handle
+if {[regexp {Pin (\S+) \S+ \(corner FF\)\s+max capacitance\s+([\d.]+)\s+capacitance\s+([\d.]+)} $text -> name limit load]} {
+  if {$load >= $limit * (1 - $::env(CAP_MARGIN) / 100.0)} {
+    lappend loaded_drivers [get_full_name [get_nets -of_objects [get_pins $name]]]
+    puts "electrical: $name drives $load fF against $limit fF at FF"
+  }
+} elseif {[string trim $text] ne ""} {
+  error "electrical: unparsed capacitance report $report"
+}
+puts "electrical: [dict size $slow_loads] nets with slow loads, [llength $loaded_drivers] drivers over their capacitance"
+
+proc db_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return [[ord::get_db_block] findBTerm $name]
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+proc pin_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each net gets at most one new buffer, driving the loads that are too slow
+# (or, for a driver over its capacitance, the loads more than
+# FAR_LOAD_UM away), placed midway between the driver and their centre.
+set far [expr {$::env(FAR_LOAD_UM) * $dbu}]
+set targets [dict create]
+dict for {net loads} $slow_loads {
+  dict set targets $net $loads
+}
+foreach net [lsort -unique $loaded_drivers] {
+  if {[dict exists $targets $net]} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  lassign [pin_center [db_pin [get_full_name $driver]]] x y
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    lassign [pin_center [db_pin [get_full_name $load]]] lx ly
+    if {abs($lx - $x) + abs($ly - $y) > $far} {
+      lappend loads [get_full_name $load]
+    }
+  }
+  if {![llength $loads]} {
+    error "electrical: $net is over its capacitance with no load beyond $::env(FAR_LOAD_UM) um"
+  }
+  dict set targets $net $loads
+}
+
+# Two-pin nets are routed again on M7 and M6 by guides of their own (below),
+# and the others get buffers. The ports on the north and south edges reach
+# the spine over the channels between slices, where no row can hold a
+# buffer, and their pins are on M3. Buffers halfway along the spine's long
+# two-pin nets did not serve either: both halves detoured on M2 to M5 and
+# stayed over the limit (run N).
+set guided_nets {}
+set buffer_nets [dict create]
+dict for {net loads} $targets {
+  set db_net [sta::sta_to_db_net [get_nets $net]]
+  if {[llength [$db_net getBTerms]] + [llength [$db_net getITerms]] == 2} {
+    lappend guided_nets $net
+  } elseif {[llength [$db_net getBTerms]]} {
+    error "electrical: port net $net has more than one cell pin"
+  } else {
+    dict set buffer_nets $net $loads
+  }
+}
+puts "electrical: [llength $guided_nets] two-pin nets routed on M6 and M7, [dict size $buffer_nets] nets buffered"
+
+# The incremental router starts from the routes that the detailed route
+# followed, which the database keeps as guides.
+stage_time guides
+set guide_file $build/logs/11_electrical_in.guide
+set handle [open $guide_file w]
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {![llength $guides]} {
+    continue
+  }
+  puts $handle [$net getName]
+  puts $handle "("
+  foreach guide $guides {
+    set box [$guide getBox]
+    puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $handle ")"
+}
+close $handle
+
+remove_fillers
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed_cells $inst
+  }
+}
+read_guides $guide_file
+global_route -start_incremental
+
+# buffers
+stage_time buffers
+set buffer_cell $::env(ELECTRICAL_BUFFER)
+set count 0
+dict for {net loads} $buffer_nets {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  lassign [pin_center [db_pin [get_full_name $driver]]] x y
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [pin_center [db_pin $load]] lx ly
+    set sum_x [expr {$sum_x + $lx}]
+    set sum_y [expr {$sum_y + $ly}]
+  }
+  set mid_x [expr {($x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+  set mid_y [expr {($y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  incr count
+  insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location [list $mid_x $mid_y] \
+    -buffer_name electrical_buffer_$count -net_name electrical_net_$count
+  puts [format "electrical: %s, %d loads, buffer at %.2f %.2f" $net [llength $loads] $mid_x $mid_y]
+}
+
+# Only the new buffers move in the legalization.
+foreach inst $fixed_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets on both sides of every new buffer are routed again. The buffers'
+# names may carry a suffix.
+set rerouted 0
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![string match electrical_buffer_* [$inst getName]]} {
+    continue
+  }
+  incr new_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "electrical: $new_cells buffers, wires of $rerouted nets destroyed"
+global_route -end_incremental
+
+# upper-layer guides for the two-pin nets
+# A stack on the port's or driver's grid cell up to M7, M7 along its column
+# to the other pin's row, M6 along that row, and a stack down to the pin.
+stage_time port_guides
+# the grid cell of the global route, the commonest guide width
+set widths [dict create]
+foreach net [lrange [$block getNets] 0 999] {
+  foreach guide [$net getGuides] {
+    dict incr widths [[$guide getBox] dx]
+  }
+}
+set gcell [lindex [lsort -stride 2 -index 1 -integer -decreasing $widths] 0]
+puts "electrical: grid cell $gcell"
+set die [$block getDieArea]
+proc cell_box {x y} {
+  global gcell die
+  set x0 [expr {$x / $gcell * $gcell}]
+  set y0 [expr {$y / $gcell * $gcell}]
+  set x1 [expr {$x0 + $gcell}]
+  set y1 [expr {$y0 + $gcell}]
+  # the last cell of a row or column reaches the die's edge
+  if {[$die xMax] - $x1 < $gcell} {
+    set x1 [$die xMax]
+  }
+  if {[$die yMax] - $y1 < $gcell} {
+    set y1 [$die yMax]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+# A guide names the layer that its vias reach, the next one up in a stack.
+proc add_guide {net layer via_layer box {term 0}} {
+  set tech [ord::get_db_tech]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect {*}$box] 0]
+  $guide setIsConnectedToTerm $term
+}
+foreach name $guided_nets {
+  set net [sta::sta_to_db_net [get_nets $name]]
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]]} {
+    set start [lindex [$net getBTerms] 0]
+    set level [[[lindex [[lindex [$start getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
+    set end [lindex $iterms 0]
+  } else {
+    lassign $iterms start end
+    if {![$start isOutputSignal]} {
+      lassign $iterms end start
+    }
+    set level 1
+  }
+  lassign [pin_center $start] px py
+  lassign [pin_center $end] lx ly
+  set pin_cell [cell_box $px $py]
+  set load_cell [cell_box $lx $ly]
+  lassign $pin_cell ax0 ay0 ax1 ay1
+  lassign $load_cell bx0 by0 bx1 by1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  add_guide $net M$level M[expr {$level + 1}] $pin_cell 1
+  for {incr level} {$level < 7} {incr level} {
+    add_guide $net M$level M[expr {$level + 1}] $pin_cell
+  }
+  add_guide $net M7 M7 [list $ax0 [expr {min($ay0, $by0)}] $ax1 [expr {max($ay1, $by1)}]]
+  add_guide $net M6 M6 [list [expr {min($ax0, $bx0)}] $by0 [expr {max($ax1, $bx1)}] $by1]
+  foreach {layer via_layer} {M5 M6 M4 M5 M3 M4 M2 M3} {
+    add_guide $net $layer $via_layer $load_cell
+  }
+  add_guide $net M1 M2 $load_cell 1
+  puts "electrical: $name guided from [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] to [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]"
+}
+
+# Clock leaf buffers named in CLOCK_LEAF_SWAPS take their SLVT twin, which
+# has the same footprint and pins, so that their registers take the edge
+# earlier and no wire changes.
+foreach name $::env(CLOCK_LEAF_SWAPS) {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+    error "electrical: $name is a $master, which has no faster twin here"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  puts "electrical: $name from $master to $faster"
+}
+
+# route
+stage_time fill
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+stage_time detailed_route
+detailed_route -output_drc $build/reports/11_electrical_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+
+stage_time antennas
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $build/reports/11_electrical_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+}
+check_antennas -report_file $build/reports/11_electrical_antennas.rpt
+
+write_db $build/$::env(OUT_DB)
+stage_time done
