@@ -312,6 +312,23 @@ foreach name $::env(CLOCK_LEAF_SWAPS) {
   puts "electrical: $name from $master to $faster"
 }
 
+# The detailed route follows every net's guides again in any case. With the
+# old wires kept it stopped in its third iteration on a scan enable pin
+# without access point (DRT-1231, run O's first try), on a net the repair
+# had not touched, so every wire goes and the guides stay.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "electrical: wires of $unrouted nets destroyed, guides kept"
+
 # route
 stage_time fill
 filler_placement $::env(FILL_CELLS)

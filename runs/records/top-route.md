@@ -1089,3 +1089,67 @@ The first figure equals sign-off's clock arrival for core_clk at SS
 | out of the slices, setup SS / hold FF | +242.0 / +22.1 ps | +214.4 / +22.1 ps |
 
 Setup at SS and hold at FF now equal sign-off's (+5.637 ps and +0.687 ps).
+
+### Electrical repair after the swaps (runs N and O)
+
+Run M's 74 slew violators at SS lay on 31 nets: ten input ports on the
+north edge (AHB write data and scan inputs), fourteen two-pin nets
+between placement buffers along the spine, and a few nets of many loads.
+The port nets were the worst:
+
+    Net ahb_hwdata[16]    wire 33.4 fF, 157 um on M2 and M3
+     ahb_hwdata[16] input port (247, 337)
+     wire28252/A input (BUFx16f_ASAP7_75t_R) (231, 194)
+    slew 143 ps at the port, 425 ps at wire28252/A
+
+These ports sit over the 10.8 um channels between the north slices, which
+hold no row, so no buffer can stand near the pin, and the router took the
+pin's own layer, M3 (36 ohm/um in the platform's figures), for the whole
+143 um down the channel. The routing ECO's `repair_design` cannot mend that,
+and on the routed database it counts new nets without wires (EST-0027):
+in a probe it put in 87 buffers and still saw 28 violators.
+
+The new stage `make top-electrical` (`flow/top/electrical.tcl`) reads the
+swap stage's database and SPEF, lists every net with a load within 5% of
+the limit at SS or FF, and routes it again from the routes that the
+database keeps as guides. The timer's violator list leaves out run M's
+capacitance violator, 23.06 against 23.04 fF, within its rounding, so the
+worst driver at FF is read from the verbose report as well. In run N the
+port nets got guides of their own, a stack at the pin up to M7, M7 down
+the channel and M6 along the load's row, and the other nets a BUFx6f
+midway to their far loads. The leaf buffer of the debit steer's late
+port registers became its SLVT twin. The detailed route left 4,833,
+403, 134 and 2 markers after iterations 0 to 3 and none after the
+seventh, in 28 min at 12 threads, with no antenna violation.
+
+Run N, in the final stage's report and in `signoff run signoff/top.toml
+--only electrical,slack,clocks -j 3` (build folder of its own):
+
+| | Run M | Run N |
+|---|---|---|
+| slew violators in sign-off, SS / TT / FF | 74 / 35 / 37 | 11 / 7 / 7 |
+| worst slew, SS | 425 ps (wire28252/A) | 488 ps (a new buffer's input) |
+| capacitance, FF | 23.06 fF against 23.04 | passes |
+| setup, SS / hold, FF (flow's report) | +5.6 / +3.5 ps | +5.9 / +0.9 ps |
+| sign-off slack, 36 items | pass | pass |
+| port registers from core_clk's mean, SS (`make top-clock-report`) | +34.5 ps | +30.3 ps |
+
+Every port net came clear (ahb_hwdata[16] now 142 um on M7). The eleven
+left were the spine's two-pin nets: each half of a buffered net
+detoured on M2 to M5 in the crowded rows around y = 162 um,
+net25503 reaching 41.7 fF over 80 um, and two port nets whose routes
+were not among the guided ones had grown to 48 fF in the new route.
+Run O therefore routes every two-pin net on the list by its own guides,
+as the ports were, and keeps buffers for nets of more loads, with the
+margin raised to 10%.
+
+Run O's first try kept the old wires of the nets it did not touch, as
+run N had. Its detailed route stopped in the third iteration:
+
+    [ERROR DRT-1231] Pin u_pop_merge.fifo\[594\]_reg/SE does not have access point
+
+on the scan enable's net, which the repair had not touched and no new
+buffer stood near (the nearest 20 um away). The router follows every net's
+guides again in any case (4,833 markers after run N's first iteration), so
+the stage now destroys every wire and keeps the guides, as a fresh route
+would.
