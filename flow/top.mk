@@ -279,45 +279,47 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 # again (run L), and a swap between flavours changes no wire, so the cells
 # of the paths still failing on the extracted routes are swapped here.
 TOP_VT_ROUNDS := 6
+# The leaf that clocks ten registers of the debit steer brought one of them
+# +34.5 ps from core_clk's mean at SS in run M, against the 33 ps that the
+# port budgets allow (make top-clock-report).
+TOP_VT_CLOCK_LEAF_SWAPS := clkbuf_leaf_437_core_clk
 
 .PHONY: top-vt
 top-vt: $(TOP_DIR)/11_vt.odb
 
 $(TOP_DIR)/stamps/11_vt.sha: $(TOP_DIR)/11_eco.odb FORCE
-	$(call stamp,$< flow/top/extract.tcl flow/top/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(top_repair_settings))
+	$(call stamp,$< flow/top/extract.tcl flow/top/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(TOP_VT_CLOCK_LEAF_SWAPS) $(top_repair_settings))
 
 $(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
 	IN_DB=11_eco.odb OUT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef $(TOP_ROUTE_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/logs/11_vt_extract.log
-	VT_ROUNDS=$(TOP_VT_ROUNDS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
+	VT_ROUNDS=$(TOP_VT_ROUNDS) CLOCK_LEAF_SWAPS="$(TOP_VT_CLOCK_LEAF_SWAPS)" $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
 
 # electrical repair on the routed database
 # The nets that the swaps left over or near the slew or capacitance limit are
 # routed again on M6 and M7 where they have two pins, and get a buffer midway
 # to their far loads where they have more. The swaps changed no wire, so their
-# stage's SPEF still holds.
+# stage's SPEF still holds. The final stage does not read it: its detailed
+# route follows every net's guides again, and the nets it moves bring new
+# slews and setup misses (runs N and O, top route record).
 TOP_ELECTRICAL_SLEW_MARGIN := 10
 TOP_ELECTRICAL_CAP_MARGIN := 2
 TOP_ELECTRICAL_FAR_LOAD_UM := 20
 TOP_ELECTRICAL_BUFFER := BUFx6f_ASAP7_75t_$(primary_tag)
-# The leaf that clocks ten registers of the debit steer brought one of them
-# +34.5 ps from core_clk's mean at SS in run M, against the 33 ps that the
-# port budgets allow (make top-clock-report).
-TOP_ELECTRICAL_CLOCK_LEAF_SWAPS := clkbuf_leaf_437_core_clk
 
 .PHONY: top-electrical
 top-electrical: $(TOP_DIR)/11_electrical.odb
 
 $(TOP_DIR)/stamps/11_electrical.sha: $(TOP_DIR)/11_vt.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_ELECTRICAL_CLOCK_LEAF_SWAPS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
+	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
 
 $(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
 	IN_DB=11_vt.odb IN_SPEF=$(TOP_DIR)/logs/11_vt_before.spef OUT_DB=11_electrical.odb \
-	  SLEW_MARGIN=$(TOP_ELECTRICAL_SLEW_MARGIN) CAP_MARGIN=$(TOP_ELECTRICAL_CAP_MARGIN) FAR_LOAD_UM=$(TOP_ELECTRICAL_FAR_LOAD_UM) ELECTRICAL_BUFFER=$(TOP_ELECTRICAL_BUFFER) CLOCK_LEAF_SWAPS="$(TOP_ELECTRICAL_CLOCK_LEAF_SWAPS)" \
+	  SLEW_MARGIN=$(TOP_ELECTRICAL_SLEW_MARGIN) CAP_MARGIN=$(TOP_ELECTRICAL_CAP_MARGIN) FAR_LOAD_UM=$(TOP_ELECTRICAL_FAR_LOAD_UM) ELECTRICAL_BUFFER=$(TOP_ELECTRICAL_BUFFER) \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/electrical.tcl > $(TOP_DIR)/logs/11_electrical.log
 
 # final database, extraction and picture
-TOP_ROUTED := 11_electrical
+TOP_ROUTED := 11_vt
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)

@@ -299,19 +299,6 @@ foreach name $guided_nets {
   puts "electrical: $name guided from [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] to [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]"
 }
 
-# Clock leaf buffers named in CLOCK_LEAF_SWAPS take their SLVT twin, which
-# has the same footprint and pins, so that their registers take the edge
-# earlier and no wire changes.
-foreach name $::env(CLOCK_LEAF_SWAPS) {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
-    error "electrical: $name is a $master, which has no faster twin here"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $faster]
-  puts "electrical: $name from $master to $faster"
-}
-
 # The detailed route follows every net's guides again in any case. With the
 # old wires kept it stopped in its third iteration on a scan enable pin
 # without access point (DRT-1231, run O's first try), on a net the repair

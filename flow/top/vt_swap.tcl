@@ -62,6 +62,19 @@ proc report_state {what} {
 
 report_state before
 
+# Clock leaf buffers named in CLOCK_LEAF_SWAPS take their SLVT twin, so that
+# the registers they clock take the edge earlier.
+foreach name $::env(CLOCK_LEAF_SWAPS) {
+  set inst [$block findInst $name]
+  set master [flavour [[$inst getMaster] getName] SL]
+  if {$master eq "NULL"} {
+    error "vt: $name has no faster twin"
+  }
+  puts "vt: $name from [[$inst getMaster] getName] to [$master getName]"
+  $inst swapMaster $master
+}
+report_state "clock leaves"
+
 # setup: every LVT or RVT cell on a failing path becomes SLVT, round by
 # round, until no failing path has a cell left to speed up
 set fast_swaps 0

@@ -1153,3 +1153,32 @@ buffer stood near (the nearest 20 um away). The router follows every net's
 guides again in any case (4,833 markers after run N's first iteration), so
 the stage now destroys every wire and keeps the guides, as a fresh route
 would.
+
+Run O (second try, at 10% margin): 126 nets listed, 100 two-pin nets
+guided on M6 and M7 and 26 buffered. With every wire destroyed the
+detailed route left 37,955, 9,209, 8,329, 513 and 87 markers after
+iterations 0 to 4 and none after the tenth, in 58 min at 12 threads,
+with no antenna violation. The final stage's report:
+
+| | Run M | Run N | Run O |
+|---|---|---|---|
+| slew violators, SS (flow's report) | 74 | 11 | 23 |
+| setup, SS | +5.6 ps | +5.9 ps | -25.3 ps |
+| hold, FF | +3.5 ps | +0.9 ps | +0.7 ps |
+
+The nets on the list came clear, but routing every net again from its
+guides moved others over the limit (place23502/A 369 ps, the scan input
+of u_pop_merge.arrival[183]_reg 347 ps) and undid the setup that the
+swaps had bought, as the routing ECO's reroute did in run L. The stage
+does not converge while its detailed route reroutes the whole top, and
+run N's kept wires were the reason it came out better. Neither run
+closes the check, so the final stage reads the swap stage again, and
+the electrical stage stays in the flow, unread, for the record.
+
+### Run P
+
+The SLVT twin of the debit steer's clock leaf moved from the electrical
+stage into the swap stage (`TOP_VT_CLOCK_LEAF_SWAPS`), since a swap
+between flavours changes no wire. The swap stage then made the same 1,618
+and 34 swaps as in run M. This is the database that the final stage
+reads at the top of main.
