@@ -50,8 +50,8 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run M at commit
-9236ae9 on the signed-off slice, through the routing ECO and the
+south edge, signals on M2 to M5. The routed top (`make top-route`, run P at commit
+23c3653 on the signed-off slice, through the routing ECO and the
 threshold-voltage swaps), 493.78 x 336.96 um: two rows of four
 slices, the lower row mirrored, and the always-on spine between them,
 signals on M2 to M7, the core 5.184 um back from the west and east edges
@@ -93,9 +93,10 @@ review or a failing test.
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
-| top, extracted (flow's own report) | setup and hold met | setup +5.6 ps at SS, hold +3.5 ps (run M, final stage; run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commit 9236ae9 |
-| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup and hold met in both modes at SS, TT and FF); 74 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); mutants 25 of 30 | `signoff run signoff/top.toml -j 12`, run M at commit 9236ae9 |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +34.5 ps from the mean at SS (missed by 1.5 ps; sign-off's clocks check passes) and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean | `make top-clock-report` on run L's and run M's final databases, commits cdf41af and 9236ae9 |
+| top, extracted (flow's own report) | setup and hold met | setup +5.6 ps at SS, hold +3.5 ps (runs M and P, final stage; run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits 9236ae9 and 23c3653 |
+| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup and hold met in both modes at SS, TT and FF); 74 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); mutants 25 of 30 | `signoff run signoff/top.toml -j 12`, runs M and P at commits 9236ae9 and 23c3653 |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +30.3 ps from the mean at SS and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean (run P; run M +34.5 ps at SS) | `make top-clock-report`, commit 23c3653 |
+| top electrical repair after routing | no slew or capacitance violator | not reached: 11 slews at SS with capacitance passing when the old wires were kept (run N), 23 slews and setup -25.3 ps when every net was routed again (run O); the final stage does not read the stage | `make top-electrical`, commits f6ac523 and 8671e7e |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -121,15 +122,15 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (run M at commit 9236ae9, on the signed-off slice, 40 min
-  at 12 cores) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
+  sign-off run (run P at commit 23c3653, on the signed-off slice, at 12
+  cores) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
   levels, lock, size, placement, design, structure, bench, grid, macros,
   equiv, coverage, crossings, parasitics, corners, gatesim on the final
   netlist, power, ir, exceptions, constrained, sdc, rtl and goals pass,
   and electrical, mutants and record are open on their rows of
   `signoff/pending`.
 - The top meets setup and hold in sign-off in both modes at SS, TT and FF
-  (run M). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
+  (runs M and P). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
   gives the 1,618 LVT and RVT cells on run L's failing paths SLVT twins
   with the same footprint, so no wire changes, and 34 cells on failing
   hold paths slower ones. Setup went from -80.6 to +5.6 ps at SS in the
@@ -155,9 +156,11 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - The slice's sign-off passes in main's build too (`signoff run
   signoff/slice.toml`, SIGNOFF PASS with 28 checks), which the top's
   levels check reads.
-- Flat timing agrees with sign-off. `make flat-timing` on run M's final
-  netlists and SPEFs passes at every corner and mode with setup +5.6 ps at
-  SS and hold +0.7 ps at FF, sign-off's own figures. Its port budgets now
+- Flat timing agrees with sign-off. `make flat-timing` on run P's final
+  netlists and SPEFs (and on run M's before it) passes at every corner and
+  mode with setup +5.6 ps at SS and hold +0.7 ps at FF, sign-off's own
+  figures; paths into the slices keep +71.3 ps of setup at SS and +25.5 ps
+  of hold at FF, paths out of them +214.8 ps and +22.1 ps. Its port budgets now
   count from core_clk's mean arrival at the top's own registers, which is
   how sign-off takes the mean with the slices as hardened blocks (529.5 ps
   at SS in both); over the slices' flops as well the mean was 555.4 ps, and
@@ -173,9 +176,11 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   bus pin (735 before, 698 of them at the pins), and the spine's VSS now
   joins the slice rows' on M9 at 96 straps, where before it met them only
   through one M5 strap (top route record, fifth pass).
-- The top's clock tree balances the slices' flops within 29.1 ps of the
-  top's mean and its port registers within 31.0 ps (target 33 ps), checked
-  by `make top-clock-report` on run K (top route record).
+- The top's clock tree balances the slices' flops within 17.1 ps of the
+  top's mean and its port registers within 30.3 ps at SS (target 33 ps),
+  checked by `make top-clock-report` on run P. The one port register that
+  run M had at +34.5 ps came within the target once its leaf buffer took
+  its SLVT twin in the swap stage (top route record, ninth pass).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
   fails without the fix.
 - The testbench passes on the synthesized netlists of both levels from
@@ -194,17 +199,18 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
-- Top (run M, commit 9236ae9, on the signed-off slice): sign-off finds
+- Top (run P, commit 23c3653, on the signed-off slice): sign-off finds
   74 pins over the slew limit at SS (35 at TT, 37 at FF) and one 0.02 fF
-  over the capacitance limit at FF. The worst are at inputs of buffers
-  from the placement-stage repair (`wire28252`, 425 ps against 320 ps).
-  A probe that gave the violating nets' drivers SLVT cells left 46 pins
-  over and was not taken. The layouts are on the trial outline, not yet
-  on the derived one.
-- `make top-clock-report` on runs L and M misses one target: a port register of
-  the debit steer is +34.5 ps from the mean at SS against 33 ps (run K
-  +31.0 ps), while sign-off's clocks check passes (row `top-clock-report`
-  of `signoff/pending`).
+  over the capacitance limit at FF. The worst are north-edge ports whose
+  nets run 143 um on M3 down the channels between slices, where no row
+  can hold a buffer (`wire28252/A`, 425 ps against 320 ps). The
+  electrical stage (`make top-electrical`) routes such nets again on M6
+  and M7 and buffers the others. It brought sign-off to 11 slews at SS
+  with the capacitance passing while it kept the old wires (run N, whose
+  router then stopped on a pin without access point in the next try), and
+  to 23 slews with setup -25.3 ps once every net was routed again (run
+  O), so the final stage does not read it. The layouts are on the trial
+  outline, not yet on the derived one.
 - The top's mutant score (25 of 30, commit 07b8714) is under its bar of
   26. Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
   4 ns, slower than fab_clk. The other five change nothing at the ports
@@ -241,5 +247,5 @@ row of `signoff/pending`.
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 9236ae9 (top run M) and 155f9c7
+last brought up to date at commit 23c3653 (top run P) and 155f9c7
 (slice).

@@ -75,4 +75,6 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | threshold-voltage swaps, first database | 66edfd9 | `make top-vt top-route`, `signoff run signoff/top.toml -j 12` | 1,618 cells to SLVT and 34 slowed, setup +5.6 ps in the flow; sign-off FAIL on routing (29,428 Min_Area markers on M2 among others) and lvs, since extraction in the same session had rewritten the wires before the database was written | extraction goes into a session of its own ([record](records/top-route.md)) |
 | threshold-voltage swaps (run M) | 9236ae9 | `make top-vt top-route`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | same swaps, every wire kept; SIGNOFF OPEN with 27 checks passing, slack among them; open: 74 slews at SS and one capacitance at FF, mutants 25 of 30, record; flat timing setup -15.4 ps at SS on the debit inputs | the top meets timing in sign-off; electrical and mutants stay open ([record](records/top-route.md)) |
 | CI on a clean checkout | bcb2c1c, 3bf6add | `.ci/run` with an empty HOME | 10 of 10 steps pass both times, with the new bench run and the ECO and swap stages in the flow | this pass's bench, flow and sign-off changes hold in CI |
-| flat timing against the top's own registers | (this commit) | `make flat-timing` on run M's final netlists, in a build folder of its own | core_clk's mean over the top's registers 529.5 ps at SS (555.4 ps over all); setup +5.6 ps at SS and hold +0.7 ps at FF at every mode, equal to sign-off's; FLAT TIMING PASS | the flat-timing row leaves `signoff/pending` ([record](records/top-route.md)) |
+| flat timing against the top's own registers | 82cc978 | `make flat-timing` on run M's final netlists, in a build folder of its own | core_clk's mean over the top's registers 529.5 ps at SS (555.4 ps over all); setup +5.6 ps at SS and hold +0.7 ps at FF at every mode, equal to sign-off's; FLAT TIMING PASS | the flat-timing row leaves `signoff/pending` ([record](records/top-route.md)) |
+| electrical stage, first rule (run N) | working tree before f6ac523 (rule not kept) | `make top-electrical top-route`, `signoff run signoff/top.toml --only electrical,slack,clocks -j 3` | 39 port nets routed on M6 and M7 by their own guides, 45 nets buffered, old wires kept; detailed route clean after 7 iterations in 28 min; sign-off slews 74 to 11 at SS (7 at TT and FF), capacitance, slack and clocks pass; port registers +30.3 ps | the port nets clear; buffers halfway along the spine's two-pin nets do not ([record](records/top-route.md)) |
+| electrical stage, two-pin nets guided (run O) | 8671e7e | `make top-electrical top-route` | first try stopped with DRT-1231 on an untouched scan-enable pin; with every wire destroyed, 100 nets guided and 26 buffered, clean after 10 iterations in 58 min; flow's report 23 slews at SS and setup -25.3 ps | the stage does not converge while it reroutes the whole top; the final stage reads the swap stage again ([record](records/top-route.md)) |

@@ -1182,3 +1182,9 @@ stage into the swap stage (`TOP_VT_CLOCK_LEAF_SWAPS`), since a swap
 between flavours changes no wire. The swap stage then made the same 1,618
 and 34 swaps as in run M. This is the database that the final stage
 reads at the top of main.
+
+Run O's routed top, written by the final stage's picture step (the M7
+runs of the guided ports down the channel between slices 1 and 2, and
+slices 5 and 6, stand out against run P's in the README):
+
+![run O](../../doc/images/top_electrical_run_o.png)
