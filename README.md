@@ -122,8 +122,8 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (run P at commit 23c3653, on the signed-off slice, at 12
-  cores) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
+  sign-off run (run P at commit 23c3653, on the signed-off slice, 43 min
+  at 12 cores) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
   levels, lock, size, placement, design, structure, bench, grid, macros,
   equiv, coverage, crossings, parasitics, corners, gatesim on the final
   netlist, power, ir, exceptions, constrained, sdc, rtl and goals pass,

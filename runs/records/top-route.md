@@ -1188,3 +1188,17 @@ runs of the guided ports down the channel between slices 1 and 2, and
 slices 5 and 6, stand out against run P's in the README):
 
 ![run O](../../doc/images/top_electrical_run_o.png)
+
+`signoff run signoff/top.toml -j 12` on run P (43 min, drc 41 of them):
+
+    PASS  slack        36 of 36 items passed, 486 s
+    PASS  clocks       16 of 16 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 2437 s
+    OPEN  electrical   5 of 13 items passed, 484 s
+            fail slew/func/SS: 74 pins over; worst wire28252/A 0.4251 ns (at most 0.32), place25358/A 0.3992 ns (at most 0.32)
+    SIGNOFF OPEN top (not signed off): 27 passed; open: mutants, electrical, record
+
+Setup +5.6 ps at SS and hold +0.7 ps at FF in both modes, power 119.4 mW,
+drop 1.20%, no DRC or router marker, as in run M. `make flat-timing`
+passes on the same netlists, and `make top-clock-report` meets its
+target (port registers +30.3 ps at SS).
