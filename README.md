@@ -27,8 +27,8 @@ intent) and the review table `design_review.rst`.
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
 | `make top-congestion-picture` | congestion map of the top's global route |
 | `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again |
-| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, with no new wire |
-| `make top-electrical` | slew and capacitance repair on the swap database: two-pin nets routed again on M6 and M7, nets of more loads buffered; the final stage reads it |
+| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the final stage reads it |
+| `make top-electrical` | slew and capacitance repair on the swap database: two-pin nets routed again on M6 and M7, nets of more loads buffered; the final stage does not read it (see Open) |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
