@@ -79,3 +79,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | electrical stage, first rule (run N) | working tree before f6ac523 (rule not kept) | `make top-electrical top-route`, `signoff run signoff/top.toml --only electrical,slack,clocks -j 3` | 39 port nets routed on M6 and M7 by their own guides, 45 nets buffered, old wires kept; detailed route clean after 7 iterations in 28 min; sign-off slews 74 to 11 at SS (7 at TT and FF), capacitance, slack and clocks pass; port registers +30.3 ps | the port nets clear; buffers halfway along the spine's two-pin nets do not ([record](records/top-route.md)) |
 | electrical stage, two-pin nets guided (run O) | 8671e7e | `make top-electrical top-route` | first try stopped with DRT-1231 on an untouched scan-enable pin; with every wire destroyed, 100 nets guided and 26 buffered, clean after 10 iterations in 58 min; flow's report 23 slews at SS and setup -25.3 ps | the stage does not converge while it reroutes the whole top; the final stage reads the swap stage again ([record](records/top-route.md)) |
 | top run P: clock leaf swap in the swap stage, whole sign-off | 23c3653 | `make top-route top-clock-report`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | SIGNOFF OPEN, 27 checks pass (slack, clocks, drc, lvs, routing, power 119.4 mW, ir 1.20% among them); open: 74 slews at SS and one capacitance at FF, mutants 25 of 30, record; port registers +30.3 ps at SS; FLAT TIMING PASS | the top's best database; electrical and mutants stay open ([record](records/top-route.md)) |
+| CI on a clean checkout | ebf1d6d | `.ci/run` with an empty HOME | 10 of 10 steps pass | the electrical stage, the swap stage's clock leaf and the flat-timing change hold in CI; later commits change documents and pending text only |
