@@ -305,18 +305,42 @@ TOP_ELECTRICAL_SLEW_MARGIN := 10
 TOP_ELECTRICAL_CAP_MARGIN := 2
 TOP_ELECTRICAL_FAR_LOAD_UM := 20
 TOP_ELECTRICAL_BUFFER := BUFx6f_ASAP7_75t_$(primary_tag)
+# What becomes of the other nets' wires (reroute, keep or hold; see the
+# stage script): only reroute has given a clean route (run O); keep (run Q)
+# and hold (run R) were stopped.
+TOP_ELECTRICAL_WIRES := reroute
+# In hold, the other nets are held as they are routed, except those within
+# this distance of a new buffer or of a pin routed afresh.
+TOP_ELECTRICAL_RELEASE_UM := 0.3
+# Where the detailed route stops on a pin without access point (DRT-1231),
+# the recipe releases that pin's net too and starts over, at most this many
+# times.
+TOP_ELECTRICAL_TRIES := 6
+TOP_ELECTRICAL_ROUTE_END_ITER := $(TOP_ECO_ROUTE_END_ITER)
+TOP_ELECTRICAL_RIPUP = $(TOP_DIR)/logs/11_electrical_ripup.txt
 
 .PHONY: top-electrical
 top-electrical: $(TOP_DIR)/11_electrical.odb
 
 $(TOP_DIR)/stamps/11_electrical.sha: $(TOP_DIR)/11_vt.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
+	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_ELECTRICAL_WIRES) $(TOP_ELECTRICAL_RELEASE_UM) $(TOP_ELECTRICAL_TRIES) $(TOP_FILL_CELLS) $(TOP_ELECTRICAL_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
 
 $(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
-	IN_DB=11_vt.odb IN_SPEF=$(TOP_DIR)/logs/11_vt_before.spef OUT_DB=11_electrical.odb \
-	  SLEW_MARGIN=$(TOP_ELECTRICAL_SLEW_MARGIN) CAP_MARGIN=$(TOP_ELECTRICAL_CAP_MARGIN) FAR_LOAD_UM=$(TOP_ELECTRICAL_FAR_LOAD_UM) ELECTRICAL_BUFFER=$(TOP_ELECTRICAL_BUFFER) \
-	  FILL_CELLS="$(TOP_FILL_CELLS)" DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) \
-	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/electrical.tcl > $(TOP_DIR)/logs/11_electrical.log
+	rm -f $(TOP_ELECTRICAL_RIPUP) $(TOP_DIR)/logs/11_electrical_try*.log
+	for try in $(shell seq $(TOP_ELECTRICAL_TRIES)); do \
+	  log=$(TOP_DIR)/logs/11_electrical_try$$try.log; \
+	  if IN_DB=11_vt.odb IN_SPEF=$(TOP_DIR)/logs/11_vt_before.spef OUT_DB=11_electrical.odb RIPUP_PINS=$(TOP_ELECTRICAL_RIPUP) ELECTRICAL_WIRES=$(TOP_ELECTRICAL_WIRES) RELEASE_UM=$(TOP_ELECTRICAL_RELEASE_UM) \
+	    SLEW_MARGIN=$(TOP_ELECTRICAL_SLEW_MARGIN) CAP_MARGIN=$(TOP_ELECTRICAL_CAP_MARGIN) FAR_LOAD_UM=$(TOP_ELECTRICAL_FAR_LOAD_UM) ELECTRICAL_BUFFER=$(TOP_ELECTRICAL_BUFFER) \
+	    FILL_CELLS="$(TOP_FILL_CELLS)" DETAIL_ROUTE_END_ITER=$(TOP_ELECTRICAL_ROUTE_END_ITER) THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) \
+	    $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/electrical.tcl > $$log 2>&1; then \
+	    cp $$log $(TOP_DIR)/logs/11_electrical.log; exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then echo "top-electrical: try $$try failed, see $$log"; exit 1; fi; \
+	  echo "top-electrical: try $$try found no access point for $$pin"; \
+	  echo "$$pin" >> $(TOP_ELECTRICAL_RIPUP); \
+	done; \
+	echo "top-electrical: no clean route in $(TOP_ELECTRICAL_TRIES) tries"; exit 1
 
 # final database, extraction and picture
 TOP_ROUTED := 11_vt

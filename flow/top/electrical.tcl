@@ -299,28 +299,207 @@ foreach name $guided_nets {
   puts "electrical: $name guided from [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] to [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]"
 }
 
-# The detailed route follows every net's guides again in any case. With the
-# old wires kept it stopped in its third iteration on a scan enable pin
-# without access point (DRT-1231, run O's first try), on a net the repair
-# had not touched, so every wire goes and the guides stay.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
-puts "electrical: wires of $unrouted nets destroyed, guides kept"
-
 # route
 stage_time fill
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
+
+# ELECTRICAL_WIRES says what becomes of the wires of the nets that the
+# repair did not touch:
+# - reroute: every wire is destroyed and the guides kept, so the whole top
+#   is routed again. Clean after ten iterations, but other nets moved over
+#   the slew limit and setup fell to -25.3 ps (run O).
+# - keep: the wires stay, and the router reworks what the new nets disturb.
+#   It can stop on a pin of a net it had not touched, for which it found no
+#   access point (DRT-1231, run O's first try). The stage's recipe then adds
+#   that pin, as the router names it, to the file RIPUP_PINS and starts
+#   again, and the listed pins' nets are routed afresh from their guides.
+#   Run Q passed that point in its second try and then spent over 40 minutes
+#   in one worker of the guide-tile iteration, and was stopped.
+# - hold: every other routed net is held. Its wire and guides are set aside,
+#   its shapes stand in as special wiring, which the router keeps as it is,
+#   and the net is special while the router runs. A held net whose shapes on
+#   M1, V1, M2 or V2 come within RELEASE_UM of a new buffer or of a pin of a
+#   net routed afresh is released instead and routed again from its guides,
+#   so that those pins keep their access, as are the nets of RIPUP_PINS. In
+#   run R 4,738 nets were released, and the markers stayed at about 13,500
+#   from the second iteration on, in the crowded spine, so it was stopped.
+set mode $::env(ELECTRICAL_WIRES)
+if {$mode ni {reroute keep hold}} {
+  error "electrical: ELECTRICAL_WIRES is $mode, not reroute, keep or hold"
+}
+stage_time hold
+set ripup_pins {}
+if {[file exists $::env(RIPUP_PINS)]} {
+  set handle [open $::env(RIPUP_PINS) r]
+  set ripup_pins [split [string trim [read $handle]] \n]
+  close $handle
+}
+set released_nets [dict create]
+foreach name $ripup_pins {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "electrical: no instance for the listed pin $name"
+  }
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  dict set released_nets [$net getName] 1
+  puts "electrical: [$net getName] released for $name"
+}
+
+# nets that were not routed and have no guides stay so
+set unrouted [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+    dict set unrouted [$net getName] 1
+  }
+}
+
+# boxes near which no held shape may stand, binned by 5 um
+set margin [expr {round($::env(RELEASE_UM) * $dbu)}]
+set bin [expr {5 * $dbu}]
+set near [dict create]
+proc add_near {box} {
+  global margin bin near
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend near $bx,$by [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc is_near {box} {
+  global bin near
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $near $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $near $bx,$by] {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held {}
+set held_shapes 0
+set released 0
+if {$mode ne "hold"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ($mode eq "reroute" || [dict exists $released_nets [$net getName]])} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  puts "electrical: wires of $released nets destroyed, guides kept"
+} else {
+  set fresh 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $unrouted [$net getName]]} {
+      continue
+    }
+    incr fresh
+    foreach iterm [$net getITerms] {
+      add_near [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      add_near [$bterm getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match electrical_buffer_* [$inst getName]]} {
+      add_near [$inst getBBox]
+    }
+  }
+
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set release [dict exists $released_nets [$net getName]]
+    set shapes {}
+    $path_itr begin $wire
+    while {!$release && [$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          lappend shapes [list via $via [$point getX] [$point getY]]
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set layer [$shape getTechLayer]
+          lappend shapes [list rect $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set level [$layer getRoutingLevel]
+        }
+        if {$level <= 2 && [is_near $box]} {
+          set release 1
+          break
+        }
+      }
+    }
+    if {$release} {
+      odb::dbWire_destroy $wire
+      incr released
+      continue
+    }
+    $wire detach
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      if {[lindex $item 0] eq "via"} {
+        odb::dbSBox_create $swire [lindex $item 1] [lindex $item 2] [lindex $item 3] NONE
+      } else {
+        lassign $item - layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    incr held_shapes [llength $shapes]
+    # The router takes a special net's guides for unconnected ones
+    # (DRT-0218), so they are set aside with the wire.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held $net [list $wire $guides]
+  }
+  puts "electrical: $fresh nets routed afresh ([dict size $unrouted] without guides left as they are), [expr {[llength $held] / 2}] nets held with $held_shapes shapes, $released released"
+}
 
 stage_time detailed_route
 detailed_route -output_drc $build/reports/11_electrical_drc.rpt -verbose 1 \
@@ -333,6 +512,33 @@ if {[check_antennas]} {
     -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
 }
 check_antennas -report_file $build/reports/11_electrical_antennas.rpt
+
+# The held nets get their own wires and guides back.
+stage_time restore
+foreach {net kept} $held {
+  lassign $kept wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 term jumper
+    set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $new_guide setIsConnectedToTerm $term
+    $new_guide setIsJumper $jumper
+  }
+}
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unrouted [$net getName]]} {
+    incr open_nets
+    puts "electrical: [$net getName] has no wire"
+  }
+}
+if {$open_nets} {
+  error "electrical: $open_nets nets without a wire"
+}
 
 write_db $build/$::env(OUT_DB)
 stage_time done
