@@ -28,7 +28,7 @@ intent) and the review table `design_review.rst`.
 | `make top-congestion-picture` | congestion map of the top's global route |
 | `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again |
 | `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the final stage reads it |
-| `make top-electrical` | slew and capacitance repair on the swap database: two-pin nets routed again on M6 and M7, nets of more loads buffered; the final stage does not read it (see Open) |
+| `make top-electrical` | slew and capacitance repair on the swap database: two-pin nets routed again on M6 and M7, nets of more loads buffered; `TOP_ELECTRICAL_WIRES` = reroute (default), keep or hold says what becomes of the other nets' wires; the final stage does not read it (see Open) |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -96,7 +96,7 @@ review or a failing test.
 | top, extracted (flow's own report) | setup and hold met | setup +5.6 ps at SS, hold +3.5 ps (runs M and P, final stage; run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits 9236ae9 and 23c3653 |
 | top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup and hold met in both modes at SS, TT and FF); 74 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); mutants 25 of 30 | `signoff run signoff/top.toml -j 12`, runs M and P at commits 9236ae9 and 23c3653 |
 | top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +30.3 ps from the mean at SS and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean (run P; run M +34.5 ps at SS) | `make top-clock-report`, commit 23c3653 |
-| top electrical repair after routing | no slew or capacitance violator | not reached: 11 slews at SS with capacitance passing when the old wires were kept (run N), 23 slews and setup -25.3 ps when every net was routed again (run O); the final stage does not read the stage | `make top-electrical`, commits f6ac523 and 8671e7e |
+| top electrical repair after routing | no slew or capacitance violator | not reached: 11 slews at SS with capacitance passing when the old wires were kept (run N), 23 slews and setup -25.3 ps when every net was routed again (run O); with the old wires kept and only the repaired nets listed (run Q) and with the other nets held as special wiring (run R) the detailed route did not converge and was stopped; the final stage does not read the stage | `make top-electrical`, commits f6ac523, 8671e7e and 9751def |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -209,7 +209,14 @@ row of `signoff/pending`.
   with the capacitance passing while it kept the old wires (run N, whose
   router then stopped on a pin without access point in the next try), and
   to 23 slews with setup -25.3 ps once every net was routed again (run
-  O), so the final stage does not read it. The layouts are on the trial
+  O), so the final stage does not read it. Routing only the repaired nets
+  did not converge either: with the old wires kept (run Q) the router sat
+  44 minutes in one worker of its guide-tile pass at 67 markers, and with
+  the other nets held as special wiring (run R) about 13,500 markers
+  stayed in the crowded spine rows, where released nets cannot reach
+  their tracks past neighbours that may not move. Both were stopped. The
+  next step is a floorplan with the north and south ports over the
+  spine's edges rather than over the channels between slices. The layouts are on the trial
   outline, not yet on the derived one.
 - The top's mutant score (25 of 30, commit 07b8714) is under its bar of
   26. Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
@@ -247,5 +254,6 @@ row of `signoff/pending`.
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 23c3653 (top run P) and 155f9c7
-(slice).
+last brought up to date at commit 23c3653 (top run P, the database the
+final stage reads) and 155f9c7 (slice); the electrical stage's runs Q and R
+are those of commit 9751def.

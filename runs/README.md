@@ -80,3 +80,5 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | electrical stage, two-pin nets guided (run O) | 8671e7e | `make top-electrical top-route` | first try stopped with DRT-1231 on an untouched scan-enable pin; with every wire destroyed, 100 nets guided and 26 buffered, clean after 10 iterations in 58 min; flow's report 23 slews at SS and setup -25.3 ps | the stage does not converge while it reroutes the whole top; the final stage reads the swap stage again ([record](records/top-route.md)) |
 | top run P: clock leaf swap in the swap stage, whole sign-off | 23c3653 | `make top-route top-clock-report`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | SIGNOFF OPEN, 27 checks pass (slack, clocks, drc, lvs, routing, power 119.4 mW, ir 1.20% among them); open: 74 slews at SS and one capacitance at FF, mutants 25 of 30, record; port registers +30.3 ps at SS; FLAT TIMING PASS | the top's best database; electrical and mutants stay open ([record](records/top-route.md)) |
 | CI on a clean checkout | ebf1d6d | `.ci/run` with an empty HOME | 10 of 10 steps pass | the electrical stage, the swap stage's clock leaf and the flat-timing change hold in CI; later commits change documents and pending text only |
+| electrical stage, old wires kept (run Q) | working tree before 9751def (its keep mode) | `make top-electrical` with `TOP_ELECTRICAL_WIRES` = keep | first try stopped with DRT-1231 on u_pop_merge.fifo\[594\]_reg/SE as in run O; second try, that net routed afresh: 7,360, 1,016, 558 and 67 markers after iterations 0 to 3, then 44 min at 30% of the guide-tile iteration in one worker; stopped | keeping the wires does not converge ([record](records/top-route.md), tenth pass) |
+| electrical stage, other nets held (run R) | working tree before 9751def (its hold mode) | `make top-electrical` with `TOP_ELECTRICAL_WIRES` = hold | 54,322 nets held as special wiring, 4,738 released near the repair; 28,960, 13,659 and 13,361 markers after iterations 0 to 2, 70% of them in the spine; stopped | with the neighbours fixed the spine cannot be routed; the final stage reads the swap stage; the ports go to the spine's edges at the next floorplan |

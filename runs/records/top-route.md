@@ -1202,3 +1202,74 @@ Setup +5.6 ps at SS and hold +0.7 ps at FF in both modes, power 119.4 mW,
 drop 1.20%, no DRC or router marker, as in run M. `make flat-timing`
 passes on the same netlists, and `make top-clock-report` meets its
 target (port registers +30.3 ps at SS).
+
+## Tenth pass: the electrical stage without the whole top routed again (runs Q and R)
+
+Run O came out worse than run N because its detailed route routed every
+net again. Two ways of routing only what the repair touches were tried on
+run P's swap database, with run O's list (slew margin 10%: 126 nets, 100
+two-pin nets guided on M6 and M7, 26 buffered). The stage now takes
+`TOP_ELECTRICAL_WIRES` = reroute (run O, the default), keep (run Q) or
+hold (run R); the recipe starts the stage again, at most six times, when
+the router stops on a pin without access point, and routes that pin's net
+afresh in the next try. Both runs were stopped, and the final stage reads
+the swap stage as before.
+
+Runs Q and R were made with the working tree before commit 9751def, which
+puts their two scripts behind the one switch. That commit's three modes
+were run again up to the detailed route (4 threads, `detailed_route`
+replaced by a stop), and gave the same counts as the runs (reroute: wires
+of 59,060 nets destroyed; keep: none beyond the repaired nets; hold: 145
+nets routed afresh, 54,322 held, 4,738 released). Their detailed routes
+were not run again. The check after the restore, that no routed net is
+left without a wire, was not reached in any run.
+
+### Run Q: old wires kept
+
+The first try stopped in the second iteration exactly as run O's first try
+had (7,344 and 1,016 markers after iterations 0 and 1):
+
+    [ERROR DRT-1231] Pin u_pop_merge.fifo\[594\]_reg/SE does not have access point
+
+The second try routed that pin's net (net28153, 35 pins) afresh and left
+7,360, 1,016, 558 and 67 markers after iterations 0 to 3, each 2 to 10 min
+at 12 threads. The fourth iteration, the router's guide-tile pass, then
+stayed at 30% for 44 minutes with one thread busy in one worker (a stack
+read in gdb: `FlexDRWorker::route_queue` in `FlexGridGraph::search`,
+27.3 GB resident), and the run was stopped. Run N's guide-tile pass had
+taken 8 s.
+
+### Run R: other nets held
+
+Every routed net that the repair did not touch was held as it stood: its
+wire and guides set aside, its 1,162,038 shapes (segments and vias, read
+with `dbWirePathItr`) written as special wiring, which the router keeps
+and routes around, and the net made special while the router ran; after
+the route the wires and guides go back. Two first tries found what the
+router does with such nets: `check_placement` counts cells under special
+wiring as blocked (DPL-0033), so the nets are held after the fill, and it
+takes a special net's guides for unconnected ones (DRT-0218), so the
+guides are set aside too. A held net with shapes on M1, V1, M2 or V2
+within 0.3 um of a new buffer or of a pin of a net routed afresh was
+released and routed again from its guides, so that those pins keep their
+access: 4,738 nets (with 0.5 um and up to M3, in the try that stopped
+on DPL-0033, 8,243).
+
+    electrical: 145 nets routed afresh (42 without guides left as they are), 54322 nets held with 1162038 shapes, 4738 released
+
+The markers after iterations 0, 1 and 2 were 28,960, 13,659 and 13,361,
+about 9 min an iteration, and the run was stopped. The router's report
+after iteration 1 (the same route, bounded at that iteration in a run of
+its own) holds 13,806 markers: 5,738 end-of-line keep-outs, 4,598 shorts,
+1,530 metal spacings, 1,020 end-of-line spacings and 662 cut spacings,
+most on M2 (7,459) and M3 (2,000). 884 of them touch one of the 126
+repaired nets; the rest lie between released nets and held ones, and 70%
+fall in the spine between x = 240 and 340 um and y = 140 and 180 um. In
+those rows the released nets cannot reach their old tracks once the
+neighbours may not move, as the rip-up of runs N and O allowed.
+
+Neither way closes the electrical check, and run N's figures (11 slews at
+SS, capacitance passing) stay the best reached. What is left is a change
+of the layout rather than of the route: north and south ports over the
+spine's edges instead of over the channels between slices, at the next
+floorplan.
