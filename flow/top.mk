@@ -309,6 +309,9 @@ TOP_ELECTRICAL_BUFFER := BUFx6f_ASAP7_75t_$(primary_tag)
 # stage script): only reroute has given a clean route (run O); keep (run Q)
 # and hold (run R) were stopped.
 TOP_ELECTRICAL_WIRES := reroute
+# Which two-pin nets get guides on M6 and M7 (two-pin, or ports as in run N);
+# the others are buffered.
+TOP_ELECTRICAL_GUIDED := two-pin
 # In hold, the other nets are held as they are routed, except those within
 # this distance of a new buffer or of a pin routed afresh.
 TOP_ELECTRICAL_RELEASE_UM := 0.3
@@ -323,13 +326,13 @@ TOP_ELECTRICAL_RIPUP = $(TOP_DIR)/logs/11_electrical_ripup.txt
 top-electrical: $(TOP_DIR)/11_electrical.odb
 
 $(TOP_DIR)/stamps/11_electrical.sha: $(TOP_DIR)/11_vt.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_ELECTRICAL_WIRES) $(TOP_ELECTRICAL_RELEASE_UM) $(TOP_ELECTRICAL_TRIES) $(TOP_FILL_CELLS) $(TOP_ELECTRICAL_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
+	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_ELECTRICAL_WIRES) $(TOP_ELECTRICAL_GUIDED) $(TOP_ELECTRICAL_RELEASE_UM) $(TOP_ELECTRICAL_TRIES) $(TOP_FILL_CELLS) $(TOP_ELECTRICAL_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
 
 $(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
 	rm -f $(TOP_ELECTRICAL_RIPUP) $(TOP_DIR)/logs/11_electrical_try*.log
 	for try in $(shell seq $(TOP_ELECTRICAL_TRIES)); do \
 	  log=$(TOP_DIR)/logs/11_electrical_try$$try.log; \
-	  if IN_DB=11_vt.odb IN_SPEF=$(TOP_DIR)/logs/11_vt_before.spef OUT_DB=11_electrical.odb RIPUP_PINS=$(TOP_ELECTRICAL_RIPUP) ELECTRICAL_WIRES=$(TOP_ELECTRICAL_WIRES) RELEASE_UM=$(TOP_ELECTRICAL_RELEASE_UM) \
+	  if IN_DB=11_vt.odb IN_SPEF=$(TOP_DIR)/logs/11_vt_before.spef OUT_DB=11_electrical.odb RIPUP_PINS=$(TOP_ELECTRICAL_RIPUP) ELECTRICAL_WIRES=$(TOP_ELECTRICAL_WIRES) ELECTRICAL_GUIDED=$(TOP_ELECTRICAL_GUIDED) RELEASE_UM=$(TOP_ELECTRICAL_RELEASE_UM) \
 	    SLEW_MARGIN=$(TOP_ELECTRICAL_SLEW_MARGIN) CAP_MARGIN=$(TOP_ELECTRICAL_CAP_MARGIN) FAR_LOAD_UM=$(TOP_ELECTRICAL_FAR_LOAD_UM) ELECTRICAL_BUFFER=$(TOP_ELECTRICAL_BUFFER) \
 	    FILL_CELLS="$(TOP_FILL_CELLS)" DETAIL_ROUTE_END_ITER=$(TOP_ELECTRICAL_ROUTE_END_ITER) THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/electrical.tcl > $$log 2>&1; then \

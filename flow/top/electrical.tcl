@@ -125,12 +125,18 @@ foreach net [lsort -unique $loaded_drivers] {
 # the spine over the channels between slices, where no row can hold a
 # buffer, and their pins are on M3. Buffers halfway along the spine's long
 # two-pin nets did not serve either: both halves detoured on M2 to M5 and
-# stayed over the limit (run N).
+# stayed over the limit (run N). With ELECTRICAL_GUIDED = ports, as in run
+# N, only the ports' two-pin nets are guided and the others buffered; with
+# two-pin, every two-pin net is guided.
+if {$::env(ELECTRICAL_GUIDED) ni {ports two-pin}} {
+  error "electrical: ELECTRICAL_GUIDED is $::env(ELECTRICAL_GUIDED), not ports or two-pin"
+}
 set guided_nets {}
 set buffer_nets [dict create]
 dict for {net loads} $targets {
   set db_net [sta::sta_to_db_net [get_nets $net]]
-  if {[llength [$db_net getBTerms]] + [llength [$db_net getITerms]] == 2} {
+  set ports [llength [$db_net getBTerms]]
+  if {[llength [$db_net getITerms]] + $ports == 2 && ($ports || $::env(ELECTRICAL_GUIDED) eq "two-pin")} {
     lappend guided_nets $net
   } elseif {[llength [$db_net getBTerms]]} {
     error "electrical: port net $net has more than one cell pin"
