@@ -296,22 +296,24 @@ $(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
 
 # electrical repair on the routed database
 # The nets that the swaps left over or near the slew or capacitance limit are
-# routed again on M6 and M7 where they have two pins, and get a buffer midway
-# to their far loads where they have more. The swaps changed no wire, so their
-# stage's SPEF still holds. The final stage does not read it: its detailed
-# route follows every net's guides again, and the nets it moves bring new
-# slews and setup misses (runs N and O, top route record).
-TOP_ELECTRICAL_SLEW_MARGIN := 10
+# routed again on M6 and M7 where they are the ports' two-pin nets, and get a
+# buffer midway to their far loads where they are others. The swaps changed
+# no wire, so their stage's SPEF still holds. The other nets keep their
+# wires. This is run N's rule, made again as run S, which the final stage
+# reads: 11 slews at SS are left, on nets whose buffer halves detoured in the
+# spine's rows (top route record, runs N to S).
+TOP_ELECTRICAL_SLEW_MARGIN := 5
 TOP_ELECTRICAL_CAP_MARGIN := 2
 TOP_ELECTRICAL_FAR_LOAD_UM := 20
 TOP_ELECTRICAL_BUFFER := BUFx6f_ASAP7_75t_$(primary_tag)
 # What becomes of the other nets' wires (reroute, keep or hold; see the
-# stage script): only reroute has given a clean route (run O); keep (run Q)
-# and hold (run R) were stopped.
-TOP_ELECTRICAL_WIRES := reroute
-# Which two-pin nets get guides on M6 and M7 (two-pin, or ports as in run N);
-# the others are buffered.
-TOP_ELECTRICAL_GUIDED := two-pin
+# stage script): with ports guided, keep routed clean (runs N and S); with
+# every two-pin net guided, reroute did (run O) and keep (run Q) and hold
+# (run R) were stopped.
+TOP_ELECTRICAL_WIRES := keep
+# Which two-pin nets get guides on M6 and M7 (ports, or two-pin as in runs O
+# to R); the others are buffered.
+TOP_ELECTRICAL_GUIDED := ports
 # In hold, the other nets are held as they are routed, except those within
 # this distance of a new buffer or of a pin routed afresh.
 TOP_ELECTRICAL_RELEASE_UM := 0.3
@@ -346,7 +348,7 @@ $(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
 	echo "top-electrical: no clean route in $(TOP_ELECTRICAL_TRIES) tries"; exit 1
 
 # final database, extraction and picture
-TOP_ROUTED := 11_vt
+TOP_ROUTED := 11_electrical
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)
