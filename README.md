@@ -50,14 +50,15 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run P at commit
-23c3653 on the signed-off slice, through the routing ECO and the
-threshold-voltage swaps), 493.78 x 336.96 um: two rows of four
+south edge, signals on M2 to M5. The routed top (`make top-route`, run S at commit
+a1373e8 on the signed-off slice, through the routing ECO, the
+threshold-voltage swaps and the electrical stage), 493.78 x 336.96 um: two rows of four
 slices, the lower row mirrored, and the always-on spine between them,
 signals on M2 to M7, the core 5.184 um back from the west and east edges
 for the bus pins, the bus pockets at 40% of their rows, and the switched
-grid 5.184 um back from the north and south pins. Its ECO's detailed
-route ends with no marker.
+grid 5.184 um back from the north and south pins. Its ECO's and its
+electrical stage's detailed routes end with no marker. The picture is
+written by the final stage (`flow/common/final_picture.tcl`).
 
 ## RTL freeze
 

@@ -1273,3 +1273,28 @@ SS, capacitance passing) stay the best reached. What is left is a change
 of the layout rather than of the route: north and south ports over the
 spine's edges instead of over the channels between slices, at the next
 floorplan.
+
+### Run S: run N's rule from a commit
+
+`TOP_ELECTRICAL_GUIDED` = ports (fd32ce6) brings back run N's rule: only
+the ports' two-pin nets are guided on M6 and M7, the other nets are
+buffered, and the old wires are kept (`TOP_ELECTRICAL_WIRES` = keep), at
+a margin of 5%. On run P's swap database it listed 83 nets, guided 39
+and buffered 45, as run N had, and the detailed route left 4,273, 403,
+134 and 2 markers after iterations 0 to 3 and none after the sixth, in
+19 min at 12 threads, with no antenna violation and no DRT-1231. The
+final stage's report equals run N's:
+
+| Flow's final report | Run P | Run S |
+|---|---|---|
+| slew violators, SS | 74 | 11 (worst electrical_buffer_4231401/A 487.5 ps) |
+| capacitance, FF | 23.06 fF against 23.04 | passes |
+| setup, SS / hold, FF | +5.6 / +3.5 ps | +5.9 / +0.9 ps |
+| port registers from core_clk's mean, SS / FF | +30.3 / +23.6 ps | +30.3 / +24.1 ps |
+
+The eleven left are the inputs of six new buffers on the spine's two-pin
+nets and five placement or wire buffers nearby, whose halves detoured on
+M2 to M5 in the rows around y = 162 um, as in run N. Since run S is better
+than run P on every electrical figure and keeps setup and hold, the final
+stage now reads it (a1373e8), and the defaults of the electrical stage are
+run S's.
