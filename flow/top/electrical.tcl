@@ -29,6 +29,19 @@ proc pin_net {name} {
   return [get_nets -of_objects $pin]
 }
 
+# A driver can be over the limit itself (a clamp gate's output, an input
+# port). It is no load to move behind a buffer: given to insert_buffer as one,
+# it left the buffer's input undriven and two drivers on its output (run S's
+# netlist, sign-off's structure, equiv and gatesim checks), so drivers are
+# left out of the lists. Their loads are over the limit in their own right.
+proc is_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [expr {[get_property $pin direction] eq "output"}]
+  }
+  return [expr {[get_property [get_ports $name] direction] eq "input"}]
+}
+
 set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
 set_max_transition $slew_limit [current_design]
 set slow_loads [dict create]
@@ -45,7 +58,9 @@ foreach corner {SS FF} {
     if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
       set net [get_full_name [pin_net $name]]
       if {$section eq "slew"} {
-        if {![dict exists $slow_loads $net] || $name ni [dict get $slow_loads $net]} {
+        if {[is_driver $name]} {
+          puts "electrical: driver $name left out of the slow loads"
+        } elseif {![dict exists $slow_loads $net] || $name ni [dict get $slow_loads $net]} {
           dict lappend slow_loads $net $name
         }
       } elseif {$section eq "capacitance"} {
