@@ -299,9 +299,10 @@ $(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
 # routed again on M6 and M7 where they are the ports' two-pin nets, and get a
 # buffer midway to their far loads where they are others. The swaps changed
 # no wire, so their stage's SPEF still holds. The other nets keep their
-# wires. This is run N's rule, made again as run S, which the final stage
-# reads: 11 slews at SS are left, on nets whose buffer halves detoured in the
-# spine's rows (top route record, runs N to S).
+# wires. This is run N's rule, with drivers over the limit left out of the
+# loads (run T), and the final stage reads it: 10 slews at SS are left, most
+# on nets whose buffer halves detoured in the spine's rows (top route record,
+# runs N to T).
 TOP_ELECTRICAL_SLEW_MARGIN := 5
 TOP_ELECTRICAL_CAP_MARGIN := 2
 TOP_ELECTRICAL_FAR_LOAD_UM := 20

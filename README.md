@@ -27,8 +27,8 @@ intent) and the review table `design_review.rst`.
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
 | `make top-congestion-picture` | congestion map of the top's global route |
 | `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again |
-| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the final stage reads it |
-| `make top-electrical` | slew and capacitance repair on the swap database: two-pin nets routed again on M6 and M7, nets of more loads buffered; `TOP_ELECTRICAL_WIRES` = reroute (default), keep or hold says what becomes of the other nets' wires; the final stage does not read it (see Open) |
+| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the electrical stage reads it |
+| `make top-electrical` | slew and capacitance repair on the swap database: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the final stage reads it |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -50,8 +50,8 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run S at commit
-a1373e8 on the signed-off slice, through the routing ECO, the
+south edge, signals on M2 to M5. The routed top (`make top-route`, run T at commit
+860e275 on the signed-off slice, through the routing ECO, the
 threshold-voltage swaps and the electrical stage), 493.78 x 336.96 um: two rows of four
 slices, the lower row mirrored, and the always-on spine between them,
 signals on M2 to M7, the core 5.184 um back from the west and east edges
@@ -94,10 +94,10 @@ review or a failing test.
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
-| top, extracted (flow's own report) | setup and hold met | setup +5.6 ps at SS, hold +3.5 ps (runs M and P, final stage; run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits 9236ae9 and 23c3653 |
+| top, extracted (flow's own report) | setup and hold met | setup +5.9 ps at SS, hold +0.9 ps (run T, final stage; runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits 860e275, 9236ae9 and 23c3653 |
 | top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup and hold met in both modes at SS, TT and FF); 74 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); mutants 25 of 30 | `signoff run signoff/top.toml -j 12`, runs M and P at commits 9236ae9 and 23c3653 |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 65.0 ps at SS (51.9 ps at FF), port registers up to +30.3 ps from the mean at SS and +23.6 ps at FF, slices' flops within 17.1 ps of the top's mean (run P; run M +34.5 ps at SS) | `make top-clock-report`, commit 23c3653 |
-| top electrical repair after routing | no slew or capacitance violator | not reached: 11 slews at SS with capacitance passing when the old wires were kept (run N), 23 slews and setup -25.3 ps when every net was routed again (run O); with the old wires kept and only the repaired nets listed (run Q) and with the other nets held as special wiring (run R) the detailed route did not converge and was stopped; the final stage does not read the stage | `make top-electrical`, commits f6ac523, 8671e7e and 9751def |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.7 ps at FF), port registers up to +30.2 ps from the mean at SS and +23.5 ps at FF, slices' flops within 17.9 ps of the top's mean (run T; run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits 860e275 and 23c3653 |
+| top electrical repair after routing | no slew or capacitance violator | not reached: sign-off finds 10 slews at SS (6 at TT, 4 at FF) and the capacitance passing (run T: ports' two-pin nets guided on M6 and M7, others buffered, old wires kept; run P before it 74 slews and one capacitance); guiding every two-pin net did not converge (runs O, Q and R); runs N and S left 8 new buffers with undriven inputs, fixed at 860e275 | `make top-electrical`, commits 8671e7e, 9751def and 860e275 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -157,11 +157,12 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - The slice's sign-off passes in main's build too (`signoff run
   signoff/slice.toml`, SIGNOFF PASS with 28 checks), which the top's
   levels check reads.
-- Flat timing agrees with sign-off. `make flat-timing` on run P's final
-  netlists and SPEFs (and on run M's before it) passes at every corner and
-  mode with setup +5.6 ps at SS and hold +0.7 ps at FF, sign-off's own
-  figures; paths into the slices keep +71.3 ps of setup at SS and +25.5 ps
-  of hold at FF, paths out of them +214.8 ps and +22.1 ps. Its port budgets now
+- Flat timing agrees with sign-off. `make flat-timing` on run T's final
+  netlists and SPEFs (and on runs M and P before it) passes at every corner
+  and mode with setup +5.9 ps at SS and hold +0.9 ps at FF (run P: +5.6 and
+  +0.7 ps, sign-off's own figures); paths into the slices keep +103.4 ps of
+  setup at SS and +25.7 ps of hold at FF, paths out of them +255.8 ps and
+  +22.6 ps (run P: +71.3, +25.5, +214.8 and +22.1 ps). Its port budgets now
   count from core_clk's mean arrival at the top's own registers, which is
   how sign-off takes the mean with the slices as hardened blocks (529.5 ps
   at SS in both); over the slices' flops as well the mean was 555.4 ps, and
@@ -177,9 +178,9 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   bus pin (735 before, 698 of them at the pins), and the spine's VSS now
   joins the slice rows' on M9 at 96 straps, where before it met them only
   through one M5 strap (top route record, fifth pass).
-- The top's clock tree balances the slices' flops within 17.1 ps of the
-  top's mean and its port registers within 30.3 ps at SS (target 33 ps),
-  checked by `make top-clock-report` on run P. The one port register that
+- The top's clock tree balances the slices' flops within 17.9 ps of the
+  top's mean and its port registers within 30.2 ps at SS (target 33 ps),
+  checked by `make top-clock-report` on run T (17.1 and 30.3 ps on run P). The one port register that
   run M had at +34.5 ps came within the target once its leaf buffer took
   its SLVT twin in the swap stage (top route record, ninth pass).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
@@ -200,25 +201,24 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
-- Top (run P, commit 23c3653, on the signed-off slice): sign-off finds
-  74 pins over the slew limit at SS (35 at TT, 37 at FF) and one 0.02 fF
-  over the capacitance limit at FF. The worst are north-edge ports whose
-  nets run 143 um on M3 down the channels between slices, where no row
-  can hold a buffer (`wire28252/A`, 425 ps against 320 ps). The
-  electrical stage (`make top-electrical`) routes such nets again on M6
-  and M7 and buffers the others. It brought sign-off to 11 slews at SS
-  with the capacitance passing while it kept the old wires (run N, whose
-  router then stopped on a pin without access point in the next try), and
-  to 23 slews with setup -25.3 ps once every net was routed again (run
-  O), so the final stage does not read it. Routing only the repaired nets
-  did not converge either: with the old wires kept (run Q) the router sat
-  44 minutes in one worker of its guide-tile pass at 67 markers, and with
-  the other nets held as special wiring (run R) about 13,500 markers
-  stayed in the crowded spine rows, where released nets cannot reach
-  their tracks past neighbours that may not move. Both were stopped. The
-  next step is a floorplan with the north and south ports over the
-  spine's edges rather than over the channels between slices. The layouts are on the trial
-  outline, not yet on the derived one.
+- Top (run T, commit 860e275, on the signed-off slice): sign-off finds
+  10 pins over the slew limit at SS (6 at TT, 4 at FF), worst
+  `electrical_buffer_2431383/A` at 479.5 ps against 320 ps, and the
+  capacitance passes. Run P, which the final stage read before, had 74
+  slews at SS, the worst on north-edge ports whose nets ran 143 um on M3
+  down the channels between slices, and one capacitance 0.02 fF over. The
+  electrical stage (`make top-electrical`) now routes the ports' two-pin
+  nets again on M6 and M7 by guides of their own, buffers the other
+  nets midway to their far loads, and keeps the other wires. Six of the
+  ten left are the inputs of such buffers on the spine's long two-pin
+  nets, whose halves detour on M2 to M5 in the crowded spine rows. Guiding
+  those nets as well did not converge: rerouting every net gave 23 slews
+  and setup -25.3 ps (run O), keeping the wires stalled the router for 44
+  minutes in one worker (run Q), and holding the other nets as special
+  wiring left about 13,500 markers in the spine (run R). The next step is
+  a floorplan with the north and south ports over the spine's edges
+  rather than over the channels between slices. The layouts are on the
+  trial outline, not yet on the derived one.
 - The top's mutant score (25 of 30, commit 07b8714) is under its bar of
   26. Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
   4 ns, slower than fab_clk. The other five change nothing at the ports

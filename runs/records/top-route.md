@@ -1294,7 +1294,51 @@ final stage's report equals run N's:
 
 The eleven left are the inputs of six new buffers on the spine's two-pin
 nets and five placement or wire buffers nearby, whose halves detoured on
-M2 to M5 in the rows around y = 162 um, as in run N. Since run S is better
-than run P on every electrical figure and keeps setup and hold, the final
-stage now reads it (a1373e8), and the defaults of the electrical stage are
-run S's.
+M2 to M5 in the rows around y = 162 um, as in run N. Since run S was
+better than run P on every electrical figure and kept setup and hold, the
+final stage was set to read it (a1373e8), with run S's settings as the
+electrical stage's defaults.
+
+`signoff run signoff/top.toml -j 12` on run S, stopped once the checks
+below had printed and before drc, lvs and clocks had ended:
+
+    FAIL  structure    5 of 7 items passed, 57 s
+            fail undriven: 8 undriven nets and pins not listed under [[allow]] what = "undriven": electrical_buffer_131360.A, electrical_buffer_2031379.A, electrical_buffer_231361.A, electrical_buffer_2331382.A, electrical_buffer_431363.A and 3 more
+            fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": electrical_net_131360, electrical_net_2031379, electrical_net_231361, electrical_net_2331382, electrical_net_431363 and 3 more
+    FAIL  equiv        4 of 6 items passed, 182 s
+            fail registers: 121 of 6234 registers' next states differ from the synthesised netlist: u_group_bucket.burst[43]_reg, ...
+            fail macros: 5 of 1192 macro inputs differ from the synthesised netlist: u_slice_7/scan_in[0], u_slice_7/scan_in[1], u_slice_3/scan_in[1], u_slice_3/scan_in[2], u_slice_3/scan_in[3]
+    FAIL  gatesim      19 of 22 items passed, 320 s
+            fail final/test=regs: fails from seed1, seed2, seed3, ones: BENCH FAIL regs cycle 568:  read of 0x054 (size 2) read 0x00080000, expected 0x00000000 under mask 0xffffffff
+    OPEN  electrical   7 of 13 items passed, 458 s
+            fail slew/func/SS: 11 pins over; worst electrical_buffer_4231401/A 0.4875 ns (at most 0.32), electrical_buffer_4431403/A 0.4585 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 460 s
+
+The stage had broken the netlist. The timer's slew violators include
+drivers whose own output is over the limit, such as the clamp gates
+`u_clamp_in_3.g_bit[1].u_and/Y` ahead of the slices' scan inputs, and
+the stage passed such a driver to `insert_buffer` among the loads. The
+driver then moved to the new net beside the buffer's output, and the
+buffer's input was left undriven, on eight nets. Run N's rule did the
+same, and run N's sign-off had run only electrical, slack and clocks, so
+it was not seen there. Commit 860e275 leaves drivers out of the slow
+loads; their loads are over the limit in their own right.
+
+### Run T: the stage with drivers left out
+
+At 860e275 the stage left out the eight drivers over the limit
+(`u_clamp_in_3.g_bit[1].u_and/Y` and the other clamp gates, two register
+outputs and one gate), and still listed 83 nets through their loads,
+guiding 39 and buffering 45. The detailed route left 4,618, 378, 159, 1
+and 0 markers, in 19 min at 12 threads, with no antenna violation. The
+final stage's report:
+
+| Flow's final report | Run P | Run T |
+|---|---|---|
+| slew violators, SS | 74 | 10 (worst electrical_buffer_2431383/A 479.5 ps) |
+| capacitance, FF | 23.06 fF against 23.04 | passes |
+| setup, SS / hold, FF | +5.6 / +3.5 ps | +5.9 / +0.9 ps |
+| port registers from core_clk's mean, SS / FF (`make top-clock-report`) | +30.3 / +23.6 ps | +30.2 / +23.5 ps |
+
+Six of the ten are the inputs of new buffers on the spine's two-pin nets,
+as in runs N and S.
