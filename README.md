@@ -95,7 +95,7 @@ review or a failing test.
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
 | top, extracted (flow's own report) | setup and hold met | setup +5.9 ps at SS, hold +0.9 ps (run T, final stage; runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits 860e275, 9236ae9 and 23c3653 |
-| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup and hold met in both modes at SS, TT and FF); 74 slew violators at SS and one capacitance at FF (23.06 against 23.04 fF); mutants 25 of 30 | `signoff run signoff/top.toml -j 12`, runs M and P at commits 9236ae9 and 23c3653 |
+| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup +5.9 ps at SS and hold +0.9 ps at FF, met in both modes at SS, TT and FF), drc, lvs, power 119.4 mW, ir 1.20%; 10 slew violators at SS, capacitance passing; mutants 25 of 30 (run T; run P 74 slews and one capacitance) | `signoff run signoff/top.toml -j 12`, run T at commit 860e275 (runs M and P at 9236ae9 and 23c3653) |
 | top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.7 ps at FF), port registers up to +30.2 ps from the mean at SS and +23.5 ps at FF, slices' flops within 17.9 ps of the top's mean (run T; run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits 860e275 and 23c3653 |
 | top electrical repair after routing | no slew or capacitance violator | not reached: sign-off finds 10 slews at SS (6 at TT, 4 at FF) and the capacitance passing (run T: ports' two-pin nets guided on M6 and M7, others buffered, old wires kept; run P before it 74 slews and one capacitance); guiding every two-pin net did not converge (runs O, Q and R); runs N and S left 8 new buffers with undriven inputs, fixed at 860e275 | `make top-electrical`, commits 8671e7e, 9751def and 860e275 |
 
@@ -123,15 +123,15 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (run P at commit 23c3653, on the signed-off slice, 43 min
-  at 12 cores) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
+  sign-off run (run T at commit 860e275, on the signed-off slice, 32 min
+  at 12 cores, as run P's at 23c3653 before it) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
   levels, lock, size, placement, design, structure, bench, grid, macros,
   equiv, coverage, crossings, parasitics, corners, gatesim on the final
   netlist, power, ir, exceptions, constrained, sdc, rtl and goals pass,
   and electrical, mutants and record are open on their rows of
   `signoff/pending`.
 - The top meets setup and hold in sign-off in both modes at SS, TT and FF
-  (runs M and P). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
+  (runs M, P and T). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
   gives the 1,618 LVT and RVT cells on run L's failing paths SLVT twins
   with the same footprint, so no wire changes, and 34 cells on failing
   hold paths slower ones. Setup went from -80.6 to +5.6 ps at SS in the
@@ -255,6 +255,6 @@ row of `signoff/pending`.
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 23c3653 (top run P, the database the
-final stage reads) and 155f9c7 (slice); the electrical stage's runs Q and R
-are those of commit 9751def.
+last brought up to date at commit 860e275 (top run T, the database the
+final stage reads, and its whole sign-off run) and 155f9c7 (slice); the
+electrical stage's runs Q and R are those of commit 9751def.

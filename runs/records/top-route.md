@@ -1342,3 +1342,23 @@ final stage's report:
 
 Six of the ten are the inputs of new buffers on the spine's two-pin nets,
 as in runs N and S.
+
+`signoff run signoff/top.toml -j 12` on run T (32 min, drc 32 of them):
+
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  gatesim      22 of 22 items passed, 323 s
+    OPEN  electrical   7 of 13 items passed, 377 s
+            fail slew/func/SS: 10 pins over; worst electrical_buffer_2431383/A 0.4795 ns (at most 0.32), electrical_buffer_2931388/A 0.3807 ns (at most 0.32)
+            fail slew/func/TT: 6 pins over; worst electrical_buffer_2431383/A 0.451 ns (at most 0.32), electrical_buffer_2931388/A 0.353 ns (at most 0.32)
+            fail slew/func/FF: 4 pins over; worst electrical_buffer_2431383/A 0.4369 ns (at most 0.32), electrical_buffer_2931388/A 0.3396 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 382 s
+    PASS  clocks       16 of 16 items passed, 905 s
+    PASS  drc          3 of 3 items passed, 1902 s
+    SIGNOFF OPEN top (not signed off): 27 passed; open: mutants, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +5.863 ps and hold +0.915 ps, power 119.4 mW and the largest
+drop 1.20% (VSS). The capacitance passes at every corner. `make
+flat-timing` on run T's netlists and SPEFs passes: setup +5.9 ps at SS
+and hold +0.9 ps at FF, into the slices +103.4 and +25.7 ps, out of them
++255.8 and +22.6 ps. The final stage reads run T at the top of main.
