@@ -84,3 +84,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | electrical stage, other nets held (run R) | working tree before 9751def (its hold mode) | `make top-electrical` with `TOP_ELECTRICAL_WIRES` = hold | 54,322 nets held as special wiring, 4,738 released near the repair; 28,960, 13,659 and 13,361 markers after iterations 0 to 2, 70% of them in the spine; stopped | with the neighbours fixed the spine cannot be routed; the final stage reads the swap stage; the ports go to the spine's edges at the next floorplan |
 | electrical stage, run N's rule from a commit (run S) | fd32ce6, a1373e8 | `make top-electrical top-route top-clock-report`, `signoff run signoff/top.toml -j 12` (stopped after slack) | 83 nets listed, 39 ports guided, 45 buffered, old wires kept; clean after 6 iterations in 19 min; flow's report 11 slews at SS, capacitance passing, setup +5.9 ps, hold +0.9 ps; sign-off: structure, equiv and gatesim fail on 8 buffers whose input the stage left undriven, electrical 11/7/7 slews | drivers over the limit were passed to `insert_buffer` as loads; fixed at 860e275 ([record](records/top-route.md), tenth pass) |
 | top run T: electrical stage with drivers left out, whole sign-off | 860e275 | `make top-route top-clock-report`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | 83 nets listed, 39 guided, 45 buffered; clean after 5 iterations in 19 min; SIGNOFF OPEN in 32 min, 27 checks pass (structure, equiv, gatesim, slack +5.9 / +0.9 ps, clocks, drc, lvs, power 119.4 mW, ir 1.20%); open: 10 slews at SS (6 TT, 4 FF), capacitance passing, mutants 25 of 30, record; flat timing passes | the final stage reads the electrical stage; the slews left need the ports moved at the next floorplan ([record](records/top-route.md), tenth pass) |
+| CI on a clean checkout | 6a9abf4 | `.ci/run` with an empty HOME | 10 of 10 steps pass | the electrical stage's modes and the final stage's new input hold in CI; the next commit adds only this row |
