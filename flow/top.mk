@@ -323,33 +323,62 @@ TOP_ELECTRICAL_RELEASE_UM := 0.3
 # times.
 TOP_ELECTRICAL_TRIES := 6
 TOP_ELECTRICAL_ROUTE_END_ITER := $(TOP_ECO_ROUTE_END_ITER)
-TOP_ELECTRICAL_RIPUP = $(TOP_DIR)/logs/11_electrical_ripup.txt
+# A driver over the slew limit that is a weaker buffer becomes this buffer
+# of its own threshold voltage.
+TOP_ELECTRICAL_DRIVER_BUFFER := BUFx12f_ASAP7_75t
+# A port's load buffer standing more than this much farther from its port
+# than the row nearest the port is moved there.
+TOP_ELECTRICAL_PORT_LOAD_UM := 5
+top_electrical_settings = $(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_ELECTRICAL_DRIVER_BUFFER) $(TOP_ELECTRICAL_PORT_LOAD_UM) $(TOP_ELECTRICAL_WIRES) $(TOP_ELECTRICAL_GUIDED) $(TOP_ELECTRICAL_RELEASE_UM) $(TOP_ELECTRICAL_TRIES) $(TOP_FILL_CELLS) $(TOP_ELECTRICAL_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings)
 
-.PHONY: top-electrical
-top-electrical: $(TOP_DIR)/11_electrical.odb
-
-$(TOP_DIR)/stamps/11_electrical.sha: $(TOP_DIR)/11_vt.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(TOP_ELECTRICAL_SLEW_MARGIN) $(TOP_ELECTRICAL_CAP_MARGIN) $(TOP_ELECTRICAL_FAR_LOAD_UM) $(TOP_ELECTRICAL_BUFFER) $(TOP_ELECTRICAL_WIRES) $(TOP_ELECTRICAL_GUIDED) $(TOP_ELECTRICAL_RELEASE_UM) $(TOP_ELECTRICAL_TRIES) $(TOP_FILL_CELLS) $(TOP_ELECTRICAL_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_THREADS) $(top_repair_settings))
-
-$(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
-	rm -f $(TOP_ELECTRICAL_RIPUP) $(TOP_DIR)/logs/11_electrical_try*.log
+# One pass of the stage: $(1) the database that it reads, $(2) that
+# database's SPEF, $(3) the stage that it writes, $(4) 1 where it resizes
+# drivers and moves ports' loads. Its buffers and nets are named after $(3),
+# and its pins without access point are listed in logs/$(3)_ripup.txt.
+define top_electrical_pass
+	rm -f $(TOP_DIR)/logs/$(3)_ripup.txt $(TOP_DIR)/logs/$(3)_try*.log
 	for try in $(shell seq $(TOP_ELECTRICAL_TRIES)); do \
-	  log=$(TOP_DIR)/logs/11_electrical_try$$try.log; \
-	  if IN_DB=11_vt.odb IN_SPEF=$(TOP_DIR)/logs/11_vt_before.spef OUT_DB=11_electrical.odb RIPUP_PINS=$(TOP_ELECTRICAL_RIPUP) ELECTRICAL_WIRES=$(TOP_ELECTRICAL_WIRES) ELECTRICAL_GUIDED=$(TOP_ELECTRICAL_GUIDED) RELEASE_UM=$(TOP_ELECTRICAL_RELEASE_UM) \
+	  log=$(TOP_DIR)/logs/$(3)_try$$try.log; \
+	  if IN_DB=$(1) IN_SPEF=$(2) OUT_DB=$(3).odb RIPUP_PINS=$(TOP_DIR)/logs/$(3)_ripup.txt ELECTRICAL_WIRES=$(TOP_ELECTRICAL_WIRES) ELECTRICAL_GUIDED=$(TOP_ELECTRICAL_GUIDED) RELEASE_UM=$(TOP_ELECTRICAL_RELEASE_UM) \
 	    SLEW_MARGIN=$(TOP_ELECTRICAL_SLEW_MARGIN) CAP_MARGIN=$(TOP_ELECTRICAL_CAP_MARGIN) FAR_LOAD_UM=$(TOP_ELECTRICAL_FAR_LOAD_UM) ELECTRICAL_BUFFER=$(TOP_ELECTRICAL_BUFFER) \
+	    ELECTRICAL_RESIZE=$(4) DRIVER_BUFFER=$(TOP_ELECTRICAL_DRIVER_BUFFER) PORT_LOAD_UM=$(TOP_ELECTRICAL_PORT_LOAD_UM) \
 	    FILL_CELLS="$(TOP_FILL_CELLS)" DETAIL_ROUTE_END_ITER=$(TOP_ELECTRICAL_ROUTE_END_ITER) THREADS=$(TOP_DETAIL_ROUTE_THREADS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/electrical.tcl > $$log 2>&1; then \
-	    cp $$log $(TOP_DIR)/logs/11_electrical.log; exit 0; \
+	    cp $$log $(TOP_DIR)/logs/$(3).log; exit 0; \
 	  fi; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	  if [ -z "$$pin" ]; then echo "top-electrical: try $$try failed, see $$log"; exit 1; fi; \
-	  echo "top-electrical: try $$try found no access point for $$pin"; \
-	  echo "$$pin" >> $(TOP_ELECTRICAL_RIPUP); \
+	  if [ -z "$$pin" ]; then echo "$(3): try $$try failed, see $$log"; exit 1; fi; \
+	  echo "$(3): try $$try found no access point for $$pin"; \
+	  echo "$$pin" >> $(TOP_DIR)/logs/$(3)_ripup.txt; \
 	done; \
-	echo "top-electrical: no clean route in $(TOP_ELECTRICAL_TRIES) tries"; exit 1
+	echo "$(3): no clean route in $(TOP_ELECTRICAL_TRIES) tries"; exit 1
+endef
+
+# The first pass reads the swap stage, whose SPEF still holds, and is run
+# T's rule. The second reads the first, extracted again, and mends what the
+# first pass's routes left, resizing drivers and moving ports' loads as
+# well: in run T six inputs of its buffers on the spine's two-pin nets,
+# whose halves detoured on M2 to M5, two ports' nets and one port's driver.
+# Resizing and moving in the first pass as well (run U) touched 116 nets,
+# and their new routes in the spine cost 49 ps of setup.
+.PHONY: top-electrical
+top-electrical: $(TOP_DIR)/11_electrical_2.odb
+
+$(TOP_DIR)/stamps/11_electrical.sha: $(TOP_DIR)/11_vt.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/logs/11_vt_before.spef flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(top_electrical_settings) 0)
+
+$(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
+	$(call top_electrical_pass,11_vt.odb,$(TOP_DIR)/logs/11_vt_before.spef,11_electrical,0)
+
+$(TOP_DIR)/stamps/11_electrical_2.sha: $(TOP_DIR)/11_electrical.odb FORCE
+	$(call stamp,$< flow/top/extract.tcl flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(top_electrical_settings) 1)
+
+$(TOP_DIR)/11_electrical_2.odb: $(TOP_DIR)/stamps/11_electrical_2.sha
+	IN_DB=11_electrical.odb OUT_SPEF=$(TOP_DIR)/logs/11_electrical_2_before.spef $(TOP_ROUTE_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/logs/11_electrical_2_extract.log
+	$(call top_electrical_pass,11_electrical.odb,$(TOP_DIR)/logs/11_electrical_2_before.spef,11_electrical_2,1)
 
 # final database, extraction and picture
-TOP_ROUTED := 11_electrical
+TOP_ROUTED := 11_electrical_2
 
 $(TOP_DIR)/stamps/12_final.sha: $(TOP_DIR)/$(TOP_ROUTED).odb FORCE
 	$(call stamp,$< $(TOP_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(top_route_scripts) $(top_route_views),)

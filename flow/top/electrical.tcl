@@ -1,6 +1,10 @@
 set build $::env(BUILD_DIR)
 source flow/common/corners.tcl
 read_db $build/$::env(IN_DB)
+# The stage runs twice (top.mk): its reports, its new cells and nets are
+# named after the database that it writes.
+set stage [file rootname $::env(OUT_DB)]
+set prefix [string map {11_ {}} $stage]
 source flow/common/rc.tcl
 
 proc stage_time {what} {
@@ -45,9 +49,10 @@ proc is_driver {name} {
 set slew_limit [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
 set_max_transition $slew_limit [current_design]
 set slow_loads [dict create]
+set slow_drivers {}
 set loaded_drivers {}
 foreach corner {SS FF} {
-  set report $build/reports/11_electrical_before_$corner.rpt
+  set report $build/reports/${stage}_before_$corner.rpt
   report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
   set section ""
   set handle [open $report r]
@@ -59,7 +64,9 @@ foreach corner {SS FF} {
       set net [get_full_name [pin_net $name]]
       if {$section eq "slew"} {
         if {[is_driver $name]} {
-          puts "electrical: driver $name left out of the slow loads"
+          if {$name ni $slow_drivers} {
+            lappend slow_drivers $name
+          }
         } elseif {![dict exists $slow_loads $net] || $name ni [dict get $slow_loads $net]} {
           dict lappend slow_loads $net $name
         }
@@ -80,7 +87,7 @@ set_max_transition 320 [current_design]
 # the limit (23.06 against 23.04 fF at FF in run M), which sign-off counts,
 # so the worst driver at FF is read as well, and taken within CAP_MARGIN
 # percent of its limit.
-set report $build/reports/11_electrical_worst_capacitance.rpt
+set report $build/reports/${stage}_worst_capacitance.rpt
 report_check_types -max_capacitance -verbose -corner FF > $report
 set handle [open $report r]
 set text [read $handle]
@@ -164,7 +171,7 @@ puts "electrical: [llength $guided_nets] two-pin nets routed on M6 and M7, [dict
 # The incremental router starts from the routes that the detailed route
 # followed, which the database keeps as guides.
 stage_time guides
-set guide_file $build/logs/11_electrical_in.guide
+set guide_file $build/logs/${stage}_in.guide
 set handle [open $guide_file w]
 foreach net [$block getNets] {
   set guides [$net getGuides]
@@ -209,13 +216,107 @@ dict for {net loads} $buffer_nets {
   set mid_y [expr {($y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
   incr count
   insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location [list $mid_x $mid_y] \
-    -buffer_name electrical_buffer_$count -net_name electrical_net_$count
+    -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
   puts [format "electrical: %s, %d loads, buffer at %.2f %.2f" $net [llength $loads] $mid_x $mid_y]
 }
 
-# Only the new buffers move in the legalization.
+# With ELECTRICAL_RESIZE at 1, a driver over the limit, or driving an output
+# port that is, takes the strong buffer of its own threshold voltage
+# (DRIVER_BUFFER with the flavour's suffix) if it is a weaker buffer. Any
+# other driver is left out, and its loads are listed in their own right. In
+# run T a BUFx2 drove the port ahb_hresp through 141 um of M7 at 327 ps.
+# With ELECTRICAL_RESIZE at 0 no cell is resized or moved.
+if {$::env(ELECTRICAL_RESIZE) ni {0 1}} {
+  error "electrical: ELECTRICAL_RESIZE is $::env(ELECTRICAL_RESIZE), not 0 or 1"
+}
+if {!$::env(ELECTRICAL_RESIZE)} {
+  foreach name $slow_drivers {
+    puts "electrical: driver $name left out of the slow loads"
+  }
+  set slow_drivers {}
+}
+foreach name [expr {$::env(ELECTRICAL_RESIZE) ? $guided_nets : {}}] {
+  set net [sta::sta_to_db_net [get_nets $name]]
+  if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
+    set driver_name [get_full_name [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+    if {$driver_name ni $slow_drivers} {
+      lappend slow_drivers $driver_name
+    }
+  }
+}
+set touched {}
+foreach name $slow_drivers {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "electrical: input port $name left out of the slow drivers"
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master -> drive vt] || $drive >= 12} {
+    puts "electrical: driver $name ($master) left out of the slow drivers"
+    continue
+  }
+  set strong $::env(DRIVER_BUFFER)_$vt
+  replace_cell [get_cells -of_objects $pin] $strong
+  lappend touched $inst
+  puts "electrical: driver $name, $master becomes $strong"
+}
+
+# An input port's load that is a buffer is moved to the row nearest the
+# port, in the port's column, where it stands more than PORT_LOAD_UM farther
+# from the port than that. The ports on the north and south edges reach the spine
+# over the channels between slices, and in run T two of their buffers stood
+# 23 and 20 um down in the spine, their nets 166 um long at 339 and 327 ps.
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [$row getBBox]
+}
+set moved 0
+foreach name [expr {$::env(ELECTRICAL_RESIZE) ? $guided_nets : {}}] {
+  set net [sta::sta_to_db_net [get_nets $name]]
+  if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+    continue
+  }
+  set load [lindex [$net getITerms] 0]
+  set inst [$load getInst]
+  if {![regexp {^BUFx} [[$inst getMaster] getName]] || $inst in $touched} {
+    continue
+  }
+  lassign [pin_center [lindex [$net getBTerms] 0]] px py
+  lassign [pin_center $load] lx ly
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach box $rows {
+    if {$px < [$box xMin] || $px > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set x [expr {max([$box xMin], min($px - $width / 2, [$box xMax] - $width))}]
+      set best [list $distance $x [$box yMin]]
+    }
+  }
+  if {$best eq ""} {
+    error "electrical: no row under the column of port [$net getName]"
+  }
+  lassign $best - tx ty
+  set now [expr {abs($lx - $px) + abs($ly - $py)}]
+  set then [expr {abs($tx + $width / 2 - $px) + abs($ty - $py)}]
+  if {$now - $then > $::env(PORT_LOAD_UM) * $dbu} {
+    $inst setLocation $tx $ty
+    lappend touched $inst
+    incr moved
+    puts [format "electrical: %s moved %.2f um nearer its port %s" [$inst getName] [expr {($now - $then) / double($dbu)}] [$net getName]]
+  }
+}
+puts "electrical: $moved port loads moved"
+
+# Only the new, resized and moved cells move in the legalization.
 foreach inst $fixed_cells {
-  $inst setPlacementStatus LOCKED
+  if {$inst ni $touched} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
 foreach inst $fixed_cells {
@@ -223,15 +324,17 @@ foreach inst $fixed_cells {
 }
 check_placement -verbose
 
-# The nets on both sides of every new buffer are routed again. The buffers'
-# names may carry a suffix.
+# The nets on every pin of a new, resized or moved cell are routed again.
+# The new buffers' names may carry a suffix.
 set rerouted 0
 set new_cells 0
 foreach inst [$block getInsts] {
-  if {![string match electrical_buffer_* [$inst getName]]} {
-    continue
+  if {[string match ${prefix}_buffer_* [$inst getName]]} {
+    incr new_cells
+    lappend touched $inst
   }
-  incr new_cells
+}
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -244,7 +347,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "electrical: $new_cells buffers, wires of $rerouted nets destroyed"
+puts "electrical: $new_cells buffers, [expr {[llength $touched] - $new_cells}] cells resized or moved, wires of $rerouted nets destroyed"
 global_route -end_incremental
 
 # upper-layer guides for the two-pin nets
@@ -451,10 +554,8 @@ if {$mode ne "hold"} {
       add_near [$bterm getBBox]
     }
   }
-  foreach inst [$block getInsts] {
-    if {[string match electrical_buffer_* [$inst getName]]} {
-      add_near [$inst getBBox]
-    }
+  foreach inst $touched {
+    add_near [$inst getBBox]
   }
 
   foreach net [$block getNets] {
@@ -523,16 +624,16 @@ if {$mode ne "hold"} {
 }
 
 stage_time detailed_route
-detailed_route -output_drc $build/reports/11_electrical_drc.rpt -verbose 1 \
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
 
 stage_time antennas
 if {[check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $build/reports/11_electrical_drc.rpt -verbose 1 \
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
 }
-check_antennas -report_file $build/reports/11_electrical_antennas.rpt
+check_antennas -report_file $build/reports/${stage}_antennas.rpt
 
 # The held nets get their own wires and guides back.
 stage_time restore
