@@ -120,8 +120,8 @@ a copy of the RTL with the fault put back, which is not kept.
      - The slice SDC sets 700 ps. The slice keeps 378 ps to its port
        flops.
      - ``make flat-timing`` at SS, TT and FF on the routed levels: paths
-       into the slices keep +103.4 ps of setup at SS, paths out of them
-       +255.8 ps (run T; run P +71.3 and +214.8 ps)
+       into the slices keep +104.1 ps of setup at SS, paths out of them
+       +261.6 ps (run V; run T +103.4 and +255.8 ps)
    * - R15
      - The odd-even merge pruned to two outputs keeps six levels, about
        1.7 ns at SS.

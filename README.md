@@ -28,7 +28,7 @@ intent) and the review table `design_review.rst`.
 | `make top-congestion-picture` | congestion map of the top's global route |
 | `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again |
 | `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the electrical stage reads it |
-| `make top-electrical` | slew and capacitance repair on the swap database: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the final stage reads it |
+| `make top-electrical` | slew and capacitance repair on the swap database in two passes: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the second pass reads the first's extracted routes and also resizes weak buffers driving slow nets or output ports and moves input ports' load buffers to the row nearest the port; the final stage reads the second pass |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
@@ -50,14 +50,14 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` on the flow of commit 155f9c7, which
 signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
 RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run T at commit
-860e275 on the signed-off slice, through the routing ECO, the
-threshold-voltage swaps and the electrical stage), 493.78 x 336.96 um: two rows of four
+south edge, signals on M2 to M5. The routed top (`make top-route`, run V at commit
+d3c98c7 on the signed-off slice, through the routing ECO, the
+threshold-voltage swaps and both passes of the electrical stage), 493.78 x 336.96 um: two rows of four
 slices, the lower row mirrored, and the always-on spine between them,
 signals on M2 to M7, the core 5.184 um back from the west and east edges
 for the bus pins, the bus pockets at 40% of their rows, and the switched
 grid 5.184 um back from the north and south pins. Its ECO's and its
-electrical stage's detailed routes end with no marker. The picture is
+electrical passes' detailed routes end with no marker. The picture is
 written by the final stage (`flow/common/final_picture.tcl`).
 
 ## RTL freeze
@@ -94,10 +94,10 @@ review or a failing test.
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
-| top, extracted (flow's own report) | setup and hold met | setup +5.9 ps at SS, hold +0.9 ps (run T, final stage; runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits 860e275, 9236ae9 and 23c3653 |
-| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 27 checks pass, slack among them (setup +5.9 ps at SS and hold +0.9 ps at FF, met in both modes at SS, TT and FF), drc, lvs, power 119.4 mW, ir 1.20%; 10 slew violators at SS, capacitance passing; mutants 25 of 30 (run T; run P 74 slews and one capacitance) | `signoff run signoff/top.toml -j 12`, run T at commit 860e275 (runs M and P at 9236ae9 and 23c3653) |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.7 ps at FF), port registers up to +30.2 ps from the mean at SS and +23.5 ps at FF, slices' flops within 17.9 ps of the top's mean (run T; run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits 860e275 and 23c3653 |
-| top electrical repair after routing | no slew or capacitance violator | not reached: sign-off finds 10 slews at SS (6 at TT, 4 at FF) and the capacitance passing (run T: ports' two-pin nets guided on M6 and M7, others buffered, old wires kept; run P before it 74 slews and one capacitance); guiding every two-pin net did not converge (runs O, Q and R); runs N and S left 8 new buffers with undriven inputs, fixed at 860e275 | `make top-electrical`, commits 8671e7e, 9751def and 860e275 |
+| top, extracted (flow's own report) | setup and hold met | setup +5.7 ps at SS, hold +0.6 ps (run V, final stage; run T +5.9 and +0.9 ps, runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits d3c98c7, 860e275, 9236ae9 and 23c3653 |
+| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
+| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
+| top electrical repair after routing | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -123,15 +123,26 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   fails them.
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
-  sign-off run (run T at commit 860e275, on the signed-off slice, 32 min
-  at 12 cores, as run P's at 23c3653 before it) ends SIGNOFF OPEN: slack, routing, drc, lvs, clocks,
+  sign-off run (run V at commit d3c98c7, on the signed-off slice, 46 min
+  at 12 cores, as run T's at 860e275 before it) ends SIGNOFF OPEN: slack, electrical, routing, drc, lvs, clocks,
   levels, lock, size, placement, design, structure, bench, grid, macros,
   equiv, coverage, crossings, parasitics, corners, gatesim on the final
   netlist, power, ir, exceptions, constrained, sdc, rtl and goals pass,
-  and electrical, mutants and record are open on their rows of
-  `signoff/pending`.
+  and mutants and record are open on their rows of `signoff/pending`.
+- The top's electrical check passes (run V): no pin over the slew limit
+  and no driver over its capacitance in either mode at SS, TT and FF, the
+  worst slew 304.5 ps at SS against 320 ps. The electrical stage runs
+  twice. The first pass, run T's rule, routes the ports' two-pin nets
+  again on M6 and M7 by guides of their own and buffers other slow nets
+  midway. The second reads the first's extracted routes and mends what
+  they left: it buffered the six spine nets whose buffer halves had
+  detoured, resized eight port drivers from BUFx2 to BUFx12f and moved the
+  loads of two input ports into the spine's top row under their ports.
+  Both keep every other wire. Resizing and moving in the first pass as
+  well (run U) rerouted 116 nets and cost 49 ps of setup, so only the
+  second pass does it (top route record, eleventh pass).
 - The top meets setup and hold in sign-off in both modes at SS, TT and FF
-  (runs M, P and T). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
+  (runs M, P, T and V). The threshold-voltage stage (`make top-vt`, commit 9236ae9)
   gives the 1,618 LVT and RVT cells on run L's failing paths SLVT twins
   with the same footprint, so no wire changes, and 34 cells on failing
   hold paths slower ones. Setup went from -80.6 to +5.6 ps at SS in the
@@ -157,12 +168,12 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - The slice's sign-off passes in main's build too (`signoff run
   signoff/slice.toml`, SIGNOFF PASS with 28 checks), which the top's
   levels check reads.
-- Flat timing agrees with sign-off. `make flat-timing` on run T's final
-  netlists and SPEFs (and on runs M and P before it) passes at every corner
-  and mode with setup +5.9 ps at SS and hold +0.9 ps at FF (run P: +5.6 and
-  +0.7 ps, sign-off's own figures); paths into the slices keep +103.4 ps of
-  setup at SS and +25.7 ps of hold at FF, paths out of them +255.8 ps and
-  +22.6 ps (run P: +71.3, +25.5, +214.8 and +22.1 ps). Its port budgets now
+- Flat timing agrees with sign-off. `make flat-timing` on run V's final
+  netlists and SPEFs (and on runs M, P and T before it) passes at every corner
+  and mode with setup +5.7 ps at SS and hold +0.6 ps at FF, sign-off's own
+  figures; paths into the slices keep +104.1 ps of
+  setup at SS and +25.5 ps of hold at FF, paths out of them +261.6 ps and
+  +22.9 ps (run T: +103.4, +25.7, +255.8 and +22.6 ps). Its port budgets now
   count from core_clk's mean arrival at the top's own registers, which is
   how sign-off takes the mean with the slices as hardened blocks (529.5 ps
   at SS in both); over the slices' flops as well the mean was 555.4 ps, and
@@ -178,9 +189,9 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   bus pin (735 before, 698 of them at the pins), and the spine's VSS now
   joins the slice rows' on M9 at 96 straps, where before it met them only
   through one M5 strap (top route record, fifth pass).
-- The top's clock tree balances the slices' flops within 17.9 ps of the
-  top's mean and its port registers within 30.2 ps at SS (target 33 ps),
-  checked by `make top-clock-report` on run T (17.1 and 30.3 ps on run P). The one port register that
+- The top's clock tree balances the slices' flops within 18.3 ps of the
+  top's mean and its port registers within 30.4 ps at SS (target 33 ps),
+  checked by `make top-clock-report` on run V (17.9 and 30.2 ps on run T). The one port register that
   run M had at +34.5 ps came within the target once its leaf buffer took
   its SLVT twin in the swap stage (top route record, ninth pass).
 - Review cases R18, R19, R21, R22 and R23 are each shown by a run that
@@ -201,24 +212,12 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
-- Top (run T, commit 860e275, on the signed-off slice): sign-off finds
-  10 pins over the slew limit at SS (6 at TT, 4 at FF), worst
-  `electrical_buffer_2431383/A` at 479.5 ps against 320 ps, and the
-  capacitance passes. Run P, which the final stage read before, had 74
-  slews at SS, the worst on north-edge ports whose nets ran 143 um on M3
-  down the channels between slices, and one capacitance 0.02 fF over. The
-  electrical stage (`make top-electrical`) now routes the ports' two-pin
-  nets again on M6 and M7 by guides of their own, buffers the other
-  nets midway to their far loads, and keeps the other wires. Six of the
-  ten left are the inputs of such buffers on the spine's long two-pin
-  nets, whose halves detour on M2 to M5 in the crowded spine rows. Guiding
-  those nets as well did not converge: rerouting every net gave 23 slews
-  and setup -25.3 ps (run O), keeping the wires stalled the router for 44
-  minutes in one worker (run Q), and holding the other nets as special
-  wiring left about 13,500 markers in the spine (run R). The next step is
-  a floorplan with the north and south ports over the spine's edges
-  rather than over the channels between slices. The layouts are on the
-  trial outline, not yet on the derived one.
+- Top (run V, commit d3c98c7, on the signed-off slice): the whole
+  sign-off run is open on the mutant score (below) and on the record,
+  which takes the top's figures only from a run that passes. Setup
+  (+5.7 ps at SS) and hold (+0.6 ps at FF) are met with little to spare,
+  and the worst slew stands 15.5 ps under its limit. The layouts are on
+  the trial outline, not yet on the derived one.
 - The top's mutant score (25 of 30, commit 07b8714) is under its bar of
   26. Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
   4 ns, slower than fab_clk. The other five change nothing at the ports
@@ -255,6 +254,6 @@ row of `signoff/pending`.
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 860e275 (top run T, the database the
+last brought up to date at commit d3c98c7 (top run V, the database the
 final stage reads, and its whole sign-off run) and 155f9c7 (slice); the
 electrical stage's runs Q and R are those of commit 9751def.

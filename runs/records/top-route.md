@@ -1362,3 +1362,95 @@ drop 1.20% (VSS). The capacitance passes at every corner. `make
 flat-timing` on run T's netlists and SPEFs passes: setup +5.9 ps at SS
 and hold +0.9 ps at FF, into the slices +103.4 and +25.7 ps, out of them
 +255.8 and +22.6 ps. The final stage reads run T at the top of main.
+
+## Eleventh pass: a second electrical pass (runs U and V)
+
+Run T's ten slews at SS were of three kinds. Six were inputs of the
+first pass's buffers on the spine's two-pin nets, each driven by a BUFx3
+over a route two to three times its 74 to 80 um span (net25523: 210 um
+on M2 to M7, 39 fF). Two were the nets of the input ports
+`ahb_hwdata[12]` and `[24]`, already on M7, 166 um down to buffers 20
+and 23 um below the spine's top row. One was the port driver `output34`,
+a BUFx2 driving `ahb_hresp` through 141 um of M7. In a probe on run T's
+final database and SPEF, with only the six BUFx3 drivers swapped for
+BUFx12f and no wire changed, the worst fell from 479.5 to 416.9 ps: the
+detoured wire, not the driver, holds those nets.
+
+The stage now runs twice (commit d3c98c7). The second pass reads the
+first's database with a SPEF extracted from it, and besides buffering
+what is still slow midway:
+- a driver over the limit, or the driver of an output port that is, is
+  resized to the BUFx12f of its own flavour when it is a weaker buffer;
+- an input port's load buffer that stands more than 5 um farther from
+  its port than the row nearest the port is moved into that row, in the
+  port's column, so that the port's net is no longer than the channel
+  between slices.
+Only the new, resized and moved cells move in the legalization, and the
+nets on their pins are routed again; the other wires are kept.
+
+Run U resized and moved in the first pass as well. That pass resized 27
+port drivers, moved 9 port loads and buffered 45 nets, 116 nets being
+routed again; its detailed route left 4,963, 409, 130, 4, 3, 3 and 0
+markers in 23 min. On its extracted routes the worst setup slack was
+-43.6 ps at SS (run T +5.9 ps), on the pop merge's paths through
+`place21566` (60.4 fF, 127 ps of wire) and `place22236` (59.1 fF,
+117 ps): two nets of the merge, which run T's routes left within the limits,
+detoured through the spine, and 31 pins stood within 5% of the slew limit, the
+worst at 511.5 ps. Its second pass listed 13 nets, buffered 11 and
+routed clean after 6 iterations (1,095 markers after the first), but its database was lost: the stage
+script was edited while the pass ran. The pass wrote its database,
+printed its last stage line and then stopped on an unset variable of
+the hold mode's restore code, which stood at that place in the edited
+file: OpenROAD reads the script as it runs it. The recipe's error then
+made make delete the pass's output. Nothing was
+measured on it. The first pass now keeps run T's rule, and only the
+second resizes and moves.
+
+Run V (commit d3c98c7) keeps run T's rule in the first pass, and that
+pass gave run T's database again: the same 83 nets, 45 buffers, and
+5,149, 378, 159, 1 and 0 markers. The second pass read it with setup
++5.9 ps and hold +0.9 ps on its own extraction and listed 20 nets with
+loads within 5% of the limit: ten ports' two-pin nets guided on M6 and
+M7 again, eleven nets buffered (the six spine nets among them), eight
+port drivers resized from BUFx2 to BUFx12f (`output34` among them) and
+the loads of `ahb_hwdata[12]` and `[24]` moved 41 and 47 um nearer
+their ports, into the spine's top row. 31 nets were routed again, and
+the detailed route left 2,330, 106, 44, 5, 5 and 0 markers in 25 min at
+12 threads, with no antenna violation.
+
+The final stage's report on run V, against run T:
+
+| Flow's final report | Run T | Run V |
+|---|---|---|
+| setup, SS / hold, FF | +5.9 / +0.9 ps | +5.7 / +0.6 ps |
+| port registers from core_clk's mean, SS / FF (`make top-clock-report`) | +30.2 / +23.5 ps | +30.4 / +24.1 ps |
+| slices' flops from the top's mean, SS | within 17.9 ps | within 18.3 ps |
+
+`signoff run signoff/top.toml -j 12` on run V (46 min, drc 39 of them),
+after its first run had found electrical passing and failed only on the
+pending row `top:electrical`, which nothing failed under any more; the
+row was taken out and the run started again:
+
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  gatesim      22 of 22 items passed, 340 s
+    PASS  electrical   13 of 13 items passed, 480 s
+    PASS  slack        36 of 36 items passed, 482 s
+    PASS  power        4 of 4 items passed, 543 s
+    PASS  ir           3 of 3 items passed, 747 s
+    PASS  lvs          7 of 7 items passed, 914 s
+    OPEN  mutants      1 of 2 items passed, 951 s
+    PASS  clocks       16 of 16 items passed, 1155 s
+    PASS  routing      6 of 6 items passed, 1291 s
+    PASS  drc          3 of 3 items passed, 2344 s
+    SIGNOFF OPEN top (not signed off): 28 passed; open: mutants, record; not applicable: frozen, antenna, rebuilt, faults
+
+No pin is over the slew limit at any corner in either mode: the worst
+is `u_pop_merge.took[20]_reg/SI` at 304.5 ps at SS (280.2 ps at TT,
+284.8 ps at FF), and the worst load 22.01 fF against 23.04 fF at FF.
+Setup is +5.747 ps at SS and hold +0.616 ps at FF
+(`u_pop_merge.fifo[350]_reg` to `fifo[325]_reg`), power 119.4 mW and the
+largest drop 1.20%. `make flat-timing` on run V's netlists and SPEFs
+passes: setup +5.7 ps at SS and hold +0.6 ps at FF, into the slices
++104.1 and +25.5 ps, out of them +261.6 and +22.9 ps. The final stage
+reads run V at the top of main, and the picture in the README is its
+own. The north and south ports stay where the floorplan puts them.
