@@ -202,7 +202,7 @@ At e61dcaf the six were taken again one by one against the mutated line of `muta
 
 Mutant 25 shows only when the core_clk half clears its acknowledge toggle after the fab_clk half, leaving a reset, has sampled it twice. With core_clk at 1.111 ns the clear always comes first, and three probes of 400 fab_clk resets each, of 0.05 to 4 ns at random phases and each followed by reads, gave the same answers with and without the mutant. `+test=fabreset` (07b8714) therefore runs core_clk at 4 ns, slower than fab_clk, and gives `fab_rst_n` pulses of 0.25 to 0.8 ns that start just after a core_clk edge and end just before a fab_clk edge, with a read dispatched before each release. That read may end with ERROR, and every other access must return what the register holds (Interface, Reset of one domain). The RTL passes in 780 cycles, and so do the synthesized and final netlists from three random starts and from all ones. `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 3` catches mutant 25 in this run (`BENCH FAIL fabreset cycle 51: read of 0x000 (size 2) read 0x00000000, expected 0x53485001`) and gives 25 of 30 with 1 proved equivalent, 16 of 20 in control logic and the coverage as before. The same run fails on the RTL itself with core_clk at 6 or 8 ns, so the handshake's reset holds only while core_clk is faster than about two fab_clk cycles, which the specification does not say. Traces of every pop, `pwr_req` edge and AHB response of the ten other runs are identical with each of the other five survivors and without them, as the reasons above expect.
 
-At 568ec29 a copy of the top's configuration with `patience = 16` in place of 4 (not committed) was run with `--only lock,design,bench,coverage,mutants -j 12` in a folder of its own. It gave the same 25 of 30 with 1 proved equivalent: the proofs of survivors 4, 8, 9 and 20 ran under the same 20 s CPU limit as before and left empty logs, and that of 16 found a difference at the cut-out macro's write clock pin. The proof's budget does not follow `patience`, so more time is no way to the bar either.
+At 568ec29 a copy of the top's configuration with `patience = 16` in place of 4 (not committed) was run with `--only lock,design,bench,coverage,mutants -j 12` in a folder of its own. It gave the same 25 of 30 with 1 proved equivalent: the proofs of survivors 4, 8, 9 and 20 ran under the same 20 s CPU limit as before and left empty logs, and that of 16 ended SATISFIABLE in a combinational check, the macro being cut out. The proof's budget does not follow `patience`, so more time is no way to the bar either.
 
 ### Pair order of the pop merge
 
