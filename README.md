@@ -216,10 +216,14 @@ row of `signoff/pending`.
   sign-off run is open on the mutant score (below) and on the record,
   which takes the top's figures only from a run that passes. Setup
   (+5.7 ps at SS) and hold (+0.6 ps at FF) are met with little to spare,
-  and the worst slew stands 15.5 ps under its limit. The layouts are on
-  the trial outline, not yet on the derived one.
-- The top's mutant score (25 of 30, commit 07b8714) is under its bar of
-  26. Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
+  and the worst slew stands 15.5 ps under its limit. The electrical
+  stage's second pass is its last: a rebuild whose routes leave a slew
+  over the limit after it needs another pass or its own fix. The layouts
+  are on the trial outline, not yet on the derived one.
+- The top's mutant score (25 of 30, commit 07b8714, and the same in run
+  V's whole run and in CI at 568ec29) is under its bar of 26. The check's
+  proofs keep a 20 s CPU limit whatever the configuration's `patience`
+  (a run at 16 gave the same score). Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
   4 ns, slower than fab_clk. The other five change nothing at the ports
   that the specification fixes (two move a pop or the end of `DRAIN` by a
   few cycles), so no better test reaches the bar with this draw. The
