@@ -68,20 +68,29 @@ include flow/xcheck.mk
 include flow/flat.mk
 
 # sign-off of every level from a clean checkout
-# The slice is built to its GDS and views first, because the top reads
-# them, then the top to its GDS. Each level's sign-off run and the
-# project's own checks run even when an earlier one fails, and the target
-# fails if any of them did.
+# One make run with -k builds the slice to its GDS and views, the top from
+# them to its GDS, both sign-off runs and the project's own checks, each as
+# soon as what it reads is built: the top's synthesis, the RTL checks and
+# the slice's sign-off run and scan checks run beside the slice's and the
+# top's layout stages. A failed step stops only the steps that read its
+# result, and the target fails if any step did. The jobs and the cores of
+# each sign-off run are pinned; at the settings below the runs take at most
+# about 15 threads at once (the top's detailed route and electrical stages
+# take 12).
 SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SLICE_CORES ?= 2
+SIGNOFF_TOP_CORES ?= 8
+signoff_env := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+
+.PHONY: signoff-slice-run signoff-top-run
+signoff-slice-run: slice-route
+	$(signoff_env) signoff run -j $(SIGNOFF_SLICE_CORES) signoff/slice.toml
+signoff-top-run: top-route
+	$(signoff_env) signoff run -j $(SIGNOFF_TOP_CORES) signoff/top.toml
 
 signoff:
-	$(MAKE) slice-route
-	$(MAKE) top-route
-	status=0; \
-	signoff run signoff/slice.toml || status=1; \
-	signoff run signoff/top.toml || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
-	exit $$status
+	$(MAKE) -k -j$(SIGNOFF_JOBS) slice-route top-synth signoff-slice-run top-route signoff-top-run $(SIGNOFF_OWN_CHECKS)
 
 # the checks of every landing
 .PHONY: ci

@@ -7,12 +7,15 @@ FLAT_TOP_SPEF ?= $(TOP_DIR)/12_final.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/12_final.v
 FLAT_SLICE_SPEF ?= $(SLICE_DIR)/12_final.spef
 FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_FF
+# the databases whose stages write the netlists and SPEF above, so that a
+# parallel make runs the sessions only after them
+FLAT_DATABASES ?= $(TOP_DIR)/12_final.odb $(SLICE_DIR)/12_final.odb
 
 .PHONY: flat-timing
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).summary)
 	$(PYTHON) scripts/flat_judge.py $(FLAT_DIR) $(FLAT_SESSIONS) | tee $(FLAT_DIR)/judge.txt
 
-$(FLAT_DIR)/stamps/flat.sha: FORCE
+$(FLAT_DIR)/stamps/flat.sha: $(FLAT_DATABASES) FORCE
 	$(call stamp,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) constraints/top.func.sdc constraints/top.shift.sdc flow/flat_timing.tcl,)
 
 $(FLAT_DIR)/%.summary: $(FLAT_DIR)/stamps/flat.sha
