@@ -88,3 +88,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | electrical stage, resizing and moving in both passes (run U) | working tree before d3c98c7 | `make top-electrical` | first pass: 27 port drivers resized, 9 port loads moved, 45 nets buffered, 116 nets routed again, clean after 7 iterations in 23 min; on its extraction setup -43.6 ps at SS (two pop-merge nets detoured, 127 and 117 ps of wire) and 31 pins within 5% of the slew limit; second pass clean in 25 min, its database lost (script edited while it ran) | the first pass keeps run T's rule; only the second resizes and moves ([record](records/top-route.md), eleventh pass) |
 | top run V: two electrical passes, whole sign-off | d3c98c7 | `make top-electrical top-route top-clock-report`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | first pass equal to run T's; second: 20 nets listed, 11 buffered, 10 guided, 8 drivers to BUFx12f, 2 port loads moved, clean after 6 iterations in 25 min; SIGNOFF OPEN in 46 min, 28 checks pass with electrical (worst slew 304.5 ps at SS), slack +5.7 / +0.6 ps, clocks, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30, record; flat timing passes | the top's electrical check closes; the final stage reads the second pass ([record](records/top-route.md), eleventh pass) |
 | CI on a clean checkout | 568ec29, a07318f | `.ci/run` with an empty HOME | 10 of 10 steps pass in about 15 min, both times | the two-pass electrical stage and run V's records hold in CI; the next commit adds only this entry |
+| CI on a clean checkout | 0b7e68f | `.ci/run` with an empty HOME, on a replaced machine with an empty build folder | 10 of 10 steps pass in 15 min (slice function 224 s, top function 652 s with mutants open as listed) | the parallel `make signoff` and the flat timing's new prerequisites leave CI as it was |
