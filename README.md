@@ -107,6 +107,13 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
 - Function at both levels: `signoff run --only lock,design,bench` passes
   all ten testbench runs against the reference model
   (`model/shp_model.py`), and coverage passes at both levels.
+- `make signoff` from a clean checkout of commit 0b7e68f (empty build
+  folder and HOME) rebuilt both levels to GDS and ran both sign-off runs
+  and the own checks in 386 min: the slice SIGNOFF PASS with its record
+  (19 of 19 figures equal), the top SIGNOFF OPEN on mutants and record
+  alone with run V's figures, flat timing, clock report, scan shift
+  simulations, xcheck, rtl-equiv and upf-check passing, and the outline
+  as before ([record](runs/records/make-signoff.md)).
 - The slice is signed off: `signoff run signoff/slice.toml --record` on
   the slice that the flow of commit 155f9c7 builds (in a build folder of its
   own) says SIGNOFF PASS with 27 checks, and its figures stand in
@@ -246,9 +253,11 @@ row of `signoff/pending`.
   the slice 43,799 against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
   buffer part of its fix cannot be told apart at the ports.
-- `make signoff` (every level from a clean checkout) has not been run
-  whole: both levels were built stage by stage from an empty build
-  folder, and the top's sign-off run and own checks were run one by one.
+- `make signoff` takes about six and a half hours (386 min at commit
+  0b7e68f): the top waits for the slice's final views, and the routing
+  ECO routes every net of the top again after its first detailed route.
+  Its exit status is 0 whatever the verdicts, since `signoff run`
+  returns 0 on SIGNOFF OPEN: read the SIGNOFF lines of its log.
 - The routing ECO's incremental mode extracts the routes and then routes
   the changed nets on the same database, whose wires extraction has
   rewritten; that is the likely cause of its connectivity breaks on run
@@ -258,6 +267,7 @@ row of `signoff/pending`.
   would rebuild the routed slice. The two share their first lines.
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit d3c98c7 (top run V, the database the
+last brought up to date at commit 0b7e68f (`make signoff` from a clean
+checkout, which repeated run V's figures), d3c98c7 (top run V, the database the
 final stage reads, and its whole sign-off run) and 155f9c7 (slice); the
 electrical stage's runs Q and R are those of commit 9751def.

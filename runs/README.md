@@ -89,3 +89,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top run V: two electrical passes, whole sign-off | d3c98c7 | `make top-electrical top-route top-clock-report`, `signoff run signoff/top.toml -j 12`, `make flat-timing` | first pass equal to run T's; second: 20 nets listed, 11 buffered, 10 guided, 8 drivers to BUFx12f, 2 port loads moved, clean after 6 iterations in 25 min; SIGNOFF OPEN in 46 min, 28 checks pass with electrical (worst slew 304.5 ps at SS), slack +5.7 / +0.6 ps, clocks, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30, record; flat timing passes | the top's electrical check closes; the final stage reads the second pass ([record](records/top-route.md), eleventh pass) |
 | CI on a clean checkout | 568ec29, a07318f | `.ci/run` with an empty HOME | 10 of 10 steps pass in about 15 min, both times | the two-pass electrical stage and run V's records hold in CI; the next commit adds only this entry |
 | CI on a clean checkout | 0b7e68f | `.ci/run` with an empty HOME, on a replaced machine with an empty build folder | 10 of 10 steps pass in 15 min (slice function 224 s, top function 652 s with mutants open as listed) | the parallel `make signoff` and the flat timing's new prerequisites leave CI as it was |
+| `make signoff` from a clean checkout | 0b7e68f | `make signoff` in a fresh clone with an empty build folder and HOME | 386 min: slice SIGNOFF PASS (27 checks, record 19 of 19 equal); top stages repeat runs L and V marker for marker, top SIGNOFF OPEN (27 pass, open mutants 25 of 30 and record), setup +5.747 / hold +0.616 ps, 119.4 mW, drop 1.20%; flat timing, clock report, scan shift, xcheck, rtl-equiv and upf-check pass; outline unchanged | every result rebuilds from committed files; the whole target needs about 6.5 h ([record](records/make-signoff.md)) |
