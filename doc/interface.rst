@@ -113,20 +113,24 @@ Tick
 
 ``tick`` is 0 in the first cycle after the ``core_clk`` domain reset ends
 and advances every 16 cycles. The cycle in which it advances is cycle 0 of
-the tick. Group g gains its rate in cycle g of every tick. The slices see
-``tick_now`` and ``grp_eligible`` 3 cycles after the top's own registers.
+the tick. The reset ends at the second rising edge of ``core_clk`` that
+samples ``core_rst_n`` high, and that edge begins cycle 0 of tick 0. Group
+g gains its rate in cycle g of every tick. The slices see ``tick_now`` and
+``grp_eligible`` 3 cycles after the top's own registers.
 
 Debit ports
 ~~~~~~~~~~~
 
 Both ports may offer debits for any queue in any cycle, also two for one
-queue, one VF or one group. Port 0's debit counts as earlier than port
-1's where both are accepted in one cycle. Each accepted debit charges its
-queue, the queue's VF and the named group, in that order per port, and
-returns the queue in exactly one pop. A debit for a queue that already owes
-a pop only charges and coalesces into that pop. A debit is never lost and
-never refused once accepted, also across a power-down command; the power
-sequence drains it first.
+queue, one VF or one group. Each port's debits reach their slice in the
+order of acceptance, and the two ports' debits reach one slice in either
+order. Of two debits of one queue on different ports, either may open the
+pop and so name the group on which it is held. Each accepted debit charges
+its queue, the queue's VF and the named group, and returns the queue in
+exactly one pop. A debit for a queue that already owes a pop only charges
+and coalesces into that pop. A debit is never lost and never refused once
+accepted, also across a power-down command; the power sequence drains it
+first.
 
 Where two requests meet, the outcome is as follows:
 
@@ -135,16 +139,21 @@ Where two requests meet, the outcome is as follows:
   either coalesces into that pop or opens the next one. In both cases the
   queue is not sent while its own bucket is negative after refill.
 * A configuration write and a debit to one queue take effect in the order
-  in which they reach the slice. The tick at which a write lands depends
-  on the AHB crossing.
+  in which they reach the slice. Where they reach it in the same cycle,
+  the configuration write takes effect first. The tick at which a write
+  lands depends on the AHB crossing.
 * A ``GROUP_TOKENS`` write takes the written value, and the charges and
   the refill of that group in the same cycle are applied to it.
 
 Pop ports
 ~~~~~~~~~
 
-Pops of all slices leave oldest due first. The age of a pop is the current
-tick less its due, modulo 2\ :sup:`16`. Ties go to the lower slice. A pop
+Each cycle ``pop0`` takes the oldest head of the top's merge FIFOs, one a
+slice, and ``pop1`` the older of the next-oldest head and the entry behind
+``pop0``. The age of a pop is the current tick less its due, modulo
+2\ :sup:`16`. Ties go to the lower slice. A slice passes its pops into its
+FIFO one a cycle under credit, so a pop still inside its slice or behind
+the head of its FIFO can leave after a younger pop of another slice. A pop
 is sent no earlier than the tick at which the queue's bucket and its VF's
 bucket are both non-negative (after lazy refill), and its group is
 eligible, except in the drain of a power-down, where every owed pop is
@@ -177,8 +186,9 @@ reset, and when a waiting indirect access is cut off by a slice reset.
 Registers
 ---------
 
-Offsets are byte addresses. RO registers ignore writes. W1C bits are
-cleared by writing 1.
+Offsets are byte addresses. Bits outside the listed fields read 0 and
+ignore writes. RO registers ignore writes. W1C bits are cleared by
+writing 1.
 
 .. list-table::
    :header-rows: 1
@@ -221,22 +231,25 @@ cleared by writing 1.
      - RW
      - [11:0] index, [17:16] select: 0 queue (index = queue), 1 VF
        (index[7:0] = slice[2:0], VF[4:0]), 2 slice counters
-       (index[2:0] = slice).
+       (index[2:0] = slice), 3 reserved. Index bits that the select does
+       not use are stored and read back but take no part in the access.
+       Reset 0.
    * - 0x104
      - ``IND_CMD``
      - WO
-     - Write 0 to read, 1 to write the entry that ``IND_ADDR`` names. The
-       transfer waits until the slice has answered. It ends with ERROR
-       while the slices are not ON, and when a slice reset cuts it off.
+     - [0]: 0 reads, 1 writes the entry that ``IND_ADDR`` names. Other
+       bits are ignored. Reads 0. The transfer waits until the slice has
+       answered. It ends with ERROR when the select is 3, while the slices
+       are not ON, and when a slice reset cuts it off.
    * - 0x108
      - ``IND_DATA_LO``
      - RW
      - Bits [31:0] of the entry, written before a write command and loaded
-       by a read command.
+       by a read command. Reset 0.
    * - 0x10C
      - ``IND_DATA_HI``
      - RW
-     - Bits [63:32] of the entry.
+     - Bits [63:32] of the entry. Reset 0.
    * - 0x200
      - ``DEBIT_COUNT``
      - RO
@@ -272,10 +285,11 @@ Entry formats of the indirect access:
 A configuration write to a queue that owes a pop sets its ``recheck``, so
 the pop is evaluated again with the new values.
 
-A queue or VF bucket that has not been written for 16,384 ticks can be
-rewritten by the slice's scrub, which refills it to the current tick and
-sets the stamp. The bucket's value after refill to any later tick is not
-changed by this.
+The slice's scrub refills a queue or VF bucket to the current tick and
+sets its stamp when no operation has written the bucket between two
+successive passes of the sweep, which are at least about 4,000 ticks apart
+(Specification, Scrub). The bucket's value after refill to any later tick
+is not changed by this.
 
 Power states
 ~~~~~~~~~~~~
@@ -309,7 +323,7 @@ Power states
      - ``ISOLATE``
      - 
    * - 7
-     - ``SLEEP``: slice reset, then clocks stopped and inputs held low
+     - ``SLEEP``: slice reset and inputs held low, then clocks stopped
      - 
 
 After a ``core_clk`` domain reset the controller is in ``OFF`` with
@@ -317,9 +331,11 @@ After a ``core_clk`` domain reset the controller is in ``OFF`` with
 
 ``WAKE`` ends when every slice reports ``init_done``. ``DRAIN`` ends once
 both skid buffers are empty, every debit and pop credit has returned, and
-every slice then reports ``idle``. ``ISOLATE`` lasts 4 cycles. ``SLEEP``
-holds the slice reset for 16 cycles with the clocks running, then stops
-the slice clocks, and the controller enters ``OFF`` with ``pwr_req`` low.
+every slice then reports ``idle``. ``ISOLATE`` lasts one cycle. At the
+start of ``SLEEP`` the input clamps close, which asserts the slice reset
+and holds every slice input low. The slice clocks run for the first 15
+cycles of ``SLEEP``, and after 17 cycles the controller enters ``OFF``
+with ``pwr_req`` low.
 
 A power-up command in ``OFF`` does not raise ``pwr_req`` until the
 synchronized ``pwr_good`` has been seen low, because the regulator may
@@ -421,8 +437,8 @@ Every slice port is registered inside the slice. All are on ``core_clk``
      - out
      - 1
      - High once the state and VF RAMs are initialized after reset (128
-       cycles, every queue and VF unshaped with rate 0 and tokens 0).
-       Debits are taken only after it.
+       cycles). Every field of every queue and VF entry is then 0, burst,
+       VF number and stamp included. Debits are taken only after it.
    * - ``scan_enable``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4

@@ -80,9 +80,9 @@ Parameters
    * - Quotient limit
      - 65,535 ticks
      - 16-bit quotient
-   * - Scrub age
-     - 16,384 ticks
-     - A stamp this old is rewritten
+   * - Scrub period
+     - 8,192 ticks
+     - One sweep of 512 queues and 32 VFs
 
 Units and buckets
 -----------------
@@ -207,7 +207,7 @@ Debit pipeline
 * a debit from the input FIFO,
 * a refresh, which is a debit of length 0 that re-evaluates a queue,
 * a configuration access from the top,
-* a scrub, which rewrites a stale stamp.
+* a scrub, which refills a queue or VF bucket and renews its stamp.
 
 An operation reads the state bank and then the VF RAM, refills both
 buckets, subtracts the length from both and writes both back. Back-to-back
@@ -247,7 +247,7 @@ write-back.
      - Write the entry, stamp the tick
      - Write the entry, stamp the tick, set ``recheck``
    * - Scrub
-     - Refill and stamp if the stamp is 16,384 ticks old or more
+     - Refill and stamp, unless written since the previous sweep
      - Same
 
 Every accepted debit is returned in exactly one pop. Debits to a queue
@@ -326,15 +326,23 @@ Scrub
 ~~~~~
 
 A stamp is 15 bits, so a bucket left alone for 2\ :sup:`15` ticks
-(583 us) would refill wrongly. The scrub walks the 512 local queues, and
-with queue ``q`` it also visits VF ``q[4:0]``. It rewrites a bucket whose
-stamp is at least 16,384 ticks old, after refilling it. A scrub round
-starts every 8,192 ticks. It takes cycles in which the input FIFO is empty
-and no refresh is waiting. If the round is not complete 4,096 ticks after
-its start, one cycle in 64 is taken for it until it is. The round then ends
-within 4,096 + 2,048 ticks, so a stamp is at most 16,384 + 8,192 + 6,144 =
-30,720 ticks old, below 32,768. A scrub never changes a bucket's value after
-refill to a later tick, and no case shorter than 16,384 ticks sees one.
+(583 us) would refill wrongly. A scrub sweep starts each time bit 12 of the
+slice's tick falls, every 8,192 ticks, and passes queues 0 to 511 and then
+VFs 0 to 31. It skips a bucket that any operation, a scrub included, has
+written since the previous sweep passed it. Every other bucket is refilled
+to the current tick and written back with a new stamp. A slice reset marks
+every bucket as written.
+
+The sweep takes cycles in which no refresh, configuration access or debit
+is ready, and it pauses while ``flush`` is high. Once bit 12 of the tick is
+set, 4,096 ticks after the start, the sweep goes ahead of debits in every
+cycle until it ends, at most 544 cycles (34 ticks) later when no refresh
+or configuration access intervenes. Two successive passes over one bucket
+are therefore at least about 4,000 ticks apart, and a bucket left alone is
+rewritten by every second sweep, at most about
+2 x 8,192 + 4,096 + 34 = 20,514 ticks after its last write, below the
+32,768 ticks that a stamp can span. A scrub never changes a bucket's value
+after refill to a later tick.
 
 Drain
 ~~~~~
@@ -438,11 +446,11 @@ driven by ``shp_power_ctrl`` from ``POWER_CMD`` writes and the synchronized
        slice then reports ``idle``, to ``ISOLATE``
    * - ``ISOLATE``
      - Clamps hold every slice output at 0.
-     - After 4 cycles, to ``SLEEP``
+     - After one cycle, to ``SLEEP``
    * - ``SLEEP``
-     - Slice reset for 16 cycles, then slice clocks stopped and slice
-       inputs held low.
-     - Clocks stopped, to ``OFF``
+     - Input clamps closed, which asserts the slice reset and holds every
+       slice input low. Slice clocks run for the first 15 cycles.
+     - After 17 cycles, to ``OFF``
    * - ``OFF``
      - ``pwr_req`` low.
      - Power-up command, to ``WAIT_LOW``
@@ -453,10 +461,11 @@ driven by ``shp_power_ctrl`` from ``POWER_CMD`` writes and the synchronized
      - ``pwr_req`` high.
      - Synchronized ``pwr_good`` high, to ``WAKE``
    * - ``WAKE``
-     - Clocks on, slice reset held 16 cycles. Reset released together with
-       the clamps of ``idle`` and ``init_done``. Slices initialize their
-       state and VF RAMs (128 cycles, every queue and VF unshaped).
-     - Every ``init_done`` high. The other clamps open, to ``ON``
+     - Clocks on. The input clamps stay closed for 16 cycles, which holds
+       the slice reset, and then open together with the clamps of
+       ``idle`` and ``init_done``. Slices initialize their state and VF
+       RAMs (128 cycles, every queue and VF unshaped).
+     - Every ``init_done`` high. The other output clamps open, to ``ON``
 
 A command in any other state is ignored and sets ``ignored``.
 

@@ -108,10 +108,12 @@ tick given. Under that timing:
   are one per state, not its cycles.
 
 The model refills with the true elapsed ticks and leaves out the scrub. The
-RTL scrub rewrites a stamp only once it is 16,384 ticks old, so no case
-shorter than that sees one. In a longer case a read-back of a bucket left
-alone that long may show a scrubbed word: refill the model's word to the
-read stamp before comparing.
+RTL starts a scrub sweep each time tick bit 12 falls (ticks 8,192, 16,384
+and so on), and the first sweep after a slice reset skips every bucket, so
+nothing is scrubbed before the RTL's tick reaches 16,384. After that a
+read-back of a bucket that no operation wrote between two sweeps may show
+a scrubbed word: refill the model's word to the read stamp before
+comparing.
 """
 
 import heapq
