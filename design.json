@@ -74,6 +74,7 @@
       "+test=regs",
       "+test=directed",
       "+test=scanmode",
+      "+test=busy_ordering",
       "+test=fabreset +core_period_ns=4"
     ]
   },

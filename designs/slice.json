@@ -61,7 +61,9 @@
       "+test=pwrgood",
       "+test=regs",
       "+test=directed",
-      "+test=scanmode"
+      "+test=scanmode",
+      "+test=busy",
+      "+test=ordering"
     ],
     "instance": "dut.u_slice_0"
   },

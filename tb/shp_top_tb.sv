@@ -50,6 +50,7 @@ module shp_top_tb;
   localparam logic [7:0] A_CHECK = 8'h10;
   localparam logic [7:0] A_TRANSLATE = 8'h20;
   localparam logic [7:0] A_MARK = 8'h40;
+  localparam logic [7:0] A_AFTER = 8'h80;
 
   localparam logic [31:0] ID = 32'h000;
   localparam logic [31:0] ID_VALUE = 32'h5348_5001;
@@ -196,6 +197,7 @@ module shp_top_tb;
   int     accepted [QUEUES];
   int     cut_lo [QUEUES];
   int     cut_hi [QUEUES];
+  int     late_mark [QUEUES];
   longint accept_ring [QUEUES*RING];
   int     last_due [8];
   bit     last_due_valid [8];
@@ -235,6 +237,8 @@ module shp_top_tb;
   bit          a_abandoned [MAX_TRANSFERS];
   logic [31:0] a_rdata [MAX_TRANSFERS];
   int          a_op [MAX_TRANSFERS];
+  int          a_after [MAX_TRANSFERS];
+  longint      a_delay [MAX_TRANSFERS];
   int          transfer_count;
   int          ahb_fifo [$];
   int          ahb_state;
@@ -531,11 +535,55 @@ module shp_top_tb;
     return count;
   endfunction
 
+  // the oldest debit that no pop can have covered yet must be popped by the end of the window of
+  // the record that holds it, whatever later pop could still cover it
+  function automatic void check_deadlines();
+    int ordinal;
+    int record;
+    int first;
+    longint taken;
+    longint high;
+    longint pop_tick;
+    longint processed;
+    longint phase;
+    bit late;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (accepted[queue] <= cut_hi[queue] || late_mark[queue] == cut_hi[queue] + 1) continue;
+      ordinal = cut_hi[queue];
+      record = queue_head[queue];
+      while (record >= 0 && !(rec_epoch[record] == epoch && rec_first_ordinal[record] <= ordinal
+                              && ordinal < rec_last_ordinal[record])) begin
+        if (rec_epoch[record] > epoch) record = -1;
+        else record = rec_next[record];
+      end
+      if (record < 0 || (rec_flags[record] & POP_DRAIN) != 0) continue;
+      first = rec_debit[record];
+      taken = d_accepted[first];
+      if (taken < 0) continue;
+      high = rec_send[record] - d_model_tick[first] + latency_ticks + slack;
+      late = 1'b1;
+      for (longint c0 = c0_lo; c0 <= c0_hi; c0++) begin
+        pop_tick = floor_div(cycle - c0, CYCLES_PER_TICK);
+        processed = floor_div(taken - c0, CYCLES_PER_TICK);
+        phase = taken - c0 - processed * CYCLES_PER_TICK;
+        if (phase >= CYCLES_PER_TICK / 2) processed++;
+        if (pop_tick - high <= processed) late = 1'b0;
+      end
+      if (late) begin
+        late_mark[queue] = ordinal + 1;
+        fail($sformatf("queue 0x%03x sent no pop for debit %0d by tick %0d, the end of its window (debits %0d to %0d)",
+                       queue, ordinal, floor_div(taken - c0_middle(), CYCLES_PER_TICK) + high,
+                       rec_first_ordinal[record], rec_last_ordinal[record] - 1));
+      end
+    end
+  endfunction
+
   function automatic void clear_queues();
     for (int queue = 0; queue < QUEUES; queue++) begin
       accepted[queue] = 0;
       cut_lo[queue] = 0;
       cut_hi[queue] = 0;
+      late_mark[queue] = 0;
     end
     for (int slice = 0; slice < 8; slice++) last_due_valid[slice] = 1'b0;
     epoch++;
@@ -639,6 +687,7 @@ module shp_top_tb;
         if (pop1_valid) take_pop(int'(pop1_queue), 1);
       end
       if (pop0_valid || pop1_valid) last_pop_cycle = cycle;
+      if (calibrated && !core_in_reset && cycle % CYCLES_PER_TICK == 0) check_deadlines();
     end
 
     // bus: what was driven three edges ago has passed both ranks
@@ -751,7 +800,7 @@ module shp_top_tb;
     end else begin
       case (ahb_state)
         0: begin
-          if (ahb_fifo.size() > 0 && a_start[ahb_fifo[0]] <= cycle) begin
+          if (ahb_fifo.size() > 0 && transfer_due(ahb_fifo[0])) begin
             index = ahb_fifo.pop_front();
             ahb_current = index;
             ahb_hsel <= 1'b1;
@@ -854,7 +903,17 @@ module shp_top_tb;
     a_sampled[index] = -1;
     a_finished[index] = -1;
     a_op[index] = -1;
+    a_after[index] = -1;
+    a_delay[index] = 0;
     return index;
+  endfunction
+
+  // a transfer tied to a debit starts a set number of cycles after that debit was accepted
+  function automatic bit transfer_due(int index);
+    int debit;
+    debit = a_after[index];
+    if (debit < 0) return a_start[index] <= cycle;
+    return d_done[debit] && d_accepted[debit] >= 0 && cycle >= d_accepted[debit] + a_delay[index];
   endfunction
 
   task automatic wait_transfer(int index);
@@ -1002,7 +1061,10 @@ module shp_top_tb;
     a_tolerance[index] = longint'(word[79:48]);
     a_segment[index] = int'(word[215:208]);
     a_op[index] = position;
-    if ((flags & A_UNTIMED) == 0) begin
+    if ((flags & A_AFTER) != 0) begin
+      a_after[index] = int'(word[47:16]);
+      a_delay[index] = longint'(word[15:0]);
+    end else if ((flags & A_UNTIMED) == 0) begin
       rtl_tick = int'(word[239:224]) + base[a_segment[index]];
       a_start[index] = tick_start(rtl_tick);
       while (cycle < a_start[index] - 4) @(posedge core_clk);
@@ -1400,6 +1462,7 @@ module shp_top_tb;
       accepted[queue] = 0;
       cut_lo[queue] = 0;
       cut_hi[queue] = 0;
+      late_mark[queue] = 0;
       for (int slot = 0; slot < RING; slot++) accept_ring[queue*RING + slot] = -NEVER;
     end
     for (int slice = 0; slice < 8; slice++) begin

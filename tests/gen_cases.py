@@ -30,7 +30,7 @@ D_REFUSED, D_PACED, D_FREE = 0x01, 0x04, 0x08
 FLAG_ORDERED = 0x20
 
 # AHB flags
-A_WRITE, A_ERROR, A_EITHER, A_UNTIMED, A_CHECK, A_TRANSLATE, A_MARK = 1, 2, 4, 8, 16, 32, 64
+A_WRITE, A_ERROR, A_EITHER, A_UNTIMED, A_CHECK, A_TRANSLATE, A_MARK, A_AFTER = 1, 2, 4, 8, 16, 32, 64, 128
 
 # regulator flags and triggers
 R_DELAYS, R_FORCE_LOW, R_RELEASE = 1, 2, 4
@@ -128,14 +128,25 @@ class Case:
         self.emit(OP_DEBIT, flags, offset, payload)
         return debit
 
+    @property
+    def last_debit(self):
+        return self.debit_total - 1
+
     # AHB
 
     def ahb(self, address, data=0, write=False, size=2, timed=True, expect=None, mask=FULL,
-            lsb=0, width=0, tolerance=0, translate=False, error=None, either=False, mark=False):
-        flags = (A_WRITE if write else 0) | (0 if timed else A_UNTIMED)
+            lsb=0, width=0, tolerance=0, translate=False, error=None, either=False, mark=False,
+            after=None):
+        """after, if given, is (debit number, cycles): the transfer starts that many cycles after
+        the debit was accepted, and the stimulus goes on without waiting for it."""
+        flags = (A_WRITE if write else 0) | (0 if timed or after else A_UNTIMED)
         flags |= A_TRANSLATE if translate else 0
         flags |= A_MARK if mark else 0
-        if timed:
+        timing = 0
+        if after is not None:
+            flags |= A_AFTER
+            timing = after[0] << 16 | after[1]
+        elif timed:
             assert self.tick >= self.ahb_free, (self.name, hex(address), self.tick, self.ahb_free)
             self.ahb_free = self.tick + AHB_TICKS
         if error is None:
@@ -158,7 +169,7 @@ class Case:
             data = expect
         self.transfers += 1
         payload = (address << 168 | (data & FULL) << 136 | (mask & FULL) << 104 | lsb << 96
-                   | width << 88 | size << 80 | (tolerance & FULL) << 48)
+                   | width << 88 | size << 80 | (tolerance & FULL) << 48 | timing)
         self.emit(OP_AHB, flags, 0, payload)
 
     def write(self, address, data, **options):
@@ -1283,7 +1294,123 @@ def scanmode():
     case.finish()
 
 
-RUNS = [workload, saturate, single, background, resets, power, pwrgood, regs, directed, scanmode]
+def busy_queues(case):
+    """One unshaped queue of slice 0 debited every 1 to 7 cycles for 1,200 cycles, on port 0 alone
+    and on both ports in turn. Later debits coalesce into the owed pop or open the next one."""
+    local = 1
+    for spacing in range(1, 8):
+        for ports in (1, 2):
+            case.after(2)
+            base = case.tick * m.CYCLES_PER_TICK
+            for index, cycle in enumerate(range(0, 1200, spacing)):
+                absolute = base + cycle
+                case.at(absolute // m.CYCLES_PER_TICK)
+                case.debit(qid(0, local), 100, 0, index % ports, absolute % m.CYCLES_PER_TICK, D_PACED)
+            local += 1
+    case.after(4)
+
+
+def mixed_intake(case):
+    """One debit a cycle into slice 0, every third to queue 7 and the others to queues 8 to 511
+    in turn, all unshaped. Intake must keep up with the offer."""
+    case.after(2)
+    others = [qid(0, local) for local in range(8, 512)]
+    slots = []
+    for cycle in range(1600):
+        queue = qid(0, 7) if cycle % 3 == 0 else others[(cycle - cycle // 3 - 1) % len(others)]
+        slots.append((cycle, cycle % 2, queue, 64, 0))
+    paced_stream_with_measure(case, slots, case.tick, 300, 1000, "slice_debits_per_kcycle",
+                              slices=1, intake=True)
+
+
+def busy():
+    case = Case("busy", lmax=64, slack=1)
+    start(case)
+    busy_queues(case)
+    mixed_intake(case)
+    case.wait_idle()
+    case.finish()
+
+
+def config_behind_debits(case, queue, backlog, write, delay):
+    """A debit of an unshaped queue in the middle of a backlog of shaped queues of slice 0, which
+    keeps the input FIFO occupied while the divisions drain it, and an indirect access of that
+    queue sent a set number of cycles after the debit was accepted. The access must act on the
+    entry after the debit: a write replaces the charge, a read returns it."""
+    config_pool(case, backlog, tokens=0, rate=342, burst=0)
+    case.write_queue(queue, 0, 0, 0)
+    if write:
+        case.set_data(queue_word(50_000, 0, 0, 0))
+    case.rebase()
+    base = case.tick * m.CYCLES_PER_TICK
+    half = len(backlog) // 2
+    items = [(3 * index, index % 2, local, 64) for index, local in enumerate(backlog[:half])]
+    items.append((3 * half, 0, queue, 1000))
+    items += [(3 * (half + 1 + index), index % 2, local, 64) for index, local in enumerate(backlog[half:])]
+    for cycle, port, target, length in items:
+        absolute = base + cycle
+        case.at(absolute // m.CYCLES_PER_TICK)
+        case.debit(target, length, 0, port, absolute % m.CYCLES_PER_TICK, D_FREE)
+        if target == queue:
+            case.write(IND_CMD, 1 if write else 0, after=(case.last_debit, delay))
+    case.wait_ports()
+    case.after(4)
+    if write:
+        case.read_entry(0, queue, stamp=False)
+    else:
+        case.read(IND_DATA_LO, timed=False, lsb=0, width=22)
+        case.read(IND_DATA_HI, timed=False, mask=0x1FFFF)
+        case.ind_data = case.model.ind_data
+    case.wait_idle()
+
+
+def held_release(case):
+    """A pop held on group 1 while slice 0 takes one debit a cycle of unshaped queues 0 to 199 on
+    group 0. Group 1 is made eligible again 8 ticks later with the stream still running, and
+    the held pop must leave within the latency of its release."""
+    case.group_cfg(1, rate=1, burst=0)
+    case.group_tokens(1, -(1 << 30))
+    case.rebase()
+    base = case.tick * m.CYCLES_PER_TICK
+    release = case.tick + 12
+    for cycle in range(40 * m.CYCLES_PER_TICK):
+        absolute = base + cycle
+        case.at(absolute // m.CYCLES_PER_TICK)
+        if case.tick == release and absolute % m.CYCLES_PER_TICK == 0:
+            case.group_tokens(1, 0, timed=True)
+        case.debit(qid(0, cycle % 200), 64, 0, cycle % 2, absolute % m.CYCLES_PER_TICK, D_PACED)
+        if cycle == 4 * m.CYCLES_PER_TICK + 1:
+            case.debit(qid(0, 300), 100, 1, 1 - cycle % 2, absolute % m.CYCLES_PER_TICK, D_PACED)
+    case.wait_idle()
+
+
+def ordering_sections(case):
+    # the access reaches the slice 6 to 16 cycles after the debit and 9 to 14 cycles before its issue
+    config_behind_debits(case, qid(0, 8), [qid(0, 256 + index) for index in range(60)], True, 9)
+    config_behind_debits(case, qid(0, 9), [qid(0, 320 + index) for index in range(60)], False, 9)
+    held_release(case)
+
+
+def ordering():
+    case = Case("ordering", lmax=160, slack=4)
+    start(case)
+    ordering_sections(case)
+    case.finish()
+
+
+def busy_ordering():
+    """Both runs above in one, for a bench that has room for one run more."""
+    case = Case("busy_ordering", lmax=160, slack=4)
+    start(case)
+    busy_queues(case)
+    mixed_intake(case)
+    case.wait_idle()
+    ordering_sections(case)
+    case.finish()
+
+
+RUNS = [workload, saturate, single, background, resets, power, pwrgood, regs, directed, scanmode,
+        busy, ordering, busy_ordering]
 
 
 def main(argv):
