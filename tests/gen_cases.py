@@ -1332,10 +1332,10 @@ def busy():
     case.finish()
 
 
-def config_behind_debits(case, queue, backlog, write, delay):
+def config_behind_debits(case, queue, backlog, write):
     """A debit of an unshaped queue in the middle of a backlog of shaped queues of slice 0, which
     keeps the input FIFO occupied while the divisions drain it, and an indirect access of that
-    queue sent a set number of cycles after the debit was accepted. The access must act on the
+    queue sent while the debit waits there. The access must act on the
     entry after the debit: a write replaces the charge, a read returns it."""
     config_pool(case, backlog, tokens=0, rate=342, burst=0)
     case.write_queue(queue, 0, 0, 0)
@@ -1347,12 +1347,19 @@ def config_behind_debits(case, queue, backlog, write, delay):
     items = [(3 * index, index % 2, local, 64) for index, local in enumerate(backlog[:half])]
     items.append((3 * half, 0, queue, 1000))
     items += [(3 * (half + 1 + index), index % 2, local, 64) for index, local in enumerate(backlog[half:])]
+    # the second debit behind the queue's on its port is taken only once the queue's has left
+    # the port's skid buffer, so the access is timed from it
+    behind = None
     for cycle, port, target, length in items:
         absolute = base + cycle
         case.at(absolute // m.CYCLES_PER_TICK)
         case.debit(target, length, 0, port, absolute % m.CYCLES_PER_TICK, D_FREE)
         if target == queue:
-            case.write(IND_CMD, 1 if write else 0, after=(case.last_debit, delay))
+            behind = 0
+        elif behind is not None and port == 0:
+            behind += 1
+            if behind == 2:
+                case.write(IND_CMD, 1 if write else 0, after=(case.last_debit, 0))
     case.wait_ports()
     case.after(4)
     if write:
@@ -1385,9 +1392,9 @@ def held_release(case):
 
 
 def ordering_sections(case):
-    # the access reaches the slice 6 to 16 cycles after the debit and 9 to 14 cycles before its issue
-    config_behind_debits(case, qid(0, 8), [qid(0, 256 + index) for index in range(60)], True, 9)
-    config_behind_debits(case, qid(0, 9), [qid(0, 320 + index) for index in range(60)], False, 9)
+    # the access reaches the slice 9 to 11 cycles after the debit and 5 to 15 cycles before its issue
+    config_behind_debits(case, qid(0, 8), [qid(0, 256 + index) for index in range(60)], True)
+    config_behind_debits(case, qid(0, 9), [qid(0, 320 + index) for index in range(60)], False)
     held_release(case)
 
 
