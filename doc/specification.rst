@@ -410,9 +410,10 @@ Indirect access
 
 An ``IND_CMD`` write sends one ``cfg_`` request to the slice that the
 index selects and holds the AHB transfer until ``cfg_rsp_valid`` returns.
-The request passes through the debit pipeline as a configuration access,
-so it is ordered with the debits of the slice. A read returns the stored
-word without refill.
+The request passes through the debit pipeline as a configuration access.
+It is issued only after every debit that reached the slice before it. A
+debit that reaches the slice in the same cycle may be issued before or
+after it. A read returns the stored word without refill.
 
 Power sequence
 --------------

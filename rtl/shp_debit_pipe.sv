@@ -12,6 +12,7 @@ module shp_debit_pipe (
     input  logic             config_select_vf,
     input  logic [8:0]       config_index,
     input  logic [53:0]      config_data,
+    input  logic             debits_ahead,
     output logic             config_grant,
 
     input  logic             scrub_valid,
@@ -164,7 +165,8 @@ module shp_debit_pipe (
     logic [14:0] vf_stamp_table [32];
     logic [7:0]  vf_burst_table [32];
 
-    // issue arbitration: refresh, config, forced scrub, debit, scrub
+    // issue arbitration: refresh, config, forced scrub, debit, scrub,
+    // with config held behind the debits that reached the slice before it
     logic       issue_valid;
     logic [2:0] issue_kind;
     logic [8:0] issue_queue;
@@ -182,7 +184,7 @@ module shp_debit_pipe (
         issue_length = 14'd0;
         if (refresh_valid) begin
             issue_valid = 1'b1;
-        end else if (config_valid) begin
+        end else if (config_valid && !debits_ahead) begin
             config_grant = 1'b1;
             issue_valid = 1'b1;
             issue_queue = config_index;

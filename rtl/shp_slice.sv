@@ -61,6 +61,8 @@ module shp_slice #(
     logic        config_select_vf;
     logic [8:0]  config_index;
     logic [53:0] config_data;
+    logic        config_capture;
+    logic        debits_ahead;
     logic        config_grant;
     logic        config_done;
     logic [63:0] config_read_data;
@@ -95,6 +97,7 @@ module shp_slice #(
         .config_select_vf (config_select_vf),
         .config_index     (config_index),
         .config_data      (config_data),
+        .config_capture   (config_capture),
         .config_grant     (config_grant),
         .config_done      (config_done),
         .config_read_data (config_read_data),
@@ -146,6 +149,8 @@ module shp_slice #(
         .debit_group            (debit_group),
         .debit_length           (debit_length),
         .debit_grant            (debit_grant),
+        .config_capture         (config_capture),
+        .debits_ahead           (debits_ahead),
         .refresh_new_slot       (refresh_new_slot),
         .pipe_slot_release      (pipe_slot_release),
         .immediate_slot_release (immediate_slot_release),
@@ -201,6 +206,7 @@ module shp_slice #(
         .config_select_vf    (config_select_vf),
         .config_index        (config_index),
         .config_data         (config_data),
+        .debits_ahead        (debits_ahead),
         .config_grant        (config_grant),
         .scrub_valid         (scrub_valid),
         .scrub_forced        (scrub_forced),

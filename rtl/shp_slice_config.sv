@@ -17,6 +17,7 @@ module shp_slice_config (
     output logic        config_select_vf,
     output logic [8:0]  config_index,
     output logic [53:0] config_data,
+    output logic        config_capture,
     input  logic        config_grant,
     input  logic        config_done,
     input  logic [63:0] config_read_data,
@@ -78,6 +79,7 @@ module shp_slice_config (
     logic counter_access;
 
     assign counter_access = request_valid && request_select[1];
+    assign config_capture = request_valid && !request_select[1];
     assign config_valid = waiting && init_done;
 
     always_ff @(posedge clk) begin
@@ -85,7 +87,7 @@ module shp_slice_config (
             waiting <= 1'b0;
             cfg_rsp_valid <= 1'b0;
         end else begin
-            if (request_valid && !request_select[1]) begin
+            if (config_capture) begin
                 waiting <= 1'b1;
             end else if (config_grant) begin
                 waiting <= 1'b0;

@@ -17,6 +17,8 @@ module shp_slice_input #(
     output logic [3:0]  debit_group,
     output logic [13:0] debit_length,
     input  logic        debit_grant,
+    input  logic        config_capture,
+    output logic        debits_ahead,
 
     input  logic        refresh_new_slot,
     input  logic        pipe_slot_release,
@@ -69,6 +71,31 @@ module shp_slice_input #(
             entry_queue[write_pointer] <= capture_queue;
             entry_group[write_pointer] <= capture_group;
             entry_length[write_pointer] <= capture_length;
+        end
+    end
+
+    // entries ahead of a configuration request, counted from its capture,
+    // where the debit captured in the same cycle counts as later
+    logic [3:0] ahead_count;
+    logic [3:0] ahead_next;
+
+    always_comb begin
+        if (config_capture) begin
+            ahead_next = count - 4'(debit_grant);
+        end else if (ahead_count != 4'd0) begin
+            ahead_next = ahead_count - 4'(debit_grant);
+        end else begin
+            ahead_next = 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ahead_count <= 4'd0;
+            debits_ahead <= 1'b0;
+        end else begin
+            ahead_count <= ahead_next;
+            debits_ahead <= ahead_next != 4'd0;
         end
     end
 
