@@ -294,9 +294,10 @@ other queue is sent as a pop, and its ``pending`` is cleared.
 first, and sends it to the top under credit with its due. A held-list
 append or a refresh takes its path's turn in the same way, so the 16 cycles
 of a tick give a slice 16 emission slots shared by pops, appends and
-refreshes. The order among equal dues in one slice is free. A held pop
-reports the tick of its release as its due, so its age cannot exceed the
-hold and cannot wrap.
+refreshes. The order among equal dues in one slice is free. The due of a
+held pop is the tick at which the list engine takes its group's held list,
+so the pop ages from its release like any other and leaves ahead of pops
+due later.
 
 Immediate buffer
 ~~~~~~~~~~~~~~~~

@@ -39,7 +39,6 @@ module shp_calendar (
     output logic [8:0]  head_queue,
     output logic [3:0]  head_group,
     output logic        head_cut,
-    output logic        head_held,
     output logic [15:0] head_due,
     input  logic        head_take,
 
@@ -245,7 +244,6 @@ module shp_calendar (
     logic        loading;
     logic        loading_half;
     logic [15:0] list_due;
-    logic        list_held;
     logic        engine_idle;
 
     assign engine_idle = (entry_count == 2'd0) && (remaining == 10'd0) && !in_flight && !loading;
@@ -256,7 +254,6 @@ module shp_calendar (
     assign head_queue = entry_queue[0];
     assign head_group = entry_group[0];
     assign head_cut = entry_cut[0];
-    assign head_held = list_held;
     assign head_due = list_due;
 
     // held list choice
@@ -360,24 +357,25 @@ module shp_calendar (
             remaining <= 10'd0;
             in_flight <= 1'b0;
             loading <= 1'b0;
-            list_held <= 1'b0;
         end else begin
             in_flight <= fetch;
             loading <= walker_load;
             if (take_held) begin
                 entry_count <= 2'd1;
                 remaining <= fetch ? held_count[held_choice] - 10'd2 : 10'd0;
-                list_held <= 1'b1;
             end else if (loading) begin
                 entry_count <= 2'd1;
                 remaining <= {1'b0, loaded_count} - 10'(fetch);
-                list_held <= 1'b0;
             end else begin
                 entry_count <= count_after + 2'(in_flight);
                 remaining <= remaining - 10'(fetch);
             end
         end
 
+        // a held list is due at the tick the engine takes it
+        if (take_held) begin
+            list_due <= tick;
+        end
         if (walker_load) begin
             loading_half <= walker_tick[0];
             list_due <= walker_tick;

@@ -22,7 +22,6 @@ module shp_pop_out (
     input  logic [8:0]  list_queue,
     input  logic [3:0]  list_group,
     input  logic        list_cut,
-    input  logic        list_held,
     input  logic [15:0] list_due,
     input  logic        list_recheck,
     output logic        list_take,
@@ -110,7 +109,6 @@ module shp_pop_out (
     logic [8:0]  staged_queue;
     logic [3:0]  staged_group;
     logic        staged_cut;
-    logic        staged_held;
     logic [15:0] staged_due;
     logic        staged_recheck;
     logic        staged_take;
@@ -141,7 +139,6 @@ module shp_pop_out (
             staged_queue <= list_queue;
             staged_group <= list_group;
             staged_cut <= list_cut;
-            staged_held <= list_held;
             staged_due <= list_due;
             staged_recheck <= list_recheck_now;
         end else if (writeback_valid && (writeback_queue == staged_queue) && recheck_set) begin
@@ -191,10 +188,6 @@ module shp_pop_out (
     logic list_hold;
     logic list_can;
 
-    logic [15:0] staged_due_now;
-
-    // a held pop reports the tick of its release
-    assign staged_due_now = staged_held ? tick : staged_due;
     assign list_ready = staged_valid && !list_busy;
     assign list_refresh = staged_recheck || staged_cut;
     assign list_hold = !eligible[staged_group];
@@ -213,7 +206,7 @@ module shp_pop_out (
     logic        choose_immediate;
     logic        choose_list;
 
-    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(staged_due_now - immediate_due) >= 0));
+    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(staged_due - immediate_due) >= 0));
     assign choose_list = !flush && list_can && !choose_immediate;
 
     // flush scanner
@@ -280,7 +273,7 @@ module shp_pop_out (
             append_group = staged_group;
             emit_queue = staged_queue;
             send_queue = staged_queue;
-            send_due = staged_due_now;
+            send_due = staged_due;
             if (list_refresh) begin
                 refresh_now = 1'b1;
                 refresh_reserve = 1'b1;

@@ -459,7 +459,6 @@ module shp_slice #(
     logic [8:0]  list_queue;
     logic [3:0]  list_group;
     logic        list_cut;
-    logic        list_held;
     logic [15:0] list_due;
     logic        list_take;
     logic        append_allowed;
@@ -503,7 +502,6 @@ module shp_slice #(
         .head_queue           (list_queue),
         .head_group           (list_group),
         .head_cut             (list_cut),
-        .head_held            (list_held),
         .head_due             (list_due),
         .head_take            (list_take),
         .append_allowed       (append_allowed),
@@ -619,7 +617,6 @@ module shp_slice #(
         .list_queue             (list_queue),
         .list_group             (list_group),
         .list_cut               (list_cut),
-        .list_held              (list_held),
         .list_due               (list_due),
         .list_recheck           (list_recheck),
         .list_take              (list_take),
