@@ -226,9 +226,12 @@ Pending and recheck
 Two 512-bit flop vectors hold the pop state of the queues. ``pending``
 marks a queue that owes a pop, and ``recheck`` marks one whose pop must be
 evaluated again before it is sent. Both are written only at the pipeline's
-write-back and at pop emission. No path emits a queue, or clears its
-``pending``, while an operation on that queue is between its read and its
-write-back.
+write-back and at pop emission. A queue may be emitted while an operation
+on it is in the pipeline. An operation whose queue had its ``pending``
+cleared by an emission between the operation's read and its write-back is
+treated at write-back as one on a queue that is not pending. An emission in
+the cycle of a write-back to its queue comes after that write-back and sees
+the ``recheck`` it sets.
 
 .. list-table::
    :header-rows: 1

@@ -44,8 +44,6 @@ module shp_debit_pipe (
     input  logic             init_active,
     input  logic [4:0]       init_index,
 
-    output logic [5:0]       flight_valid,
-    output logic [8:0]       flight_queue [6],
     output logic             busy,
     output logic             visit_queue,
     output logic             visit_vf,
@@ -649,14 +647,6 @@ module shp_debit_pipe (
     assign visit_queue = valid[6] && queue_write[6];
     assign visit_vf = vf_write[6];
     assign visit_vf_index = vf[6];
-
-    // operations between state read and write-back
-    always_comb begin
-        for (int s = 1; s <= 6; s++) begin
-            flight_valid[s - 1] = valid[s] && uses_queue(kind[s]);
-            flight_queue[s - 1] = queue[s];
-        end
-    end
 
     always_comb begin
         busy = 1'b0;

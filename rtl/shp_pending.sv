@@ -3,6 +3,7 @@ module shp_pending (
     input  logic       rst_n,
 
     input  logic [8:0] pipe_queue,
+    input  logic       pipe_cleared,
     output logic       pipe_pending,
     input  logic [8:0] scan_queue,
     output logic       scan_pending,
@@ -32,14 +33,12 @@ module shp_pending (
     logic [511:0] recheck_on;
     logic [511:0] recheck_off;
 
-    assign pipe_pending = pending[pipe_queue];
     assign scan_pending = pending[scan_queue];
     assign first_recheck = recheck[first_queue];
     assign second_recheck = recheck[second_queue];
     assign any_pending = |pending;
 
-    // an emission is applied one cycle late; its queue has no operation
-    // between read and write-back, so no read can see the difference
+    // emission is applied one cycle late
     logic       emit_applied;
     logic [8:0] emit_applied_queue;
     logic       emit_applied_pending;
@@ -55,6 +54,13 @@ module shp_pending (
         emit_applied_pending <= emit_clear_pending;
         emit_applied_recheck <= emit_clear_recheck;
     end
+
+    // the pipeline's read before write-back also sees the pops of this and
+    // the last cycle, which the vector does not hold yet
+    logic emit_applied_hit;
+
+    assign emit_applied_hit = emit_applied && emit_applied_pending && (emit_applied_queue == pipe_queue);
+    assign pipe_pending = pending[pipe_queue] && !emit_applied_hit && !pipe_cleared;
 
     // write-back and emission are decoded in two halves (queue[8:4] with the
     // strobe, queue[3:0] alone), so each strobe drives 32 gates, not 512
@@ -83,7 +89,8 @@ module shp_pending (
         emit_low[emit_applied_queue[3:0]] = 1'b1;
     end
 
-    // write-back and emission never name the same queue in one cycle
+    // an emission applied here was decided a cycle before the write-back,
+    // so the write-back wins
     always_comb begin
         for (int q = 0; q < 512; q++) begin
             pending_on[q] = pending_on_high[q / 16] && writeback_low[q % 16];

@@ -26,8 +26,8 @@ module shp_pop_out (
     input  logic        list_recheck,
     output logic        list_take,
 
-    input  logic [5:0]  flight_valid,
-    input  logic [8:0]  flight_queue [6],
+    input  logic [8:0]  pipe_queue,
+    output logic        pipe_cleared,
 
     input  logic        slot_room,
     input  logic        reservation_room,
@@ -148,28 +148,20 @@ module shp_pop_out (
         end
     end
 
-    // no emission while an operation on the queue is between read and write-back
-    logic immediate_busy;
-    logic list_busy;
-    logic scan_busy;
+    // a write-back that sets recheck of a staged queue is ordered first, so
+    // that path waits a cycle for the staged bit
+    logic immediate_collide;
+    logic list_collide;
 
-    always_comb begin
-        immediate_busy = 1'b0;
-        list_busy = 1'b0;
-        scan_busy = 1'b0;
-        for (int s = 0; s < 6; s++) begin
-            immediate_busy = immediate_busy || (flight_valid[s] && (flight_queue[s] == immediate_queue));
-            list_busy = list_busy || (flight_valid[s] && (flight_queue[s] == staged_queue));
-            scan_busy = scan_busy || (flight_valid[s] && (flight_queue[s] == scan_pointer));
-        end
-    end
+    assign immediate_collide = writeback_valid && recheck_set && (writeback_queue == immediate_queue);
+    assign list_collide = writeback_valid && recheck_set && (writeback_queue == staged_queue);
 
     // immediate candidate
     logic        immediate_ready;
     logic        immediate_hold;
     logic        immediate_can;
 
-    assign immediate_ready = immediate_valid && ($signed(tick - immediate_due) >= 0) && !immediate_busy;
+    assign immediate_ready = immediate_valid && ($signed(tick - immediate_due) >= 0) && !immediate_collide;
     assign immediate_hold = !eligible[immediate_group];
 
     always_comb begin
@@ -188,7 +180,7 @@ module shp_pop_out (
     logic list_hold;
     logic list_can;
 
-    assign list_ready = staged_valid && !list_busy;
+    assign list_ready = staged_valid && !list_collide;
     assign list_refresh = staged_recheck || staged_cut;
     assign list_hold = !eligible[staged_group];
 
@@ -211,10 +203,8 @@ module shp_pop_out (
 
     // flush scanner
     logic scan_send;
-    logic scan_ready;
 
-    assign scan_ready = !scan_busy;
-    assign scan_send = flush && scan_pending && scan_ready && credit_available;
+    assign scan_send = flush && scan_pending && credit_available;
 
     // actions
     logic        send;
@@ -289,6 +279,17 @@ module shp_pop_out (
             end
         end
     end
+
+    // pop of the queue that writes back next cycle, compared ahead of the
+    // choice to keep the decision short
+    logic immediate_pipe;
+    logic list_pipe;
+    logic scan_pipe;
+
+    assign immediate_pipe = (immediate_queue == pipe_queue) && !immediate_recheck && !immediate_hold;
+    assign list_pipe = (staged_queue == pipe_queue) && !list_refresh && !list_hold;
+    assign scan_pipe = scan_pointer == pipe_queue;
+    assign pipe_cleared = (choose_immediate && immediate_pipe) || (choose_list && list_pipe) || (scan_send && scan_pipe);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

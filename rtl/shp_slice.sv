@@ -175,8 +175,6 @@ module shp_slice #(
     logic        pipe_vf_write_enable;
     logic [4:0]  pipe_vf_write_address;
     logic [45:0] pipe_vf_write_data;
-    logic [5:0]  flight_valid;
-    logic [8:0]  flight_queue [6];
     logic        pipe_busy;
     logic [8:0]  pipe_pending_queue;
     logic        pipe_pending_bit;
@@ -232,8 +230,6 @@ module shp_slice #(
         .vf_write_data       (pipe_vf_write_data),
         .init_active         (init_active),
         .init_index          (init_index[4:0]),
-        .flight_valid        (flight_valid),
-        .flight_queue        (flight_queue),
         .busy                (pipe_busy),
         .visit_queue         (visit_queue),
         .visit_vf            (visit_vf),
@@ -571,11 +567,13 @@ module shp_slice #(
     logic       emit_clear_pending;
     logic       emit_clear_recheck;
     logic       any_pending;
+    logic       pipe_cleared;
 
     shp_pending u_pending (
         .clk                (core_clk),
         .rst_n              (reset_n),
         .pipe_queue         (pipe_pending_queue),
+        .pipe_cleared       (pipe_cleared),
         .pipe_pending       (pipe_pending_bit),
         .scan_queue         (scan_queue),
         .scan_pending       (scan_pending),
@@ -620,8 +618,8 @@ module shp_slice #(
         .list_due               (list_due),
         .list_recheck           (list_recheck),
         .list_take              (list_take),
-        .flight_valid           (flight_valid),
-        .flight_queue           (flight_queue),
+        .pipe_queue             (pipe_pending_queue),
+        .pipe_cleared           (pipe_cleared),
         .slot_room              (slot_room),
         .reservation_room       (reservation_room_refresh),
         .refresh_reserve        (refresh_reserve),
