@@ -57,11 +57,17 @@ module shp_pop_out (
 );
 
     logic [3:0] credit;
+    logic [3:0] credit_kept;
+    logic [3:0] credit_spent;
     logic       credit_available;
     logic [8:0] scan_pointer;
 
     assign credit_available = credit != 4'd0;
     assign scan_queue = scan_pointer;
+
+    // both counts are formed ahead of the choice, which only selects one
+    assign credit_kept = credit + 4'(credit_return);
+    assign credit_spent = credit_kept - 4'd1;
 
     // immediate head, staged with its recheck bit to keep the buffer and
     // recheck reads out of the decision path
@@ -281,15 +287,16 @@ module shp_pop_out (
     end
 
     // pop of the queue that writes back next cycle, compared ahead of the
-    // choice to keep the decision short
+    // choice to keep the decision short. The scanner's term leaves out its
+    // pending read, because that is the bit the pipeline's read returns.
     logic immediate_pipe;
     logic list_pipe;
     logic scan_pipe;
 
     assign immediate_pipe = (immediate_queue == pipe_queue) && !immediate_recheck && !immediate_hold;
     assign list_pipe = (staged_queue == pipe_queue) && !list_refresh && !list_hold;
-    assign scan_pipe = scan_pointer == pipe_queue;
-    assign pipe_cleared = (choose_immediate && immediate_pipe) || (choose_list && list_pipe) || (scan_send && scan_pipe);
+    assign scan_pipe = flush && credit_available && (scan_pointer == pipe_queue);
+    assign pipe_cleared = (choose_immediate && immediate_pipe) || (choose_list && list_pipe) || scan_pipe;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -298,7 +305,7 @@ module shp_pop_out (
             pop_valid <= 1'b0;
             refresh_valid <= 1'b0;
         end else begin
-            credit <= credit - 4'(send) + 4'(credit_return);
+            credit <= send ? credit_spent : credit_kept;
             if (flush && (!scan_pending || scan_send)) begin
                 scan_pointer <= scan_pointer + 9'd1;
             end
