@@ -226,9 +226,12 @@ Pending and recheck
 Two 512-bit flop vectors hold the pop state of the queues. ``pending``
 marks a queue that owes a pop, and ``recheck`` marks one whose pop must be
 evaluated again before it is sent. Both are written only at the pipeline's
-write-back and at pop emission. No path emits a queue, or clears its
-``pending``, while an operation on that queue is between its read and its
-write-back.
+write-back and at pop emission. A queue may be emitted while an operation
+on it is in the pipeline. An operation whose queue had its ``pending``
+cleared by an emission between the operation's read and its write-back is
+treated at write-back as one on a queue that is not pending. An emission in
+the cycle of a write-back to its queue comes after that write-back and sees
+the ``recheck`` it sets.
 
 .. list-table::
    :header-rows: 1
@@ -294,9 +297,10 @@ other queue is sent as a pop, and its ``pending`` is cleared.
 first, and sends it to the top under credit with its due. A held-list
 append or a refresh takes its path's turn in the same way, so the 16 cycles
 of a tick give a slice 16 emission slots shared by pops, appends and
-refreshes. The order among equal dues in one slice is free. A held pop
-reports the tick of its release as its due, so its age cannot exceed the
-hold and cannot wrap.
+refreshes. The order among equal dues in one slice is free. The due of a
+held pop is the tick at which the list engine takes its group's held list,
+so the pop ages from its release like any other and leaves ahead of pops
+due later.
 
 Immediate buffer
 ~~~~~~~~~~~~~~~~
@@ -418,9 +422,10 @@ Indirect access
 
 An ``IND_CMD`` write sends one ``cfg_`` request to the slice that the
 index selects and holds the AHB transfer until ``cfg_rsp_valid`` returns.
-The request passes through the debit pipeline as a configuration access,
-so it is ordered with the debits of the slice. A read returns the stored
-word without refill.
+The request passes through the debit pipeline as a configuration access.
+It is issued only after every debit that reached the slice before it. A
+debit that reaches the slice in the same cycle may be issued before or
+after it. A read returns the stored word without refill.
 
 Power sequence
 --------------

@@ -12,6 +12,7 @@ module shp_debit_pipe (
     input  logic             config_select_vf,
     input  logic [8:0]       config_index,
     input  logic [53:0]      config_data,
+    input  logic             debits_ahead,
     output logic             config_grant,
 
     input  logic             scrub_valid,
@@ -43,8 +44,6 @@ module shp_debit_pipe (
     input  logic             init_active,
     input  logic [4:0]       init_index,
 
-    output logic [5:0]       flight_valid,
-    output logic [8:0]       flight_queue [6],
     output logic             busy,
     output logic             visit_queue,
     output logic             visit_vf,
@@ -164,7 +163,8 @@ module shp_debit_pipe (
     logic [14:0] vf_stamp_table [32];
     logic [7:0]  vf_burst_table [32];
 
-    // issue arbitration: refresh, config, forced scrub, debit, scrub
+    // issue arbitration: refresh, config, forced scrub, debit, scrub,
+    // with config held behind the debits that reached the slice before it
     logic       issue_valid;
     logic [2:0] issue_kind;
     logic [8:0] issue_queue;
@@ -182,7 +182,7 @@ module shp_debit_pipe (
         issue_length = 14'd0;
         if (refresh_valid) begin
             issue_valid = 1'b1;
-        end else if (config_valid) begin
+        end else if (config_valid && !debits_ahead) begin
             config_grant = 1'b1;
             issue_valid = 1'b1;
             issue_queue = config_index;
@@ -647,14 +647,6 @@ module shp_debit_pipe (
     assign visit_queue = valid[6] && queue_write[6];
     assign visit_vf = vf_write[6];
     assign visit_vf_index = vf[6];
-
-    // operations between state read and write-back
-    always_comb begin
-        for (int s = 1; s <= 6; s++) begin
-            flight_valid[s - 1] = valid[s] && uses_queue(kind[s]);
-            flight_queue[s - 1] = queue[s];
-        end
-    end
 
     always_comb begin
         busy = 1'b0;

@@ -22,13 +22,12 @@ module shp_pop_out (
     input  logic [8:0]  list_queue,
     input  logic [3:0]  list_group,
     input  logic        list_cut,
-    input  logic        list_held,
     input  logic [15:0] list_due,
     input  logic        list_recheck,
     output logic        list_take,
 
-    input  logic [5:0]  flight_valid,
-    input  logic [8:0]  flight_queue [6],
+    input  logic [8:0]  pipe_queue,
+    output logic        pipe_cleared,
 
     input  logic        slot_room,
     input  logic        reservation_room,
@@ -58,11 +57,17 @@ module shp_pop_out (
 );
 
     logic [3:0] credit;
+    logic [3:0] credit_kept;
+    logic [3:0] credit_spent;
     logic       credit_available;
     logic [8:0] scan_pointer;
 
     assign credit_available = credit != 4'd0;
     assign scan_queue = scan_pointer;
+
+    // both counts are formed ahead of the choice, which only selects one
+    assign credit_kept = credit + 4'(credit_return);
+    assign credit_spent = credit_kept - 4'd1;
 
     // immediate head, staged with its recheck bit to keep the buffer and
     // recheck reads out of the decision path
@@ -110,7 +115,6 @@ module shp_pop_out (
     logic [8:0]  staged_queue;
     logic [3:0]  staged_group;
     logic        staged_cut;
-    logic        staged_held;
     logic [15:0] staged_due;
     logic        staged_recheck;
     logic        staged_take;
@@ -141,7 +145,6 @@ module shp_pop_out (
             staged_queue <= list_queue;
             staged_group <= list_group;
             staged_cut <= list_cut;
-            staged_held <= list_held;
             staged_due <= list_due;
             staged_recheck <= list_recheck_now;
         end else if (writeback_valid && (writeback_queue == staged_queue) && recheck_set) begin
@@ -151,28 +154,20 @@ module shp_pop_out (
         end
     end
 
-    // no emission while an operation on the queue is between read and write-back
-    logic immediate_busy;
-    logic list_busy;
-    logic scan_busy;
+    // a write-back that sets recheck of a staged queue is ordered first, so
+    // that path waits a cycle for the staged bit
+    logic immediate_collide;
+    logic list_collide;
 
-    always_comb begin
-        immediate_busy = 1'b0;
-        list_busy = 1'b0;
-        scan_busy = 1'b0;
-        for (int s = 0; s < 6; s++) begin
-            immediate_busy = immediate_busy || (flight_valid[s] && (flight_queue[s] == immediate_queue));
-            list_busy = list_busy || (flight_valid[s] && (flight_queue[s] == staged_queue));
-            scan_busy = scan_busy || (flight_valid[s] && (flight_queue[s] == scan_pointer));
-        end
-    end
+    assign immediate_collide = writeback_valid && recheck_set && (writeback_queue == immediate_queue);
+    assign list_collide = writeback_valid && recheck_set && (writeback_queue == staged_queue);
 
     // immediate candidate
     logic        immediate_ready;
     logic        immediate_hold;
     logic        immediate_can;
 
-    assign immediate_ready = immediate_valid && ($signed(tick - immediate_due) >= 0) && !immediate_busy;
+    assign immediate_ready = immediate_valid && ($signed(tick - immediate_due) >= 0) && !immediate_collide;
     assign immediate_hold = !eligible[immediate_group];
 
     always_comb begin
@@ -191,11 +186,7 @@ module shp_pop_out (
     logic list_hold;
     logic list_can;
 
-    logic [15:0] staged_due_now;
-
-    // a held pop reports the tick of its release
-    assign staged_due_now = staged_held ? tick : staged_due;
-    assign list_ready = staged_valid && !list_busy;
+    assign list_ready = staged_valid && !list_collide;
     assign list_refresh = staged_recheck || staged_cut;
     assign list_hold = !eligible[staged_group];
 
@@ -213,15 +204,13 @@ module shp_pop_out (
     logic        choose_immediate;
     logic        choose_list;
 
-    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(staged_due_now - immediate_due) >= 0));
+    assign choose_immediate = !flush && immediate_can && (!list_can || ($signed(staged_due - immediate_due) >= 0));
     assign choose_list = !flush && list_can && !choose_immediate;
 
     // flush scanner
     logic scan_send;
-    logic scan_ready;
 
-    assign scan_ready = !scan_busy;
-    assign scan_send = flush && scan_pending && scan_ready && credit_available;
+    assign scan_send = flush && scan_pending && credit_available;
 
     // actions
     logic        send;
@@ -280,7 +269,7 @@ module shp_pop_out (
             append_group = staged_group;
             emit_queue = staged_queue;
             send_queue = staged_queue;
-            send_due = staged_due_now;
+            send_due = staged_due;
             if (list_refresh) begin
                 refresh_now = 1'b1;
                 refresh_reserve = 1'b1;
@@ -297,6 +286,18 @@ module shp_pop_out (
         end
     end
 
+    // pop of the queue that writes back next cycle, compared ahead of the
+    // choice to keep the decision short. The scanner's term leaves out its
+    // pending read, because that is the bit the pipeline's read returns.
+    logic immediate_pipe;
+    logic list_pipe;
+    logic scan_pipe;
+
+    assign immediate_pipe = (immediate_queue == pipe_queue) && !immediate_recheck && !immediate_hold;
+    assign list_pipe = (staged_queue == pipe_queue) && !list_refresh && !list_hold;
+    assign scan_pipe = flush && credit_available && (scan_pointer == pipe_queue);
+    assign pipe_cleared = (choose_immediate && immediate_pipe) || (choose_list && list_pipe) || scan_pipe;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit <= 4'd8;
@@ -304,7 +305,7 @@ module shp_pop_out (
             pop_valid <= 1'b0;
             refresh_valid <= 1'b0;
         end else begin
-            credit <= credit - 4'(send) + 4'(credit_return);
+            credit <= send ? credit_spent : credit_kept;
             if (flush && (!scan_pending || scan_send)) begin
                 scan_pointer <= scan_pointer + 9'd1;
             end

@@ -61,6 +61,8 @@ module shp_slice #(
     logic        config_select_vf;
     logic [8:0]  config_index;
     logic [53:0] config_data;
+    logic        config_capture;
+    logic        debits_ahead;
     logic        config_grant;
     logic        config_done;
     logic [63:0] config_read_data;
@@ -95,6 +97,7 @@ module shp_slice #(
         .config_select_vf (config_select_vf),
         .config_index     (config_index),
         .config_data      (config_data),
+        .config_capture   (config_capture),
         .config_grant     (config_grant),
         .config_done      (config_done),
         .config_read_data (config_read_data),
@@ -146,6 +149,8 @@ module shp_slice #(
         .debit_group            (debit_group),
         .debit_length           (debit_length),
         .debit_grant            (debit_grant),
+        .config_capture         (config_capture),
+        .debits_ahead           (debits_ahead),
         .refresh_new_slot       (refresh_new_slot),
         .pipe_slot_release      (pipe_slot_release),
         .immediate_slot_release (immediate_slot_release),
@@ -170,8 +175,6 @@ module shp_slice #(
     logic        pipe_vf_write_enable;
     logic [4:0]  pipe_vf_write_address;
     logic [45:0] pipe_vf_write_data;
-    logic [5:0]  flight_valid;
-    logic [8:0]  flight_queue [6];
     logic        pipe_busy;
     logic [8:0]  pipe_pending_queue;
     logic        pipe_pending_bit;
@@ -201,6 +204,7 @@ module shp_slice #(
         .config_select_vf    (config_select_vf),
         .config_index        (config_index),
         .config_data         (config_data),
+        .debits_ahead        (debits_ahead),
         .config_grant        (config_grant),
         .scrub_valid         (scrub_valid),
         .scrub_forced        (scrub_forced),
@@ -226,8 +230,6 @@ module shp_slice #(
         .vf_write_data       (pipe_vf_write_data),
         .init_active         (init_active),
         .init_index          (init_index[4:0]),
-        .flight_valid        (flight_valid),
-        .flight_queue        (flight_queue),
         .busy                (pipe_busy),
         .visit_queue         (visit_queue),
         .visit_vf            (visit_vf),
@@ -453,7 +455,6 @@ module shp_slice #(
     logic [8:0]  list_queue;
     logic [3:0]  list_group;
     logic        list_cut;
-    logic        list_held;
     logic [15:0] list_due;
     logic        list_take;
     logic        append_allowed;
@@ -497,7 +498,6 @@ module shp_slice #(
         .head_queue           (list_queue),
         .head_group           (list_group),
         .head_cut             (list_cut),
-        .head_held            (list_held),
         .head_due             (list_due),
         .head_take            (list_take),
         .append_allowed       (append_allowed),
@@ -567,11 +567,13 @@ module shp_slice #(
     logic       emit_clear_pending;
     logic       emit_clear_recheck;
     logic       any_pending;
+    logic       pipe_cleared;
 
     shp_pending u_pending (
         .clk                (core_clk),
         .rst_n              (reset_n),
         .pipe_queue         (pipe_pending_queue),
+        .pipe_cleared       (pipe_cleared),
         .pipe_pending       (pipe_pending_bit),
         .scan_queue         (scan_queue),
         .scan_pending       (scan_pending),
@@ -613,12 +615,11 @@ module shp_slice #(
         .list_queue             (list_queue),
         .list_group             (list_group),
         .list_cut               (list_cut),
-        .list_held              (list_held),
         .list_due               (list_due),
         .list_recheck           (list_recheck),
         .list_take              (list_take),
-        .flight_valid           (flight_valid),
-        .flight_queue           (flight_queue),
+        .pipe_queue             (pipe_pending_queue),
+        .pipe_cleared           (pipe_cleared),
         .slot_room              (slot_room),
         .reservation_room       (reservation_room_refresh),
         .refresh_reserve        (refresh_reserve),
