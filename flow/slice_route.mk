@@ -96,7 +96,7 @@ $(SLICE_DIR)/10_global_route.odb: $(SLICE_DIR)/stamps/10_global_route.sha
 
 # The router alone may run on more threads than the rest of the flow. Its
 # result is repeatable for a given count, which the stamp therefore holds.
-SLICE_DETAIL_ROUTE_THREADS ?= 8
+SLICE_DETAIL_ROUTE_THREADS ?= 12
 
 $(SLICE_DIR)/stamps/11_detail_route.sha: $(SLICE_DIR)/10_global_route.odb FORCE
 	$(call stamp,$< flow/common/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl,$(SLICE_SIGNAL_LAYERS) $(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_FILL_CELLS))
