@@ -140,7 +140,7 @@ Where two requests meet, the outcome is as follows:
   queue is not sent while its own bucket is negative after refill.
 * A configuration write and a debit to one queue take effect in the order
   in which they reach the slice. Where they reach it in the same cycle,
-  the configuration write takes effect first. The tick at which a write
+  the order is free. The tick at which a write
   lands depends on the AHB crossing.
 * A ``GROUP_TOKENS`` write takes the written value, and the charges and
   the refill of that group in the same cycle are applied to it.
