@@ -485,3 +485,12 @@ $(TOP_DIR)/reports/10_congestion.png: $(TOP_DIR)/10_global_route.odb flow/top/co
 .PHONY: top-congestion
 top-congestion: $(TOP_DIR)/9_cts.odb
 	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_ROUTE_OPENROAD) flow/top/congestion.tcl > $(TOP_DIR)/logs/9_congestion.log
+
+# static drop of the grid stage's database with each slice at a given load
+TOP_IR_ESTIMATE_SLICE_MW ?= 28.2
+
+.PHONY: top-ir-estimate
+top-ir-estimate: $(TOP_DIR)/3_grid.odb
+	IN_DB=$< BUMP_FILE=$(TOP_DIR)/reports/3_bumps.toml SLICE_MW=$(TOP_IR_ESTIMATE_SLICE_MW) SLICE_LIB=$(TOP_SLICE_VIEWS)/shp_slice_typical.lib \
+	  REPORT_DIR=$(TOP_DIR)/reports $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/top/ir_estimate.tcl \
+	  | tee $(TOP_DIR)/logs/3_ir_estimate.log | grep -E '^(Net|Total power|Worstcase IR drop|Percentage drop)'

@@ -81,11 +81,16 @@ add_pdn_connect -grid aon -layers {M7 M8}
 add_pdn_connect -grid aon -layers {M8 M9} -cut_pitch 0.114
 
 # switched grid over the slice rows, with VSS on M9 in line with the spine's
+# The slices draw about 226 mW from the bumps of this grid. At the spine's
+# pitches it dropped 2.2% on VDD_SW; M7 at half pitch (vertical tracks are
+# free over the slices), M8 at its widest and M9 twice as wide bring it to
+# 1.3% with 28.2 mW a slice (make top-ir-estimate; top route record,
+# twelfth pass).
 define_pdn_grid -name switched -voltage_domains {SOUTH NORTH} -pins {M9}
 add_pdn_stripe -grid switched -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset [die_offset 1.0 5.4]
-add_pdn_stripe -grid switched -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid switched -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset [die_offset 3.5 10.0] -starts_with GROUND
+add_pdn_stripe -grid switched -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset [die_offset 1.0 2.7]
+add_pdn_stripe -grid switched -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid switched -layer M9 -width 3.2 -spacing 1.8 -pitch 10.0 -offset [die_offset 3.5 10.0] -starts_with GROUND
 add_pdn_connect -grid switched -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid switched -layers {M7 M8}
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114

@@ -1454,3 +1454,38 @@ passes: setup +5.7 ps at SS and hold +0.6 ps at FF, into the slices
 +104.1 and +25.5 ps, out of them +261.6 and +22.9 ps. The final stage
 reads run V at the top of main, and the picture in the README is its
 own. The north and south ports stay where the floorplan puts them.
+
+## Twelfth pass: the switched grid at the slices' whole load
+
+The top's `ir` check had counted each slice at its register files'
+estimated 11.7 mW alone, so the slices' standard cells drew nothing from
+`VDD_SW`. Counted at their cells' workload power plus the register-file
+estimates, 16.5 + 11.7 = 28.2 mW a slice from the slice's sign-off run
+of commit 155f9c7, the slices draw 226 mW. `make top-ir-estimate`
+(`flow/top/ir_estimate.tcl`) solves the grid stage's database with that
+load on each slice and the bumps' feed points that the grid stage lists.
+It gives the `VDD_SW` drop of run J's grid as 2.18% against the top's
+1.9%, where run J's own sign-off had 0.91% at 11.7 mW a slice, the same
+resistance. `VSS` was solved with the slices' load alone (the top's own
+cells are not placed yet at this stage).
+
+Each row changes the switched grid alone, on the floorplan of the slice's
+placed views (commit e46cc42):
+
+| Switched grid | `VDD_SW` | `VSS`, slices only |
+|---|---|---|
+| run J: M6 and M7 at 5.4 um, M8 and M9 1.6 um wide at 10 um | 2.18% | 1.75% |
+| M6 at 2.7 um | 2.06% | 1.60% |
+| M7 at 2.7 um | 1.87% | 1.42% |
+| M6 and M7 at 2.7 um | 1.77% | 1.30% |
+| M8 and M9 2.0 um wide | 1.82% | 1.55% |
+| M8 2.0 um, M9 3.2 um wide | 1.48% | 1.33% |
+| M7 at 2.7 um, M8 2.0 um, M9 3.2 um | 1.26% | 1.11% |
+
+M8 allows 2.0 um at most (PDN-0107); M8 and M9 at a 5 um pitch cut the
+rows' `VDD_SW` apart (PSM-0069), since the straps then missed the places
+where the grid carries `VDD_SW` across the spine. The last row is the
+grid now: M6, the one horizontal layer over the slices and the busiest
+in the congestion reports, keeps its pitch, while M7 is the vertical
+layer with the most room (20% used in run B's congestion report), and M8
+and M9 carry no signal.
