@@ -1487,5 +1487,6 @@ rows' `VDD_SW` apart (PSM-0069), since the straps then missed the places
 where the grid carries `VDD_SW` across the spine. The last row is the
 grid now: M6, the one horizontal layer over the slices and the busiest
 in the congestion reports, keeps its pitch, while M7 is the vertical
-layer with the most room (20% used in run B's congestion report), and M8
+layer with the most room (20% used in the first congestion report of
+this record, on the clock-tree database), and M8
 and M9 carry no signal.
