@@ -331,6 +331,8 @@ module shp_top_tb;
   endfunction
 
   // scoreboard
+  longint window_low;
+  longint window_high;
 
   function automatic int accepted_before(int queue, longint limit);
     int count;
@@ -346,8 +348,12 @@ module shp_top_tb;
 
   // the pop window counts from the tick that processed the record's first debit. That tick is
   // known only as well as the TICK reads place it, so every placement they allow is tried, and a
-  // debit taken in the second half of a tick may be processed in the next one.
-  function automatic bit in_window(int record, longint at_cycle, output longint low, output longint high);
+  // debit taken in the second half of a tick may be processed in the next one. The window's
+  // bounds are left in window_low and window_high, because Icarus takes no output arguments of
+  // a function.
+  function automatic bit in_window(int record, longint at_cycle);
+    longint low;
+    longint high;
     int first;
     longint taken;
     longint pop_tick;
@@ -374,8 +380,8 @@ module shp_top_tb;
       if (earliest <= latest) fits = 1'b1;
     end
     processed_lo = floor_div(taken - c0_middle(), CYCLES_PER_TICK);
-    low = low + processed_lo;
-    high = high + processed_lo;
+    window_low = low + processed_lo;
+    window_high = high + processed_lo;
     return fits;
   endfunction
 
@@ -409,8 +415,6 @@ module shp_top_tb;
     int inner_lo;
     int inner_hi;
     longint merge_limit;
-    longint window_low;
-    longint window_high;
     longint due;
     int slice;
     string text;
@@ -449,7 +453,7 @@ module shp_top_tb;
           end
         end
         if (rec_last_ordinal[record] >= low && rec_last_ordinal[record] <= high) begin
-          if (in_window(record, cycle, window_low, window_high)) begin
+          if (in_window(record, cycle)) begin
             if (found_record < 0) begin
               found_record = record;
               found_lo = rec_last_ordinal[record];
@@ -465,7 +469,7 @@ module shp_top_tb;
 
     if (found_record < 0) begin
       if (late_record >= 0) begin
-        void'(in_window(late_record, cycle, window_low, window_high));
+        void'(in_window(late_record, cycle));
         text = $sformatf("pop%0d of queue 0x%03x in tick %0d, outside its window [%0d, %0d] (debits %0d to %0d)",
                          port, queue, floor_div(cycle - c0_middle(), CYCLES_PER_TICK), window_low, window_high,
                          rec_first_ordinal[late_record], rec_last_ordinal[late_record] - 1);
