@@ -1283,7 +1283,28 @@ def scanmode():
     case.finish()
 
 
-RUNS = [workload, saturate, single, background, resets, power, pwrgood, regs, directed, scanmode]
+def powerdown():
+    """Short enough for the final netlist in Icarus: one queue a slice, shaped traffic, one
+    power-down with pops still owed, power-up and traffic again."""
+    case = Case("powerdown", lmax=24)
+    start(case)
+    queues = [qid(s, 12) for s in range(8)]
+    config_pool(case, queues, tokens=0, rate=512, burst=0)
+    case.rebase()
+    turn = background_traffic(case, 16, queues)
+    command = case.tick
+    case.power_down()
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+    case.read_entry(0, queues[0], stamp=False)
+    config_pool(case, queues, tokens=0, rate=512, burst=0)
+    case.rebase()
+    background_traffic(case, 16, queues, phase=turn)
+    case.wait_idle()
+    case.finish()
+
+
+RUNS = [workload, saturate, single, background, resets, power, pwrgood, regs, directed, scanmode, powerdown]
 
 
 def main(argv):
