@@ -66,6 +66,7 @@ include flow/slice_route.mk
 -include flow/top.mk
 include flow/xcheck.mk
 include flow/flat.mk
+include flow/powerdown.mk
 
 # sign-off of every level from a clean checkout
 # One make run with -k builds the slice to its GDS and views, the top from
@@ -77,7 +78,7 @@ include flow/flat.mk
 # each sign-off run are pinned; at the settings below the runs take at most
 # about 15 threads at once (the top's detailed route and electrical stages
 # take 12).
-SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline
+SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline powerdown-sim
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_CORES ?= 2
 SIGNOFF_TOP_CORES ?= 8
