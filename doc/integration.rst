@@ -123,6 +123,30 @@ net of its slice pin, and every clamp cell and every slice signal pin but
 ``core_clk`` named exactly once. The behaviour of the power states is not
 checked there.
 
+``make powerdown-sim`` simulates the power states on the final netlists in
+Icarus Verilog: the top's netlist with the slice's netlist in each of the
+eight instances, the ASAP7 cell models written from the Liberty files and
+the register-file models. The testbench plays its ``powerdown`` run, in
+which one queue a slice is shaped, the slices are powered down with pops
+owed, powered up and shaped again, and every pop is checked against the
+reference model. Every net on a slice output is forced unknown while the
+slices are unpowered: from the start of the run and from the cycle the
+power controller enters ``ISOLATE``. ``idle`` and ``init_done`` are
+released when their clamps open in ``WAKE``, the other outputs when the
+data clamps open on entry to ``ON``. On every falling edge of either
+clock after reset, a monitor stops the run at the first flop of the top or
+output port of the block that holds an unknown value, and names it. Every
+flop of the cell models starts at a random value, as in silicon, so that
+the forced outputs and the unwritten words of the register files are the
+only sources of unknown values. A bit that is still
+unknown when the checks start is checked from its first known value. The
+run ends with ``POWERDOWN SIM PASS`` or ``POWERDOWN SIM FAIL``.
+``make powerdown-sim-bad`` ties the enable of
+``u_clamp_out_0.g_bit[95].u_and`` high in a copy of the top's netlist and
+passes only if the simulation then fails on an unknown value. Both read
+the netlists named by ``POWERDOWN_TOP_NETLIST`` and
+``POWERDOWN_SLICE_NETLIST``, by default those of the final stage.
+
 Regulator handshake
 -------------------
 

@@ -30,6 +30,7 @@ intent) and the review table `design_review.rst`.
 | `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the electrical stage reads it |
 | `make top-electrical` | slew and capacitance repair on the swap database in two passes: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the second pass reads the first's extracted routes and also resizes weak buffers driving slow nets or output ports and moves input ports' load buffers to the row nearest the port; the final stage reads the second pass |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
+| `make powerdown-sim`, `make powerdown-sim-bad` | power-down simulation of the final netlists in Icarus with every slice output forced unknown, and the same with one output clamp held open, which must fail |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
 | `make flat-timing` | timing across the hierarchy in OpenSTA, both final netlists and SPEFs, one corner a session |
@@ -98,6 +99,7 @@ review or a failing test.
 | top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
 | top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
 | top electrical repair after routing | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
+| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | not run on the final netlists yet. On the top's synthesized netlist with the placed slice: POWERDOWN SIM PASS in 573 s (2,714 cycles, the bench passes), and the copy with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim`, `make powerdown-sim-bad`, commit d6bc946 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -249,6 +251,10 @@ row of `signoff/pending`.
   way was not kept, and its own difference (pops of slice 1 carrying six
   debits, up to 40 ticks after the window of a model record of one) has
   not been reproduced or explained.
+- The power-down simulation has not run on the final netlists, which the
+  current layouts have not written yet, only on the top's synthesized
+  netlist with the slice's placed netlist. Its run time on the final
+  netlists is not measured.
 - The top has 46,218 cells after synthesis against the planned 16,000, and
   the slice 43,799 against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
