@@ -16,6 +16,7 @@ powerdown_run = bash tests/powerdown/run.sh --cells $(SLICE_SCAN_SIM_DIR)/cells.
 
 .PHONY: powerdown-sim powerdown-sim-bad
 powerdown-sim: $(SLICE_SCAN_SIM_DIR)/cells.v $(POWERDOWN_INPUTS)
+	@mkdir -p $(POWERDOWN_DIR)
 	$(powerdown_run) --top $(POWERDOWN_TOP_NETLIST) --out $(POWERDOWN_DIR)/run 2>&1 | tee $(POWERDOWN_DIR)/run.log
 
 powerdown-sim-bad: $(SLICE_SCAN_SIM_DIR)/cells.v $(POWERDOWN_INPUTS)
