@@ -90,3 +90,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | CI on a clean checkout | 568ec29, a07318f | `.ci/run` with an empty HOME | 10 of 10 steps pass in about 15 min, both times | the two-pass electrical stage and run V's records hold in CI; the next commit adds only this entry |
 | CI on a clean checkout | 0b7e68f | `.ci/run` with an empty HOME, on a replaced machine with an empty build folder | 10 of 10 steps pass in 15 min (slice function 224 s, top function 652 s with mutants open as listed) | the parallel `make signoff` and the flat timing's new prerequisites leave CI as it was |
 | `make signoff` from a clean checkout | 0b7e68f | `make signoff` in a fresh clone with an empty build folder and HOME | 386 min: slice SIGNOFF PASS (27 checks, record 19 of 19 equal); top stages repeat runs L and V marker for marker, top SIGNOFF OPEN (27 pass, open mutants 25 of 30 and record), setup +5.747 / hold +0.616 ps, 119.4 mW, drop 1.20%; flat timing, clock report, scan shift, xcheck, rtl-equiv and upf-check pass; outline unchanged | every result rebuilds from committed files; the whole target needs about 6.5 h ([record](records/make-signoff.md)) |
+| power-down simulation on early netlists | d6bc946, 6c0b45e | `make powerdown-sim` and `make powerdown-sim-bad` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v POWERDOWN_SLICE_NETLIST=build/slice/8_scan_stitch.v` | POWERDOWN SIM PASS in 573 s and, from an empty folder, 635 s (about 180 s of it compiling; 2,714 cycles, the bench passes, none of 6,226 flops and 692 output bits unknown); the copy with slice 0's `dbt_credit` clamp held open fails in 231 s on `u_debit_steer.credit[0]_reg` at cycle 399 in `WAKE`. With every flop starting unknown, a run on both synthesized netlists stopped at cycle 562 in `ON` on `u_pop_merge.arrival[0]_reg`, which loads the slice's pop queue and due in every cycle, before the slice has sent a pop | the cell models start every flop at a random value; the run on the final netlists is still to come |
