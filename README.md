@@ -63,11 +63,15 @@ written by the final stage (`flow/common/final_picture.tcl`).
 
 ## RTL freeze
 
-The RTL is frozen at commit b2287e6, the last commit that changed `rtl/`.
-Its last change rewrote four top modules in constructs that Icarus
-compiles, proved equal to the RTL before it by `make rtl-equiv`. The routed
-slice and the top are both built from this RTL. From here on an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit c4be766, the last commit that changed `rtl/`.
+Its changes after the earlier freeze at b2287e6 are in the slice alone and
+each answers a testbench run that failed before it: a queue that kept
+receiving debits was never popped (`+test=busy`), a released held pop
+waited behind every ready immediate pop, and a configuration request
+overtook debits waiting in the slice's input FIFO (`+test=ordering`,
+`+test=busy_ordering` at the top); see the [record](runs/records/slice-rules.md).
+The slice's ports are unchanged, and so is the top's RTL. From here on an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
