@@ -1,6 +1,10 @@
 set build $::env(BUILD_DIR)
 source flow/common/corners.tcl
-read_db $build/11_detail_route.odb
+set from 11_detail_route
+if {[info exists ::env(ECO_FROM)]} {
+  set from $::env(ECO_FROM)
+}
+read_db $build/$from.odb
 source flow/common/rc.tcl
 
 # ECO_REROUTE_ALL: after the repairs every signal and clock wire is
@@ -11,12 +15,18 @@ source flow/common/rc.tcl
 # route record, sixth pass).
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/logs/11_eco_before.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/logs/11_eco_before.spef
+# parasitics of the routed layout, or of the global routes where the ECO
+# starts from them (ECO_FROM), since it routes every net again anyway
+if {$from eq "10_global_route"} {
+  read_guides $build/10_global_route.guide
+  estimate_parasitics -global_routing
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/logs/11_eco_before.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/logs/11_eco_before.spef
+  }
 }
 
 # The shift paths from the scan enable port are timed only in the shift
@@ -48,7 +58,9 @@ remove_fillers
 # The incremental router works on the global routes that the detailed route
 # followed. Without them, the first resize crashed in the router's callback
 # (top route record).
-read_guides $build/10_global_route.guide
+if {$from ne "10_global_route"} {
+  read_guides $build/10_global_route.guide
+}
 global_route -start_incremental
 # The slice repairs hold alone. The top repairs slew and setup on the
 # extracted routes first (ECO_REPAIRS).
