@@ -76,12 +76,13 @@ include flow/powerdown.mk
 # top's layout stages. A failed step stops only the steps that read its
 # result, and the target fails if any step did. The jobs and the cores of
 # each sign-off run are pinned; at the settings below the runs take at most
-# about 15 threads at once (the top's detailed route and electrical stages
-# take 12).
+# about 15 threads at once (the slice's detailed route and the top's ECO and
+# electrical stages take 12, and the top's sign-off run takes 12 once the
+# layouts are done).
 SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline powerdown-sim
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_CORES ?= 2
-SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_TOP_CORES ?= 12
 signoff_env := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 .PHONY: signoff-slice-run signoff-top-run
