@@ -98,3 +98,10 @@ signoff:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# the README's layout pictures, from the final stages' own: the slice's is
+# scaled down, since its dense wiring makes a large file
+.PHONY: doc-images
+doc-images:
+	convert $(SLICE_DIR)/reports/12_final.png -strip -resize 600x -colors 256 PNG8:doc/images/slice_routed.png
+	cp $(TOP_DIR)/reports/12_final.png doc/images/top_routed.png
