@@ -128,15 +128,15 @@ foreach swire [$vdd_sw getSWires] {
   }
 }
 
-# join the spine's VSS to the slice rows': each VSS strap on M9 stands in line with one of the spine's, across the gap that
-# keeps the rows' VDD_SW from the spine's VDD_AON, and is carried over it. Without this, the two met only where an M5 strap
-# of the spine happened to touch a slice's VSS pin.
+# join the spine's VSS to the slice rows': each VSS strap on M9 stands centred on one of the spine's, across the gap that
+# keeps the rows' VDD_SW from the spine's VDD_AON, and is carried over it at the spine strap's width. Without this, the two
+# met only where an M5 strap of the spine happened to touch a slice's VSS pin.
 set vss [$block findNet VSS]
 set spine_vss [dict create]
 foreach swire [$vss getSWires] {
   foreach box [$swire getWires] {
     if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box yMin] > $spine_low && [$box yMax] < $spine_high} {
-      dict set spine_vss [$box xMin] [list [$box xMax] [$box yMin] [$box yMax]]
+      dict set spine_vss [expr {[$box xMin] + [$box xMax]}] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
   }
 }
@@ -144,18 +144,16 @@ set vss_bridge [odb::dbSWire_create $vss ROUTED]
 set vss_bridges 0
 foreach swire [$vss getSWires] {
   foreach box [$swire getWires] {
-    if {[$box isVia] || [$box getTechLayer] ne $m9 || ![dict exists $spine_vss [$box xMin]]} {
+    set center2 [expr {[$box xMin] + [$box xMax]}]
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || ![dict exists $spine_vss $center2]} {
       continue
     }
-    lassign [dict get $spine_vss [$box xMin]] x_max spine_y0 spine_y1
-    if {$x_max != [$box xMax]} {
-      continue
-    }
+    lassign [dict get $spine_vss $center2] x_min x_max spine_y0 spine_y1
     if {[$box yMax] == $spine_low} {
-      odb::dbSBox_create $vss_bridge $m9 [$box xMin] $spine_low $x_max $spine_y0 STRIPE
+      odb::dbSBox_create $vss_bridge $m9 $x_min $spine_low $x_max $spine_y0 STRIPE
       incr vss_bridges
     } elseif {[$box yMin] == $spine_high} {
-      odb::dbSBox_create $vss_bridge $m9 [$box xMin] $spine_y1 $x_max $spine_high STRIPE
+      odb::dbSBox_create $vss_bridge $m9 $x_min $spine_y1 $x_max $spine_high STRIPE
       incr vss_bridges
     }
   }
