@@ -122,9 +122,25 @@ $(SLICE_DIR)/11_eco.odb: $(SLICE_DIR)/stamps/11_eco.sha
 	ECO_SDC=$(SLICE_ECO_SDC) HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) FILL_CELLS="$(SLICE_FILL_CELLS)" THREADS=$(SLICE_DETAIL_ROUTE_THREADS) $(SLICE_ROUTE_ENV) \
 	  $(OPENROAD) -no_init -no_splash -threads $(SLICE_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(SLICE_DIR)/logs/11_eco.log
 
+# threshold-voltage swaps on the routed slice
+# The detailed route left one path 20 ps short at SS, which the global
+# route's estimate had passed with 15 ps to spare (commit c4be766). The
+# LVT and RVT cells of every path under the margin take their SLVT twins,
+# which share their footprints, so no wire changes.
+SLICE_VT_ROUNDS := 6
+SLICE_VT_SETUP_MARGIN := 5
+
+$(SLICE_DIR)/stamps/11_vt.sha: $(SLICE_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) flow/common/extract.tcl flow/common/vt_swap.tcl $(slice_route_scripts),$(SLICE_VT_ROUNDS) $(SLICE_VT_SETUP_MARGIN))
+
+$(SLICE_DIR)/11_vt.odb: $(SLICE_DIR)/stamps/11_vt.sha
+	IN_DB=11_detail_route.odb OUT_SPEF=$(SLICE_DIR)/logs/11_vt_before.spef $(SLICE_ROUTE_OPENROAD) flow/common/extract.tcl > $(SLICE_DIR)/logs/11_vt_extract.log
+	VT_IN_DB=11_detail_route.odb VT_SPEF=$(SLICE_DIR)/logs/11_vt_before.spef VT_SETUP_MARGIN=$(SLICE_VT_SETUP_MARGIN) VT_ROUNDS=$(SLICE_VT_ROUNDS) CLOCK_LEAF_SWAPS= \
+	  $(SLICE_ROUTE_OPENROAD) flow/common/vt_swap.tcl > $(SLICE_DIR)/logs/11_vt.log
+
 # final database, extraction and picture
-# The final stage reads the detailed route until the ECO above routes clean.
-SLICE_ROUTED := 11_detail_route
+# The final stage reads the swaps above; the hold ECO is not used by it.
+SLICE_ROUTED := 11_vt
 
 $(SLICE_DIR)/stamps/12_final.sha: $(SLICE_DIR)/$(SLICE_ROUTED).odb FORCE
 	$(call stamp,$< $(SLICE_SDC) flow/common/final.tcl flow/common/final_picture.tcl $(slice_route_scripts),)

@@ -298,11 +298,12 @@ TOP_VT_CLOCK_LEAF_SWAPS := clkbuf_leaf_437_core_clk
 top-vt: $(TOP_DIR)/11_vt.odb
 
 $(TOP_DIR)/stamps/11_vt.sha: $(TOP_DIR)/11_eco.odb FORCE
-	$(call stamp,$< flow/top/extract.tcl flow/top/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(TOP_VT_CLOCK_LEAF_SWAPS) $(top_repair_settings))
+	$(call stamp,$< flow/common/extract.tcl flow/common/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(TOP_VT_CLOCK_LEAF_SWAPS) $(top_repair_settings))
 
 $(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
-	IN_DB=11_eco.odb OUT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef $(TOP_ROUTE_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/logs/11_vt_extract.log
-	VT_ROUNDS=$(TOP_VT_ROUNDS) CLOCK_LEAF_SWAPS="$(TOP_VT_CLOCK_LEAF_SWAPS)" $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/top/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
+	IN_DB=11_eco.odb OUT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl > $(TOP_DIR)/logs/11_vt_extract.log
+	VT_IN_DB=11_eco.odb VT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef VT_SETUP_MARGIN=0 VT_ROUNDS=$(TOP_VT_ROUNDS) CLOCK_LEAF_SWAPS="$(TOP_VT_CLOCK_LEAF_SWAPS)" \
+	  $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/common/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
 
 # electrical repair on the routed database
 # The nets that the swaps left over or near the slew or capacitance limit are
@@ -381,10 +382,10 @@ $(TOP_DIR)/11_electrical.odb: $(TOP_DIR)/stamps/11_electrical.sha
 	$(call top_electrical_pass,11_vt.odb,$(TOP_DIR)/logs/11_vt_before.spef,11_electrical,0)
 
 $(TOP_DIR)/stamps/11_electrical_2.sha: $(TOP_DIR)/11_electrical.odb FORCE
-	$(call stamp,$< flow/top/extract.tcl flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(top_electrical_settings) 1)
+	$(call stamp,$< flow/common/extract.tcl flow/top/electrical.tcl $(top_route_scripts) $(top_route_views),$(top_electrical_settings) 1)
 
 $(TOP_DIR)/11_electrical_2.odb: $(TOP_DIR)/stamps/11_electrical_2.sha
-	IN_DB=11_electrical.odb OUT_SPEF=$(TOP_DIR)/logs/11_electrical_2_before.spef $(TOP_ROUTE_OPENROAD) flow/top/extract.tcl > $(TOP_DIR)/logs/11_electrical_2_extract.log
+	IN_DB=11_electrical.odb OUT_SPEF=$(TOP_DIR)/logs/11_electrical_2_before.spef $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl > $(TOP_DIR)/logs/11_electrical_2_extract.log
 	$(call top_electrical_pass,11_electrical.odb,$(TOP_DIR)/logs/11_electrical_2_before.spef,11_electrical_2,1)
 
 # final database, extraction and picture

@@ -1,11 +1,11 @@
 set build $::env(BUILD_DIR)
 source flow/common/corners.tcl
-read_db $build/11_eco.odb
+read_db $build/$::env(VT_IN_DB)
 source flow/common/rc.tcl
 
 # parasitics of the routed layout, extracted in a session of its own
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/logs/11_vt_before.spef
+  read_spef -corner $corner $::env(VT_SPEF)
 }
 set ::clock_tree_built 1
 source flow/common/timing.tcl
@@ -51,8 +51,13 @@ proc worst {kind corner} {
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
+# Setup paths count as failing below VT_SETUP_MARGIN (ps), hold paths below 0.
 proc failing {kind corner} {
-  find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0
+  set slack_max 0
+  if {$kind eq "max"} {
+    set slack_max [expr {$::env(VT_SETUP_MARGIN) * 1e-12}]
+  }
+  find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max
 }
 
 proc report_state {what} {
