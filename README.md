@@ -20,13 +20,14 @@ intent) and the review table `design_review.rst`.
 | `make ci` | the test command, called by `.ci/run` |
 | `make slice-check` | slice from RTL through placement and scan stitching, then the floorplan check |
 | `make slice-scan-sim` | shift simulation of the four stitched slice chains |
-| `make slice-cts`, `slice-global-route`, `slice-route` | the slice's clock tree, global route, detailed route, final stage, GDS and hand-off views (`build/slice/views/`) |
+| `make slice-cts`, `slice-global-route`, `slice-route` | the slice's clock tree, global route, detailed route, threshold-voltage swaps on paths under 5 ps of setup, final stage, GDS and hand-off views (`build/slice/views/`) |
 | `make slice-eco` | routing ECO of the slice for shift-mode hold (not used by the final stage, see Open) |
 | `make slice-abstract` | the placed slice's LEF and its slow, typical and fast Liberty views |
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
 | `make top-congestion-picture` | congestion map of the top's global route |
-| `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the extracted routes, then every net routed again |
+| `make top-ir-estimate` | static drop of the grid stage's database on `VDD_SW` and `VSS` with each slice at a given load (`TOP_IR_ESTIMATE_SLICE_MW`) |
+| `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the global routes' parasitics, then every net routed (the top's own detailed route, `make top-detail-route`, is no longer on the way to the final stage) |
 | `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the electrical stage reads it |
 | `make top-electrical` | slew and capacitance repair on the swap database in two passes: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the second pass reads the first's extracted routes and also resizes weak buffers driving slow nets or output ports and moves input ports' load buffers to the row nearest the port; the final stage reads the second pass |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
@@ -35,6 +36,7 @@ intent) and the review table `design_review.rst`.
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
 | `make flat-timing` | timing across the hierarchy in OpenSTA, both final netlists and SPEFs, one corner a session |
 | `make outline` | the near-square outline derived from the measured areas of both levels |
+| `make doc-images` | the layout pictures below, from the final stages' own |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks |
 
 Required tools: the installed `signoff` command, which is the project's

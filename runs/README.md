@@ -91,3 +91,8 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | CI on a clean checkout | 0b7e68f | `.ci/run` with an empty HOME, on a replaced machine with an empty build folder | 10 of 10 steps pass in 15 min (slice function 224 s, top function 652 s with mutants open as listed) | the parallel `make signoff` and the flat timing's new prerequisites leave CI as it was |
 | `make signoff` from a clean checkout | 0b7e68f | `make signoff` in a fresh clone with an empty build folder and HOME | 386 min: slice SIGNOFF PASS (27 checks, record 19 of 19 equal); top stages repeat runs L and V marker for marker, top SIGNOFF OPEN (27 pass, open mutants 25 of 30 and record), setup +5.747 / hold +0.616 ps, 119.4 mW, drop 1.20%; flat timing, clock report, scan shift, xcheck, rtl-equiv and upf-check pass; outline unchanged | every result rebuilds from committed files; the whole target needs about 6.5 h ([record](records/make-signoff.md)) |
 | power-down simulation on early netlists | d6bc946, 6c0b45e | `make powerdown-sim` and `make powerdown-sim-bad` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v POWERDOWN_SLICE_NETLIST=build/slice/8_scan_stitch.v` | POWERDOWN SIM PASS in 573 s and, from an empty folder, 635 s (about 180 s of it compiling; 2,714 cycles, the bench passes, none of 6,226 flops and 692 output bits unknown); the copy with slice 0's `dbt_credit` clamp held open fails in 231 s on `u_debit_steer.credit[0]_reg` at cycle 399 in `WAKE`. With every flop starting unknown, a run on both synthesized netlists stopped at cycle 562 in `ON` on `u_pop_merge.arrival[0]_reg`, which loads the slice's pop queue and due in every cycle, before the slice has sent a pop | the cell models start every flop at a random value; the run on the final netlists is still to come |
+| bench runs for three slice rules | c6f08e7, 762dfc6 on the RTL of 4e1a7a7 | `signoff run signoff/slice.toml --only design,bench` (and `top.toml`) | `+test=busy` and `+test=ordering` fail at the slice, `+test=busy_ordering` at the top: no pop of a queue debited every 1 to 6 cycles, 892 debits taken of 988 offered, an indirect write and read overtake a queued debit (34,000 and 0 read), a released held pop 23 ticks late | the RTL is mended for all three ([record](records/slice-rules.md)) |
+| bench after the slice mend | e46cc42, 2e26bb5 | same | every run passes at both levels (`busy` intake 992 of 1,000 cycles); the three pending rows are removed | RTL freeze moves to c4be766 |
+| mutants after the slice mend | 2e26bb5 | `signoff run ... --only lock,design,bench,coverage,mutants -j 3` | slice 27 of 30 and control 16 of 20 (pass); top 25 of 30 with the same survivors 4, 8, 9, 16 and 20, control 15 of 20 (control survivor 92 is in the new same-cycle recheck logic) | the top's mutant row stays open |
+| switched grid at the slices' whole load | e46cc42 to ec106cd | `make top-grid top-ir-estimate` with grid variants | `VDD_SW` 2.18% on run J's grid with 28.2 mW a slice, 1.26% with M7 at 2.7 um, M8 2.0 um and M9 3.2 um wide | the grid of ec106cd ([record](records/top-route.md), twelfth pass) |
+| slice layout of the mended RTL | 21837df, c36a1f3 | `make slice-route` | global route +15.4 ps after repair; detailed route 0 markers after 7 iterations on 12 threads (about 53 min); extracted setup -20.0 ps at SS on one path into `u_pop_out.immediate_recheck_reg`, +22.9 ps after 17 cells took SLVT twins in the new swap stage, hold +7.7 ps at FF; hand-off views byte-identical before and after the swaps | the final stage reads the swap stage |
