@@ -794,8 +794,10 @@ at the peak workload: every slice at full debit and reschedule rate and
 the bus toggling randomly every cycle. The drops of the two levels add, so
 the limit is shared as 0.5% for a slice, measured from its pins, and 1.9%
 for the top, measured from the bumps. The macros are counted at 1.8 mW for
-a 128x64 and 0.9 mW for a 32x46 (estimates), 11.7 mW a slice and 93.6 mW
-on ``VDD_SW`` for the block.
+a 128x64 and 0.9 mW for a 32x46 (estimates), 11.7 mW a slice. With its
+standard cells' power on the workload (16.6 mW in the slice's sign-off run
+at commit c36a1f3) a slice draws 28.3 mW, and the eight slices draw 226 mW
+from ``VDD_SW``.
 
 Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -498,7 +498,7 @@ top-congestion: $(TOP_DIR)/9_cts.odb
 	ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_ROUTE_OPENROAD) flow/top/congestion.tcl > $(TOP_DIR)/logs/9_congestion.log
 
 # static drop of the grid stage's database with each slice at a given load
-TOP_IR_ESTIMATE_SLICE_MW ?= 28.2
+TOP_IR_ESTIMATE_SLICE_MW ?= 28.3
 
 .PHONY: top-ir-estimate
 top-ir-estimate: $(TOP_DIR)/3_grid.odb

@@ -15,11 +15,15 @@ synth = "build/top/1_synth.v"
 odb = "build/top/$top_stage.odb"
 gds = "build/top/$top_stage.gds"
 
-# Each slice counts at its register files' 11.7 mW, as the specification
-# states under Power and IR drop. The feed points are the bumps' straps on
-# M9 as the grid stage writes them (build/top/reports/3_bumps.toml).
+# Each slice counts at its standard cells' power on the workload, 16.6 mW
+# in the slice's own sign-off run (its power/instances.tsv without the
+# register files), plus the register files at the specification's estimates
+# of 11.7 mW (Power and IR drop). The slice's own total, 62.5 mW, holds the
+# register files twice, at their Liberty's clock power and at the estimates.
+# The feed points are the bumps' straps on M9 as the grid stage writes them
+# (build/top/reports/3_bumps.toml).
 [power]
-macro_mw.shp_slice = 11.7
+macro_mw.shp_slice = 28.3
 sources.VDD_AON = [["M9", 26.150, 168.480], ["M9", 16.150, 168.480], ["M9", 126.150, 168.480], ["M9", 116.150, 168.480], ["M9", 226.150, 168.480], ["M9", 216.150, 168.480], ["M9", 326.150, 168.480], ["M9", 316.150, 168.480], ["M9", 426.150, 168.480], ["M9", 416.150, 168.480]]
 sources.VDD_SW = [["M9", 78.500, 18.480], ["M9", 68.500, 18.480], ["M9", 178.500, 18.480], ["M9", 168.500, 18.480], ["M9", 278.500, 18.480], ["M9", 268.500, 18.480], ["M9", 378.500, 18.480], ["M9", 368.500, 18.480], ["M9", 478.500, 18.480], ["M9", 468.500, 18.480], ["M9", 28.500, 68.480], ["M9", 18.500, 68.480], ["M9", 128.500, 68.480], ["M9", 118.500, 68.480], ["M9", 228.500, 68.480], ["M9", 218.500, 68.480], ["M9", 328.500, 68.480], ["M9", 318.500, 68.480], ["M9", 428.500, 68.480], ["M9", 418.500, 68.480], ["M9", 78.500, 118.480], ["M9", 68.500, 118.480], ["M9", 178.500, 118.480], ["M9", 168.500, 118.480], ["M9", 278.500, 118.480], ["M9", 268.500, 118.480], ["M9", 378.500, 118.480], ["M9", 368.500, 118.480], ["M9", 478.500, 118.480], ["M9", 468.500, 118.480], ["M9", 78.500, 218.480], ["M9", 68.500, 218.480], ["M9", 178.500, 218.480], ["M9", 168.500, 218.480], ["M9", 278.500, 218.480], ["M9", 268.500, 218.480], ["M9", 378.500, 218.480], ["M9", 368.500, 218.480], ["M9", 478.500, 218.480], ["M9", 468.500, 218.480], ["M9", 28.500, 268.480], ["M9", 18.500, 268.480], ["M9", 128.500, 268.480], ["M9", 118.500, 268.480], ["M9", 228.500, 268.480], ["M9", 218.500, 268.480], ["M9", 328.500, 268.480], ["M9", 318.500, 268.480], ["M9", 428.500, 268.480], ["M9", 418.500, 268.480], ["M9", 78.500, 318.480], ["M9", 68.500, 318.480], ["M9", 178.500, 318.480], ["M9", 168.500, 318.480], ["M9", 278.500, 318.480], ["M9", 268.500, 318.480], ["M9", 378.500, 318.480], ["M9", 368.500, 318.480], ["M9", 478.500, 318.480], ["M9", 468.500, 318.480]]
 sources.VSS = [["M9", 23.500, 18.480], ["M9", 123.500, 18.480], ["M9", 223.500, 18.480], ["M9", 323.500, 18.480], ["M9", 423.500, 18.480], ["M9", 73.500, 68.480], ["M9", 173.500, 68.480], ["M9", 273.500, 68.480], ["M9", 373.500, 68.480], ["M9", 473.500, 68.480], ["M9", 23.500, 118.480], ["M9", 123.500, 118.480], ["M9", 223.500, 118.480], ["M9", 323.500, 118.480], ["M9", 423.500, 118.480], ["M9", 73.500, 168.480], ["M9", 173.500, 168.480], ["M9", 273.500, 168.480], ["M9", 373.500, 168.480], ["M9", 473.500, 168.480], ["M9", 23.500, 218.480], ["M9", 123.500, 218.480], ["M9", 223.500, 218.480], ["M9", 323.500, 218.480], ["M9", 423.500, 218.480], ["M9", 73.500, 268.480], ["M9", 173.500, 268.480], ["M9", 273.500, 268.480], ["M9", 373.500, 268.480], ["M9", 473.500, 268.480], ["M9", 23.500, 318.480], ["M9", 123.500, 318.480], ["M9", 223.500, 318.480], ["M9", 323.500, 318.480], ["M9", 423.500, 318.480]]
