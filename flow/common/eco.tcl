@@ -16,9 +16,15 @@ source flow/common/rc.tcl
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 
 # parasitics of the routed layout, or of the global routes where the ECO
-# starts from them (ECO_FROM), since it routes every net again anyway
+# starts from them (ECO_FROM), since it routes every net again anyway. The
+# database keeps no global routes, and guides read back give no parasitics
+# (GRT-0008), so the nets are routed globally here with the stage's settings.
 if {$from eq "10_global_route"} {
-  read_guides $build/10_global_route.guide
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS)
   estimate_parasitics -global_routing
 } else {
   define_process_corner -ext_model_index 0 X
@@ -57,11 +63,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 # The incremental router works on the global routes that the detailed route
 # followed. Without them, the first resize crashed in the router's callback
-# (top route record).
-if {$from ne "10_global_route"} {
+# (top route record). From the global route, the repairs run on its
+# parasitics without it, as every net is routed again after them.
+set incremental [expr {$from ne "10_global_route"}]
+if {$incremental} {
   read_guides $build/10_global_route.guide
+  global_route -start_incremental
 }
-global_route -start_incremental
 # The slice repairs hold alone. The top repairs slew and setup on the
 # extracted routes first (ECO_REPAIRS).
 set repairs hold
@@ -101,7 +109,9 @@ detailed_placement
 check_placement -verbose
 
 if {$reroute_all} {
-  global_route -end_incremental
+  if {$incremental} {
+    global_route -end_incremental
+  }
   source flow/common/eco_reroute.tcl
 } else {
   # Every net on a new, moved, resized or rewired cell loses its wires, so
