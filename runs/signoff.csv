@@ -4,15 +4,15 @@ slice,bench_cycles,23221
 slice,bench_reschedules_per_kcycle,2000
 slice,bench_slice_debits_per_kcycle,1000
 slice,bench_slice_reschedules_per_kcycle,376
-slice,cell_area_um2,6649.62
-slice,core_area_um2,15109.1
-slice,die_area_um2,15466.5
+slice,cell_area_um2,6588.59
+slice,core_area_um2,15049.4
+slice,die_area_um2,15405.8
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.010556
+slice,hold_slack_ns,0.010608
 slice,period_ns,1.111
-slice,power_mw,62.4463
-slice,setup_slack_ns,0.013333
-slice,synth_cells,43799
-slice,timed_endpoints,37581
-slice,wire_length_um,266350
+slice,power_mw,62.4938
+slice,setup_slack_ns,0.022856
+slice,synth_cells,43431
+slice,timed_endpoints,37601
+slice,wire_length_um,265527

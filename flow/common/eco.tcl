@@ -63,13 +63,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 # The incremental router works on the global routes that the detailed route
 # followed. Without them, the first resize crashed in the router's callback
-# (top route record). From the global route, the repairs run on its
-# parasitics without it, as every net is routed again after them.
-set incremental [expr {$from ne "10_global_route"}]
-if {$incremental} {
+# (top route record). From the global route, it works on the routes made
+# above, and without it the repairs stopped on EST-0104.
+if {$from ne "10_global_route"} {
   read_guides $build/10_global_route.guide
-  global_route -start_incremental
 }
+global_route -start_incremental
 # The slice repairs hold alone. The top repairs slew and setup on the
 # extracted routes first (ECO_REPAIRS).
 set repairs hold
@@ -109,9 +108,7 @@ detailed_placement
 check_placement -verbose
 
 if {$reroute_all} {
-  if {$incremental} {
-    global_route -end_incremental
-  }
+  global_route -end_incremental
   source flow/common/eco_reroute.tcl
 } else {
   # Every net on a new, moved, resized or rewired cell loses its wires, so
