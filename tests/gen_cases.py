@@ -1056,6 +1056,10 @@ def directed():
     case.group_cfg(9, rate=40, burst=0)
     config_pool(case, full_queues, tokens=0, rate=30, burst=0)
     for s in range(8):
+        case.write_queue(qid(s, 0), cap1, 1000, 1, vf=13)
+        case.write_queue(qid(s, 1), 0, 0, 0, vf=13)
+        case.write_vf(s, 13, tokens=2 * cap1, rate=2000, burst=2)
+    for s in range(8):
         for local in (320, 321):
             case.write_queue(qid(s, local), 0, 0, 0, vf=12)
         for local in [323] + list(range(370, 375)):
@@ -1098,6 +1102,24 @@ def directed():
         else:
             timed_debits(case, [(0, 0, queue, 100, 0), (spacing, spacing % 2, queue, 1000, 0)])
         case.after(3)
+
+    # the same pairs in every slice at 0 to 8 cycles, two slices a tick. The second debit drives
+    # queue 0, queue 0 and VF 13, or VF 13 alone (under the unshaped queue 1) negative, and at
+    # one spacing its write-back meets the first debit's pop at the immediate head, which has
+    # to wait a cycle for the recheck bit
+    for spacing in range(9):
+        for local, second in ((0, 400), (0, 1000), (1, 1000)):
+            for first_slice in range(0, 8, 2):
+                pair = (qid(first_slice, local), qid(first_slice + 1, local))
+                if spacing == 0:
+                    items = [(index, port, queue, length, 0) for index, queue in enumerate(pair)
+                             for port, length in enumerate((100, second))]
+                else:
+                    items = [(offset, port, queue, length, 0) for port, queue in enumerate(pair)
+                             for offset, length in ((0, 100), (spacing, second))]
+                timed_debits(case, items)
+                case.after(1)
+            case.after(6)
 
     # queue and VF both negative
     timed_debits(case, [(0, 0, both_queue, 300, 0)])
