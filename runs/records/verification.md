@@ -249,6 +249,29 @@ Both benches fail alike on the merge copy above (the same six lines) and on a co
 
 None of the rebuilt variants shows the earlier failure itself, in which the model holds a record of the sixth debit alone while the RTL's pops carry all six and leave 9 to 40 ticks after that record's window. With the pairs 57 ticks apart the model and the RTL both carry the six debits in one pop, and the run passes on both benches. What spacing gave the earlier run, and whether its difference lies in the RTL or in the model, is not known.
 
+### Write-back against the immediate head
+
+Control mutant 92 of the top inverts the queue compare of `immediate_collide` in slice 6 (`shp_pop_out.sv:162`). The hold that it breaks acts only when a debit's write-back sets the recheck bit of the queue at the immediate head in the cycle in which that head is chosen. The pairs of `+test=directed` reach this at a spacing of 2 cycles, but each spacing sat in one slice, spacing 2 in slice 2, so the mutant survived in slice 6.
+
+`+test=directed` now sends the pairs at 0 to 8 cycles in every slice, two slices a tick, on queue 0 (rate 1000, burst 1) and the unshaped queue 1, both of VF 13 (rate 2000, burst 2). The first debit charges 100 bytes. A second debit of 400 bytes leaves queue 0 alone negative, one of 1,000 bytes leaves queue 0 and VF 13 negative, and one of 1,000 bytes on queue 1 leaves VF 13 alone negative. With the hold broken, the head's pop leaves in the cycle of the second write-back and carries both debits while the bucket is negative, and the model holds the second debit to a later pop that never comes. A copy of `shp_pop_out` under the build folder (not committed), with the compare inverted only in the slice that a plusarg names and built with the bench's own Verilator command, fails at spacing 2 in all three cases, in slice 6:
+
+    BENCH FAIL directed cycle 19104: queue 0xc00 sent no pop for debit 10 by tick 1190, the end of its window (debits 9 to 10)
+    BENCH FAIL directed cycle 19440: queue 0xc00 sent no pop for debit 12 by tick 1211, the end of its window (debits 11 to 12)
+    BENCH FAIL directed cycle 19440: queue 0xc01 sent no pop for debit 6 by tick 1211, the end of its window (debits 5 to 6)
+
+and in slice 0 alike on queues 0x000 and 0x001. Without the new pairs the same copy passes with the mutation in slice 6 or slice 0. The unmutated RTL passes, and the run grows from 81,809 to 88,241 cycles (7.5 s in `build/fn_top`).
+
+`signoff run --only lock,design,bench,coverage,mutants -j 3` at both levels:
+
+| Level | Bench | All | Control | Run |
+|---|---|---|---|---|
+| top | 8d272ef | 25 of 30 (1 proved equivalent) | 15 of 20 | |
+| top | 061f7d1 | 25 of 30 (1 proved equivalent) | 16 of 20, 92 caught in `+test=directed` | `build/fn_top`, 1,368 s |
+| slice | 8d272ef | 27 of 30 | 16 of 20 | |
+| slice | 061f7d1 | 27 of 30 | 16 of 20 | `build/fn_slice`, 739 s |
+
+The top's survivors are 4, 8, 9, 16 and 20 of the all draw, as above, and 98, 101, 105 and 109 of the control draw. The slice's draw does not invert this compare (its mutant 103 holds the valid term of the same line at 1 and is caught by `+test=resets`), and its survivors are 2, 23 and 28 of the all draw and 94, 97, 101 and 104 of the control draw.
+
 ## Variants R20 and R23
 
 Both were provoked in `+test=power` and measured with copies of the RTL carrying `$display` probes, built outside the repository.
