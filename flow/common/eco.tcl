@@ -20,6 +20,13 @@ set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUT
 # database keeps no global routes, and guides read back give no parasitics
 # (GRT-0008), so the nets are routed globally here with the stage's settings.
 if {$from eq "10_global_route"} {
+  # port buffers first, since nets that the router has not seen leave the
+  # global-route parasitics inconsistent (EST-0104)
+  if {[info exists ::env(ECO_PORT_BUFFER)]} {
+    source flow/common/port_buffers.tcl
+    buffer_input_ports [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+    detailed_placement
+  }
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -78,7 +85,7 @@ if {[info exists ::env(ECO_REPAIRS)]} {
 # Input ports that meet logic get a buffer of their own (ECO_PORT_BUFFER),
 # placed in the row nearest the pin, so that every port that switches has
 # one; ports that reach only flops or buffers are left as they are.
-if {[info exists ::env(ECO_PORT_BUFFER)]} {
+if {[info exists ::env(ECO_PORT_BUFFER)] && $from ne "10_global_route"} {
   source flow/common/port_buffers.tcl
   buffer_input_ports [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 }
