@@ -38,10 +38,11 @@ model = ["rtl/macros/fakeregfile_32x46.v"]
 
 # The tick pipeline op_tick[0:7] of the debit pipeline comes out of
 # synthesis as flops named op_tick[0][*] and op_tick[1][*], bits of the
-# flattened array, so the rtl check cannot pair them by name, and every
-# register that they feed (stamps, elapsed ticks, the immediate due and the
-# read-back of the stamp) then failed to match. What they feed rests on the
-# check's random runs.
+# flattened array. The rtl check paired them at the RTL of commit 4e1a7a7,
+# but not at c4be766, whose changes leave the pipeline as it was (why was
+# not found), and every register that they feed (stamps, elapsed ticks, the
+# immediate due and the read-back of the stamp) then failed to match. What
+# they feed rests on the check's random runs.
 [[retimed]]
 registers = ["u_debit_pipe.op_tick*"]
 reason = "synthesis keeps the eight-stage tick pipeline as flops named op_tick[0][*] and op_tick[1][*], bits of the flattened array, so their names do not carry the stage"
