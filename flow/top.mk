@@ -207,8 +207,12 @@ TOP_DETAIL_ROUTE_THREADS ?= 12
 # The detailed route stops after this many iterations (run F: 33,593
 # markers after the first, 1,051 after 7, 429 after 16, four hours), and an
 # antenna round routes its changes for a few more. A DRC report is written
-# every DRC_REPORT_STEP iterations.
-TOP_DETAIL_ROUTE_END_ITER := 10
+# every DRC_REPORT_STEP iterations. The routing ECO reads this route only
+# for its extracted parasitics and then routes every net again, so one
+# iteration, which gives every net its wires, is enough; ten took 77 of the
+# 386 minutes of make signoff. For the same reason it has no antenna round.
+TOP_DETAIL_ROUTE_END_ITER := 1
+TOP_DETAIL_ROUTE_ANTENNA_ITER := 0
 TOP_ANTENNA_ROUTE_END_ITER := 2
 TOP_DRC_REPORT_STEP := 2
 
@@ -226,11 +230,11 @@ $(TOP_DIR)/10_global_route.odb: $(TOP_DIR)/stamps/10_global_route.sha
 	  $(TOP_ROUTE_OPENROAD) flow/top/global_route.tcl > $(TOP_DIR)/logs/10_global_route.log
 
 $(TOP_DIR)/stamps/11_detail_route.sha: $(TOP_DIR)/10_global_route.odb FORCE
-	$(call stamp,$< flow/top/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl $(top_route_views),$(TOP_SIGNAL_LAYERS) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_DETAIL_ROUTE_END_ITER) $(TOP_ANTENNA_ROUTE_END_ITER) $(TOP_DRC_REPORT_STEP))
+	$(call stamp,$< flow/top/detail_route.tcl flow/common/corners.tcl flow/common/rc.tcl $(top_route_views),$(TOP_SIGNAL_LAYERS) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_DETAIL_ROUTE_END_ITER) $(TOP_DETAIL_ROUTE_ANTENNA_ITER) $(TOP_DRC_REPORT_STEP))
 
 $(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
 	FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) DETAIL_ROUTE_END_ITER=$(TOP_DETAIL_ROUTE_END_ITER) \
-	  ANTENNA_ROUTE_END_ITER=$(TOP_ANTENNA_ROUTE_END_ITER) DRC_REPORT_STEP=$(TOP_DRC_REPORT_STEP) $(TOP_ROUTE_ENV) \
+	  ANTENNA_ROUTE_END_ITER=$(TOP_DETAIL_ROUTE_ANTENNA_ITER) DRC_REPORT_STEP=$(TOP_DRC_REPORT_STEP) $(TOP_ROUTE_ENV) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/top/detail_route.tcl > $(TOP_DIR)/logs/11_detail_route.log
 
 # routing ECO
@@ -238,14 +242,6 @@ $(TOP_DIR)/11_detail_route.odb: $(TOP_DIR)/stamps/11_detail_route.sha
 # global-route stage repairs only on placement parasitics, and only the nets
 # that the new and moved cells touch are routed again.
 TOP_ECO_REPAIRS := design setup hold
-# The ECO starts from the global route and repairs on its parasitics. It
-# routes every net again after the repairs, so a detailed route before it
-# only gave the repairs extracted parasitics, at 77 of the 386 minutes of
-# make signoff. The global routes read optimistic against the extraction
-# (run K: setup -124.7 against -166.9 ps, hold -5.6 against -28.5 ps), so
-# setup is repaired with a larger margin, and the swap stage after the ECO
-# repairs what the extraction still finds.
-TOP_ECO_FROM := 10_global_route
 # After the repairs every net is routed again (ECO_REROUTE_ALL): rerouting
 # only the nets of changed cells left the router's guides without pins of
 # untouched nets, and its detailed route stopped with signal 11 twice (top
@@ -254,11 +250,9 @@ TOP_ECO_FROM := 10_global_route
 # once no marker is left (run K's first route reached none at its tenth).
 TOP_ECO_REROUTE_ALL := 1
 TOP_ECO_ROUTE_END_ITER := 16
-# The repairs read the global routes' parasitics, which the detailed route
-# then changes, so setup and hold are repaired with margins that cover the
-# differences of run K.
-TOP_ECO_SETUP_MARGIN := 30
-TOP_ECO_HOLD_MARGIN := 25
+# The rerouted nets change their parasitics after the repair has read them,
+# so setup is repaired with a margin.
+TOP_ECO_SETUP_MARGIN := 10
 # On the routed top the setup repair's default moves crashed (signal 11 in
 # RepairSetup::setupMoveSequence, also with vt_swap first and with the slices
 # held), and sizing and pin swaps alone ran (top route record).
@@ -274,14 +268,14 @@ TOP_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_$(primary_tag)
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/11_eco.odb
 
-$(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/$(TOP_ECO_FROM).odb FORCE
-	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl flow/common/eco_reroute.tcl flow/common/port_buffers.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_FROM) $(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_ADJUSTMENTS) $(TOP_CONGESTION_ITERATIONS) $(TOP_ANTENNA_ROUTE_END_ITER) $(TOP_ECO_REPAIRS) $(TOP_ECO_PORT_BUFFER) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
+$(TOP_DIR)/stamps/11_eco.sha: $(TOP_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW_SDC) flow/common/eco.tcl flow/common/eco_reroute.tcl flow/common/port_buffers.tcl $(top_route_scripts) $(top_route_views),$(TOP_ECO_REROUTE_ALL) $(TOP_ROUTE_ADJUSTMENTS) $(TOP_CONGESTION_ITERATIONS) $(TOP_ANTENNA_ROUTE_END_ITER) $(TOP_ECO_REPAIRS) $(TOP_ECO_PORT_BUFFER) $(top_repair_settings) $(TOP_DETAIL_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_SEQUENCE) $(TOP_ECO_SETUP_SKIP))
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
-	ECO_FROM=$(TOP_ECO_FROM) ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
+	ECO_SDC=$(TOP_FLOW_SDC) ECO_REPAIRS="$(TOP_ECO_REPAIRS)" FILL_CELLS="$(TOP_FILL_CELLS)" THREADS=$(TOP_DETAIL_ROUTE_THREADS) \
 	  ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) \
 	  ANTENNA_ROUTE_END_ITER=$(TOP_ANTENNA_ROUTE_END_ITER) DETAIL_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_SETUP_SEQUENCE=$(TOP_ECO_SETUP_SEQUENCE) ECO_SETUP_SKIP="$(TOP_ECO_SETUP_SKIP)" ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) \
-	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+	  $(TOP_REPAIR_ENV) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ROUTE_ENV) CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOP_DETAIL_ROUTE_THREADS) -exit flow/common/eco.tcl > $(TOP_DIR)/logs/11_eco.log
 
 # threshold-voltage swaps on the routed ECO database

@@ -1,10 +1,6 @@
 set build $::env(BUILD_DIR)
 source flow/common/corners.tcl
-set from 11_detail_route
-if {[info exists ::env(ECO_FROM)]} {
-  set from $::env(ECO_FROM)
-}
-read_db $build/$from.odb
+read_db $build/11_detail_route.odb
 source flow/common/rc.tcl
 
 # ECO_REROUTE_ALL: after the repairs every signal and clock wire is
@@ -15,31 +11,12 @@ source flow/common/rc.tcl
 # route record, sixth pass).
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 
-# parasitics of the routed layout, or of the global routes where the ECO
-# starts from them (ECO_FROM), since it routes every net again anyway. The
-# database keeps no global routes, and guides read back give no parasitics
-# (GRT-0008), so the nets are routed globally here with the stage's settings.
-if {$from eq "10_global_route"} {
-  # port buffers first, since nets that the router has not seen leave the
-  # global-route parasitics inconsistent (EST-0104)
-  if {[info exists ::env(ECO_PORT_BUFFER)]} {
-    source flow/common/port_buffers.tcl
-    buffer_input_ports [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
-    detailed_placement
-  }
-  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS)
-  estimate_parasitics -global_routing
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/logs/11_eco_before.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build/logs/11_eco_before.spef
-  }
+# parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/logs/11_eco_before.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/logs/11_eco_before.spef
 }
 
 # The shift paths from the scan enable port are timed only in the shift
@@ -70,11 +47,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 # The incremental router works on the global routes that the detailed route
 # followed. Without them, the first resize crashed in the router's callback
-# (top route record). From the global route, it works on the routes made
-# above, and without it the repairs stopped on EST-0104.
-if {$from ne "10_global_route"} {
-  read_guides $build/10_global_route.guide
-}
+# (top route record).
+read_guides $build/10_global_route.guide
 global_route -start_incremental
 # The slice repairs hold alone. The top repairs slew and setup on the
 # extracted routes first (ECO_REPAIRS).
@@ -85,7 +59,7 @@ if {[info exists ::env(ECO_REPAIRS)]} {
 # Input ports that meet logic get a buffer of their own (ECO_PORT_BUFFER),
 # placed in the row nearest the pin, so that every port that switches has
 # one; ports that reach only flops or buffers are left as they are.
-if {[info exists ::env(ECO_PORT_BUFFER)] && $from ne "10_global_route"} {
+if {[info exists ::env(ECO_PORT_BUFFER)]} {
   source flow/common/port_buffers.tcl
   buffer_input_ports [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 }

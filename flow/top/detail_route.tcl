@@ -23,7 +23,7 @@ write_db $build/11_detail_route_main.odb
 
 # one round of antenna repair, with a short route of the nets it changes
 stage_time antennas
-if {[check_antennas]} {
+if {$::env(ANTENNA_ROUTE_END_ITER) > 0 && [check_antennas]} {
   repair_antennas
   detailed_route -output_drc $build/reports/11_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ANTENNA_ROUTE_END_ITER)
