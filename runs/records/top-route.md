@@ -1490,3 +1490,40 @@ in the congestion reports, keeps its pitch, while M7 is the vertical
 layer with the most room (20% used in the first congestion report of
 this record, on the clock-tree database), and M8
 and M9 carry no signal.
+
+## Thirteenth pass: the top on the mended slice, and a shorter way to the ECO
+
+The slice of the RTL of commit c4be766 has the same LEF as before, so the
+top's floorplan, grid and placement ran as they were, on the new grid of
+the twelfth pass. The grid stage first stopped on PSM-0069: with the rows'
+M9 straps 3.2 um wide, none of the spine's VSS straps shared both edges
+with a row strap, so no VSS strap was carried across the spine's edges and
+the north slices' VSS stood apart (the grid study's database had met them
+through an M5 strap of the placed slice's abstract). The straps are now
+paired by their centres, which pdngen keeps, and carried at the spine
+strap's width: 96 bridges, every supply in one piece.
+
+The global route (commit c36a1f3) left 756 overflow after two rounds,
+setup -102.2 ps and hold -34.2 ps at SS on its parasitics. M7 over the
+slices, now half taken by the switched grid, is 1.2% used:
+
+```
+Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+M2              850054        258280           30.38%             3 /  0 / 287
+M4             1328504        523255           39.39%             5 /  0 / 352
+M6             1835530        364045           19.83%             2 /  0 / 116
+M7             2350012         27865            1.19%             0 /  0 /  0
+```
+
+The routing ECO routes every net again after its repairs, so the first
+detailed route serves it only as wires to extract. Two ways to spend less
+time on it were tried:
+
+| Try | Result |
+|---|---|
+| the ECO reads the global route and repairs on `estimate_parasitics -global_routing` (e279ef7) | guides read back give no parasitics (GRT-0008), and the repair stopped on EST-0104 |
+| the same with the nets routed globally in the ECO's own session, the repairs without the incremental router (14a32b4) | EST-0104 after the port buffers |
+| with the incremental router (70b0807), then the port buffers placed before the session's global route (45a4e0d) | past the buffers, `repair_design` sat on its first line (58,840 nets) for 10 minutes and was stopped, as the global-route stage's repair had sat for 2 h 20 min in run E |
+| the ECO reads the detailed route again, which now stops after its first iteration and has no antenna round | the route gives every net its wires: 34,358 markers after 36 min at 12 threads beside the slice's sign-off run |
+
+The last row is the flow now.
