@@ -208,9 +208,10 @@ TOP_DETAIL_ROUTE_THREADS ?= 12
 # markers after the first, 1,051 after 7, 429 after 16, four hours), and an
 # antenna round routes its changes for a few more. A DRC report is written
 # every DRC_REPORT_STEP iterations. The routing ECO reads this route only
-# for its extracted parasitics and then routes every net again, so one
-# iteration, which gives every net its wires, is enough; ten took 77 of the
-# 386 minutes of make signoff. For the same reason it has no antenna round.
+# for its extracted parasitics and then routes every net again, so the
+# first iterations, which give every net its wires, are enough (the bound
+# is the last iteration's number, so 1 runs two); ten took 77 of the 386
+# minutes of make signoff. For the same reason it has no antenna round.
 TOP_DETAIL_ROUTE_END_ITER := 1
 TOP_DETAIL_ROUTE_ANTENNA_ITER := 0
 TOP_ANTENNA_ROUTE_END_ITER := 2

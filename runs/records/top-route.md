@@ -1524,6 +1524,6 @@ time on it were tried:
 | the ECO reads the global route and repairs on `estimate_parasitics -global_routing` (e279ef7) | guides read back give no parasitics (GRT-0008), and the repair stopped on EST-0104 |
 | the same with the nets routed globally in the ECO's own session, the repairs without the incremental router (14a32b4) | EST-0104 after the port buffers |
 | with the incremental router (70b0807), then the port buffers placed before the session's global route (45a4e0d) | past the buffers, `repair_design` sat on its first line (58,840 nets) and was stopped after about 5 minutes, as the global-route stage's repair had sat for 2 h 20 min in run E |
-| the ECO reads the detailed route again, which now stops after its first iteration and has no antenna round | the route gives every net its wires: 34,358 markers after 36 min at 12 threads beside the slice's sign-off run |
+| the ECO reads the detailed route again, which now stops after its second iteration (`-droute_end_iter 1`) and has no antenna round | the route gives every net its wires: 34,358 markers after the first iteration, 36 min at 12 threads beside the slice's sign-off run |
 
 The last row is the flow now.
