@@ -50,18 +50,19 @@ and `PDK_ROOT` at the kits.
 ![routed slice](doc/images/slice_routed.png)
 ![routed top](doc/images/top_routed.png)
 
-The routed slice (`make slice-route` on the flow of commit 155f9c7, which
-signs off), 110.16 x 140.4 um: the west macro column (state 0, state 1, VF
-RAM, bucket RAM), the east column (state 2, state 3, link RAM), pins on the
-south edge, signals on M2 to M5. The routed top (`make top-route`, run V at commit
-d3c98c7 on the signed-off slice, through the routing ECO, the
-threshold-voltage swaps and both passes of the electrical stage), 493.78 x 336.96 um: two rows of four
-slices, the lower row mirrored, and the always-on spine between them,
-signals on M2 to M7, the core 5.184 um back from the west and east edges
-for the bus pins, the bus pockets at 40% of their rows, and the switched
-grid 5.184 um back from the north and south pins. Its ECO's and its
-electrical passes' detailed routes end with no marker. The picture is
-written by the final stage (`flow/common/final_picture.tcl`).
+The routed slice (`make slice-route` at commit c36a1f3, which signs off),
+109.728 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
+RAM), the east column (state 2, state 3, link RAM), pins on the south
+edge, signals on M2 to M5. The top's picture is still run V's
+(`make top-route` at commit d3c98c7), 493.78 x 336.96 um, built on the
+slice of the RTL of b2287e6 and on the earlier switched grid: two rows of
+four slices, the lower row mirrored, and the always-on spine between
+them, signals on M2 to M7, the core 5.184 um back from the west and east
+edges for the bus pins, the bus pockets at 40% of their rows, and the
+switched grid 5.184 um back from the north and south pins. The top has
+not yet been rebuilt on the current slice and grid (see Open). Both
+pictures are written by the final stages (`flow/common/final_picture.tcl`,
+`make doc-images`).
 
 ## RTL freeze
 
@@ -83,38 +84,88 @@ RTL change needs a reason from a report, a review or a failing test.
 | slice reschedules per kcycle, saturated | at least 250 | 376 | bench, commit 4fa9086 |
 | slice debits per kcycle | at least 1,000 | 1,000 | bench, commit 4fa9086 |
 | background debits per kcycle | 1,333 offered | 1,333 | bench, commit 4fa9086 |
-| slice cells | plan 26,000, limit 52,000 | 43,839 placed | `make slice-check`, commit bb307e2 |
+| slice cells | plan 26,000, limit 52,000 | 43,431 after synthesis, 46,697 in the final layout | `signoff run signoff/slice.toml --record`, commit c36a1f3 |
 | top cells | plan 16,000, limit 32,000 | 46,218 after synthesis (commit b2287e6), 57,197 placed (commit 1daea5f) | `make top-synth`, `make top` |
 | slice utilization | 53% | 53.7% | `make slice-check`, commit 37139da |
 | SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
-| coverage, lines and branches | 90% | slice 98.6% and 97.2%, top 98.8% and 97.5% | `signoff --only coverage`, commit f8915a1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16, top 25 of 30 with the control bar met at 16 of 20 (commit 07b8714, and the whole run of run L) | `signoff --only mutants` |
+| coverage, lines and branches | 90% | slice 98.6% and 97.3%, top 98.8% and 97.5% | `signoff --only coverage`, commits c36a1f3 and 061f7d1 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16 (commit c36a1f3), top 25 of 30 with the control bar met at 16 of 20 (commit 061f7d1) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
-| slice, routed and extracted | setup and hold met in every mode | SIGNOFF PASS: func setup +13.3 ps at SS, hold +10.6 ps at FF, shift hold +36.3 ps at SS; no router marker, drc and lvs clean | `signoff run signoff/slice.toml --record` on the flow of commit 155f9c7 |
-| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 205.4 ps at SS, skew 18.6 ps, port skew 11.1 ps, slew 15.3 ps | same run |
-| slice power and drop | drop at most 0.5% | 62.4 mW at TT (45.9 mW in the register files), drop 0.34% | same run |
-| top after clock tree | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
+| slice, routed and extracted | setup and hold met in every mode | SIGNOFF PASS with 27 checks: func setup +22.9 ps at SS, hold +10.6 ps at FF, shift hold +37.3 ps at SS; no router marker, drc and lvs clean | `signoff run signoff/slice.toml --record`, commit c36a1f3 (83 min at `-j 3` beside the top's layout stages) |
+| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 203.4 ps at SS, skew 17.5 ps, port skew 9.5 ps, slew 15.3 ps | same run |
+| slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files: 34.2 mW of their Liberty and the 11.7 mW of the estimates), drop 0.34% | same run |
+| slice rules: a busy queue is popped, a released held pop leaves ahead of later dues, configuration waits for earlier debits | runs pass against the model | `+test=busy` and `+test=ordering` (slice), `+test=busy_ordering` (top) pass; on the RTL of 4e1a7a7 they failed (no pop of a queue debited every 1 to 6 cycles, 892 of 988 debits taken, 34,000 read where 50,000 was written) | `signoff --only design,bench`, commits e46cc42 and 2e26bb5 ([record](runs/records/slice-rules.md)) |
+| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | estimate on the grid stage's database with 28.3 mW a slice: `VDD_SW` 1.26%, `VSS` 1.09% with the slices alone (2.18% and 1.75% on run V's grid); sign-off's `ir` not yet run on a top with this grid | `make top-ir-estimate`, commits ec106cd and dc6192a |
+| top after clock tree (earlier runs) | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
-| top, extracted (flow's own report) | setup and hold met | setup +5.7 ps at SS, hold +0.6 ps (run V, final stage; run T +5.9 and +0.9 ps, runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits d3c98c7, 860e275, 9236ae9 and 23c3653 |
-| top, routed and extracted | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
-| top clock tree, routed | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
-| top electrical repair after routing | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
+| top, extracted (flow's own report), run V on the earlier slice and grid | setup and hold met | setup +5.7 ps at SS, hold +0.6 ps (run V, final stage; run T +5.9 and +0.9 ps, runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits d3c98c7, 860e275, 9236ae9 and 23c3653 |
+| top, routed and extracted, run V on the earlier slice and grid | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
+| top clock tree, routed, run V | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
+| top electrical repair after routing, run V | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
 | power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | not run on the final netlists yet. On the top's synthesized netlist with the placed slice: POWERDOWN SIM PASS in 573 s (2,714 cycles, the bench passes), and the copy with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim`, `make powerdown-sim-bad`, commit d6bc946 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
 ## Closed
 
+The figures of this README come from commit 830c6cb and the commits it
+names. At this commit:
+
 - The locked limits equal the specification's (`signoff lock`).
 - Function at both levels: `signoff run --only lock,design,bench` passes
-  all ten testbench runs against the reference model
+  all twelve testbench runs of each level against the reference model
   (`model/shp_model.py`), and coverage passes at both levels.
+- The slice keeps three rules that its RTL broke before commit c4be766:
+  a queue that keeps receiving debits is popped within the model's
+  window, a released held pop leaves ahead of pops due after its release,
+  and a configuration request waits for the debits that reached the slice
+  before it. Each has a testbench run that failed before the change and
+  passes after it ([record](runs/records/slice-rules.md)).
+- The slice of this RTL is signed off: `signoff run signoff/slice.toml
+  --record` on the flow of commit c36a1f3 says SIGNOFF PASS with 27
+  checks, and its figures stand in `runs/signoff.csv`. Its detailed route
+  left one path 20.0 ps short at SS, and the new swap stage gave the 17
+  cells on it their SLVT twins with no wire changed (+22.9 ps), leaving
+  the hand-off views byte for byte as they were. The rtl check lists the
+  debit pipeline's tick pipeline as retimed (`signoff/slice.toml`), since
+  it no longer paired those flops by name.
+- The top's power grid carries the slices' whole load. The top's
+  sign-off counts each slice at 28.3 mW, its cells' workload power plus
+  the register-file estimates, where it counted the estimates alone, and
+  the switched grid now has M7 at half pitch, M8 at 2.0 um and M9 at
+  3.2 um, which takes the estimated drop on `VDD_SW` from 2.18% to 1.26%
+  (top route record, twelfth pass). Sign-off's own `ir` has not yet run on
+  a top with this grid (see Open).
+- The stitched slice meets its floorplan and scan targets, checked by
+  `scripts/check_floorplan.py`, which CI also shows failing on a rotated
+  macro. The slice's four chains and the top's 37 (its own five and the
+  slices' 32 through it) flush in the shift simulations, and a cut chain
+  fails them.
+- The shift mode's constraints need no exception beyond the
+  specification's 1 ns: `scan_enable` is referred to a virtual tester
+  clock at core_clk's mean arrival, and the sdc, exceptions and
+  constrained checks pass (CI's early run and the whole run).
+- The top's scan port buffers and their nets carry the bit index plainly
+  (`scan_in_3_buffer`), so a SPEF read back matches them.
+- Review cases R18, R19, R21, R22 and R23 are each shown by a run that
+  fails without the fix.
+- The testbench passes on the slice's final netlist from random starts
+  and from all ones (`gatesim`, 24 of 24 items, in the slice's sign-off
+  run at c36a1f3). The top's final netlist does not exist at this commit.
+- The four-state reset check of the top passes in Icarus on the RTL as
+  written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
+  fails on a copy with a register left without reset.
+
+Closed on run V, the top built at commit d3c98c7 on the slice of the RTL
+of b2287e6 and on the earlier grid, and not yet repeated on the current
+slice and grid:
+
 - `make signoff` from a clean checkout of commit 0b7e68f (empty build
   folder and HOME) rebuilt both levels to GDS and ran both sign-off runs
   and the own checks in 386 min: the slice SIGNOFF PASS with its record
@@ -122,20 +173,14 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   alone with run V's figures, flat timing, clock report, scan shift
   simulations, xcheck, rtl-equiv and upf-check passing, and the outline
   as before ([record](runs/records/make-signoff.md)).
-- The slice is signed off: `signoff run signoff/slice.toml --record` on
-  the slice that the flow of commit 155f9c7 builds (in a build folder of its
-  own) says SIGNOFF PASS with 27 checks, and its figures stand in
-  `runs/signoff.csv`. The grid's M5 straps at half pitch took the drop
-  from 0.72% to 0.34%, the enable's hold repair in the flow took shift
-  hold from -13.4 to +36.3 ps, and the repairs' margins (15 ps of setup,
-  10% of slew) closed the last 3.1 ps of setup and 0.7 ps of slew (slice
-  sign-off record). It is routed to GDS with hand-off views (LEF, Liberty
-  at SS, TT and FF each written in a session of its own, SPEF, netlist).
-- The stitched slice meets its floorplan and scan targets, checked by
-  `scripts/check_floorplan.py`, which CI also shows failing on a rotated
-  macro. The slice's four chains and the top's 37 (its own five and the
-  slices' 32 through it) flush in the shift simulations, and a cut chain
-  fails them.
+- The slice of the RTL of b2287e6 was signed off on the flow of commit
+  155f9c7 (SIGNOFF PASS, 27 checks). The grid's M5 straps at half pitch
+  took the drop from 0.72% to 0.34%, the enable's hold repair in the flow
+  took shift hold from -13.4 to +36.3 ps, and the repairs' margins (15 ps
+  of setup, 10% of slew) closed the last 3.1 ps of setup and 0.7 ps of
+  slew (slice sign-off record). The slice is routed to GDS with hand-off
+  views (LEF, Liberty at SS, TT and FF each written in a session of its
+  own, SPEF, netlist).
 - The top is routed to GDS (routed slice merged) with LEF, Liberty at SS,
   TT and FF each in a session of its own, SPEF and netlist. Its whole
   sign-off run (run V at commit d3c98c7, on the signed-off slice, 46 min
@@ -170,19 +215,12 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   check of unbuffered ports now passes), takes setup from -166.9 to -80.6
   ps and hold at SS from -28.2 ps to met, and slews at SS from 430 pins
   to 73 (top route record, seventh pass).
-- The shift mode's constraints need no exception beyond the
-  specification's 1 ns: `scan_enable` is referred to a virtual tester
-  clock at core_clk's mean arrival, and the sdc, exceptions and
-  constrained checks pass (CI's early run and the whole run).
 - The top routes clean: run K's detailed route (commit 45a5049, on the
   signed-off slice) ends with no marker after 10 iterations in 56 min. The
   bus pockets' flops now leave 60% of their rows to the inverters and
   buffers beside them (273 of run J's 329 markers lay in the packed east
   pocket), and the switched grid stands back from the north and south
   pins (38 markers there in run J).
-- The slice's sign-off passes in main's build too (`signoff run
-  signoff/slice.toml`, SIGNOFF PASS with 28 checks), which the top's
-  levels check reads.
 - Flat timing agrees with sign-off. `make flat-timing` on run V's final
   netlists and SPEFs (and on runs M, P and T before it) passes at every corner
   and mode with setup +5.7 ps at SS and hold +0.6 ps at FF, sign-off's own
@@ -197,8 +235,6 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   that nothing reads are counted, and a driver of a timed net fails the
   judge. A SPEF with one register output's net taken out was seen to
   fail with one such driver (run J's netlists, func TT).
-- The top's scan port buffers and their nets carry the bit index plainly
-  (`scan_in_3_buffer`), so a SPEF read back matches them.
 - The top's bus pins no longer cause router markers: with the core 5.184
   um back from the west and east edges, none of the 329 left lies at a
   bus pin (735 before, 698 of them at the pins), and the spine's VSS now
@@ -209,13 +245,6 @@ The table of runs is `runs/README.md`, with records in `runs/records/`.
   checked by `make top-clock-report` on run V (17.9 and 30.2 ps on run T). The one port register that
   run M had at +34.5 ps came within the target once its leaf buffer took
   its SLVT twin in the swap stage (top route record, ninth pass).
-- Review cases R18, R19, R21, R22 and R23 are each shown by a run that
-  fails without the fix.
-- The testbench passes on the synthesized netlists of both levels from
-  three random starts and from all ones (`signoff --only gatesim`).
-- The four-state reset check of the top passes in Icarus on the RTL as
-  written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
-  fails on a copy with a register left without reset.
 - The outline is derived from the measured areas (`make outline`). With
   the spine kept at the 54 um that its wiring needs, the signed-off slice
   (flow of commit 155f9c7) and run K's routed top (commit adb9fa2) give a
