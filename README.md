@@ -254,30 +254,57 @@ slice and grid:
 ## Open
 
 The slice is signed off; the top is not. Every open sign-off item is a
-row of `signoff/pending`.
+row of `signoff/pending`, except the top's rebuild below, which has no
+sign-off run yet to hold it.
 
-- Top (run V, commit d3c98c7, on the signed-off slice): the whole
-  sign-off run is open on the mutant score (below) and on the record,
-  which takes the top's figures only from a run that passes. Setup
-  (+5.7 ps at SS) and hold (+0.6 ps at FF) are met with little to spare,
-  and the worst slew stands 15.5 ps under its limit. The electrical
-  stage's second pass is its last: a rebuild whose routes leave a slew
-  over the limit after it needs another pass or its own fix. The layouts
-  are on the trial outline, not yet on the derived one.
-- The top's mutant score (25 of 30, commit 07b8714, and the same in run
-  V's whole run and in CI at 568ec29) is under its bar of 26. The check's
-  proofs keep a 20 s CPU limit whatever the configuration's `patience`
-  (a run at 16 gave the same score). Survivor 25 is caught by `+test=fabreset`, which runs core_clk at
-  4 ns, slower than fab_clk. The other five change nothing at the ports
-  that the specification fixes (two move a pop or the end of `DRAIN` by a
-  few cycles), so no better test reaches the bar with this draw. The
-  reasons are argued from the RTL in the verification record, and none
-  is proved.
+- The top has not been rebuilt on the slice of the current RTL and the
+  current grid, so it has no final database, GDS, sign-off run, flat
+  timing, clock report, `ir` figure with the slices' whole load or
+  power-down simulation at this commit. Its stages from the floorplan to
+  the global route ran at commits c36a1f3 and 70b0807 on the signed-off
+  slice (global route 756 overflow, setup -102.2 ps and hold -34.2 ps on
+  its parasitics), and its first detailed route and routing ECO were
+  still running when this page was written (top route record, thirteenth
+  pass). A whole `make signoff` from a clean checkout takes about
+  five and a half hours at the current settings, longer than the time
+  left in the session that made these changes.
+- Run V, the last top with a sign-off run, had setup +5.7 ps at SS and
+  hold +0.6 ps at FF with little to spare, and its worst slew 15.5 ps
+  under the limit. The electrical stage's second pass is its last: a
+  rebuild whose routes leave a slew over the limit after it needs another
+  pass or its own fix. The layouts are on the trial outline, not yet on
+  the derived one.
+- The top's mutant score (25 of 30 at commit 061f7d1, as in run V's whole
+  run and in CI before it) is under its bar of 26. The check's proofs
+  keep a 20 s CPU limit whatever the configuration's `patience` (a run at
+  16 gave the same score). Survivor 25 of an earlier draw is caught by
+  `+test=fabreset`, which runs core_clk at 4 ns, slower than fab_clk. The
+  five survivors change nothing at the ports that the specification fixes
+  (two move a pop or the end of `DRAIN` by a few cycles), so no better
+  test reaches the bar with this draw. The reasons are argued from the
+  RTL in the verification record, and none is proved.
+- The power-down simulation (`make powerdown-sim`) has run only on the
+  top's synthesized netlist with the slice's placed netlist (POWERDOWN SIM
+  PASS in 573 to 756 s), not on the final netlists. Its flops start from
+  random values: with every flop starting unknown, the pop merge's
+  `arrival` registers of the top went unknown at the first power-up,
+  since they load the slice's pop data, which has no reset, whatever
+  `pop_valid` says. The slices keep their inner state through the
+  simulated power-down; only their outputs are forced unknown.
+- The pending vector takes a pop a cycle late. A queue sent by the
+  immediate or list path in the cycle before `flush` reaches the slice,
+  with the flush scanner's pointer on it in the first flush cycle, could
+  be sent a second time. This was found by reading the RTL and has been
+  neither simulated nor mended (slice rules record).
+- A held pop's due is the tick at which the list engine takes its list,
+  which can be some cycles after its group became eligible, and the
+  testbench does not check held dues. The model calls port 0's debit of
+  a cycle before port 1's, which the slices do not guarantee.
 - The fab_clk half's handshake reset holds only while core_clk is faster
   than about two fab_clk cycles: `+test=fabreset` fails on the RTL with
   core_clk at 6 or 8 ns (probes, not kept as runs), against Interface,
   Reset of one domain. The specified periods are not affected, and no
-  RTL change has been made for it after freeze.
+  RTL change has been made for it.
 - The testbench drives no back-to-back AHB transfers, offers no debit
   during a fabric reset and reaches no scrub round (verification record).
 - The pop merge pair-order stimulus writes its 686 queues once (commit
@@ -286,29 +313,20 @@ row of `signoff/pending`.
   way was not kept, and its own difference (pops of slice 1 carrying six
   debits, up to 40 ticks after the window of a model record of one) has
   not been reproduced or explained.
-- The power-down simulation has not run on the final netlists, which the
-  current layouts have not written yet, only on the top's synthesized
-  netlist with the slice's placed netlist. Its run time on the final
-  netlists is not measured.
 - The top has 46,218 cells after synthesis against the planned 16,000, and
-  the slice 43,799 against the planned 26,000.
+  the slice 43,431 against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
   buffer part of its fix cannot be told apart at the ports.
-- `make signoff` takes about six and a half hours (386 min at commit
-  0b7e68f): the top waits for the slice's final views, and the routing
-  ECO routes every net of the top again after its first detailed route.
-  Its exit status is 0 whatever the verdicts, since `signoff run`
+- `make signoff` exits 0 whatever the verdicts, since `signoff run`
   returns 0 on SIGNOFF OPEN: read the SIGNOFF lines of its log.
-- The routing ECO's incremental mode extracts the routes and then routes
-  the changed nets on the same database, whose wires extraction has
-  rewritten; that is the likely cause of its connectivity breaks on run
-  K, and it has not been run again since the top's ECO routes every net.
 - The top's global-route stage (`flow/top/global_route.tcl`) is a script
   of its own, and the slice keeps the shared one, since a change there
-  would rebuild the routed slice. The two share their first lines.
+  would rebuild the routed slice. The two share their first lines. The
+  routing ECO cannot start from the global route: its repairs on the
+  global routes' parasitics stopped on EST-0104 or stalled in
+  `repair_design` (top route record, thirteenth pass).
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 0b7e68f (`make signoff` from a clean
-checkout, which repeated run V's figures), d3c98c7 (top run V, the database the
-final stage reads, and its whole sign-off run) and 155f9c7 (slice); the
-electrical stage's runs Q and R are those of commit 9751def.
+last brought up to date at commit 830c6cb (slice sign-off of c36a1f3, the
+slice-rule runs, the grid estimate), with run V's figures from d3c98c7
+and `make signoff` at 0b7e68f for the top.
