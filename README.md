@@ -265,9 +265,11 @@ sign-off run yet to hold it.
   slice (global route 756 overflow, setup -102.2 ps and hold -34.2 ps on
   its parasitics), and its first detailed route and routing ECO were
   still running when this page was written (top route record, thirteenth
-  pass). A whole `make signoff` from a clean checkout takes about
-  five and a half hours at the current settings, longer than the time
-  left in the session that made these changes.
+  pass). A whole `make signoff` from a clean checkout took 386 min at
+  commit 0b7e68f; the top's first detailed route now stops after two
+  iterations (the first took 36 min here, against 77 min for ten), which
+  should shorten it by some 30 to 40 minutes, not measured. That is
+  longer than the time that was left for it after the RTL changes.
 - Run V, the last top with a sign-off run, had setup +5.7 ps at SS and
   hold +0.6 ps at FF with little to spare, and its worst slew 15.5 ps
   under the limit. The electrical stage's second pass is its last: a
