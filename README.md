@@ -99,7 +99,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 203.4 ps at SS, skew 17.5 ps, port skew 9.5 ps, slew 15.3 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files: 34.2 mW of their Liberty and the 11.7 mW of the estimates), drop 0.34% | same run |
 | slice rules: a busy queue is popped, a released held pop leaves ahead of later dues, configuration waits for earlier debits | runs pass against the model | `+test=busy` and `+test=ordering` (slice), `+test=busy_ordering` (top) pass; on the RTL of 4e1a7a7 they failed (no pop of a queue debited every 1 to 6 cycles, 892 of 988 debits taken, 34,000 read where 50,000 was written) | `signoff --only design,bench`, commits e46cc42 and 2e26bb5 ([record](runs/records/slice-rules.md)) |
-| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | estimate on the grid stage's database with 28.3 mW a slice: `VDD_SW` 1.26%, `VSS` 1.09% with the slices alone (2.18% and 1.75% on run V's grid); sign-off's `ir` not yet run on a top with this grid | `make top-ir-estimate`, commits ec106cd and dc6192a |
+| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | estimate on the grid stage's database with 28.3 mW a slice: `VDD_SW` 1.27%, `VSS` 1.10% with the slices alone (2.18% and 1.75% on run V's grid at 28.2 mW); sign-off's `ir` not yet run on a top with this grid | `make top-ir-estimate`, commits ec106cd and 830c6cb |
 | top after clock tree (earlier runs) | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
@@ -139,7 +139,7 @@ names. At this commit:
   sign-off counts each slice at 28.3 mW, its cells' workload power plus
   the register-file estimates, where it counted the estimates alone, and
   the switched grid now has M7 at half pitch, M8 at 2.0 um and M9 at
-  3.2 um, which takes the estimated drop on `VDD_SW` from 2.18% to 1.26%
+  3.2 um, which takes the estimated drop on `VDD_SW` from 2.18% to 1.27%
   (top route record, twelfth pass). Sign-off's own `ir` has not yet run on
   a top with this grid (see Open).
 - The stitched slice meets its floorplan and scan targets, checked by
