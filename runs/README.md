@@ -96,3 +96,5 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | mutants after the slice mend | 2e26bb5 | `signoff run ... --only lock,design,bench,coverage,mutants -j 3` | slice 27 of 30 and control 16 of 20 (pass); top 25 of 30 with the same survivors 4, 8, 9, 16 and 20, control 15 of 20 (control survivor 92 is in the new same-cycle recheck logic) | the top's mutant row stays open |
 | switched grid at the slices' whole load | e46cc42 to ec106cd | `make top-grid top-ir-estimate` with grid variants | `VDD_SW` 2.18% on run J's grid with 28.2 mW a slice, 1.26% with M7 at 2.7 um, M8 2.0 um and M9 3.2 um wide | the grid of ec106cd ([record](records/top-route.md), twelfth pass) |
 | slice layout of the mended RTL | 21837df, c36a1f3 | `make slice-route` | global route +15.4 ps after repair; detailed route 0 markers after 7 iterations on 12 threads (about 53 min); extracted setup -20.0 ps at SS on one path into `u_pop_out.immediate_recheck_reg`, +22.9 ps after 17 cells took SLVT twins in the new swap stage, hold +7.7 ps at FF; hand-off views byte-identical before and after the swaps | the final stage reads the swap stage |
+| slice sign-off of the mended RTL | c36a1f3, then e8eb688's retimed entry | `signoff run signoff/slice.toml --record -j 3` | first run: 26 pass, `rtl` fails with 77 registers unmatched, all fed by the debit pipeline's tick pipeline `op_tick` (the same check passes on the RTL of 4e1a7a7 with the same flop names); with `op_tick*` listed as retimed, SIGNOFF PASS with 27 checks in 67 min: setup +22.9 ps at SS, hold +10.6 ps at FF, 62.5 mW, drop 0.34%, mutants 27 of 30 and 16 of 20 | the slice of the current RTL is signed off; its figures are in `signoff.csv` |
+| top on the mended slice, first stages | c36a1f3 to 70b0807 | `make top-route` | grid stage stopped on PSM-0069 until the VSS bridges were paired by centre; global route 756 overflow, setup -102.2 ps and hold -34.2 ps on its parasitics; three tries at an ECO from the global route stopped on EST-0104 or stalled in `repair_design`; the first detailed route now stops after two iterations (34,358 markers after the first, 36 min) | the ECO reads that route ([record](records/top-route.md), thirteenth pass) |
