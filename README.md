@@ -108,7 +108,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | top, routed and extracted, run V on the earlier slice and grid | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
 | top clock tree, routed, run V | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
 | top electrical repair after routing, run V | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
-| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | not run on the final netlists yet. On the top's synthesized netlist with the placed slice: POWERDOWN SIM PASS in 573 s (2,714 cycles, the bench passes), and the copy with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim`, `make powerdown-sim-bad`, commit d6bc946 |
+| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | not run on the top's final netlist, which does not exist at this commit. On the slice's final netlist (c36a1f3) in the top's synthesized netlist: POWERDOWN SIM PASS in 690 s. On the placed slice: PASS in 573 s (2,714 cycles, the bench passes), and the copy with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim`, `make powerdown-sim-bad`, commits d6bc946 and 830c6cb |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
@@ -285,9 +285,10 @@ sign-off run yet to hold it.
   (two move a pop or the end of `DRAIN` by a few cycles), so no better
   test reaches the bar with this draw. The reasons are argued from the
   RTL in the verification record, and none is proved.
-- The power-down simulation (`make powerdown-sim`) has run only on the
-  top's synthesized netlist with the slice's placed netlist (POWERDOWN SIM
-  PASS in 573 to 756 s), not on the final netlists. Its flops start from
+- The power-down simulation (`make powerdown-sim`) has run on the top's
+  synthesized netlist with the slice's placed netlist and with its final
+  netlist (POWERDOWN SIM PASS in 573 to 756 s), not on the top's final
+  netlist, which does not exist at this commit. Its flops start from
   random values: with every flop starting unknown, the pop merge's
   `arrival` registers of the top went unknown at the first power-up,
   since they load the slice's pop data, which has no reset, whatever

@@ -99,3 +99,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | slice sign-off of the mended RTL | c36a1f3, then e8eb688's retimed entry | `signoff run signoff/slice.toml --record -j 3` | first run: 26 pass, `rtl` fails with 77 registers unmatched, all fed by the debit pipeline's tick pipeline `op_tick` (the same check passes on the RTL of 4e1a7a7 with the same flop names); with `op_tick*` listed as retimed, SIGNOFF PASS with 27 checks in 67 min: setup +22.9 ps at SS, hold +10.6 ps at FF, 62.5 mW, drop 0.34%, mutants 27 of 30 and 16 of 20 | the slice of the current RTL is signed off; its figures are in `signoff.csv` |
 | top on the mended slice, first stages | c36a1f3 to 70b0807 | `make top-route` | grid stage stopped on PSM-0069 until the VSS bridges were paired by centre; global route 756 overflow, setup -102.2 ps and hold -34.2 ps on its parasitics; three tries at an ECO from the global route stopped on EST-0104 or stalled in `repair_design`; the first detailed route now stops after two iterations (34,358 markers after the first, 36 min) | the ECO reads that route ([record](records/top-route.md), thirteenth pass) |
 | CI on a clean checkout | 830c6cb | `.ci/run` with an empty HOME, beside the top's detailed route on 12 threads | 10 of 10 steps pass in 22.7 min | the new runs, the directed run's pairs and the retimed entry hold in CI |
+| power-down simulation on the slice's final netlist | 830c6cb | `make powerdown-sim POWERDOWN_TOP_NETLIST=build/top/1_synth.v POWERDOWN_SLICE_NETLIST=build/slice/12_final.v` | POWERDOWN SIM PASS in 690 s (105 s compiling), one power-down with the slice outputs forced, two power-ups | the top's final netlist is still to come |
