@@ -263,9 +263,11 @@ sign-off run yet to hold it.
   power-down simulation at this commit. Its stages from the floorplan to
   the global route ran at commits c36a1f3 and 70b0807 on the signed-off
   slice (global route 756 overflow, setup -102.2 ps and hold -34.2 ps on
-  its parasitics), and its first detailed route and routing ECO were
-  still running when this page was written (top route record, thirteenth
-  pass). A whole `make signoff` from a clean checkout took 386 min at
+  its parasitics), its first detailed route stopped after two iterations,
+  and the routing ECO repaired the extracted -134.2 ps of setup to
+  -13.45 ps on its own estimate and the -40.7 ps of hold to +15.0 ps. Its
+  route of every net was still running when this page was written (top
+  route record, thirteenth pass). A whole `make signoff` from a clean checkout took 386 min at
   commit 0b7e68f; the top's first detailed route now stops after two
   iterations (the first took 36 min here, against 77 min for ten), which
   should shorten it by some 30 to 40 minutes, not measured. That is

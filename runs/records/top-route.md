@@ -1527,3 +1527,15 @@ time on it were tried:
 | the ECO reads the detailed route again, which now stops after its second iteration (`-droute_end_iter 1`) and has no antenna round | the route gives every net its wires: 34,358 markers after the first iteration, 36 min at 12 threads beside the slice's sign-off run |
 
 The last row is the flow now.
+
+The routing ECO on that route's extraction (commit 70b0807's flow with
+the one-iteration bound) read setup -134.2 ps and hold -40.7 ps, buffered
+26 input ports and 149 slow nets (164 buffers), resized 381 cells and
+swapped 83 pins for setup, which left -13.45 ps on 12 endpoints of its own
+estimate (run L: -5.56 ps), and inserted 444 hold buffers (hold +15.0 ps).
+It then began to route every net again at 09:26 UTC. That route, the
+swap and electrical stages, the final stage and the top's sign-off run
+were not reached before this record was written: their figures are
+still run V's, on the earlier slice and grid. The top's scan shift
+simulation of this top's stitched netlist with the new slice's passes
+(`make top-scan-sim`, all 37 chains, 256 bits each).
