@@ -266,8 +266,8 @@ sign-off run yet to hold it.
   its parasitics), its first detailed route stopped after two iterations,
   and the routing ECO repaired the extracted -134.2 ps of setup to
   -13.45 ps on its own estimate and the -40.7 ps of hold to +15.0 ps. Its
-  route of every net was still running when this page was written (top
-  route record, thirteenth pass). A whole `make signoff` from a clean checkout took 386 min at
+  route of every net had 34,779 markers after the first iteration (run L:
+  33,486) when the run was stopped (top route record, thirteenth pass). A whole `make signoff` from a clean checkout took 386 min at
   commit 0b7e68f; the top's first detailed route now stops after two
   iterations (the first took 36 min here, against 77 min for ten), which
   should shorten it by some 30 to 40 minutes, not measured. That is

@@ -1533,7 +1533,9 @@ the one-iteration bound) read setup -134.2 ps and hold -40.7 ps, buffered
 26 input ports and 149 slow nets (164 buffers), resized 381 cells and
 swapped 83 pins for setup, which left -13.45 ps on 12 endpoints of its own
 estimate (run L: -5.56 ps), and inserted 444 hold buffers (hold +15.0 ps).
-It then began to route every net again at 09:26 UTC. That route, the
+It then began to route every net again at 09:26 UTC, and its detailed
+route left 34,779 markers after the first iteration (run L: 33,486); it
+was stopped there with the session. That route's end, the
 swap and electrical stages, the final stage and the top's sign-off run
 were not reached before this record was written: their figures are
 still run V's, on the earlier slice and grid. The top's scan shift
