@@ -272,6 +272,11 @@ sign-off run yet to hold it.
   iterations (the first took 36 min here, against 77 min for ten), which
   should shorten it by some 30 to 40 minutes, not measured. That is
   longer than the time that was left for it after the RTL changes.
+- The swap stage gives `clkbuf_leaf_437_core_clk` its SLVT twin, the
+  leaf that clocked a debit steer port register 34.5 ps from the mean in
+  run M. A buffer of that name exists in the new top's tree (BUFx8, 13
+  sinks), but whether it still clocks those registers has not been
+  checked; the clock report of the rebuilt top will show it.
 - Run V, the last top with a sign-off run, had setup +5.7 ps at SS and
   hold +0.6 ps at FF with little to spare, and its worst slew 15.5 ps
   under the limit. The electrical stage's second pass is its last: a
