@@ -246,6 +246,7 @@ module shp_flush_probe_tb;
   initial begin
     case_count = 0;
     double_count = 0;
+    $display("PROBE PLAN %0d cases", 2 * 2 * $size(queues) * $size(offsets));
     for (int path = 0; path < 2; path++) begin
       path_name = path == 0 ? "immediate" : "list";
       foreach (queues[i]) begin
@@ -254,6 +255,15 @@ module shp_flush_probe_tb;
       end
     end
     $finish;
+  end
+
+  // A hung trial ends the run, which leaves its cases out of the summary and
+  // so fails the check.
+  always @(posedge core_clk) begin
+    if (tc == 4 * TRIAL_CYCLES) begin
+      $display("PROBE ERROR %s queue %0d: trial did not finish in %0d cycles", path_name, probe_queue, tc);
+      $finish;
+    end
   end
 
   // printed in final: after the loop, Verilator 5.046 printed both counts as 0
