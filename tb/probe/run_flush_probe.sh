@@ -83,7 +83,7 @@ if [ $code -eq 124 ]; then
 elif [ -z "$summary" ] || [ -z "$plan" ]; then
   finish "FAIL: simulation ended without its summary (exit $code, $log)"
 elif [ "$errors" -gt 0 ]; then
-  finish "FAIL: $errors bench errors, first: $(grep -m 1 '^PROBE ERROR ' "$log" | cut -d' ' -f3-)"
+  finish "FAIL: bench errors ($errors), first: $(grep -m 1 '^PROBE ERROR ' "$log" | cut -d' ' -f3-)"
 elif [ "$cases" -ne "$plan" ] || [ "$finished" -ne "$plan" ]; then
   finish "FAIL: $finished of $plan cases finished, $cases in the summary ($log)"
 elif [ $code -ne 0 ]; then
