@@ -67,6 +67,7 @@ include flow/slice_route.mk
 include flow/xcheck.mk
 include flow/flat.mk
 include flow/powerdown.mk
+include flow/flush.mk
 
 # sign-off of every level from a clean checkout
 # One make run with -k builds the slice to its GDS and views, the top from
@@ -79,7 +80,7 @@ include flow/powerdown.mk
 # about 15 threads at once (the slice's detailed route and the top's ECO and
 # electrical stages take 12, and the top's sign-off run takes 12 once the
 # layouts are done).
-SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline powerdown-sim
+SIGNOFF_OWN_CHECKS := slice-scan-check slice-scan-sim top-scan-sim top-clock-report flat-timing xcheck rtl-equiv upf-check outline powerdown-sim flush-probe
 SIGNOFF_JOBS ?= 4
 SIGNOFF_SLICE_CORES ?= 2
 SIGNOFF_TOP_CORES ?= 12
