@@ -32,6 +32,7 @@ intent) and the review table `design_review.rst`.
 | `make top-electrical` | slew and capacitance repair on the swap database in two passes: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the second pass reads the first's extracted routes and also resizes weak buffers driving slow nets or output ports and moves input ports' load buffers to the row nearest the port; the final stage reads the second pass |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make powerdown-sim`, `make powerdown-sim-bad` | power-down simulation of the final netlists in Icarus with every slice output forced unknown, and the same with one output clamp held open, which must fail |
+| `make flush-probe`, `make flush-probe-mended` | slice-level sweep of a pop against the first flush cycle (one pop of each queue per run of debits), on the RTL and on a copy with the scanner's mend |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
 | `make flat-timing` | timing across the hierarchy in OpenSTA, both final netlists and SPEFs, one corner a session |
@@ -99,6 +100,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 203.4 ps at SS, skew 17.5 ps, port skew 9.5 ps, slew 15.3 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files: 34.2 mW of their Liberty and the 11.7 mW of the estimates), drop 0.34% | same run |
 | slice rules: a busy queue is popped, a released held pop leaves ahead of later dues, configuration waits for earlier debits | runs pass against the model | `+test=busy` and `+test=ordering` (slice), `+test=busy_ordering` (top) pass; on the RTL of 4e1a7a7 they failed (no pop of a queue debited every 1 to 6 cycles, 892 of 988 debits taken, 34,000 read where 50,000 was written) | `signoff --only design,bench`, commits e46cc42 and 2e26bb5 ([record](runs/records/slice-rules.md)) |
+| every accepted debit returned in exactly one pop, across a flush | one pop a queue | missed: 10 of 140 cases pop their queue twice (a pop in the cycle before the first flush cycle, the scanner on its queue); the mended copy passes all 140 | `make flush-probe`, `make flush-probe-mended`, commit 8493505 |
 | top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | estimate on the grid stage's database with 28.3 mW a slice: `VDD_SW` 1.27%, `VSS` 1.10% with the slices alone (2.18% and 1.75% on run V's grid at 28.2 mW); sign-off's `ir` not yet run on a top with this grid | `make top-ir-estimate`, commits ec106cd and 830c6cb |
 | top after clock tree (earlier runs) | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
@@ -301,11 +303,17 @@ sign-off run yet to hold it.
   since they load the slice's pop data, which has no reset, whatever
   `pop_valid` says. The slices keep their inner state through the
   simulated power-down; only their outputs are forced unknown.
-- The pending vector takes a pop a cycle late. A queue sent by the
-  immediate or list path in the cycle before `flush` reaches the slice,
-  with the flush scanner's pointer on it in the first flush cycle, could
-  be sent a second time. This was found by reading the RTL and has been
-  neither simulated nor mended (slice rules record).
+- A slice pops a queue twice when the immediate or list path sends it in
+  the cycle before the slice's first flush cycle and the flush scanner's
+  pointer is on it: `make flush-probe` (a slice-level sweep of the pop
+  against the flush, 140 cases) fails on 10 at commit 8493505. The
+  scanner reads the pending vector, which takes a pop a cycle late,
+  without the correction that the pipeline's read has. The mend in
+  `tests/flush/scan_pending.patch` passes all 140 on a copy of the RTL
+  (`make flush-probe-mended`); it is not in the laid-out slice, since it
+  needs a new layout of slice and top. At the top every flush starts with
+  the pointer at 0, so the exposed queue is each slice's queue 0 (read
+  from the RTL, not simulated at the top).
 - A held pop's due is the tick at which the list engine takes its list,
   which can be some cycles after its group became eligible, and the
   testbench does not check held dues. The model calls port 0's debit of
