@@ -284,20 +284,22 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 # again (run L), and a swap between flavours changes no wire, so the cells
 # of the paths still failing on the extracted routes are swapped here.
 TOP_VT_ROUNDS := 6
-# The leaf that clocks ten registers of the debit steer brought one of them
-# +34.5 ps from core_clk's mean at SS in run M, against the 33 ps that the
-# port budgets allow (make top-clock-report).
-TOP_VT_CLOCK_LEAF_SWAPS := clkbuf_leaf_437_core_clk
+# The branch under clkbuf_4_13_0 clocks the debit steer's entries and the
+# pop merge's queue registers up to +42.4 ps from core_clk's mean at SS,
+# against the 33 ps that the port budgets allow (make top-clock-report on
+# the detailed route's extraction). Its buffers from clkbuf_3_6_0 down take
+# their SLVT twins, which brought them to +26.7 ps there.
+TOP_VT_CLOCK_SWAPS := clkbuf_3_6_0_core_clk clkbuf_4_13_0_core_clk clkbuf_6_52_0_core_clk
 
 .PHONY: top-vt
 top-vt: $(TOP_DIR)/11_vt.odb
 
 $(TOP_DIR)/stamps/11_vt.sha: $(TOP_DIR)/11_eco.odb FORCE
-	$(call stamp,$< flow/common/extract.tcl flow/common/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(TOP_VT_CLOCK_LEAF_SWAPS) $(top_repair_settings))
+	$(call stamp,$< flow/common/extract.tcl flow/common/vt_swap.tcl $(top_route_scripts) $(top_route_views),$(TOP_VT_ROUNDS) $(TOP_VT_CLOCK_SWAPS) $(top_repair_settings))
 
 $(TOP_DIR)/11_vt.odb: $(TOP_DIR)/stamps/11_vt.sha
 	IN_DB=11_eco.odb OUT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef $(TOP_ROUTE_OPENROAD) flow/common/extract.tcl > $(TOP_DIR)/logs/11_vt_extract.log
-	VT_IN_DB=11_eco.odb VT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef VT_SETUP_MARGIN=0 VT_ROUNDS=$(TOP_VT_ROUNDS) CLOCK_LEAF_SWAPS="$(TOP_VT_CLOCK_LEAF_SWAPS)" \
+	VT_IN_DB=11_eco.odb VT_SPEF=$(TOP_DIR)/logs/11_vt_before.spef VT_SETUP_MARGIN=0 VT_ROUNDS=$(TOP_VT_ROUNDS) CLOCK_LEAF_SWAPS="$(TOP_VT_CLOCK_SWAPS)" \
 	  $(TOP_REPAIR_ENV) $(TOP_ROUTE_OPENROAD) flow/common/vt_swap.tcl > $(TOP_DIR)/logs/11_vt.log
 
 # electrical repair on the routed database

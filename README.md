@@ -28,7 +28,7 @@ intent) and the review table `design_review.rst`.
 | `make top-congestion-picture` | congestion map of the top's global route |
 | `make top-ir-estimate` | static drop of the grid stage's database on `VDD_SW` and `VSS` with each slice at a given load (`TOP_IR_ESTIMATE_SLICE_MW`) |
 | `make top-eco` | routing ECO of the top: port buffers, slew, setup and hold repair on the global routes' parasitics, then every net routed (the top's own detailed route, `make top-detail-route`, is no longer on the way to the final stage) |
-| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and the SLVT clock leaf, with no new wire; the electrical stage reads it |
+| `make top-vt` | threshold-voltage swaps on the routed ECO database for setup and hold, and SLVT clock buffers on the branch of the late port registers, with no new wire; the electrical stage reads it |
 | `make top-electrical` | slew and capacitance repair on the swap database in two passes: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the second pass reads the first's extracted routes and also resizes weak buffers driving slow nets or output ports and moves input ports' load buffers to the row nearest the port; the final stage reads the second pass |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make powerdown-sim`, `make powerdown-sim-bad` | power-down simulation of the final netlists in Icarus with every slice output forced unknown, and the same with one output clamp held open, which must fail |
