@@ -58,11 +58,22 @@ the fixes did not touch.
 
 ## Open
 
-- The pending vector applies a pop a cycle late. If the immediate or list
-  path sends a queue in the cycle before `flush` reaches the slice and the
-  flush scanner's pointer is on that queue in the first flush cycle, the
-  scanner could read the stale bit and send the queue again. This was
-  found by reading the RTL and was neither simulated nor mended.
+- The pending vector applies a pop a cycle late, and the flush scanner
+  reads it without the correction that the pipeline's read has. A slice
+  sweep of a pop against the first flush cycle (`make flush-probe`, commit
+  8493505: queues 0, 1, 37, 256 and 511, immediate and list path, flush
+  from three cycles before to three after the send, scanner on the queue
+  or one past it) pops the queue twice in all 10 cases where the first
+  flush cycle follows the send and the scanner is on the queue:
+
+      cycle 811: send queue 37 by immediate, flush_q 0, scan_pointer 37, pending[q] 1
+      cycle 812: send queue 37 by scanner, flush_q 1, scan_pointer 37, pending[q] 1
+      FLUSH PROBE FAIL: 10 of 140 cases with other than one pop of their queue
+
+  The scanner's read masked by the pop applied in that cycle
+  (`tests/flush/scan_pending.patch`) gives FLUSH PROBE PASS on all 140
+  (`make flush-probe-mended`). The laid-out slice keeps the RTL of c4be766
+  without it.
 - The list engine takes a held list only when it is idle, so a held pop's
   due can be some cycles after its group became eligible. Where a held
   list overflows the model's 16 emission slots in a tick, the model gives
