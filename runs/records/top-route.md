@@ -1541,3 +1541,88 @@ were not reached before this record was written: their figures are
 still run V's, on the earlier slice and grid. The top's scan shift
 simulation of this top's stitched netlist with the new slice's passes
 (`make top-scan-sim`, all 37 chains, 256 bits each).
+
+## Fourteenth pass: the top on the mended slice to its final stage (run W)
+
+Run W is the thirteenth pass's top carried on from its first detailed
+route (commit 70b0807's flow, with the swap stage of ab3c7a9). The routing
+ECO's repairs were as recorded there; its route of every net then came to
+no marker after eight iterations, 1 h 45 min at 12 threads (run L: 62.5
+min):
+
+```
+Number of violations = 34779 / 8492 / 7969 / 404 / 20 / 12 / 12 / 0
+```
+
+### The swap stage's clock buffers
+
+The swap stage gave one leaf buffer, named in the flow since run M, its
+SLVT twin. In the new tree a buffer of that name clocks thirteen pop merge
+counters, not the debit steer's registers. The clock report on the
+detailed route's extraction (before the ECO) put 41 port registers more
+than 33 ps after core_clk's mean at SS, the worst +42.4 ps:
+
+```
+core_clk: 1383 port registers, farthest +42.4 ps from the mean (u_pop_merge.pop1_queue[3]_reg/CLK), target 33 ps, MISSED
+```
+
+All of them, the debit steer's `entry_0` and `entry_1` and the pop merge's
+queue registers, hang under `clkbuf_4_13_0_core_clk`. SLVT twins on that
+branch, timed on the same extraction in one session:
+
+| Buffers given SLVT twins | SS worst | FF worst |
+|---|---|---|
+| none | +42.4 ps (41 over 33) | +34.3 ps (1 over) |
+| 4_13_0 | +36.6 ps (7) | +32.2 ps |
+| 6_52_0 | +36.9 ps (2) | +31.1 ps |
+| 4_13_0, 6_52_0 | +31.0 ps | +29.1 ps |
+| 3_6_0, 4_13_0, 6_52_0 | +26.7 ps | +27.7 ps |
+
+The last row is the flow now (`TOP_VT_CLOCK_SWAPS`).
+
+### Swaps and electrical repair
+
+The swap stage read -77.2 ps at SS on the ECO's extraction (the ECO's
+own estimate was -13.45 ps, as run L's -5.56 ps became -80.6 ps). The
+clock buffers took hold at FF from -4.9 to +2.5 ps; 1,553 cells took SLVT
+twins in three rounds, after which no failing path had a cell left to
+swap, at -19.8 ps on one endpoint. That path ends at `scan_out[12]`, and
+the stage times it against the reference register that the constraints
+chose before the swaps, which lies on the branch that the swaps made
+earlier; the final stage reads the constraints again.
+
+The electrical stage's first pass found 92 slow nets, routed 51 port nets
+again on M6 and M7 by their own guides and buffered 41 others. Its
+detailed route stopped twice on DRT-1231 at a pin of an untouched net (a
+debit steer and a group bucket scan enable), whose wires the retry
+destroyed; the third try routed clean. The second pass found 19, guided
+13, buffered 6 and resized 13 port drivers to BUFx12f, and routed clean
+after five iterations. The first pass took 93 min with its two stopped tries, the second 58 min, and the swap stage 3 min.
+
+### Final stage and checks
+
+The final stage, which reads the constraints again, reports setup +2.1 ps
+at SS and hold +2.5 ps at FF (tns 0), design area 131,035 um2 at 81%.
+The clock report of the final database meets its targets:
+
+```
+core_clk: 1383 port registers, farthest +22.6 ps from the mean (u_pop_merge.pop1_queue[11]_reg/CLK), target 33 ps, met
+core_clk: 1383 port registers, farthest +26.4 ps from the mean (u_pop_merge.pop1_queue[3]_reg/CLK), target 33 ps, met
+```
+
+The power-down simulation on the final netlists passes (690 s), and its
+copy with slice 0's `dbt_credit` clamp held open fails:
+
+```
+POWERDOWN: 6226 flops and 692 output bits checked at 3898 clock edges, 0 never known
+POWERDOWN SIM PASS
+POWERDOWN SIM FAIL: flop u_debit_steer.credit[0]_reg unknown at 451.472 ns, cycle 406, power state 3, core_clk low
+```
+
+Sign-off's `ir` with each slice at 28.3 mW:
+
+| Net | Run V (11.7 mW a slice, earlier grid) | Run W |
+|---|---|---|
+| `VDD_SW` | 0.91% (run J) | 1.18% (226 mW) |
+| `VDD_AON` | | 1.13% |
+| `VSS` | 1.37% (run J) | 1.11% |
