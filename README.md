@@ -54,14 +54,13 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` at commit c36a1f3, which signs off),
 109.728 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
 RAM), the east column (state 2, state 3, link RAM), pins on the south
-edge, signals on M2 to M5. The top's picture is still run V's
-(`make top-route` at commit d3c98c7), 493.78 x 336.96 um, built on the
-slice of the RTL of b2287e6 and on the earlier switched grid: two rows of
+edge, signals on M2 to M5. The top's picture is run W's
+(`make top-route` at commit ab3c7a9), 493.344 x 336.96 um, built on the
+signed-off slice and the current switched grid: two rows of
 four slices, the lower row mirrored, and the always-on spine between
 them, signals on M2 to M7, the core 5.184 um back from the west and east
 edges for the bus pins, the bus pockets at 40% of their rows, and the
-switched grid 5.184 um back from the north and south pins. The top has
-not yet been rebuilt on the current slice and grid (see Open). Both
+switched grid 5.184 um back from the north and south pins. Both
 pictures are written by the final stages (`flow/common/final_picture.tcl`,
 `make doc-images`).
 
@@ -101,23 +100,28 @@ RTL change needs a reason from a report, a review or a failing test.
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files: 34.2 mW of their Liberty and the 11.7 mW of the estimates), drop 0.34% | same run |
 | slice rules: a busy queue is popped, a released held pop leaves ahead of later dues, configuration waits for earlier debits | runs pass against the model | `+test=busy` and `+test=ordering` (slice), `+test=busy_ordering` (top) pass; on the RTL of 4e1a7a7 they failed (no pop of a queue debited every 1 to 6 cycles, 892 of 988 debits taken, 34,000 read where 50,000 was written) | `signoff --only design,bench`, commits e46cc42 and 2e26bb5 ([record](runs/records/slice-rules.md)) |
 | every accepted debit returned in exactly one pop, across a flush | one pop a queue | missed: 10 of 140 cases pop their queue twice (a pop in the cycle before the first flush cycle, the scanner on its queue); the mended copy passes all 140 | `make flush-probe`, `make flush-probe-mended`, commit 8493505 |
-| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | estimate on the grid stage's database with 28.3 mW a slice: `VDD_SW` 1.27%, `VSS` 1.10% with the slices alone (2.18% and 1.75% on run V's grid at 28.2 mW); sign-off's `ir` not yet run on a top with this grid | `make top-ir-estimate`, commits ec106cd and 830c6cb |
+| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | sign-off's `ir` with 28.3 mW a slice: `VDD_SW` 1.18% (226 mW), `VDD_AON` 1.13%, `VSS` 1.11% (run W); the grid stage's estimate had `VDD_SW` 1.27% (2.18% on run V's grid) | `signoff run signoff/top.toml -j 12` at commit ab3c7a9, `make top-ir-estimate` at ec106cd and 830c6cb |
 | top after clock tree (earlier runs) | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
+| top routing ECO, run W | no marker | none, after 8 iterations of the route of every net (1 h 45 min at 12 threads); global route overflow 756 | `make top-route`, commits 70b0807 and ab3c7a9 |
+| top, extracted (flow's own report), run W | setup and hold met | setup +2.1 ps at SS, hold +2.5 ps at FF (final stage) | `make top-route`, commit ab3c7a9 |
+| top, routed and extracted, run W | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +2.1 ps at SS, hold +2.4 ps at FF, met in both modes at SS, TT and FF), electrical, clocks, routing, drc, lvs, gatesim, power 252.1 mW, ir 1.18%; open: mutants 25 of 30 and the record (4,303 s at 12 cores, beside the own checks) | `signoff run signoff/top.toml -j 12`, commit ab3c7a9 |
+| top clock tree, routed, run W | port registers within 33 ps of the mean | core_clk skew 47.6 ps at SS (44.4 ps at FF), port registers up to +22.6 ps from the mean at SS and +26.4 ps at FF, slices' flops within 23.4 ps of the top's mean | `make top-clock-report`, commit ab3c7a9 |
+| top electrical repair after routing, run W | no slew or capacitance violator | met in sign-off in both modes at SS, TT and FF; first pass 92 slow nets (51 port nets guided, 41 buffered), second pass 19 (13 guided, 6 buffered, 13 port drivers to BUFx12f) | `make top-electrical`, commit ab3c7a9 |
 | top, extracted (flow's own report), run V on the earlier slice and grid | setup and hold met | setup +5.7 ps at SS, hold +0.6 ps (run V, final stage; run T +5.9 and +0.9 ps, runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits d3c98c7, 860e275, 9236ae9 and 23c3653 |
 | top, routed and extracted, run V on the earlier slice and grid | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
 | top clock tree, routed, run V | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
 | top electrical repair after routing, run V | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
-| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | not run on the top's final netlist, which does not exist at this commit. On the slice's final netlist (c36a1f3) in the top's synthesized netlist: POWERDOWN SIM PASS in 690 s. On the placed slice: PASS in 573 s (2,714 cycles, the bench passes), and the copy with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim`, `make powerdown-sim-bad`, commits d6bc946 and 830c6cb |
+| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | POWERDOWN SIM PASS on the top's final netlist (run W) with the slice's (c36a1f3) in 690 s: 6,226 flops and 692 output bits checked at 3,898 clock edges, one power-down, two power-ups, and the bench passes. The copy of that netlist with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim` and `make powerdown-sim-bad` (their recipes), commit ab3c7a9 |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
 ## Closed
 
-The figures of this README come from commit 830c6cb and the commits it
-names. At this commit:
+The figures of this README come from run W (commit ab3c7a9) and the
+commits it names. At this commit:
 
 - The locked limits equal the specification's (`signoff lock`).
 - Function at both levels: `signoff run --only lock,design,bench` passes
@@ -142,8 +146,24 @@ names. At this commit:
   the register-file estimates, where it counted the estimates alone, and
   the switched grid now has M7 at half pitch, M8 at 2.0 um and M9 at
   3.2 um, which takes the estimated drop on `VDD_SW` from 2.18% to 1.27%
-  (top route record, twelfth pass). Sign-off's own `ir` has not yet run on
-  a top with this grid (see Open).
+  (top route record, twelfth pass). Sign-off's own `ir` on run W gives
+  1.18% on `VDD_SW`, 1.13% on `VDD_AON` and 1.11% on `VSS`.
+- The top of this RTL and grid (run W, commit ab3c7a9) is routed to GDS
+  with the signed-off slice merged, and its whole sign-off run ends
+  SIGNOFF OPEN on mutants and record alone: slack (setup +2.1 ps at SS,
+  hold +2.4 ps at FF), electrical, clocks,
+  routing, drc, lvs, ir, power, levels and the rest pass (top route
+  record, fourteenth pass). Its clock report puts the port registers
+  within +22.6 ps of core_clk's mean at SS, after the swap stage gave the
+  three buffers of the late branch their SLVT twins, and the slices'
+  flops within 23.4 ps. `make flat-timing` on run W's final netlists and
+  SPEFs passes at every corner and mode (FLAT TIMING PASS) with setup
+  +2.1 ps at SS and hold +2.4 ps at FF, sign-off's figures; paths into
+  the slices keep +76.8 ps of setup at SS and +19.8 ps of hold at FF,
+  paths out of them +255.0 ps and +15.3 ps.
+- The power-down simulation passes on the top's final netlist with the
+  slice's (`make powerdown-sim`), and fails on a copy with one output
+  clamp held open.
 - The stitched slice meets its floorplan and scan targets, checked by
   `scripts/check_floorplan.py`, which CI also shows failing on a rotated
   macro. The slice's four chains and the top's 37 (its own five and the
@@ -159,14 +179,16 @@ names. At this commit:
   fails without the fix.
 - The testbench passes on the slice's final netlist from random starts
   and from all ones (`gatesim`, 24 of 24 items, in the slice's sign-off
-  run at c36a1f3). The top's final netlist does not exist at this commit.
+  run at c36a1f3), and on the top's final netlist of run W (`gatesim`,
+  24 of 24 items, in the top's sign-off run).
 - The four-state reset check of the top passes in Icarus on the RTL as
   written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
   fails on a copy with a register left without reset.
 
 Closed on run V, the top built at commit d3c98c7 on the slice of the RTL
-of b2287e6 and on the earlier grid, and not yet repeated on the current
-slice and grid:
+of b2287e6 and on the earlier grid. Run W repeats its layout and sign-off
+items on the current slice and grid (above); `make signoff` from a clean
+checkout has not been repeated:
 
 - `make signoff` from a clean checkout of commit 0b7e68f (empty build
   folder and HOME) rebuilt both levels to GDS and ran both sign-off runs
@@ -249,39 +271,22 @@ slice and grid:
   its SLVT twin in the swap stage (top route record, ninth pass).
 - The outline is derived from the measured areas (`make outline`). With
   the spine kept at the 54 um that its wiring needs, the signed-off slice
-  (flow of commit 155f9c7) and run K's routed top (commit adb9fa2) give a
-  slice of 90.774 x 180.36 um (16,372 um2) and a die of 417.366 x 416.88
-  um (173,992 um2), with 11.178 um channels.
+  (flow of commit c36a1f3) and run W's top (commit ab3c7a9) give a slice
+  of 90.666 x 179.28 um (16,255 um2) and a die of 417.258 x 414.72 um
+  (173,045 um2), with 11.286 um channels.
 
 ## Open
 
 The slice is signed off; the top is not. Every open sign-off item is a
-row of `signoff/pending`, except the top's rebuild below, which has no
-sign-off run yet to hold it.
+row of `signoff/pending`.
 
-- The top has not been rebuilt on the slice of the current RTL and the
-  current grid, so it has no final database, GDS, sign-off run, flat
-  timing, clock report, `ir` figure with the slices' whole load or
-  power-down simulation at this commit. Its stages from the floorplan to
-  the global route ran at commits c36a1f3 and 70b0807 on the signed-off
-  slice (global route 756 overflow, setup -102.2 ps and hold -34.2 ps on
-  its parasitics), its first detailed route stopped after two iterations,
-  and the routing ECO repaired the extracted -134.2 ps of setup to
-  -13.45 ps on its own estimate and the -40.7 ps of hold to +15.0 ps. Its
-  route of every net had 34,779 markers after the first iteration (run L:
-  33,486) when the run was stopped (top route record, thirteenth pass). A whole `make signoff` from a clean checkout took 386 min at
-  commit 0b7e68f; the top's first detailed route now stops after two
-  iterations (the first took 36 min here, against 77 min for ten), which
-  should shorten it by some 30 to 40 minutes, not measured. That is
-  longer than the time that was left for it after the RTL changes.
-- The swap stage gives `clkbuf_leaf_437_core_clk` its SLVT twin, the
-  leaf that clocked a debit steer port register 34.5 ps from the mean in
-  run M. A buffer of that name exists in the new top's tree (BUFx8, 13
-  sinks), but whether it still clocks those registers has not been
-  checked; the clock report of the rebuilt top will show it.
-- Run V, the last top with a sign-off run, had setup +5.7 ps at SS and
-  hold +0.6 ps at FF with little to spare, and its worst slew 15.5 ps
-  under the limit. The electrical stage's second pass is its last: a
+- `make signoff` has not been run whole from a clean checkout since
+  commit 0b7e68f (386 min). Run W was built stage by stage over two
+  sessions from the same build folder, and its routing ECO's detailed
+  route alone took 1 h 45 min at 12 threads (run L: 62.5 min), so a
+  whole run would now take longer than that, not measured.
+- Run W has setup +2.1 ps at SS and hold +2.4 ps at FF in sign-off,
+  little to spare. The electrical stage's second pass is its last: a
   rebuild whose routes leave a slew over the limit after it needs another
   pass or its own fix. The layouts are on the trial outline, not yet on
   the derived one.
@@ -294,15 +299,12 @@ sign-off run yet to hold it.
   (two move a pop or the end of `DRAIN` by a few cycles), so no better
   test reaches the bar with this draw. The reasons are argued from the
   RTL in the verification record, and none is proved.
-- The power-down simulation (`make powerdown-sim`) has run on the top's
-  synthesized netlist with the slice's placed netlist and with its final
-  netlist (POWERDOWN SIM PASS in 573 to 756 s), not on the top's final
-  netlist, which does not exist at this commit. Its flops start from
-  random values: with every flop starting unknown, the pop merge's
-  `arrival` registers of the top went unknown at the first power-up,
-  since they load the slice's pop data, which has no reset, whatever
-  `pop_valid` says. The slices keep their inner state through the
-  simulated power-down; only their outputs are forced unknown.
+- The power-down simulation's flops start from random values: with every
+  flop starting unknown, the pop merge's `arrival` registers of the top
+  went unknown at the first power-up, since they load the slice's pop
+  data, which has no reset, whatever `pop_valid` says. The slices keep
+  their inner state through the simulated power-down; only their outputs
+  are forced unknown.
 - A slice pops a queue twice when the immediate or list path sends it in
   the cycle before the slice's first flush cycle and the flush scanner's
   pointer is on it: `make flush-probe` (a slice-level sweep of the pop
@@ -345,6 +347,7 @@ sign-off run yet to hold it.
   `repair_design` (top route record, thirteenth pass).
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit 830c6cb (slice sign-off of c36a1f3, the
-slice-rule runs, the grid estimate), with run V's figures from d3c98c7
-and `make signoff` at 0b7e68f for the top.
+last brought up to date at commit ab3c7a9's run W (the top's layout,
+sign-off run, clock report, flat timing and power-down simulation), with
+the slice's sign-off at c36a1f3, the flush check at 8493505 and
+`make signoff` at 0b7e68f.

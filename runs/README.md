@@ -100,3 +100,7 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | top on the mended slice, first stages | c36a1f3 to 70b0807 | `make top-route` | grid stage stopped on PSM-0069 until the VSS bridges were paired by centre; global route 756 overflow, setup -102.2 ps and hold -34.2 ps on its parasitics; three tries at an ECO from the global route stopped on EST-0104 or stalled in `repair_design`; the first detailed route now stops after two iterations (34,358 markers after the first, 36 min) | the ECO reads that route ([record](records/top-route.md), thirteenth pass) |
 | CI on a clean checkout | 830c6cb | `.ci/run` with an empty HOME, beside the top's detailed route on 12 threads | 10 of 10 steps pass in 22.7 min | the new runs, the directed run's pairs and the retimed entry hold in CI |
 | power-down simulation on the slice's final netlist | 830c6cb | `make powerdown-sim POWERDOWN_TOP_NETLIST=build/top/1_synth.v POWERDOWN_SLICE_NETLIST=build/slice/12_final.v` | POWERDOWN SIM PASS in 690 s (105 s compiling), one power-down with the slice outputs forced, two power-ups | the top's final netlist is still to come |
+| flush sweep of the slice RTL | 8493505 | `make flush-probe`, `make flush-probe-mended` | FLUSH PROBE FAIL, 10 of 140 cases pop their queue twice (a pop in the cycle before the first flush cycle, the scanner on its queue); the scanner's mend on a copy of the RTL passes all 140 | listed as a miss; the laid-out slice keeps its RTL |
+| clock branch of the late port registers | ab3c7a9 | `make top-clock-report` on the detailed route's extraction, then the same with SLVT twins tried in one session | 41 port registers over 33 ps at SS (worst +42.4 ps), all under `clkbuf_4_13_0`; with 3_6_0, 4_13_0 and 6_52_0 swapped +26.7 ps | the swap stage swaps those three buffers, not run M's leaf ([record](records/top-route.md), fourteenth pass) |
+| run W: top on the mended slice, ECO to GDS | 70b0807, ab3c7a9 | `make top-route` | ECO route 0 markers after 8 iterations (1 h 45 min); swaps -77.2 to -19.8 ps on the stale reference, 1,553 cells SLVT; electrical 92 then 19 slow nets, routed clean; final setup +2.1 ps at SS, hold +2.5 ps at FF; port registers +22.6 ps | the top's new final database |
+| run W power-down simulation | ab3c7a9 | recipes of `make powerdown-sim` and `make powerdown-sim-bad` | POWERDOWN SIM PASS in 690 s (6,226 flops, 692 output bits); the held-open clamp fails on `u_debit_steer.credit[0]_reg` | the target is met on the final netlists |
