@@ -1626,3 +1626,19 @@ Sign-off's `ir` with each slice at 28.3 mW:
 | `VDD_SW` | 0.91% (run J) | 1.18% (226 mW) |
 | `VDD_AON` | | 1.13% |
 | `VSS` | 1.37% (run J) | 1.11% |
+
+The top's whole sign-off run on run W (`signoff run signoff/top.toml -j
+12`, 4,303 s beside the power-down simulation and flat timing):
+
+```
+PASS  slack        36 of 36 items passed, 933 s
+PASS  electrical   13 of 13 items passed, 928 s
+PASS  ir           3 of 3 items passed, 1492 s
+PASS  drc          3 of 3 items passed, 4303 s
+SIGNOFF OPEN top (not signed off): 28 passed; open: mutants, record; not applicable: frozen, antenna, rebuilt, faults
+figures: ... power_mw=252.14 period_ns=1.111 setup_slack_ns=0.002134 hold_slack_ns=0.002392 ...
+```
+
+`make flat-timing` passes at every corner and mode with the same setup
+and hold, and `make outline` derives a slice of 90.666 x 179.28 um and a
+die of 417.258 x 414.72 um from run W and the signed-off slice.
