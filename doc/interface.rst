@@ -115,8 +115,10 @@ Tick
 and advances every 16 cycles. The cycle in which it advances is cycle 0 of
 the tick. The reset ends at the second rising edge of ``core_clk`` that
 samples ``core_rst_n`` high, and that edge begins cycle 0 of tick 0. Group
-g gains its rate in cycle g of every tick. The slices see ``tick_now`` and
-``grp_eligible`` 3 cycles after the top's own registers.
+g gains its rate in cycle g of every tick. A debit is charged to its group
+in the cycle after its acceptance, after the refill of that cycle. The
+slices see ``tick_now`` and ``grp_eligible`` 3 cycles after the top's own
+registers.
 
 Debit ports
 ~~~~~~~~~~~

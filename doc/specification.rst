@@ -376,8 +376,8 @@ Top
        ``q[11:9]`` against a credit count a slice (8 after a slice reset).
        When both heads want one slice, the priority alternates.
    * - ``shp_group_bucket``
-     - 16 group buckets in flops, charged for both ports in the cycle of
-       acceptance (one group twice when both name it, port 0 first),
+     - 16 group buckets in flops, charged for both ports in the cycle
+       after acceptance (one group twice when both name it, port 0 first),
        refilled one group a cycle.
    * - Distribution
      - ``tick`` and the 16 eligibility bits reach every slice through the
