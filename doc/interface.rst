@@ -233,9 +233,10 @@ writing 1.
      - RW
      - [11:0] index, [17:16] select: 0 queue (index = queue), 1 VF
        (index[7:0] = slice[2:0], VF[4:0]), 2 slice counters
-       (index[2:0] = slice), 3 reserved. Index bits that the select does
-       not use are stored and read back but take no part in the access.
-       Reset 0.
+       (index[2:0] = slice), 3 reserved. A counter read is answered at
+       once and counts only the saturations of operations that have
+       written back. Index bits that the select does not use are stored
+       and read back but take no part in the access. Reset 0.
    * - 0x104
      - ``IND_CMD``
      - WO

@@ -422,10 +422,13 @@ Indirect access
 
 An ``IND_CMD`` write sends one ``cfg_`` request to the slice that the
 index selects and holds the AHB transfer until ``cfg_rsp_valid`` returns.
-The request passes through the debit pipeline as a configuration access.
-It is issued only after every debit that reached the slice before it. A
-debit that reaches the slice in the same cycle may be issued before or
-after it. A read returns the stored word without refill.
+A queue or VF request passes through the debit pipeline as a configuration
+access. It is issued only after every debit that reached the slice before
+it. A debit that reaches the slice in the same cycle may be issued before
+or after it. A read returns the stored word without refill. A read of the
+slice counters does not enter the pipeline and is answered at once. It
+counts only the saturations of operations that have written back, and not
+those of debits still in the input FIFO or the pipeline.
 
 Power sequence
 --------------
