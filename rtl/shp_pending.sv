@@ -33,7 +33,6 @@ module shp_pending (
     logic [511:0] recheck_on;
     logic [511:0] recheck_off;
 
-    assign scan_pending = pending[scan_queue];
     assign first_recheck = recheck[first_queue];
     assign second_recheck = recheck[second_queue];
     assign any_pending = |pending;
@@ -56,11 +55,15 @@ module shp_pending (
     end
 
     // the pipeline's read before write-back also sees the pops of this and
-    // the last cycle, which the vector does not hold yet
+    // the last cycle, which the vector does not hold yet, and the scanner's
+    // read sees the pop of the last cycle
     logic emit_applied_hit;
+    logic emit_applied_scan_hit;
 
     assign emit_applied_hit = emit_applied && emit_applied_pending && (emit_applied_queue == pipe_queue);
     assign pipe_pending = pending[pipe_queue] && !emit_applied_hit && !pipe_cleared;
+    assign emit_applied_scan_hit = emit_applied && emit_applied_pending && (emit_applied_queue == scan_queue);
+    assign scan_pending = pending[scan_queue] && !emit_applied_scan_hit;
 
     // write-back and emission are decoded in two halves (queue[8:4] with the
     // strobe, queue[3:0] alone), so each strobe drives 32 gates, not 512
