@@ -155,12 +155,14 @@ module shp_pop_out (
     end
 
     // a write-back that sets recheck of a staged queue is ordered first, so
-    // that path waits a cycle for the staged bit
+    // that path waits a cycle for the staged bit. A head that already has
+    // the bit goes ahead with its refresh, whose clear is applied a cycle
+    // late and so after the write-back.
     logic immediate_collide;
     logic list_collide;
 
-    assign immediate_collide = writeback_valid && recheck_set && (writeback_queue == immediate_queue);
-    assign list_collide = writeback_valid && recheck_set && (writeback_queue == staged_queue);
+    assign immediate_collide = writeback_valid && recheck_set && (writeback_queue == immediate_queue) && !immediate_recheck;
+    assign list_collide = writeback_valid && recheck_set && (writeback_queue == staged_queue) && !staged_recheck;
 
     // immediate candidate
     logic        immediate_ready;
