@@ -334,10 +334,11 @@ class Case:
             model.step()
         self.sync(m.ON)
 
-    def power_down(self):
-        """Command at the current tick, then follow the model to OFF."""
-        self.step_ahb(True)
-        self.write(POWER_CMD, 1)
+    def power_down(self, after=None):
+        """Command at the current tick, or after a debit as for ahb, then follow the model to OFF."""
+        if after is None:
+            self.step_ahb(True)
+        self.write(POWER_CMD, 1, after=after)
         while self.model.state != m.OFF:
             self.model.step()
         self.model.set_pwr_good(False)
@@ -628,6 +629,17 @@ def merge_pair_order(case, low, high):
             debit.pop.flags |= FLAG_ORDERED
 
 
+def flush_sweep(case, delay):
+    """Queue 0 of slice s takes a debit in cycle s of a tick and leaves on the immediate path,
+    and the power-down command starts delay cycles after the debit of slice 0."""
+    case.after(1)
+    timed_debits(case, [(s, s % 2, qid(s, 0), 100, 0) for s in range(8)])
+    command = case.tick
+    case.power_down(after=(case.last_debit - 7, delay))
+    loosen_before(case, command - LAT - 1)
+    case.power_up()
+
+
 def loosen_before(case, tick):
     """Pops the model sends from this tick on may leave in the flush, at any point of its scan."""
     for pop in case.model.pops:
@@ -762,6 +774,12 @@ def power():
         timed_debits(case, [(offset, 0, qid(6, 360 + 16 * tick + offset), 64, 0) for offset in range(16)])
         case.after(1)
     turn = drain_and_restart(case, shaped, turn)
+
+    # power-downs that meet queue 0 of every slice on its way out, one slice a cycle over 32
+    # cycles in all. Every flush scanner starts at queue 0, so in one slice the pop leaves in the
+    # cycle before the first flush cycle and must not be sent again by the scanner
+    for delay in (4, 12, 20, 28):
+        flush_sweep(case, delay)
 
     # quick power-up while a slow regulator still holds pwr_good high
     case.regulator(rise=40, fall=900)
