@@ -629,6 +629,72 @@ def merge_pair_order(case, low, high):
             debit.pop.flags |= FLAG_ORDERED
 
 
+def debit_every_cycle(case, queue, first, last, length=64, port=0):
+    """Cycles first to last are counted from the start of the current tick."""
+    base = case.tick * m.CYCLES_PER_TICK
+    for cycle in range(first, last + 1):
+        absolute = base + cycle
+        case.at(absolute // m.CYCLES_PER_TICK)
+        case.debit(queue, length, 0, port, absolute % m.CYCLES_PER_TICK)
+
+
+def wait_slice(case, slice_number):
+    while case.model.slices[slice_number].busy():
+        case.after(1)
+    case.after(2)
+
+
+def immediate_head_stream(case, slice_number):
+    """Queue 500 waits at the immediate head behind 64 older dues of the walker, with queues 501
+    and 502 behind it in the buffer. From the fourth cycle on, queue 500 takes a debit every cycle
+    for 12 ticks, and from the first of these it is negative, so every write-back sets its
+    recheck. Queues 501 and 502 must leave once the walker's dues are out, while the head is
+    refreshed and waits for its bucket."""
+    head, first, second = (qid(slice_number, local) for local in (500, 501, 502))
+    backlog = [qid(slice_number, 100 + local) for local in range(64)]
+    config_pool(case, backlog, tokens=0, rate=16, burst=0)
+    case.write_queue(head, 1024, 4096, 1)
+    config_pool(case, [first, second], tokens=0, rate=0, burst=0)
+    case.rebase()
+    case.after(1)
+
+    # rate 16 makes the wait exactly the length in ticks, four reschedules a tick
+    due = case.tick + 20
+    for start in range(0, len(backlog), 4):
+        timed_debits(case, [(2 * index, index % 2, queue, due - case.tick, 0)
+                            for index, queue in enumerate(backlog[start:start + 4])])
+        case.after(1)
+    case.at(due + 1)
+    timed_debits(case, [(0, 0, head, 64, 0), (1, 1, first, 64, 0), (2, 1, second, 64, 0)])
+    debit_every_cycle(case, head, 3, 12 * m.CYCLES_PER_TICK)
+    wait_slice(case, slice_number)
+
+
+def list_head_stream(case, slice_number):
+    """Queue 503 is due alone in one calendar bucket and queues 504 to 511 in the next. Queue 503
+    takes a debit every cycle from the tick before its due for 14 ticks, so the walker stages it
+    with its recheck set while every write-back sets the bit again. The eight behind it must
+    leave at their due."""
+    head = qid(slice_number, 503)
+    behind = [qid(slice_number, 504 + local) for local in range(8)]
+    case.write_queue(head, 0, 4096, 0)
+    config_pool(case, behind, tokens=0, rate=16, burst=0)
+    case.rebase()
+    case.after(1)
+
+    # at rate 4096 a wait of one tick costs 256 bytes
+    due = case.tick + 20
+    timed_debits(case, [(0, 0, head, 256 * (due - case.tick), 0)])
+    case.after(1)
+    for start in range(0, len(behind), 4):
+        timed_debits(case, [(2 * index, index % 2, queue, due + 1 - case.tick, 0)
+                            for index, queue in enumerate(behind[start:start + 4])])
+        case.after(1)
+    case.at(due - 1)
+    debit_every_cycle(case, head, 0, 14 * m.CYCLES_PER_TICK)
+    wait_slice(case, slice_number)
+
+
 def flush_sweep(case, delay):
     """Queue 0 of slice s takes a debit in cycle s of a tick and leaves on the immediate path,
     and the power-down command starts delay cycles after the debit of slice 0."""
@@ -1293,6 +1359,10 @@ def directed():
     case.rebase()
     for high in range(2, 8):
         merge_pair_order(case, 1, high)
+
+    # heads that take a debit every cycle must not hold the pops behind them
+    immediate_head_stream(case, 0)
+    list_head_stream(case, 0)
 
     # power-down with full calendars, held lists and recheck bits
     case.group_tokens(9, -(1 << 30), timed=True)
