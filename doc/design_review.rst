@@ -23,8 +23,9 @@ a copy of the RTL with the fault put back, which is not kept.
        negative, or linked twice.
      - serious
      - ``pending`` and ``recheck`` are written only at write-back and
-       emission. No path emits a queue while an operation on it is between
-       read and write-back.
+       emission. A staged head in the cycle of a write-back that sets its
+       queue's ``recheck`` waits a cycle for the bit, unless it holds it
+       already.
      - ``+test=directed`` (spacings 0 to 6 cycles), model self-test
    * - R2
      - Queue and VF both negative. The queue's own deficit is divided and
