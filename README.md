@@ -32,7 +32,7 @@ intent) and the review table `design_review.rst`.
 | `make top-electrical` | slew and capacitance repair on the swap database in two passes: the ports' two-pin nets routed again on M6 and M7, other nets buffered, the other wires kept (`TOP_ELECTRICAL_GUIDED` and `TOP_ELECTRICAL_WIRES` choose other rules); the second pass reads the first's extracted routes and also resizes weak buffers driving slow nets or output ports and moves input ports' load buffers to the row nearest the port; the final stage reads the second pass |
 | `make xcheck`, `make upf-check` | four-state reset simulation of the top in Icarus, and the UPF read against the netlists |
 | `make powerdown-sim`, `make powerdown-sim-bad` | power-down simulation of the final netlists in Icarus with every slice output forced unknown, and the same with one output clamp held open, which must fail |
-| `make flush-probe`, `make flush-probe-mended` | slice-level sweep of a pop against the first flush cycle (one pop of each queue per run of debits), on the RTL and on a copy with the scanner's mend |
+| `make flush-probe` | slice-level sweep of a pop against the first flush cycle (one pop of each queue per run of debits); the scanner's mend as a patch, `tests/flush/scan_pending.patch`, is kept and applies at commit af3958a (`make flush-probe-mended` there) |
 | `make rtl-equiv` | proof that the top modules rewritten for Icarus equal their RTL at commit af02815 |
 | `signoff run signoff/slice.toml` | sign-off of the slice (`top.toml` for the top) |
 | `make flat-timing` | timing across the hierarchy in OpenSTA, both final netlists and SPEFs, one corner a session |
@@ -51,12 +51,12 @@ and `PDK_ROOT` at the kits.
 ![routed slice](doc/images/slice_routed.png)
 ![routed top](doc/images/top_routed.png)
 
-The routed slice (`make slice-route` at commit c36a1f3, which signs off),
-109.728 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
+The routed slice (`make slice-route` at commit 2d82d78, the RTL of
+ffa81f2, which signs off), 109.728 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
 RAM), the east column (state 2, state 3, link RAM), pins on the south
 edge, signals on M2 to M5. The top's picture is run W's
 (`make top-route` at commit ab3c7a9), 493.344 x 336.96 um, built on the
-signed-off slice and the current switched grid: two rows of
+slice of the RTL of c4be766 and the current switched grid: two rows of
 four slices, the lower row mirrored, and the always-on spine between
 them, signals on M2 to M7, the core 5.184 um back from the west and east
 edges for the bus pins, the bus pockets at 40% of their rows, and the
@@ -66,13 +66,17 @@ pictures are written by the final stages (`flow/common/final_picture.tcl`,
 
 ## RTL freeze
 
-The RTL is frozen at commit c4be766, the last commit that changed `rtl/`.
+The RTL is frozen at commit ffa81f2, the last commit that changed `rtl/`.
 Its changes after the earlier freeze at b2287e6 are in the slice alone and
-each answers a testbench run that failed before it: a queue that kept
-receiving debits was never popped (`+test=busy`), a released held pop
-waited behind every ready immediate pop, and a configuration request
-overtook debits waiting in the slice's input FIFO (`+test=ordering`,
-`+test=busy_ordering` at the top); see the [record](runs/records/slice-rules.md).
+each answers a testbench case that failed before it. At c4be766: a queue
+that kept receiving debits was never popped (`+test=busy`), a released
+held pop waited behind every ready immediate pop, and a configuration
+request overtook debits waiting in the slice's input FIFO
+(`+test=ordering`, `+test=busy_ordering` at the top). At ffa81f2: the
+flush scanner popped again a queue sent in the cycle before the first
+flush cycle (`+test=power`, `make flush-probe`), and a staged head whose
+queue took a debit every cycle held every pop behind it
+(`+test=directed`). See the [record](runs/records/slice-rules.md).
 The slice's ports are unchanged, and so is the top's RTL. From here on an
 RTL change needs a reason from a report, a review or a failing test.
 
@@ -84,22 +88,23 @@ RTL change needs a reason from a report, a review or a failing test.
 | slice reschedules per kcycle, saturated | at least 250 | 376 | bench, commit 4fa9086 |
 | slice debits per kcycle | at least 1,000 | 1,000 | bench, commit 4fa9086 |
 | background debits per kcycle | 1,333 offered | 1,333 | bench, commit 4fa9086 |
-| slice cells | plan 26,000, limit 52,000 | 43,431 after synthesis, 46,697 in the final layout | `signoff run signoff/slice.toml --record`, commit c36a1f3 |
+| slice cells | plan 26,000, limit 52,000 | 43,476 after synthesis, 47,196 in the final layout | `signoff run signoff/slice.toml --record`, commit 2d82d78 |
 | top cells | plan 16,000, limit 32,000 | 46,218 after synthesis (commit b2287e6), 57,197 placed (commit 1daea5f) | `make top-synth`, `make top` |
 | slice utilization | 53% | 53.7% | `make slice-check`, commit 37139da |
 | SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
 | top setup WNS at SS, placed | at least -55 ps | +2.2 ps (TNS 0) | `make top`, commit 1daea5f |
-| coverage, lines and branches | 90% | slice 98.6% and 97.3%, top 98.8% and 97.5% | `signoff --only coverage`, commits c36a1f3 and 061f7d1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16 (commit c36a1f3), top 25 of 30 with the control bar met at 16 of 20 (commit 061f7d1) | `signoff --only mutants` |
+| coverage, lines and branches | 90% | slice 98.6% and 97.3%, top 98.8% and 97.5% | `signoff --only coverage`, commits 2d82d78 and 061f7d1 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16 (commit 2d82d78), top 25 of 30 with the control bar met at 16 of 20 (commit 061f7d1; at aa98ce9 the same survivors, control 16 of 20) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
 | scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
-| slice, routed and extracted | setup and hold met in every mode | SIGNOFF PASS with 27 checks: func setup +22.9 ps at SS, hold +10.6 ps at FF, shift hold +37.3 ps at SS; no router marker, drc and lvs clean | `signoff run signoff/slice.toml --record`, commit c36a1f3 (83 min at `-j 3` beside the top's layout stages) |
-| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 203.4 ps at SS, skew 17.5 ps, port skew 9.5 ps, slew 15.3 ps | same run |
+| slice, routed and extracted | setup and hold met in every mode | SIGNOFF PASS with 27 checks: setup +21.2 ps at SS and hold +6.8 ps at FF in both modes, shift hold +34.3 ps at SS; no router marker, drc and lvs clean, gatesim 24 of 24 on the final netlist | `signoff run signoff/slice.toml --record -j 3`, commit 2d82d78 (72 min beside the top's layout stages) |
+| slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 212.2 ps at SS, skew 21.5 ps, port skew 12.7 ps, slew 15.6 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files: 34.2 mW of their Liberty and the 11.7 mW of the estimates), drop 0.34% | same run |
 | slice rules: a busy queue is popped, a released held pop leaves ahead of later dues, configuration waits for earlier debits | runs pass against the model | `+test=busy` and `+test=ordering` (slice), `+test=busy_ordering` (top) pass; on the RTL of 4e1a7a7 they failed (no pop of a queue debited every 1 to 6 cycles, 892 of 988 debits taken, 34,000 read where 50,000 was written) | `signoff --only design,bench`, commits e46cc42 and 2e26bb5 ([record](runs/records/slice-rules.md)) |
-| every accepted debit returned in exactly one pop, across a flush | one pop a queue | missed: 10 of 140 cases pop their queue twice (a pop in the cycle before the first flush cycle, the scanner on its queue); the mended copy passes all 140 | `make flush-probe`, `make flush-probe-mended`, commit 8493505 |
+| every accepted debit returned in exactly one pop, across a flush | one pop a queue | met: `make flush-probe` passes all 140 cases, and `+test=power` meets queue 0 of every slice at 32 spacings around the drain; at commit 8493505 (RTL of c4be766) 10 of 140 cases popped their queue twice, and the new power-downs fail there | `make flush-probe`, `signoff --only lock,design,bench`, commit aa98ce9 ([record](runs/records/slice-rules.md)) |
+| pops behind a staged head whose queue takes a debit every cycle | within `LATENCY_TICKS` of the model | met: `+test=directed` passes at both levels; on the RTL of c4be766 queues behind the immediate head left about 8 ticks late and those behind the list head about 11 | `signoff --only lock,design,bench`, commit aa98ce9 ([record](runs/records/slice-rules.md)) |
 | top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | sign-off's `ir` with 28.3 mW a slice: `VDD_SW` 1.18% (226 mW), `VDD_AON` 1.13%, `VSS` 1.11% (run W); the grid stage's estimate had `VDD_SW` 1.27% (2.18% on run V's grid) | `signoff run signoff/top.toml -j 12` at commit ab3c7a9, `make top-ir-estimate` at ec106cd and 830c6cb |
 | top after clock tree (earlier runs) | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
@@ -133,14 +138,22 @@ commits it names. At this commit:
   and a configuration request waits for the debits that reached the slice
   before it. Each has a testbench run that failed before the change and
   passes after it ([record](runs/records/slice-rules.md)).
+- The slice also keeps the two rules that the RTL of c4be766 broke: a
+  queue sent in the cycle before the first flush cycle is not popped
+  again by the flush scanner, and the pops behind a staged head leave in
+  due order however often its queue is debited. `make flush-probe`,
+  `+test=power` and `+test=directed` fail on the RTL of c4be766 and pass
+  on that of ffa81f2 ([record](runs/records/slice-rules.md)).
 - The slice of this RTL is signed off: `signoff run signoff/slice.toml
-  --record` on the flow of commit c36a1f3 says SIGNOFF PASS with 27
-  checks, and its figures stand in `runs/signoff.csv`. Its detailed route
-  left one path 20.0 ps short at SS, and the new swap stage gave the 17
-  cells on it their SLVT twins with no wire changed (+22.9 ps), leaving
-  the hand-off views byte for byte as they were. The rtl check lists the
-  debit pipeline's tick pipeline as retimed (`signoff/slice.toml`), since
-  it no longer paired those flops by name.
+  --record -j 3` on the layout of commit 2d82d78 (`make slice-route`)
+  says SIGNOFF PASS with 27 checks, and its figures stand in
+  `runs/signoff.csv`. The detailed route ended with no marker after 8
+  iterations in 43 min at 12 threads, and the swap stage found no path
+  to mend (setup +21.2 ps at SS, hold +6.8 ps at FF). The LEF is byte
+  for byte that of the slice under run W; the Liberty views' arcs are
+  not, so the top is laid out again on them. The rtl check lists the debit pipeline's tick pipeline as
+  retimed (`signoff/slice.toml`), since it no longer pairs those flops by
+  name.
 - The top's power grid carries the slices' whole load. The top's
   sign-off counts each slice at 28.3 mW, its cells' workload power plus
   the register-file estimates, where it counted the estimates alone, and
@@ -148,8 +161,9 @@ commits it names. At this commit:
   3.2 um, which takes the estimated drop on `VDD_SW` from 2.18% to 1.27%
   (top route record, twelfth pass). Sign-off's own `ir` on run W gives
   1.18% on `VDD_SW`, 1.13% on `VDD_AON` and 1.11% on `VSS`.
-- The top of this RTL and grid (run W, commit ab3c7a9) is routed to GDS
-  with the signed-off slice merged, and its whole sign-off run ends
+- The top of this RTL and grid on the slice of the RTL of c4be766 (run W,
+  commit ab3c7a9) is routed to GDS with that slice merged, and its whole
+  sign-off run ends
   SIGNOFF OPEN on mutants and record alone: slack (setup +2.1 ps at SS,
   hold +2.4 ps at FF), electrical, clocks,
   routing, drc, lvs, ir, power, levels and the rest pass (top route
@@ -161,9 +175,11 @@ commits it names. At this commit:
   +2.1 ps at SS and hold +2.4 ps at FF, sign-off's figures; paths into
   the slices keep +76.8 ps of setup at SS and +19.8 ps of hold at FF,
   paths out of them +255.0 ps and +15.3 ps.
-- The power-down simulation passes on the top's final netlist with the
-  slice's (`make powerdown-sim`), and fails on a copy with one output
-  clamp held open.
+- The power-down simulation passes on run W's final netlist with the
+  slice of c36a1f3 (`make powerdown-sim`), and fails on a copy with one
+  output clamp held open. On the top's synthesized netlist with the
+  slice's final netlist of 2d82d78 it passes in 659 s (the recipe of
+  `make powerdown-sim` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v`).
 - The stitched slice meets its floorplan and scan targets, checked by
   `scripts/check_floorplan.py`, which CI also shows failing on a rotated
   macro. The slice's four chains and the top's 37 (its own five and the
@@ -179,8 +195,8 @@ commits it names. At this commit:
   fails without the fix.
 - The testbench passes on the slice's final netlist from random starts
   and from all ones (`gatesim`, 24 of 24 items, in the slice's sign-off
-  run at c36a1f3), and on the top's final netlist of run W (`gatesim`,
-  24 of 24 items, in the top's sign-off run).
+  run at 2d82d78), and on the top's final netlist of run W (`gatesim`,
+  24 of 24 items, in the top's sign-off run, with the slice of c36a1f3).
 - The four-state reset check of the top passes in Icarus on the RTL as
   written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
   fails on a copy with a register left without reset.
@@ -280,6 +296,15 @@ checkout has not been repeated:
 The slice is signed off; the top is not. Every open sign-off item is a
 row of `signoff/pending`.
 
+- The top has not yet been laid out on the slice of this RTL. Run X
+  (`make top-route` from the slice's views of commit 2d82d78, flow of
+  run W) is under way in the build folder; the top's layout, sign-off,
+  clock, flat-timing and power-down figures above are run W's, on the
+  slice of the RTL of c4be766, and the top's netlist is unchanged. The
+  swap stage's three clock buffers (`TOP_VT_CLOCK_SWAPS`) were chosen by
+  name on run W's tree and must be chosen again on run X's detailed
+  route.
+
 - `make signoff` has not been run whole from a clean checkout since
   commit 0b7e68f (386 min). Run W was built stage by stage over two
   sessions from the same build folder, and its routing ECO's detailed
@@ -305,17 +330,14 @@ row of `signoff/pending`.
   data, which has no reset, whatever `pop_valid` says. The slices keep
   their inner state through the simulated power-down; only their outputs
   are forced unknown.
-- A slice pops a queue twice when the immediate or list path sends it in
-  the cycle before the slice's first flush cycle and the flush scanner's
-  pointer is on it: `make flush-probe` (a slice-level sweep of the pop
-  against the flush, 140 cases) fails on 10 at commit 8493505. The
-  scanner reads the pending vector, which takes a pop a cycle late,
-  without the correction that the pipeline's read has. The mend in
-  `tests/flush/scan_pending.patch` passes all 140 on a copy of the RTL
-  (`make flush-probe-mended`); it is not in the laid-out slice, since it
-  needs a new layout of slice and top. At the top every flush starts with
-  the pointer at 0, so the exposed queue is each slice's queue 0 (read
-  from the RTL, not simulated at the top).
+- The power run's sweep of queue 0 against the drain finds the second
+  pop of the RTL of c4be766 at 2 or 3 cycles before the drain, near one
+  end of its range: a change of the top's drain latency by more than
+  about 5 cycles against the slice's pop latency would move it out of the
+  sweep. The flush sweep covers the immediate and list paths at the
+  slice, the power run the immediate path alone. Of the other reads of
+  the pending and recheck vectors, none was found to need the scanner's
+  correction; that rests on reasoning from the RTL, not on a run.
 - A held pop's due is the tick at which the list engine takes its list,
   which can be some cycles after its group became eligible, and the
   testbench does not check held dues. The model calls port 0's debit of
@@ -347,7 +369,7 @@ row of `signoff/pending`.
   `repair_design` (top route record, thirteenth pass).
 
 Figures above come from the commits named in each row. The page was
-last brought up to date at commit ab3c7a9's run W (the top's layout,
-sign-off run, clock report, flat timing and power-down simulation), with
-the slice's sign-off at c36a1f3, the flush check at 8493505 and
-`make signoff` at 0b7e68f.
+last brought up to date at the slice's layout and sign-off of commit
+2d82d78 (RTL of ffa81f2) and the bench runs of aa98ce9, with the top's
+layout, sign-off run, clock report, flat timing and power-down
+simulation of run W at ab3c7a9 and `make signoff` at 0b7e68f.

@@ -104,3 +104,9 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | clock branch of the late port registers | ab3c7a9 | `make top-clock-report` on the detailed route's extraction, then the same with SLVT twins tried in one session | 41 port registers over 33 ps at SS (worst +42.4 ps), all under `clkbuf_4_13_0`; with 3_6_0, 4_13_0 and 6_52_0 swapped +26.7 ps | the swap stage swaps those three buffers, not run M's leaf ([record](records/top-route.md), fourteenth pass) |
 | run W: top on the mended slice, ECO to GDS | 70b0807, ab3c7a9 | `make top-route` | ECO route 0 markers after 8 iterations (1 h 45 min); swaps -77.2 to -19.8 ps on the stale reference, 1,553 cells SLVT; electrical 92 then 19 slow nets, routed clean; final setup +2.1 ps at SS, hold +2.5 ps at FF; port registers +22.6 ps | the top's new final database |
 | run W power-down simulation | ab3c7a9 | recipes of `make powerdown-sim` and `make powerdown-sim-bad` | POWERDOWN SIM PASS in 690 s (6,226 flops, 692 output bits); the held-open clamp fails on `u_debit_steer.credit[0]_reg` | the target is met on the final netlists |
+| bench cases for the flush and the staged heads | 4350bab, aa98ce9, on the RTL of c4be766 and of ffa81f2 | `signoff run signoff/slice.toml --only lock,design,bench` (and `top.toml`) | on the RTL of c4be766 `+test=power` pops a slice's queue 0 a second time at the drain and `+test=directed` sends queues behind a staged head 8 to 11 ticks late, at both levels; on the RTL of ffa81f2 every run passes (15 items at the slice, 16 at the top) and `make flush-probe` passes 140 of 140 | RTL freeze moves to ffa81f2, the `flush-probe` row leaves `signoff/pending` ([record](records/slice-rules.md)) |
+| top mutants on the RTL of ffa81f2 | aa98ce9 | `signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 3` | 25 of 30 with the same survivors 4, 8, 9, 16 and 20, control 16 of 20, 1,466 s | the top's mutant row stays open |
+| slice layout of the RTL of ffa81f2 | 2d82d78 | `make slice-route` | global route +13.5 ps after repair; detailed route 17,176, 3,087, 2,721, 125, 18, 4, 4 and 0 markers in 43 min at 12 threads; swap stage found nothing to mend, setup +21.2 ps at SS, hold +6.8 ps at FF; LEF unchanged, Liberty views changed | the top is laid out again on the new views (run X) |
+| slice sign-off of the RTL of ffa81f2 | 2d82d78 | `signoff run signoff/slice.toml --record -j 3` | SIGNOFF PASS, 27 checks in 72 min: setup +21.2 ps at SS, hold +6.8 ps at FF, shift hold +34.3 ps at SS, 62.5 mW, drop 0.34%, gatesim 24 of 24, mutants 27 of 30 and 16 of 20 | the slice of the current RTL is signed off; its figures are in `signoff.csv` |
+| power-down simulation on the new slice | 2d82d78 | recipe of `make powerdown-sim` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v` and the slice's `12_final.v` | POWERDOWN SIM PASS in 659 s (98 s compiling) | the top's final netlist of run X is still to come |
+| run X: top on the slice of ffa81f2, first stages | 2d82d78 | `make top-route` | placement and tree as run W's (after the tree setup -2.0 ps at SS, hold +14.8 ps at FF; port registers within +17.5 ps of the mean on placement wires); global route 631 overflow (run W 756), setup -103.4 ps and hold -13.3 ps at FF on its parasitics | the first detailed route and the ECO follow |

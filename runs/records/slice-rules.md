@@ -56,24 +56,67 @@ cycles and give two pops from 3 cycles on. The placed slice
 43,293 cells, against -5.0 ps before; the worst paths are in logic that
 the fixes did not touch.
 
+## Flush scanner and the staged heads' wait
+
+Two more slice rules did not hold in the RTL of commit c4be766. A queue
+sent by the immediate or list path in the cycle before the slice's first
+flush cycle, with the flush scanner on it, was popped a second time by the
+scanner. A queue at the immediate head that took a debit every cycle held
+that head, and every immediate pop behind it, until its debits stopped,
+and the list head did the same to the calendar behind it.
+
+A slice sweep of a pop against the first flush cycle (`make flush-probe`,
+commit 8493505: queues 0, 1, 37, 256 and 511, immediate and list path,
+flush from three cycles before to three after the send, scanner on the
+queue or one past it) failed in all 10 cases where the first flush cycle
+followed the send and the scanner was on the queue:
+
+    cycle 811: send queue 37 by immediate, flush_q 0, scan_pointer 37, pending[q] 1
+    cycle 812: send queue 37 by scanner, flush_q 1, scan_pointer 37, pending[q] 1
+    FLUSH PROBE FAIL: 10 of 140 cases with other than one pop of their queue
+
+The testbench now has a case for each (commits 4350bab and aa98ce9). The
+`power` run adds four power-downs in which queue 0 of every slice takes a
+debit in its own cycle of a tick, so that the pops meet the drain at 32
+spacings from 3 cycles before to 28 after the power-down command. The
+`directed` run adds two sections in slice 0: queue 500 at the immediate
+head, behind 64 older dues of the calendar walker and ahead of queues 501
+and 502, takes a 64-byte debit every cycle for 12 ticks, and queue 503,
+due alone in its calendar bucket with queues 504 to 511 in the next, takes
+one every cycle from the tick before its due for 14 ticks. On the RTL of
+c4be766 (`signoff run ... --only lock,design,bench`, both levels):
+
+    BENCH FAIL power cycle 21330: pop0 of queue 0x400, which owes no pop (1 debits accepted, 1 popped)
+    BENCH FAIL directed cycle 90496: queue 0x1f5 sent no pop for debit 1 by tick 5652, the end of its window
+
+In the `directed` run queues 501 and 502 left about 8 ticks after their
+window and queues 504 to 511 about 11, each group once its head's debits
+stopped.
+
+| Rule | Cause | Fix |
+|---|---|---|
+| every accepted debit returns its queue in exactly one pop, across a drain | the pending vector takes a pop a cycle late, and the scanner's read `pending[scan_queue]` lacked the correction for the last cycle's pop that the pipeline's read has | the scanner's read is masked by the pop applied in that cycle (b56e90e) |
+| pops leave oldest due first and within `LATENCY_TICKS` of the model | a write-back that sets recheck of the staged queue held its path for the cycle also when the staged head already held recheck and would only be refreshed, so a debit every cycle held it for ever | a head that already holds recheck goes ahead with its refresh, whose clear is applied a cycle late and so after the write-back (ffa81f2) |
+
+The other reads of the two vectors were examined in the RTL and not
+changed. `first_recheck` and `second_recheck` are cleared only by a
+refresh, whose queue cannot reach a head again before its write-back, or
+by the scanner, whose drain discards both heads. `any_pending` stays set
+one cycle after the last pop, in which `pop_valid` holds `idle` low in any
+case. These arguments are not simulated.
+
+On the mended RTL (commit aa98ce9) every run of both levels passes (15
+bench items at the slice, 16 at the top), and `make flush-probe` passes
+all 140 cases. In runs of the bench outside sign-off on copies of the
+RTL with either mend alone, the other case still failed, and with only
+the immediate head mended the eight queues behind the list head still
+failed (seeds 1 to 4). The sweep in `power` finds the second pop at 2 or 3 cycles
+before the drain, near one end of its range, so a change of the top's
+drain latency by more than about 5 cycles against the slice's pop latency
+would move it out of the sweep.
+
 ## Open
 
-- The pending vector applies a pop a cycle late, and the flush scanner
-  reads it without the correction that the pipeline's read has. A slice
-  sweep of a pop against the first flush cycle (`make flush-probe`, commit
-  8493505: queues 0, 1, 37, 256 and 511, immediate and list path, flush
-  from three cycles before to three after the send, scanner on the queue
-  or one past it) pops the queue twice in all 10 cases where the first
-  flush cycle follows the send and the scanner is on the queue:
-
-      cycle 811: send queue 37 by immediate, flush_q 0, scan_pointer 37, pending[q] 1
-      cycle 812: send queue 37 by scanner, flush_q 1, scan_pointer 37, pending[q] 1
-      FLUSH PROBE FAIL: 10 of 140 cases with other than one pop of their queue
-
-  The scanner's read masked by the pop applied in that cycle
-  (`tests/flush/scan_pending.patch`) gives FLUSH PROBE PASS on all 140
-  (`make flush-probe-mended`). The laid-out slice keeps the RTL of c4be766
-  without it.
 - The list engine takes a held list only when it is idle, so a held pop's
   due can be some cycles after its group became eligible. Where a held
   list overflows the model's 16 emission slots in a tick, the model gives
