@@ -302,8 +302,11 @@ row of `signoff/pending`.
   clock, flat-timing and power-down figures above are run W's, on the
   slice of the RTL of c4be766, and the top's netlist is unchanged. The
   swap stage's three clock buffers (`TOP_VT_CLOCK_SWAPS`) were chosen by
-  name on run W's tree and must be chosen again on run X's detailed
-  route.
+  name on run W's tree. On run X's first detailed route, before any swap,
+  the clock report puts every port register within +26.9 ps of the mean
+  at SS (target 33 ps), the latest (`u_pop_merge.pop1_queue[11]_reg`)
+  under `clkbuf_3_6_0` and `clkbuf_4_13_0` as in run W, so the names
+  stand.
 
 - `make signoff` has not been run whole from a clean checkout since
   commit 0b7e68f (386 min). Run W was built stage by stage over two
