@@ -298,7 +298,10 @@ row of `signoff/pending`.
 
 - The top has not yet been laid out on the slice of this RTL. Run X
   (`make top-route` from the slice's views of commit 2d82d78, flow of
-  run W) is under way in the build folder; the top's layout, sign-off,
+  run W) has reached its swap stage in the build folder (ECO route with
+  no marker, setup +1.0 ps at SS and hold +2.8 ps at FF in the flow's
+  report); its two electrical passes, final stage, views and sign-off
+  are still to run. The top's layout, sign-off,
   clock, flat-timing and power-down figures above are run W's, on the
   slice of the RTL of c4be766, and the top's netlist is unchanged. The
   swap stage's three clock buffers (`TOP_VT_CLOCK_SWAPS`) were chosen by

@@ -109,5 +109,5 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | slice layout of the RTL of ffa81f2 | 2d82d78 | `make slice-route` | global route +13.5 ps after repair; detailed route 17,176, 3,087, 2,721, 125, 18, 4, 4 and 0 markers in 43 min at 12 threads; swap stage found nothing to mend, setup +21.2 ps at SS, hold +6.8 ps at FF; LEF unchanged, Liberty views changed | the top is laid out again on the new views (run X) |
 | slice sign-off of the RTL of ffa81f2 | 2d82d78 | `signoff run signoff/slice.toml --record -j 3` | SIGNOFF PASS, 27 checks in 72 min: setup +21.2 ps at SS, hold +6.8 ps at FF, shift hold +34.3 ps at SS, 62.5 mW, drop 0.34%, gatesim 24 of 24, mutants 27 of 30 and 16 of 20 | the slice of the current RTL is signed off; its figures are in `signoff.csv` |
 | power-down simulation on the new slice | 2d82d78 | recipe of `make powerdown-sim` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v` and the slice's `12_final.v` | POWERDOWN SIM PASS in 659 s (98 s compiling) | the top's final netlist of run X is still to come |
-| run X: top on the slice of ffa81f2, first stages | 2d82d78 | `make top-route` | placement and tree as run W's (after the tree setup -2.0 ps at SS, hold +14.8 ps at FF; port registers within +17.5 ps of the mean on placement wires); global route 631 overflow (run W 756), setup -103.4 ps and hold -13.3 ps at FF on its parasitics | the first detailed route and the ECO follow |
+| run X: top on the slice of ffa81f2, first stages | 2d82d78 | `make top-route` | placement and tree as run W's (after the tree setup -2.0 ps at SS, hold +14.8 ps at FF; port registers within +17.5 ps of the mean on placement wires); global route 631 overflow (run W 756), setup -103.4 ps and hold -13.3 ps at FF on its parasitics; first detailed route 33,596 and 8,152 markers; ECO: 136 slew buffers, 512 cells resized, 403 hold buffers, every net routed again to 0 markers (14 iterations, 1 h 50 min of detailed route at 12 threads, 2 h 6 min for the stage); swap stage -98.7 to +1.0 ps at SS with 1,546 cells to SLVT, hold +2.8 ps at FF | the electrical passes, final stage and sign-off follow; the run was stopped as its first electrical pass began |
 | CI on a clean checkout | 6fc65fb | `.ci/run` with an empty HOME, beside run X's detailed route on 12 threads | 10 of 10 steps pass in 21.5 min (slice function 360 s, top function 872 s with mutants open as listed) | the mended RTL, the new bench cases and the flush target's removal hold in CI; the next commit adds only this row |
