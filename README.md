@@ -54,9 +54,9 @@ and `PDK_ROOT` at the kits.
 The routed slice (`make slice-route` at commit 2d82d78, the RTL of
 ffa81f2, which signs off), 109.728 x 140.4 um: the west macro column (state 0, state 1, VF RAM, bucket
 RAM), the east column (state 2, state 3, link RAM), pins on the south
-edge, signals on M2 to M5. The top's picture is run W's
-(`make top-route` at commit ab3c7a9), 493.344 x 336.96 um, built on the
-slice of the RTL of c4be766 and the current switched grid: two rows of
+edge, signals on M2 to M5. The top's picture is run X's
+(`make top-route` at commit 0beedbe), 493.344 x 336.96 um, built on that
+slice and the current switched grid: two rows of
 four slices, the lower row mirrored, and the always-on spine between
 them, signals on M2 to M7, the core 5.184 um back from the west and east
 edges for the bus pins, the bus pockets at 40% of their rows, and the
