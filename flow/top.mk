@@ -285,10 +285,12 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/stamps/11_eco.sha
 # of the paths still failing on the extracted routes are swapped here.
 TOP_VT_ROUNDS := 6
 # The branch under clkbuf_4_13_0 clocks the debit steer's entries and the
-# pop merge's queue registers up to +42.4 ps from core_clk's mean at SS,
-# against the 33 ps that the port budgets allow (make top-clock-report on
-# the detailed route's extraction). Its buffers from clkbuf_3_6_0 down take
-# their SLVT twins, which brought them to +26.7 ps there.
+# pop merge's queue registers, the latest port registers of the tree, with
+# 33 ps from core_clk's mean at SS allowed by the port budgets (make
+# top-clock-report on the first detailed route's extraction: up to +42.4 ps
+# in run W, +26.9 ps in run X). Its buffers from clkbuf_3_6_0 down take
+# their SLVT twins; run X's final database has every port register within
+# 19.3 ps of the mean at SS.
 TOP_VT_CLOCK_SWAPS := clkbuf_3_6_0_core_clk clkbuf_4_13_0_core_clk clkbuf_6_52_0_core_clk
 
 .PHONY: top-vt

@@ -98,35 +98,36 @@ RTL change needs a reason from a report, a review or a failing test.
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 27 and 16 (commit 2d82d78), top 25 of 30 with the control bar met at 16 of 20 (commit 061f7d1; at aa98ce9 the same survivors, control 16 of 20) | `signoff --only mutants` |
 | scan chains of the slice | 4, flushed | 4 chains of 1,805, 1,805, 1,805 and 1,802 flops, shift simulation passes | `make slice-scan-sim`, CI at commit 62e30c1 |
 | slice after clock tree and global route | setup and hold met | setup -0.1 ps at SS, hold +15 ps at FF, no overflow | `make slice-global-route`, commit 7ad094f |
-| scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547 |
+| scan chains of the top | 5, flushed with the slices' 32 | 4 chains of 1,532 and one of 90 flops, shift simulation of all 37 passes | `make top-scan-sim`, commit 82dd547; its recipe on run X's stitched netlist at 0beedbe passes as well |
 | slice, routed and extracted | setup and hold met in every mode | SIGNOFF PASS with 27 checks: setup +21.2 ps at SS and hold +6.8 ps at FF in both modes, shift hold +34.3 ps at SS; no router marker, drc and lvs clean, gatesim 24 of 24 on the final netlist | `signoff run signoff/slice.toml --record -j 3`, commit 2d82d78 (72 min beside the top's layout stages) |
 | slice clock tree | port registers within 33 ps of the mean, slew at most 60 ps | latency 212.2 ps at SS, skew 21.5 ps, port skew 12.7 ps, slew 15.6 ps | same run |
 | slice power and drop | drop at most 0.5% | 62.5 mW at TT (45.9 mW in the register files: 34.2 mW of their Liberty and the 11.7 mW of the estimates), drop 0.34% | same run |
 | slice rules: a busy queue is popped, a released held pop leaves ahead of later dues, configuration waits for earlier debits | runs pass against the model | `+test=busy` and `+test=ordering` (slice), `+test=busy_ordering` (top) pass; on the RTL of 4e1a7a7 they failed (no pop of a queue debited every 1 to 6 cycles, 892 of 988 debits taken, 34,000 read where 50,000 was written) | `signoff --only design,bench`, commits e46cc42 and 2e26bb5 ([record](runs/records/slice-rules.md)) |
 | every accepted debit returned in exactly one pop, across a flush | one pop a queue | met: `make flush-probe` passes all 140 cases, and `+test=power` meets queue 0 of every slice at 32 spacings around the drain; at commit 8493505 (RTL of c4be766) 10 of 140 cases popped their queue twice, and the new power-downs fail there | `make flush-probe`, `signoff --only lock,design,bench`, commit aa98ce9 ([record](runs/records/slice-rules.md)) |
 | pops behind a staged head whose queue takes a debit every cycle | within `LATENCY_TICKS` of the model | met: `+test=directed` passes at both levels; on the RTL of c4be766 queues behind the immediate head left about 8 ticks late and those behind the list head about 11 | `signoff --only lock,design,bench`, commit aa98ce9 ([record](runs/records/slice-rules.md)) |
-| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | sign-off's `ir` with 28.3 mW a slice: `VDD_SW` 1.18% (226 mW), `VDD_AON` 1.13%, `VSS` 1.11% (run W); the grid stage's estimate had `VDD_SW` 1.27% (2.18% on run V's grid) | `signoff run signoff/top.toml -j 12` at commit ab3c7a9, `make top-ir-estimate` at ec106cd and 830c6cb |
+| top static drop with each slice's own load | at most 1.9% on `VDD_SW`, `VDD_AON` and `VSS` | sign-off's `ir` with 28.3 mW a slice: `VDD_SW` 1.18%, `VDD_AON` 1.13%, `VSS` 1.11% (run X, as run W); the grid stage's estimate had `VDD_SW` 1.27% (2.18% on run V's grid) | `signoff run signoff/top.toml -j 10` at commit 0beedbe, `make top-ir-estimate` at ec106cd and 830c6cb |
 | top after clock tree (earlier runs) | slices balanced with the top's flops | slice pins within 4.5 ps of each other, their flops within 20 ps of the top's mean at SS (run C); setup -2.3 ps at SS, hold +14.7 ps at FF, 2,305 hold buffers (run E) | `make top-cts top-clock-report`, commit ce109a9 |
 | top global route | no overflow | 763 after 2 rounds, none at the east edge; setup -124.7 ps at SS and hold -5.6 ps at FF on the routes (run K) | `make top-route`, commit 45a5049 |
 | top detailed route | no marker | none, after 10 iterations in 56 min at 12 threads (run K) | `make top-route`, commit 45a5049 |
 | top routing ECO | no marker | none, after 8 iterations; global route overflow 753; 62.5 min in all at 12 threads (run L) | `make top-eco`, commit 9f91063 |
-| top routing ECO, run W | no marker | none, after 8 iterations of the route of every net (1 h 45 min at 12 threads); global route overflow 756 | `make top-route`, commits 70b0807 and ab3c7a9 |
-| top, extracted (flow's own report), run W | setup and hold met | setup +2.1 ps at SS, hold +2.5 ps at FF (final stage) | `make top-route`, commit ab3c7a9 |
-| top, routed and extracted, run W | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +2.1 ps at SS, hold +2.4 ps at FF, met in both modes at SS, TT and FF), electrical, clocks, routing, drc, lvs, gatesim, power 252.1 mW, ir 1.18%; open: mutants 25 of 30 and the record (4,303 s at 12 cores, beside the own checks) | `signoff run signoff/top.toml -j 12`, commit ab3c7a9 |
-| top clock tree, routed, run W | port registers within 33 ps of the mean | core_clk skew 47.6 ps at SS (44.4 ps at FF), port registers up to +22.6 ps from the mean at SS and +26.4 ps at FF, slices' flops within 23.4 ps of the top's mean | `make top-clock-report`, commit ab3c7a9 |
-| top electrical repair after routing, run W | no slew or capacitance violator | met in sign-off in both modes at SS, TT and FF; first pass 92 slow nets (51 port nets guided, 41 buffered), second pass 19 (13 guided, 6 buffered, 13 port drivers to BUFx12f) | `make top-electrical`, commit ab3c7a9 |
+| top routing ECO, run X | no marker | none, after 14 iterations of the route of every net (1 h 50 min at 12 threads); global route overflow 631 | `make top-route`, commits 2d82d78 to 0beedbe |
+| top, extracted (flow's own report), run X | setup and hold met | setup +1.5 ps at SS, hold +2.2 ps at FF (final stage) | `make top-route`, commit 0beedbe |
+| top, routed and extracted, run X | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +1.5 ps at SS, hold +2.2 ps at FF, met in both modes at SS, TT and FF), electrical, clocks, routing, drc, lvs, gatesim, power 252.2 mW, ir 1.18%; open: mutants 25 of 30 and the record (about 86 min at 10 cores, beside the own checks) | `signoff run signoff/top.toml -j 10`, commit 0beedbe |
+| top clock tree, routed, run X | port registers within 33 ps of the mean | core_clk skew 44.6 ps at SS (41.9 ps at FF), port registers within 19.3 ps of the mean at SS and 18.9 ps at FF, slices' flops within 29.0 ps of the top's mean | `make top-clock-report`, commit 0beedbe |
+| top electrical repair after routing, run X | no slew or capacitance violator | met in sign-off in both modes at SS, TT and FF; first pass 68 slow nets and one driver over its capacitance (36 port nets guided, 33 buffered), second pass 16 (9 guided, 7 buffered, 9 port drivers to BUFx12f) | `make top-route`, commit 0beedbe |
 | top, extracted (flow's own report), run V on the earlier slice and grid | setup and hold met | setup +5.7 ps at SS, hold +0.6 ps (run V, final stage; run T +5.9 and +0.9 ps, runs M and P +5.6 and +3.5 ps, run L -80.6 and +3.1 ps, run K -166.9 and -28.5 ps) | `make top-route`, commits d3c98c7, 860e275, 9236ae9 and 23c3653 |
 | top, routed and extracted, run V on the earlier slice and grid | setup and hold met in every mode | SIGNOFF OPEN, 28 checks pass, slack among them (setup +5.7 ps at SS and hold +0.6 ps at FF, met in both modes at SS, TT and FF), electrical, drc, lvs, power 119.4 mW, ir 1.20%; open: mutants 25 of 30 and the record (run V; run T 10 slew violators at SS, run P 74 and one capacitance) | `signoff run signoff/top.toml -j 12`, run V at commit d3c98c7 (runs T, M and P at 860e275, 9236ae9 and 23c3653) |
 | top clock tree, routed, run V | port registers within 33 ps of the mean | core_clk skew 64.7 ps at SS (51.6 ps at FF), port registers up to +30.4 ps from the mean at SS and +24.1 ps at FF, slices' flops within 18.3 ps of the top's mean (run V; run T +30.2 ps and 17.9 ps, run P +30.3 ps and 17.1 ps, run M +34.5 ps at SS) | `make top-clock-report`, commits d3c98c7, 860e275 and 23c3653 |
 | top electrical repair after routing, run V | no slew or capacitance violator | met: sign-off finds no slew or capacitance violator in either mode at SS, TT and FF, worst slew 304.5 ps at SS against 320 ps (run V: second pass on the first's extracted routes, 11 nets buffered, 10 port nets guided, 8 port drivers resized, 2 port loads moved); run T with one pass 10 slews at SS, run P before it 74 and one capacitance; guiding every two-pin net did not converge (runs O, Q and R) | `make top-electrical`, commits d3c98c7, 8671e7e, 9751def and 860e275 |
-| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | POWERDOWN SIM PASS on the top's final netlist (run W) with the slice's (c36a1f3) in 690 s: 6,226 flops and 692 output bits checked at 3,898 clock edges, one power-down, two power-ups, and the bench passes. The copy of that netlist with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim` and `make powerdown-sim-bad` (their recipes), commit ab3c7a9 |
+| power-down simulation of the final netlists | no flop of the top and no block output unknown while every slice output is forced unknown, then shaped traffic after power-up | POWERDOWN SIM PASS on the final netlists of run X and of the slice of 2d82d78 in 616 s: 6,226 flops and 692 output bits checked at 3,898 clock edges, one power-down, two power-ups, and the bench passes. The copy of the top's netlist with slice 0's `dbt_credit` clamp held open fails on `u_debit_steer.credit[0]_reg` | `make powerdown-sim` and `make powerdown-sim-bad`, commit 0beedbe |
 
 The table of runs is `runs/README.md`, with records in `runs/records/`.
 
 ## Closed
 
-The figures of this README come from run W (commit ab3c7a9) and the
-commits it names. At this commit:
+The figures of this README come from run X (layout `make top-route`
+at commits 2d82d78 to 0beedbe, sign-off and own checks at 0beedbe) and
+the commits it names. At this commit:
 
 - The locked limits equal the specification's (`signoff lock`).
 - Function at both levels: `signoff run --only lock,design,bench` passes
@@ -150,8 +151,8 @@ commits it names. At this commit:
   `runs/signoff.csv`. The detailed route ended with no marker after 8
   iterations in 43 min at 12 threads, and the swap stage found no path
   to mend (setup +21.2 ps at SS, hold +6.8 ps at FF). The LEF is byte
-  for byte that of the slice under run W; the Liberty views' arcs are
-  not, so the top is laid out again on them. The rtl check lists the debit pipeline's tick pipeline as
+  for byte that of the earlier slice; the Liberty views' arcs are not,
+  so the top was laid out again on them (run X). The rtl check lists the debit pipeline's tick pipeline as
   retimed (`signoff/slice.toml`), since it no longer pairs those flops by
   name.
 - The top's power grid carries the slices' whole load. The top's
@@ -159,27 +160,28 @@ commits it names. At this commit:
   the register-file estimates, where it counted the estimates alone, and
   the switched grid now has M7 at half pitch, M8 at 2.0 um and M9 at
   3.2 um, which takes the estimated drop on `VDD_SW` from 2.18% to 1.27%
-  (top route record, twelfth pass). Sign-off's own `ir` on run W gives
+  (top route record, twelfth pass). Sign-off's own `ir` on run X gives
   1.18% on `VDD_SW`, 1.13% on `VDD_AON` and 1.11% on `VSS`.
-- The top of this RTL and grid on the slice of the RTL of c4be766 (run W,
-  commit ab3c7a9) is routed to GDS with that slice merged, and its whole
-  sign-off run ends
-  SIGNOFF OPEN on mutants and record alone: slack (setup +2.1 ps at SS,
-  hold +2.4 ps at FF), electrical, clocks,
-  routing, drc, lvs, ir, power, levels and the rest pass (top route
-  record, fourteenth pass). Its clock report puts the port registers
-  within +22.6 ps of core_clk's mean at SS, after the swap stage gave the
-  three buffers of the late branch their SLVT twins, and the slices'
-  flops within 23.4 ps. `make flat-timing` on run W's final netlists and
-  SPEFs passes at every corner and mode (FLAT TIMING PASS) with setup
-  +2.1 ps at SS and hold +2.4 ps at FF, sign-off's figures; paths into
-  the slices keep +76.8 ps of setup at SS and +19.8 ps of hold at FF,
-  paths out of them +255.0 ps and +15.3 ps.
-- The power-down simulation passes on run W's final netlist with the
-  slice of c36a1f3 (`make powerdown-sim`), and fails on a copy with one
-  output clamp held open. On the top's synthesized netlist with the
-  slice's final netlist of 2d82d78 it passes in 659 s (the recipe of
-  `make powerdown-sim` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v`).
+- The top of this RTL and grid on the slice of the RTL of ffa81f2 (run
+  X) is routed to GDS with that slice merged: the routing ECO's route of
+  every net ended with no marker after 14 iterations, both electrical
+  passes routed clean, and the final stage reports setup +1.5 ps at SS
+  and hold +2.2 ps at FF. Its whole sign-off run (`signoff run
+  signoff/top.toml -j 10` at commit 0beedbe, about 86 min) ends SIGNOFF
+  OPEN on mutants and record alone: slack (setup +1.5 ps at SS, hold +2.2
+  ps at FF), electrical, clocks, routing, drc, lvs, gatesim (24 of 24 on
+  the final netlist), ir, power (252.2 mW), levels and the rest pass (top
+  route record, fifteenth pass). Its clock report puts the port
+  registers within 19.3 ps of core_clk's mean at SS and 18.9 ps at FF,
+  and the slices' flops within 29.0 ps of the top's mean. `make
+  flat-timing` on run X's final netlists and SPEFs and the slice's
+  passes at every corner and mode (FLAT TIMING PASS) with setup +1.5 ps
+  at SS and hold +2.2 ps at FF over the whole flat design, the slices'
+  flops included; paths into the slices keep +47.0 ps of setup at SS
+  and +24.0 ps of hold at FF, paths out of them +275.0 ps and +28.6 ps.
+- The power-down simulation passes on run X's final netlist with the
+  slice's of 2d82d78 (`make powerdown-sim`, 616 s), and fails on a copy
+  with one output clamp held open (`make powerdown-sim-bad`).
 - The stitched slice meets its floorplan and scan targets, checked by
   `scripts/check_floorplan.py`, which CI also shows failing on a rotated
   macro. The slice's four chains and the top's 37 (its own five and the
@@ -195,14 +197,14 @@ commits it names. At this commit:
   fails without the fix.
 - The testbench passes on the slice's final netlist from random starts
   and from all ones (`gatesim`, 24 of 24 items, in the slice's sign-off
-  run at 2d82d78), and on the top's final netlist of run W (`gatesim`,
-  24 of 24 items, in the top's sign-off run, with the slice of c36a1f3).
+  run at 2d82d78), and on the top's final netlist of run X (`gatesim`,
+  24 of 24 items, in the top's sign-off run, with the slice of 2d82d78).
 - The four-state reset check of the top passes in Icarus on the RTL as
   written and on its Yosys-elaborated copy (`make xcheck`, in CI), and
   fails on a copy with a register left without reset.
 
 Closed on run V, the top built at commit d3c98c7 on the slice of the RTL
-of b2287e6 and on the earlier grid. Run W repeats its layout and sign-off
+of b2287e6 and on the earlier grid. Run X repeats its layout and sign-off
 items on the current slice and grid (above); `make signoff` from a clean
 checkout has not been repeated:
 
@@ -287,42 +289,28 @@ checkout has not been repeated:
   its SLVT twin in the swap stage (top route record, ninth pass).
 - The outline is derived from the measured areas (`make outline`). With
   the spine kept at the 54 um that its wiring needs, the signed-off slice
-  (flow of commit c36a1f3) and run W's top (commit ab3c7a9) give a slice
-  of 90.666 x 179.28 um (16,255 um2) and a die of 417.258 x 414.72 um
-  (173,045 um2), with 11.286 um channels.
+  (commit 2d82d78) and run X's top give a slice of 90.450 x 180.36 um
+  (16,314 um2) and a die of 417.042 x 416.88 um (173,856 um2), with
+  11.502 um channels.
 
 ## Open
 
-The slice is signed off; the top is not. Every open sign-off item is a
-row of `signoff/pending`.
-
-- The top has not yet been laid out on the slice of this RTL. Run X
-  (`make top-route` from the slice's views of commit 2d82d78, flow of
-  run W) has reached its swap stage in the build folder (ECO route with
-  no marker, setup +1.0 ps at SS and hold +2.8 ps at FF in the flow's
-  report); its two electrical passes, final stage, views and sign-off
-  are still to run. The top's layout, sign-off,
-  clock, flat-timing and power-down figures above are run W's, on the
-  slice of the RTL of c4be766, and the top's netlist is unchanged. The
-  swap stage's three clock buffers (`TOP_VT_CLOCK_SWAPS`) were chosen by
-  name on run W's tree. On run X's first detailed route, before any swap,
-  the clock report puts every port register within +26.9 ps of the mean
-  at SS (target 33 ps), the latest (`u_pop_merge.pop1_queue[11]_reg`)
-  under `clkbuf_3_6_0` and `clkbuf_4_13_0` as in run W, so the names
-  stand.
+The slice is signed off; the top is not (SIGNOFF OPEN on mutants and
+record, run X). Every open sign-off item is a row of `signoff/pending`.
 
 - `make signoff` has not been run whole from a clean checkout since
-  commit 0b7e68f (386 min). Run W was built stage by stage over two
-  sessions from the same build folder, and its routing ECO's detailed
-  route alone took 1 h 45 min at 12 threads (run L: 62.5 min), so a
-  whole run would now take longer than that, not measured.
-- Run W has setup +2.1 ps at SS and hold +2.4 ps at FF in sign-off,
+  commit 0b7e68f (386 min). Runs W and X were built stage by stage over
+  two sessions each from the same build folder, and run X's routing ECO
+  took 2 h 6 min at 12 threads (run L: 62.5 min), so a whole run would
+  now take longer than that, not measured.
+- Run X has setup +1.5 ps at SS and hold +2.2 ps at FF in sign-off,
   little to spare. The electrical stage's second pass is its last: a
   rebuild whose routes leave a slew over the limit after it needs another
   pass or its own fix. The layouts are on the trial outline, not yet on
   the derived one.
-- The top's mutant score (25 of 30 at commit 061f7d1, as in run V's whole
-  run and in CI before it) is under its bar of 26. The check's proofs
+- The top's mutant score (25 of 30 at commits 061f7d1 and aa98ce9, and
+  in run X's whole run at 0beedbe, the same survivors) is under its bar
+  of 26. The check's proofs
   keep a 20 s CPU limit whatever the configuration's `patience` (a run at
   16 gave the same score). Survivor 25 of an earlier draw is caught by
   `+test=fabreset`, which runs core_clk at 4 ns, slower than fab_clk. The
@@ -376,6 +364,7 @@ row of `signoff/pending`.
 
 Figures above come from the commits named in each row. The page was
 last brought up to date at the slice's layout and sign-off of commit
-2d82d78 (RTL of ffa81f2) and the bench runs of aa98ce9, with the top's
-layout, sign-off run, clock report, flat timing and power-down
-simulation of run W at ab3c7a9 and `make signoff` at 0b7e68f.
+2d82d78 (RTL of ffa81f2), the bench runs of aa98ce9, and the top's
+layout (run X, `make top-route` at 2d82d78 to 0beedbe), sign-off run,
+clock report, flat timing, power-down simulation and outline at 0beedbe,
+with `make signoff` at 0b7e68f.

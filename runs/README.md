@@ -111,3 +111,5 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | power-down simulation on the new slice | 2d82d78 | recipe of `make powerdown-sim` with `POWERDOWN_TOP_NETLIST=build/top/1_synth.v` and the slice's `12_final.v` | POWERDOWN SIM PASS in 659 s (98 s compiling) | the top's final netlist of run X is still to come |
 | run X: top on the slice of ffa81f2, first stages | 2d82d78 | `make top-route` | placement and tree as run W's (after the tree setup -2.0 ps at SS, hold +14.8 ps at FF; port registers within +17.5 ps of the mean on placement wires); global route 631 overflow (run W 756), setup -103.4 ps and hold -13.3 ps at FF on its parasitics; first detailed route 33,596 and 8,152 markers; ECO: 136 slew buffers, 512 cells resized, 403 hold buffers, every net routed again to 0 markers (14 iterations, 1 h 50 min of detailed route at 12 threads, 2 h 6 min for the stage); swap stage -98.7 to +1.0 ps at SS with 1,546 cells to SLVT, hold +2.8 ps at FF | the electrical passes, final stage and sign-off follow; the run was stopped as its first electrical pass began |
 | CI on a clean checkout | 6fc65fb | `.ci/run` with an empty HOME, beside run X's detailed route on 12 threads | 10 of 10 steps pass in 21.5 min (slice function 360 s, top function 872 s with mutants open as listed) | the mended RTL, the new bench cases and the flush target's removal hold in CI; the next commit adds only this row |
+| run X: electrical passes and final stage | 0beedbe | `make top-route` from the swap stage's database | first pass 68 slow nets and one driver over its capacitance, 36 port nets guided, 33 buffered, clean after 6 iterations in 53 min; second pass 16, 9 guided, 7 buffered, 9 port drivers to BUFx12f, clean after 6 iterations in 54.5 min; final setup +1.5 ps at SS, hold +2.2 ps at FF, 1,809 SLVT cells of 58,006 | the top's new final database ([record](records/top-route.md), fifteenth pass) |
+| run X: whole top sign-off and own checks | 0beedbe | `signoff run signoff/top.toml -j 10`, `make top-clock-report flat-timing powerdown-sim outline`, `make powerdown-sim-bad`, recipe of `make top-scan-sim` | SIGNOFF OPEN in about 86 min, 28 checks pass (slack +1.5 / +2.2 ps, electrical, clocks, routing, drc, lvs, gatesim 24 of 24, power 252.2 mW, ir 1.18%); open: mutants 25 of 30 (same survivors), record; port registers within 19.3 ps at SS; FLAT TIMING PASS (into slices +47.0 ps setup at SS, +24.0 ps hold at FF); POWERDOWN SIM PASS in 616 s and the held-open clamp fails; 37 scan chains shift; outline slice 90.450 x 180.36 um, die 417.042 x 416.88 um | the top of the RTL of ffa81f2 is laid out and open on mutants and record alone ([record](records/top-route.md), fifteenth pass) |

@@ -1642,3 +1642,99 @@ figures: ... power_mw=252.14 period_ns=1.111 setup_slack_ns=0.002134 hold_slack_
 `make flat-timing` passes at every corner and mode with the same setup
 and hold, and `make outline` derives a slice of 90.666 x 179.28 um and a
 die of 417.258 x 414.72 um from run W and the signed-off slice.
+
+## Fifteenth pass: the top on the slice of the RTL of ffa81f2 (run X)
+
+The slice of the RTL of commit ffa81f2 (`make slice-route` at 2d82d78)
+has run W's LEF byte for byte, but its Liberty views' arcs differ, so the
+top was laid out again from its floorplan on them (`make top-route`, flow
+of run W, commits 2d82d78 to 0beedbe; the top's synthesized netlist is
+byte for byte run W's). Placement and clock tree came out as run W's:
+after the tree setup -2.0 ps at SS and hold +14.8 ps at FF, the port
+registers within +17.5 ps of core_clk's mean on placement wires.
+
+The global route left 631 overflow (run W: 756), with setup -103.4 ps and
+hold -13.3 ps at FF on its parasitics. The first detailed route stopped
+after its second iteration as the flow asks (33,596 and 8,152 markers).
+The routing ECO buffered 136 slow nets, resized 512 cells and inserted 403
+hold buffers, then routed every net again, clean after 14 iterations, 1 h
+50 min of detailed route at 12 threads (2 h 6 min for the stage):
+
+```
+Number of violations = 34037 / 8655 / 7965 / 460 / 55 / 29 / 29 / 4 / 4 / 4 / 4 / 4 / 4 / 0
+```
+
+The clock report on the first detailed route's extraction, before any
+swap, put every port register within +26.9 ps of the mean at SS, the
+latest (`u_pop_merge.pop1_queue[11]_reg`) under `clkbuf_3_6_0` and
+`clkbuf_4_13_0` as in run W, so the swap stage's three clock buffers
+stand. The swap stage read -98.7 ps at SS after those buffers and gave
+1,546 cells SLVT twins in one round: setup +1.0 ps at SS, hold +2.8 ps at
+FF, with no wire changed.
+
+The electrical stage's first pass found 68 slow nets and one driver over
+its capacitance: 36 port nets routed again on M6 and M7 by their own
+guides, 33 nets buffered, clean after six iterations in 53 min at 12
+threads (5,686, 278, 138, 3, 3 and 0 markers). The second pass, on the
+first's extracted routes, found 16: 9 guided, 7 buffered, 9 port drivers
+from BUFx2 to BUFx12f of their own flavour, no port load moved, clean
+after six iterations in 54.5 min (2,609, 85, 56, 3, 3 and 0). Neither
+pass stopped on DRT-1231.
+
+The final stage (commit 0beedbe's flow) reports setup +1.5 ps at SS and
+hold +2.2 ps at FF (tns 0), design area 131,050 um2 at 81%, 58,006 cells
+outside the slices with 1,809 SLVT (3.1%). Its clock report (`make
+top-clock-report`):
+
+```
+core_clk: 6132 registers, insertion delay 496.0 to 540.6 ps, mean 517.9 ps, skew 44.6 ps
+core_clk: 1380 port registers, farthest -19.3 ps from the mean (u_debit_steer.slice_dbt_length[46]_reg/CLK), target 33 ps, met
+core_clk: 1380 port registers, farthest +18.9 ps from the mean (u_pop_merge.pop1_queue[11]_reg/CLK), target 33 ps, met
+```
+
+(SS, then FF.) The slices' flops lie within +29.0 ps of the top's mean
+at SS (slice 6) and +17.6 ps at FF.
+
+`make flat-timing` on run X's final netlists and SPEFs with the slice's
+of 2d82d78: FLAT TIMING PASS, setup +1.5 ps at SS and hold +2.2 ps at FF
+over the whole flat design, the slices' own flops included, so the
+slice's +6.8 ps of hold at FF keeps at least +2.2 ps in place. Paths into
+the slices keep +47.0 ps of setup at SS (run W: +76.8 ps) and +24.0 ps of
+hold at FF, paths out of them +275.0 ps and +28.6 ps.
+
+The power-down simulation of the final netlists passes, and its copy with
+slice 0's `dbt_credit` clamp held open fails (`make powerdown-sim`, `make
+powerdown-sim-bad`):
+
+```
+POWERDOWN: 6226 flops and 692 output bits checked at 3898 clock edges, 0 never known
+powerdown: 616 s, logs in build/powerdown/run
+POWERDOWN SIM PASS
+POWERDOWN SIM FAIL: flop u_debit_steer.credit[0]_reg unknown at 451.472 ns, cycle 406, power state 3, core_clk low
+```
+
+The top's scan shift simulation of run X's stitched netlist with the
+slice's passes for all 37 chains (the recipe of `make top-scan-sim`). `make outline`
+derives a slice of 90.450 x 180.36 um and a die of 417.042 x 416.88 um
+(173,856 um2) from the two final databases.
+
+The top's whole sign-off run on run X (`signoff run signoff/top.toml -j
+10` at commit 0beedbe, about 86 min beside the flat timing, clock report,
+outline and power-down simulation):
+
+```
+PASS  gatesim      24 of 24 items passed, 649 s
+PASS  electrical   13 of 13 items passed, 828 s
+PASS  slack        36 of 36 items passed, 831 s
+PASS  ir           3 of 3 items passed, 1302 s
+PASS  lvs          7 of 7 items passed, 1598 s
+OPEN  mutants      1 of 2 items passed, 1664 s
+PASS  routing      6 of 6 items passed, 2631 s
+PASS  drc          3 of 3 items passed, 5125 s
+SIGNOFF OPEN top (not signed off): 28 passed; open: mutants, record; not applicable: frozen, antenna, rebuilt, faults
+figures: ... power_mw=252.19 period_ns=1.111 setup_slack_ns=0.001496 hold_slack_ns=0.002161 ...
+```
+
+Its `ir` gives 1.18% on `VDD_SW`, 1.13% on `VDD_AON` and 1.11% on `VSS`,
+as run W's, and its mutants are run W's: 25 of 30, survivors 4, 8, 9, 16
+and 20, control 16 of 20.
