@@ -21,7 +21,7 @@ intent) and the review table `design_review.rst`.
 | `make slice-check` | slice from RTL through placement and scan stitching, then the floorplan check |
 | `make slice-scan-sim` | shift simulation of the four stitched slice chains |
 | `make slice-cts`, `slice-global-route`, `slice-route` | the slice's clock tree, global route, detailed route, threshold-voltage swaps on paths under 5 ps of setup, final stage, GDS and hand-off views (`build/slice/views/`) |
-| `make slice-eco` | routing ECO of the slice for shift-mode hold (not used by the final stage, see Open) |
+| `make slice-eco` | routing ECO of the slice for shift-mode hold, last run at commit 9d68cb9, where its reroute did not converge and was stopped; the final stage does not use it, since the flow's hold repair of the scan enable closes shift hold (slice route and slice sign-off records) |
 | `make slice-abstract` | the placed slice's LEF and its slow, typical and fast Liberty views |
 | `make top-synth`, `make top` | the top's netlist (slice as a black box), and the top through placement |
 | `make top-cts`, `top-global-route`, `top-detail-route`, `top-route` | the top's clock tree, global route, detailed route, final stage, GDS and views |
@@ -89,7 +89,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | slice debits per kcycle | at least 1,000 | 1,000 | bench, commit 4fa9086 |
 | background debits per kcycle | 1,333 offered | 1,333 | bench, commit 4fa9086 |
 | slice cells | plan 26,000, limit 52,000 | 43,476 after synthesis, 47,196 in the final layout | `signoff run signoff/slice.toml --record`, commit 2d82d78 |
-| top cells | plan 16,000, limit 32,000 | 46,218 after synthesis (commit b2287e6), 57,197 placed (commit 1daea5f) | `make top-synth`, `make top` |
+| top cells | plan 16,000, limit 32,000 | 46,218 after synthesis (commit b2287e6; sign-off's size check counts 46,210 at 0beedbe and passes, its help allowing 1.5 times the limits' 32,000), 57,197 placed (commit 1daea5f) | `make top-synth`, `make top`, `signoff run signoff/top.toml` |
 | slice utilization | 53% | 53.7% | `make slice-check`, commit 37139da |
 | SLVT share | at most 25% | 3.3% of slice cells placed | `make slice-check`, commit bb307e2 |
 | slice setup WNS at SS, placed | at least -55 ps | -5.0 ps (TNS -7.3 ps) | `make slice-check`, commit bb307e2 |
@@ -350,7 +350,7 @@ record, run X). Every open sign-off item is a row of `signoff/pending`.
   debits, up to 40 ticks after the window of a model record of one) has
   not been reproduced or explained.
 - The top has 46,218 cells after synthesis against the planned 16,000, and
-  the slice 43,431 against the planned 26,000.
+  the slice 43,476 (commit 2d82d78) against the planned 26,000.
 - R20's skid-buffer variant is provoked by `+test=power`, but the skid
   buffer part of its fix cannot be told apart at the ports.
 - `make signoff` exits 0 whatever the verdicts, since `signoff run`
