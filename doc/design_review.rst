@@ -121,15 +121,15 @@ a copy of the RTL with the fault put back, which is not kept.
      - The slice SDC sets 700 ps. The slice keeps 378 ps to its port
        flops.
      - ``make flat-timing`` at SS, TT and FF on the routed levels: paths
-       into the slices keep +104.1 ps of setup at SS, paths out of them
-       +261.6 ps (run V; run T +103.4 and +255.8 ps)
+       into the slices keep +47.0 ps of setup at SS, paths out of them
+       +275.0 ps (run X; run V +104.1 and +261.6 ps)
    * - R15
      - The odd-even merge pruned to two outputs keeps six levels, about
        1.7 ns at SS.
      - serious
      - The eight heads are compared in parallel (28 comparators).
      - Placed timing of the top at SS (+2.2 ps), and sign-off's slack
-       check on the routed top (runs M and P), met with SLVT cells on the merge's
+       check on the routed top (runs M, P and X), met with SLVT cells on the merge's
        paths
    * - R16
      - A 62 x 126 um slice at 53% leaves an average of 0.055 um\ :sup:`2`
