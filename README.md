@@ -304,7 +304,9 @@ record, run X). Every open sign-off item is a row of `signoff/pending`.
   took 2 h 6 min at 12 threads (run L: 62.5 min), so a whole run would
   now take longer than that, not measured.
 - Run X has setup +1.5 ps at SS and hold +2.2 ps at FF in sign-off,
-  little to spare. The electrical stage's second pass is its last: a
+  little to spare. In flat timing the paths into the slices keep +47.0
+  ps of setup at SS on the slice of 2d82d78, where run W kept +76.8 ps on
+  the slice of c36a1f3; the cause has not been looked into. The electrical stage's second pass is its last: a
   rebuild whose routes leave a slew over the limit after it needs another
   pass or its own fix. The layouts are on the trial outline, not yet on
   the derived one.
