@@ -42,6 +42,8 @@ puts [format "flat: core_clk mean arrival %.1f at the top's registers, %.1f at a
 set_propagated_clock [all_clocks]
 
 set report $out/${mode}_${corner}.rpt
+# the paths below are appended, so the report starts empty in every session
+close [open $report w]
 report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt
 
 # Drivers without parasitics, sorted by what they drive: a net that nothing

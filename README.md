@@ -306,7 +306,12 @@ record, run X). Every open sign-off item is a row of `signoff/pending`.
 - Run X has setup +1.5 ps at SS and hold +2.2 ps at FF in sign-off,
   little to spare. In flat timing the paths into the slices keep +47.0
   ps of setup at SS on the slice of 2d82d78, where run W kept +76.8 ps on
-  the slice of c36a1f3; the cause has not been looked into. The electrical stage's second pass is its last: a
+  the slice of c36a1f3. The worst now runs from `u_power_ctrl.live_reg`
+  through the input clamps' enable tree (about 640 ps, slews up to 168
+  ps) and, inside slice 0, through an input buffer and three hold
+  buffers to `config_data[17]_reg` (top route record, fifteenth pass);
+  the new slice has 1,910 hold buffers where the earlier had 1,719. The
+  enable changes only at power transitions, but no exception is taken. The electrical stage's second pass is its last: a
   rebuild whose routes leave a slew over the limit after it needs another
   pass or its own fix. The layouts are on the trial outline, not yet on
   the derived one.

@@ -1701,6 +1701,19 @@ over the whole flat design, the slices' own flops included, so the
 slice's +6.8 ps of hold at FF keeps at least +2.2 ps in place. Paths into
 the slices keep +47.0 ps of setup at SS (run W: +76.8 ps) and +24.0 ps of
 hold at FF, paths out of them +275.0 ps and +28.6 ps.
+The worst path into the slices at SS starts at `u_power_ctrl.live_reg`,
+whose enable reaches the slices' input clamps through a tree of placement
+buffers (the AND2 of `u_clamp_in_0.g_bit[24]` at 1,356 ps, slews up to
+168 ps), then passes an input buffer and three hold buffers inside slice 0
+(1,397 to 1,517 ps) to `u_slice_0/config_data[17]_reg`. The slice of
+2d82d78 has 1,910 hold buffers, that of c36a1f3 1,719.
+
+The flat-timing script appended its paths to a report that it never
+emptied, so `build/flat/*.rpt` held the paths of every earlier session
+before run X's (run W's +2.1 and +76.8 ps came first in func_SS.rpt). The
+script now empties the report at the start of each session; the summaries
+and the judge, which the target reads, were written afresh all along, and
+the judge's output after the change is byte for byte the same.
 
 The power-down simulation of the final netlists passes, and its copy with
 slice 0's `dbt_credit` clamp held open fails (`make powerdown-sim`, `make
