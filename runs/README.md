@@ -114,3 +114,4 @@ scan flops, 5% derates and the specification's clock uncertainty.
 | run X: electrical passes and final stage | 0beedbe | `make top-route` from the swap stage's database | first pass 68 slow nets and one driver over its capacitance, 36 port nets guided, 33 buffered, clean after 6 iterations in 53 min; second pass 16, 9 guided, 7 buffered, 9 port drivers to BUFx12f, clean after 6 iterations in 54.5 min; final setup +1.5 ps at SS, hold +2.2 ps at FF, 1,809 SLVT cells of 58,006 | the top's new final database ([record](records/top-route.md), fifteenth pass) |
 | run X: whole top sign-off and own checks | 0beedbe | `signoff run signoff/top.toml -j 10`, `make top-clock-report flat-timing powerdown-sim outline`, `make powerdown-sim-bad`, recipe of `make top-scan-sim` | SIGNOFF OPEN in about 86 min, 28 checks pass (slack +1.5 / +2.2 ps, electrical, clocks, routing, drc, lvs, gatesim 24 of 24, power 252.2 mW, ir 1.18%); open: mutants 25 of 30 (same survivors), record; port registers within 19.3 ps at SS; FLAT TIMING PASS (into slices +47.0 ps setup at SS, +24.0 ps hold at FF); POWERDOWN SIM PASS in 616 s and the held-open clamp fails; 37 scan chains shift; outline slice 90.450 x 180.36 um, die 417.042 x 416.88 um | the top of the RTL of ffa81f2 is laid out and open on mutants and record alone ([record](records/top-route.md), fifteenth pass) |
 | CI on a clean checkout | 96570b9 | `.ci/run` with an empty HOME | 10 of 10 steps pass in 19.2 min | run X's records, README and pending text hold in CI; the later commits change only the README, the design review and this table |
+| CI on a clean checkout | 38beb43 | `.ci/run` with an empty HOME | 10 of 10 steps pass in 18.5 min | the flat-timing report fix holds in CI; the next commit adds only this row |
